@@ -53,6 +53,25 @@ early-slice: slice-place
 early-top: top-synth
 	signoff run signoff/swe_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early-top
 
+# SIGN-OFF, WHOLE
+# Every level from a clean checkout to GDS, the slice's views from its routed database,
+# a whole signoff run at each level and the own checks. It runs outside CI. Each part runs
+# even when one before it fails, and the target fails if any part failed.
+.PHONY: signoff signoff-slice signoff-top
+signoff-slice: tools
+	signoff run signoff/swe_slice.toml --out build/signoff/swe_slice
+
+signoff-top: tools
+	signoff run signoff/swe_top.toml --out build/signoff/swe_top
+
+signoff: tools
+	@failed=""; \
+	for step in slice-eco signoff-slice top-final signoff-top checks; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
+	echo "make signoff: every part passed"
+
 # CI
 # Two lanes side by side: the function checks with the four-state reset simulation and
 # the own checks' failure cases, and the flow through the slice's global placement and

@@ -353,6 +353,13 @@ top cells, synthesized                        10,000            19,625
 top flops, ``clk`` / ``pclk``                 8,050 / 1,230     7,870 / 1,190
 ============================================  ================  ================
 
+The first global route of the slice (slice-grt-r1) came to 8,179 um2 of
+cells and macros, 56% of the 151.2 x 99.36 um outline's core: the clock
+tree, the hold cells at the SRAM pins and the repair after routing added 11%
+to the placed area, not the fifth's share of the synthesized area that the
+outline allowed for. The outline was widened to 157.68 x 105.3 um, whose core
+of 16,152 um2 holds the same cells at 50.6%.
+
 Slice outline
 ~~~~~~~~~~~~~
 
@@ -414,6 +421,11 @@ Every channel between the slices and the die edges is at most 12 um. The
 6 um channels between slices carry top routing only and have a placement
 blockage, so no top cell stands in them.
 
+As built, the die follows the slice's outline by the same rule (flow/top/die.tcl):
+with slices of 157.68 x 105.3 um it is 654.72 x 292.6 um (2.24:1,
+0.192 mm2), with the rows at y 4 to 109.3 and 183.3 to 288.6 and the slice
+columns at x 3, 166.68, 330.36 and 494.04.
+
 Keep-out and spine
 ~~~~~~~~~~~~~~~~~~
 
@@ -434,6 +446,15 @@ in slice-column order (slices 0 and 4 in the first). North-row channels use
 the north half of a column and south-row channels the south half. The longest
 run, from the east end of slice 3 or 7 to the west edge of its column, is
 about 300 um.
+
+As built, the keep-out is 369.5 x 51.84 um (x 33.48 to 403.0, y 120.42 to
+172.26; 10.0% of the die), so each column is 92.4 um wide. The pins are M7
+shapes on sites 3.072 um (48 M7 tracks) by 0.768 um (12 M6 tracks) apart,
+clear of the M7 straps. A channel's 610 pins fill most of the sites of its
+part, so they spread over it, and its wires come down into the field on the
+M7 tracks between the columns. With sites 0.384 um apart the pins of each
+channel were packed into a band about 14 um wide, and global routing
+overflowed there (top-place-r5, top-grt-r8).
 
 Pins
 ~~~~
@@ -802,6 +823,17 @@ Open items
   with a hitting snoop in every cycle needs 1.5 accesses a cycle. Reads go
   first, and that slice's swaps fall to 114 per kcycle in the bench. The
   requirements fix the macro, so the item stays open.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit c7464da, the last change to ``rtl/`` and
+``macros/``: the first full pass of both levels to GDS and sign-off was run
+on it. After the freeze an RTL change needs a reason from a report, a review
+finding or a failing test, and the record of the run that first carries it
+names that reason. The open items above are such reasons: closing DR-12
+would change the slice's snoop path, and each of them has its listed-miss
+run.
 
 Project checks
 ~~~~~~~~~~~~~~

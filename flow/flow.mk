@@ -2,8 +2,10 @@ REPO_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(REPO_ROOT)/build/flow
 FLOW_HOME  ?= /opt/orfs/flow
 
-# Six threads, fixed, so that placement repeats from run to run.
+# Six threads, fixed, so that placement repeats from run to run. Detailed routing, which
+# repeats at any fixed count, takes eight.
 FLOW_THREADS = 6
+ROUTE_THREADS = 8
 
 # The platform's config.mk overwrites DONT_USE_CELLS, so it goes on the command line.
 # DFFHQx4 has no scan twin, and without it every flop maps to DFFHQN for the scan swap.
@@ -80,7 +82,7 @@ slice-grt: slice-cts
 	$(SLICE_ORFS) grt
 
 slice-route: slice-grt
-	$(SLICE_ORFS) route
+	$(SLICE_ORFS) NUM_CORES=$(ROUTE_THREADS) route
 
 slice-final: slice-route
 	$(call stage_digest,final,$(SLICE_SETTINGS) $(REPO_ROOT)/flow/common/final_report.tcl \
@@ -88,9 +90,15 @@ slice-final: slice-route
 	$(SLICE_ORFS) finish
 
 # The timing ECO works on a copy of the routed slice in a variant of its own, so that
-# the routed database stays as it is. Only added and resized cells move.
+# the routed database stays as it is. Only added and resized cells move. Its result is
+# the slice that sign-off and the top take. It is redone when the routed slice or the
+# ECO's scripts change.
+SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/swe_slice/eco
 .PHONY: slice-eco
 slice-eco: slice-final
-	$(SLICE_ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=$(REPO_ROOT)/flow/slice/eco_timing.tcl \
-	  RUN_LOG_NAME_STEM=6_eco ECO_SOURCE_DIR=$(SLICE_RESULTS) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
-	$(SLICE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(call stage_digest,eco,$(SLICE_SETTINGS) $(SLICE_RESULTS)/6_final.odb $(REPO_ROOT)/flow/slice/eco_timing.tcl \
+	  $(REPO_ROOT)/flow/common/final_report.tcl $(REPO_ROOT)/flow/common/corner_timing.tcl,../eco/6_final.odb)
+	test -f $(SLICE_ECO_RESULTS)/6_final.odb || { \
+	  $(SLICE_ORFS) NUM_CORES=$(ROUTE_THREADS) run FLOW_VARIANT=eco RUN_SCRIPT=$(REPO_ROOT)/flow/slice/eco_timing.tcl \
+	    RUN_LOG_NAME_STEM=6_eco ECO_SOURCE_DIR=$(SLICE_RESULTS) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 && \
+	  $(SLICE_ORFS) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=eco do-6_report do-gds; }

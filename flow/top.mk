@@ -21,10 +21,11 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 
 # SLICE ABSTRACT
 # The views come from the furthest slice database that has its pins placed, so the top can
-# start from a placed slice and take the routed one when it exists. They are written in a
+# start from a placed slice and take the routed one, after its timing ECO, when it exists. They are written in a
 # work folder of their own, so that the slice's flow folder is only read.
 SLICE_STAGES = 3_2_place_iop 3_3_place_gp 3_place 4_cts 6_final
-SLICE_ABSTRACT_DB ?= $(lastword $(wildcard $(foreach stage,$(SLICE_STAGES),$(SLICE_RESULTS)/$(stage).odb)))
+SLICE_ABSTRACT_DB ?= $(lastword $(wildcard $(foreach stage,$(SLICE_STAGES),$(SLICE_RESULTS)/$(stage).odb) \
+                       $(SLICE_ECO_RESULTS)/6_final.odb))
 ABSTRACT_VIEWS = $(ABSTRACT_WORK)/swe_slice.lef \
 	$(ABSTRACT_WORK)/swe_slice_slow.lib \
 	$(ABSTRACT_WORK)/swe_slice_typical.lib \

@@ -16,9 +16,10 @@ ASAP7_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 CHECKS_LEF = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
              $(foreach flavor,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 
-# The furthest database of each level, placed at least.
+# The furthest database of each level, placed at least; the slice's timing ECO comes last.
 CHECKS_STAGES = 3_place 4_cts 5_route 6_final
-CHECKS_SLICE_DB ?= $(lastword $(wildcard $(foreach stage,$(CHECKS_STAGES),$(CHECKS_SLICE_RESULTS)/$(stage).odb)))
+CHECKS_SLICE_DB ?= $(lastword $(wildcard $(foreach stage,$(CHECKS_STAGES),$(CHECKS_SLICE_RESULTS)/$(stage).odb) \
+                     $(CHECKS_SLICE_RESULTS)/../eco/6_final.odb))
 CHECKS_TOP_DB ?= $(lastword $(wildcard $(foreach stage,$(CHECKS_STAGES),$(CHECKS_TOP_RESULTS)/$(stage).odb)))
 
 # $(call checks_need,DATABASE,LEVEL)
@@ -46,13 +47,14 @@ checks-scan-slice:
 	  --models $(CHECKS_MODELS) --clock-gate $(CHECKS_CLOCK_GATE) \
 	  --clocks clk --hold scan_en=1 rst_n=1
 
-# Chains 0 to 47 run through the slices, so the slice's netlist comes in as well.
+# Chains 0 to 47 run through the slices, so the slice's netlist comes in as well. The spare
+# flops join the top's chains after detailed placement.
 checks-scan-top:
 	$(call checks_need,$(CHECKS_TOP_DB),swe_top)
 	$(call checks_need,$(CHECKS_SLICE_DB),swe_slice)
 	$(CHECKS_OWN) scan_shift_top python3 scripts/checks/scan_shift.py --level swe_top --chains 58 \
 	  --build $(CHECKS_BUILD)/scan_top --odb $(CHECKS_TOP_DB) $(CHECKS_SLICE_DB) \
-	  --chain-file build/flow/swe_top/scan_chains.json \
+	  --chain-file build/flow/swe_top/scan_chains_spares.json \
 	  --models $(CHECKS_MODELS) --clock-gate $(CHECKS_CLOCK_GATE) \
 	  --clocks clk pclk --hold scan_en=1 rst_n=1 presetn=1
 

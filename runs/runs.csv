@@ -14,3 +14,10 @@ top-cts-r8,swe_top,f7efd2d,clock tree,-110.0,-1660,-20.6,n/a,not run,6912,18.4,H
 top-grt-r8,swe_top,f7efd2d,global route (stopped),not reached,not reached,not reached,6636 gcells / 13505 tracks after 10 of 30 iterations (20001 after 5),not run,6912,18.4,stopped at iteration 10; horizontal overflow at x 250-350 um where the eastern TSV channels cross the keep-out
 top-cts-r9,swe_top,f7efd2d,clock tree,-110.0,-1661,-20.6,n/a,not run,6902,18.4,pclk in four regions delayed to 397-416 ps; 5077 hold buffers; every port register within 47 ps of its clock's mean at SS and FF
 top-grt-r9,swe_top,f7efd2d,global route (stopped),not reached,not reached,not reached,not reported (overflow in every round),not run,6902,18.4,M6/M7 reserve 0.10; router took the rule off three clock root nets in turn (GRT-0273); stopped after 27 min
+slice-grt-r2,swe_slice,367cc1b (working tree),global route (stopped),-17.7 (tree),-47.1 (tree),8.8 (tree; FF),overflow after 30 rounds,not run,7646 (tree; with SRAMs),47,outline 157.68 x 105.3; reserve M2 45% M3 30% M4-M5 20%; 4158 hold cells at the tree; stopped in the second set of rounds
+top-place-r4,swe_top,367cc1b (working tree),global placement (failed),not reached,not reached,not reached,n/a,not run,n/a,n/a,RSZ-2008 in timing-driven placement on a port buffer; TSV pin sites 1.536 x 0.384 um
+top-place-r5,swe_top,367cc1b (working tree),detailed placement,not reported,not reported,not reported,n/a,not run,7058 (top cells),n/a,placement not timing-driven; 191 spare groups 5.09% 14.5 um; TSV pins packed in bands at their parts' edges
+top-cts-r10,swe_top,367cc1b (working tree),clock tree,-0.9,-0.9,-3.8,n/a,not run,n/a,n/a,slice pins 382-386 ps; registers 588 ps (view from the placed slice); 1963 hold buffers
+top-grt-r10,swe_top,367cc1b (working tree),global route (stopped),not reached,not reached,not reached,overflow (stopped in round 3),not run,n/a,n/a,TSV pins packed in 14 um bands; stopped
+top-place-r6,swe_top,367cc1b (working tree),detailed placement,not reported,not reported,not reported,n/a,not run,7013 (top cells),n/a,TSV pin sites 3.072 x 0.768 um; 192 spare groups 5.15% 14.3 um; views from the slice's tree database
+top-cts-r11,swe_top,367cc1b (working tree),clock tree,-0.3,-0.3,-1.4,n/a,not run,n/a,n/a,slice pins 382-386 ps; register target 587 ps; 1772 hold buffers

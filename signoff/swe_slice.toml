@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow/swe_slice/results/asap7/swe_slice/base/1_2_yosys.v"
-odb = "build/flow/swe_slice/results/asap7/swe_slice/base/6_final.odb"
-gds = "build/flow/swe_slice/results/asap7/swe_slice/base/6_final.gds"
+odb = "build/flow/swe_slice/results/asap7/swe_slice/eco/6_final.odb"
+gds = "build/flow/swe_slice/results/asap7/swe_slice/eco/6_final.gds"
 
 [[mode]]
 name = "func"

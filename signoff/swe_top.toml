@@ -19,7 +19,7 @@ sdc = ["constraints/swe_top_shift.sdc"]
 [[macro]]
 name = "swe_slice"
 lef = "build/flow/abstract/swe_slice.lef"
-gds = "build/flow/swe_slice/results/asap7/swe_slice/base/6_final.gds"
+gds = "build/flow/swe_slice/results/asap7/swe_slice/eco/6_final.gds"
 lib = { slow = "build/flow/abstract/swe_slice_slow.lib", typical = "build/flow/abstract/swe_slice_typical.lib", fast = "build/flow/abstract/swe_slice_fast.lib" }
 
 [[macro]]

@@ -38,6 +38,7 @@ package swe_bench_pkg;
   localparam int REVIEW_HELD_WINDOW = 3;  // a line filled while the snoop waits behind a hold
   localparam int REVIEW_HIT_RATE = 4;     // every snoop hits an open line of one slice
   localparam int REVIEW_WAITING = 5;      // victims of swaps that wait in intake or just left it
+  localparam int REVIEW_FULL_TABLE = 6;   // victims of swaps that wait for a free slot
 
   localparam int PLAN_OPEN_FIRST = 1;
   localparam int PLAN_OPEN_AGAIN = 2;
@@ -348,6 +349,11 @@ package swe_bench_pkg;
     function void release_location(logic [15:0] location);
       if (location_use.exists(location) && location_use[location] > 1) location_use[location]--;
       else location_use.delete(location);
+    endfunction
+
+    function void discard_upcoming();
+      foreach (upcoming[k]) release_location(upcoming[k].die_loc);
+      upcoming.delete();
     endfunction
 
     function int open_swaps();

@@ -548,6 +548,18 @@ module swe_tb;
     if (u_snoop.pressure_taken < 900) fail($sformatf("only %0d snoops in the single-slice bursts", u_snoop.pressure_taken));
   endtask
 
+  function automatic int previous_slots();
+    int count = 0;
+    for (int i = 0; i < SLICES; i++) count += u_snoop.slots_covered(i);
+    return count;
+  endfunction
+
+  // Every slot open and a swap waiting in each slice
+  function automatic bit tables_full();
+    foreach (boards[i]) if (boards[i].open_swaps() <= SLOTS) return 0;
+    return 1;
+  endfunction
+
   function automatic int queue_positions();
     int count = 0;
     foreach (u_snoop.queue_covered[i, k]) count += u_snoop.queue_covered[i][k];
@@ -1011,6 +1023,30 @@ module swe_tb;
     if (u_snoop.waiting_victims < 5 || u_snoop.waiting_victims_again < 5 || u_snoop.previous_victims < 5 ||
         u_snoop.left_victims_again < 5)
       fail("too few invalidations of victims that wait in intake or have just left it");
+
+    // victims of swaps that wait for a free slot, until each slot has held the swap allocated before one
+    settings.swap_gap_percent = 100;
+    settings.swap_gap_low = 20;
+    settings.swap_gap_high = 20;
+    settings.die_latency_low = 366;
+    settings.die_latency_high = 366;
+    settings.review_case = REVIEW_FULL_TABLE;
+    // Drop the swaps drawn for the last stage, since they can share addresses and a collision
+    // would bunch the fills.
+    foreach (boards[i]) boards[i].discard_upcoming();
+    l3_traffic <= 1'b1;
+    snoop_traffic <= 1'b1;
+    // Swaps 22 cycles apart fill every table before the first line returns, so its slots free
+    // one at a time and in the same order each round. L3 then offers without gaps, so a swap
+    // waits for every slot that frees.
+    for (int k = 0; k < 1000 && !tables_full(); k++) @(posedge clk);
+    settings.swap_gap_percent = 0;
+    for (int k = 0; k < 3000 && previous_slots() < SLICES * SLOTS; k++) @(posedge clk);
+    drain(3000);
+    $display("slots that held the swap allocated before a swap waiting for a slot, probed after its invalidation: %0d of %0d",
+             previous_slots(), SLICES * SLOTS);
+    if (previous_slots() < SLICES * SLOTS)
+      fail($sformatf("only %0d slots held the swap allocated before an invalidated waiting swap", previous_slots()));
 
     // errors in beat 1 alone, with the fill bypassing staging
     settings.snoop_mode = SNOOP_RANDOM;

@@ -96,6 +96,7 @@ module swe_tb_snoop
   int waiting_victims = 0;          // invalidations answered by the victim of a swap waiting in intake
   int waiting_victims_again = 0;    // later snoops of it while the swap still waits
   int previous_victims = 0;         // victims of the swap allocated before it, answered outbound after that
+  int previous_slots [SLICES][32];  // those victims by slot, probed with the table full through the invalidation
   int left_victims_again = 0;       // second snoops of a victim whose swap was the last to leave intake
 
   initial begin
@@ -115,6 +116,7 @@ module swe_tb_snoop
     foreach (queue_covered[i, k]) queue_covered[i][k] = 0;
     foreach (window_victims[k]) window_victims[k] = 0;
     foreach (last_match[k]) last_match[k] = 0;
+    foreach (previous_slots[i, s]) previous_slots[i][s] = 0;
     req_valid = 1'b0;
     req_addr = '0;
     req_op = 1'b0;
@@ -565,10 +567,43 @@ module swe_tb_snoop
     return 1;
   endfunction
 
+  // With every slot open, the newest swap waits in intake until a fill ends, and the swap
+  // allocated before it holds the slot that freed last. Its victim is invalidated and the victim
+  // of that swap probed in the next cycle, while no slot can free, for each slot once.
+  function automatic bit plan_full_table(int slice);
+    slice_board board = boards[slice];
+    swap_record newest;
+    swap_record previous;
+    int holders = 0;
+    if (board.history.size() < 2) return 0;
+    newest = board.history[board.history.size() - 1];
+    previous = board.history[board.history.size() - 2];
+    if (newest.planned || newest.sent != NEVER || newest.taken + 1 >= cycle) return 0;
+    if (previous.planned || previous.tag < 0 || previous.filled != NEVER) return 0;
+    if (previous_slots[slice][previous.tag] > 0) return 0;
+    foreach (board.history[k]) begin
+      if (board.history[k] == newest || board.history[k].filled != NEVER) continue;
+      if (board.history[k].due < cycle + 3) return 0;
+      holders++;
+    end
+    if (holders < settings.slots || !cycles_free(cycle + 2, cycle + 3)) return 0;
+    plan(cycle + 2, newest.victim_addr, 1'b1, PLAN_WAITING_FIRST, "invalidation of a victim waiting for a slot", newest);
+    plan(cycle + 3, previous.victim_addr, 1'b0, PLAN_PREVIOUS, "probe of the victim allocated before it", previous);
+    slice_busy[slice] = cycle + 5;
+    return 1;
+  endfunction
+
+  function automatic int slots_covered(int slice);
+    int count = 0;
+    for (int s = 0; s < settings.slots; s++) if (previous_slots[slice][s] > 0) count++;
+    return count;
+  endfunction
+
   function automatic bit plan_on(int slice, int kind);
     slice_board board = boards[slice];
     if (settings.review_case == REVIEW_HELD_WINDOW) return plan_held_window(slice);
     if (settings.review_case == REVIEW_WAITING) return plan_waiting(slice);
+    if (settings.review_case == REVIEW_FULL_TABLE) return plan_full_table(slice);
     foreach (board.history[k]) begin
       swap_record swap = board.history[k];
       if (swap.planned || swap.filled != NEVER || swap.sent == NEVER || swap.returned != NEVER) continue;
@@ -669,13 +704,34 @@ module swe_tb_snoop
         if (state == SNOOP_OUTBOUND && snoop.source == target && target.sent > match) waiting_victims++;
       PLAN_WAITING_AGAIN:
         if (target.victim_invalidated < match && target.sent > match) waiting_victims_again++;
-      PLAN_PREVIOUS:
+      PLAN_PREVIOUS: begin
         if (state != SNOOP_MISS && snoop.source == target && target.next_on_slot == null) previous_victims++;
+        if (state == SNOOP_OUTBOUND && snoop.source == target && target.tag >= 0 && follower_waited(target, match))
+          previous_slots[snoop.slice][target.tag]++;
+      end
       PLAN_LEFT_AGAIN:
         if (target.victim_invalidated < match && target.sent < match && newest_in(snoop.slice, target, match))
           left_victims_again++;
       default: ;
     endcase
+  endfunction
+
+  // The swap taken next after this one had its victim invalidated before the match cycle, and
+  // every slot stayed open through the cycle after that invalidation.
+  function automatic bit follower_waited(swap_record swap, longint match);
+    slice_board board = boards[swap.slice];
+    swap_record follower = null;
+    longint invalidated;
+    int holders = 0;
+    foreach (board.history[k])
+      if (board.history[k] == swap && k + 1 < board.history.size()) follower = board.history[k + 1];
+    if (follower == null || follower.victim_invalidated >= match) return 0;
+    invalidated = follower.victim_invalidated;
+    foreach (board.history[k])
+      if (board.history[k].taken < follower.taken && board.history[k].open_in(follower.taken) &&
+          board.history[k].filled > invalidated + 1)
+        holders++;
+    return holders >= settings.slots;
   endfunction
 
   // No swap of the slice was taken after this one before the match cycle.

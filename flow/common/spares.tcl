@@ -112,6 +112,10 @@ set rows [expr {int(ceil([um [$core dy]] / $pitch))}]
 set width [expr {[um [$core dx]] / $columns}]
 set height [expr {[um [$core dy]] / $rows}]
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+# A placement blockage, such as the top's TSV keep-out, takes no group either.
+foreach blockage [$block getBlockages] {
+  lappend macros [$blockage getBBox]
+}
 set squares [dict create]
 foreach point $cells {
   lassign $point x y
@@ -261,10 +265,11 @@ foreach spare $spare_flops {
 }
 
 # CHAIN FILE
-# The chains are traced again from their ports, through any buffer that repair added.
+# The chains are traced again from their ports, through any buffer that repair added. At
+# the top a link between distant flops runs through more than eight repeaters.
 proc next_in_chain {net} {
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
     set buffered {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
@@ -289,9 +294,12 @@ proc next_in_chain {net} {
   return {}
 }
 
+# At the top, the chains below SCAN_CHAIN_FIRST run through the slices and hold no flop
+# of this level.
+set first_chain [expr {[info exists ::env(SCAN_CHAIN_FIRST)] ? $::env(SCAN_CHAIN_FIRST) : 0}]
 set records {}
 set stitched 0
-for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+for {set chain $first_chain} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
   lassign [next_in_chain [[$block findBTerm "scan_in\[$chain\]"] getNet]] kind next
   set order {}
   while {$kind eq "flop"} {

@@ -29,10 +29,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# 52% of the core holds the SRAMs and the synthesized cells plus a fifth for scan,
-# tree and repair. The margins keep the rails off the die edge.
-export DIE_AREA  = 0 0 151.2 99.36
-export CORE_AREA = 0.54 1.08 150.66 98.28
+# The core is sized so that the routed slice holds 52% at most: the SRAMs and the
+# synthesized cells, plus scan, the tree and the hold cells at the SRAM pins, came to
+# 8,179 um2 at global route (slice-grt-r1). The margins keep the rails off the die edge.
+export DIE_AREA  = 0 0 157.68 105.3
+export CORE_AREA = 0.54 1.08 157.14 104.22
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export POST_FLOORPLAN_TCL   = $(COMMON_DIR)/scan_swap.tcl

@@ -42,6 +42,10 @@ export MAX_ROUTING_LAYER = M7
 # relieve and only slows global placement.
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
+# Timing-driven placement stopped in its first virtual repair with RSZ-2008 ("buffering
+# pin input3541/Y: wire step options empty") on a port buffer once the TSV pins stood in
+# columns (top-place-r4). The repair after placement buffers the long nets instead.
+export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/channels.tcl
 export SCAN_CHAINS = clk:8 pclk:2
 export SCAN_CHAIN_FIRST = 48
@@ -53,11 +57,20 @@ export IO_PLACER_V = M5
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/port_registers.tcl
 export SKIP_REPORT_METRICS = 1
 
+# SPARE CELLS
+# The top's hold repair after the tree adds about a fifth to its cell area, and the
+# spares must still hold 2% of it when routed. The register block is the denser part.
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/spares.tcl
+export SPARE_DENSE_CELLS     = u_apb_regs/*
+export SPARE_AREA_PCT        = 3.0
+export SCAN_CHAIN_SPARE_FILE = $(WORK_HOME)/scan_chains_spares.json
+
 # CLOCK TREE
 # The slices' clock pins get a trunk built by script, and the tree builder takes only the
 # top's registers, in eight regions hung on that trunk. It repairs no clock net, because
 # that would buffer the trunk again. Port budgets count from the built tree, so timing
-# repair waits until the SDC has been read again after it.
+# repair waits until the SDC has been read again after it. The roots get no double-spacing
+# rule, since global routing spent its rounds taking that rule off them (top-grt-r9).
 export COMMON_FLOW_DIR = $(COMMON_DIR)
 export TIMING_SDC_FILE = $(SDC_FILE)
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
@@ -65,7 +78,7 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree_repair.tcl
 export CLOCK_WIRE_LAYER = M5
 export CTS_ARGS = -sink_clustering_enable \
                   -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
-                  -root_buf BUFx12_ASAP7_75t_L
+                  -root_buf BUFx12_ASAP7_75t_L -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5
 

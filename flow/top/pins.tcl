@@ -62,7 +62,15 @@ set field_y0 [ord::dbu_to_microns [$keepout yMin]]
 set field_y1 [ord::dbu_to_microns [$keepout yMax]]
 set field_ym [expr {($field_y0 + $field_y1) / 2.0}]
 set part [expr {($field_x1 - $field_x0) / 4.0}]
-define_pin_shape_pattern -layer M7 -x_step 0.384 -y_step 0.384 \
+# The pins stand in columns 3.072 um (48 M7 tracks) apart and rows 0.768 um (12 M6
+# tracks) apart. A channel's 610 pins then need most of the sites in its part (about 25
+# free columns of 33 rows, between the M7 straps), so they spread over the part, and its
+# wires come down into the field on the M7 tracks between the columns from above and
+# below it. With sites every 0.384 um the placer packed each channel into a band about
+# 14 um wide at the edge of its part nearest its registers (top-place-r5), and with
+# columns 0.384 um apart the pins took most of M7 over the field, so that wires could
+# only enter it on M6 from the east (top-grt-r8); global routing overflowed both times.
+define_pin_shape_pattern -layer M7 -x_step 3.072 -y_step 0.768 \
   -region [list $field_x0 $field_y0 $field_x1 $field_y1] -size {0.064 0.064} -pin_keepout 0.128
 for {set index 0} {$index < 8} {incr index} {
   set names {}
