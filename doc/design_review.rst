@@ -189,3 +189,32 @@ last column.
      - The status is valid on beat 1 only, and L3 uses neither beat before it
        takes beat 1.
      - ``+test=review`` (already handled)
+
+Findings from layout
+--------------------
+
+The first full pass of the top through global routing gave one more case, a
+fault of the floorplan rather than of the logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 30 17
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-17
+     - Every wire of the TSV channels of slices 2, 3, 6 and 7 (4 x 610) and
+       their snoop, scan and status nets cross the TSV field's east edge
+       from the east, and over the slices M6 is the only horizontal layer:
+       about 2,800 wires against about 3,600 usable M6 tracks over the whole
+       die height there, so global routing overflows (22,548 tracks) within
+       60 um of the spine.
+     - high
+     - None yet. Candidates: fewer M6 straps in the top's grid, no router
+       reserve on M6 and M7, and pins in the field placed so that the
+       eastern channels fan out north and south before the edge. The plan
+       lists it as an open item.
+     - top-grt-r11 (open)

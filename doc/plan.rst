@@ -823,6 +823,11 @@ Open items
   with a hitting snoop in every cycle needs 1.5 accesses a cycle. Reads go
   first, and that slice's swaps fall to 114 per kcycle in the bench. The
   requirements fix the macro, so the item stays open.
+- The cut at the TSV field's east edge (DR-17). About 2,800 wires from the
+  four eastern slices and their channels cross it, and M6, the only
+  horizontal layer over the slices, has about 3,600 usable tracks across the
+  whole die height there. Global routing of the top overflows within 60 um
+  of the spine (top-grt-r11), so the top is not yet routed.
 
 RTL freeze
 ~~~~~~~~~~

@@ -21,3 +21,4 @@ top-cts-r10,swe_top,367cc1b (working tree),clock tree,-0.9,-0.9,-3.8,n/a,not run
 top-grt-r10,swe_top,367cc1b (working tree),global route (stopped),not reached,not reached,not reached,overflow (stopped in round 3),not run,n/a,n/a,TSV pins packed in 14 um bands; stopped
 top-place-r6,swe_top,367cc1b (working tree),detailed placement,not reported,not reported,not reported,n/a,not run,7013 (top cells),n/a,TSV pin sites 3.072 x 0.768 um; 192 spare groups 5.15% 14.3 um; views from the slice's tree database
 top-cts-r11,swe_top,367cc1b (working tree),clock tree,-0.3,-0.3,-1.4,n/a,not run,n/a,n/a,slice pins 382-386 ps; register target 587 ps; 1772 hold buffers
+top-grt-r11,swe_top,5718ff1,global route (stopped),not reached,not reached,not reached,22548 tracks after 2 rounds (separate session; 14615 on M6),not run,n/a,n/a,horizontal overflow x 270-420 um where the eastern channels enter the field; flow stage stopped after 9 of 30 rounds

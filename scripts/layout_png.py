@@ -1,5 +1,8 @@
 # Draws a placed or routed database as a small PNG: macros, standard cells by kind, blockages and pins.
-# Usage: openroad -python -exit scripts/layout_png.py DATABASE.odb OUTPUT.png [WIDTH_PIXELS]
+# With a global router's congestion report (global_route -congestion_report_file), every gcell
+# that it lists as overflowing is drawn on top in magenta.
+# Usage: openroad -python -exit scripts/layout_png.py DATABASE.odb OUTPUT.png [WIDTH_PIXELS] [CONGESTION.rpt]
+import re
 import struct
 import sys
 import zlib
@@ -18,7 +21,10 @@ COLOURS = {
     "physical": (205, 205, 205),
     "blockage": (255, 200, 200),
     "pin": (0, 0, 0),
+    "overflow": (230, 0, 200),
 }
+
+GCELL = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)")
 
 
 def kind_of(inst):
@@ -53,6 +59,7 @@ def write_png(path, width, height, rows):
 def main():
     database, output = sys.argv[1], sys.argv[2]
     width = int(sys.argv[3]) if len(sys.argv) > 3 else 800
+    congestion = sys.argv[4] if len(sys.argv) > 4 else None
     db = odb.dbDatabase.create()
     odb.read_db(db, database)
     block = db.getChip().getBlock()
@@ -85,6 +92,16 @@ def main():
         for pin in bterm.getBPins():
             for box in pin.getBoxes():
                 fill(box, COLOURS["pin"])
+    if congestion:
+        with open(congestion) as report:
+            boxes = GCELL.findall(report.read())
+        if not boxes:
+            sys.exit(f"layout_png: no gcell in {congestion}")
+        units = block.getDbUnitsPerMicron()
+        for box in boxes:
+            x0, y0, x1, y1 = (int(round(float(value) * units)) for value in box)
+            fill(odb.Rect(x0, y0, x1, y1), COLOURS["overflow"])
+        print(f"layout_png: {len(boxes)} overflowing gcells from {congestion}")
     write_png(output, width, height, ([channel for pixel in row for channel in pixel] for row in pixels))
     print(f"layout_png: {output} {width} x {height} pixels")
 

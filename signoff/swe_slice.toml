@@ -2,10 +2,15 @@ include = "signoff/swe_slice.limits.toml"
 design = "designs/swe_slice.json"
 patience = 3
 
+# The signed-off slice is the routed one after its timing ECO (variant eco); -D variant=base
+# judges the routed database before the ECO.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/swe_slice/results/asap7/swe_slice/base/1_2_yosys.v"
-odb = "build/flow/swe_slice/results/asap7/swe_slice/eco/6_final.odb"
-gds = "build/flow/swe_slice/results/asap7/swe_slice/eco/6_final.gds"
+odb = "build/flow/swe_slice/results/asap7/swe_slice/$variant/6_final.odb"
+gds = "build/flow/swe_slice/results/asap7/swe_slice/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
