@@ -22,3 +22,4 @@ top-grt-r10,swe_top,367cc1b (working tree),global route (stopped),not reached,no
 top-place-r6,swe_top,367cc1b (working tree),detailed placement,not reported,not reported,not reported,n/a,not run,7013 (top cells),n/a,TSV pin sites 3.072 x 0.768 um; 192 spare groups 5.15% 14.3 um; views from the slice's tree database
 top-cts-r11,swe_top,367cc1b (working tree),clock tree,-0.3,-0.3,-1.4,n/a,not run,n/a,n/a,slice pins 382-386 ps; register target 587 ps; 1772 hold buffers
 top-grt-r11,swe_top,5718ff1,global route (stopped),not reached,not reached,not reached,22548 tracks after 2 rounds (separate session; 14615 on M6),not run,n/a,n/a,horizontal overflow x 270-420 um where the eastern channels enter the field; flow stage stopped after 9 of 30 rounds
+slice-grt-r3,swe_slice,367cc1b (working tree),global route,-16.8,-348.5,-22.1,0,not run,8268 (with SRAMs),51,reserve a quarter of each layer; HB cells freed after routing but repair kept 4; hold TNS -148.4 ps at FF; M3 51%

@@ -5,7 +5,12 @@ import sys
 import odb
 
 UTILIZATION_PCT = 52.0
-UTILIZATION_TOLERANCE_PCT = 6.0
+# At global placement the clock tree, the hold cells at the SRAM pins and the repair after
+# routing are not in yet. From global placement to global route they added 6.3 points of
+# the slice's core (slice-grt-r3: 44.9% to 51.2%), so the placed slice is held to the target
+# with that growth added.
+PLACEMENT_GROWTH_PCT = 6.3
+UTILIZATION_TOLERANCE_PCT = 4.0
 MAX_CHAIN_LENGTH = 1200
 CHANNEL_UM = (10.0, 20.0)
 TOP_ROUTING_LAYER = "M5"
@@ -48,9 +53,11 @@ def check_utilization(block):
             continue
         used += master.getWidth() * master.getHeight()
     percent = 100.0 * used / (core.dx() * core.dy())
-    print(f"utilization {percent:.1f}% of the core, target {UTILIZATION_PCT:.0f}%")
-    if abs(percent - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
-        fail(f"utilization {percent:.1f}% is more than {UTILIZATION_TOLERANCE_PCT:.0f} points from {UTILIZATION_PCT:.0f}%")
+    expected = percent + PLACEMENT_GROWTH_PCT
+    print(f"utilization {percent:.1f}% of the core placed, about {expected:.1f}% once routed, target {UTILIZATION_PCT:.0f}%")
+    if abs(expected - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
+        fail(f"utilization {percent:.1f}% placed, about {expected:.1f}% once routed, is more than "
+             f"{UTILIZATION_TOLERANCE_PCT:.0f} points from {UTILIZATION_PCT:.0f}%")
 
 
 # PIN SIDES
