@@ -235,6 +235,26 @@ foreach site $sites {
 detailed_placement
 check_placement -verbose
 
+# SUPPLIES
+# The grid's global connections were made before the spares existed, and global_connect
+# skips an instance marked dont_touch (ODB-0383), so sign-off found the spares' supply
+# pins on no net (3,082 pins in slice-route-r2). The mark comes off for the connection.
+set touched_spares [lmap inst $spares {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+foreach inst $touched_spares {
+  $inst setDoNotTouch 0
+}
+global_connect
+foreach inst $touched_spares {
+  $inst setDoNotTouch 1
+}
+foreach inst $spares {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      utl::error FLW 945 "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+    }
+  }
+}
+
 # CLOCK AND SCAN
 # A spare flop takes the root clock of the nearest scan flop, and the tree builder puts it
 # on the leaf of its neighbours. It joins the chain just ahead of that flop.

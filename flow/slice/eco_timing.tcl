@@ -102,8 +102,17 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # FILL AND SUPPLY
+# global_connect skips instances marked dont_touch (ODB-0383), such as the spare cells, so
+# the mark comes off for the connection.
 filler_placement $::env(FILL_CELLS)
+set touched [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+foreach inst $touched {
+  $inst setDoNotTouch 0
+}
 global_connect
+foreach inst $touched {
+  $inst setDoNotTouch 1
+}
 check_placement
 
 # TIMING AFTER

@@ -15,42 +15,48 @@ snoop router and an APB4 register block.
 
 ![swe_top global route, run top-grt-r11](runs/img/top_grt_r11.png)
 
+![swe_slice routed, run slice-route-r2](runs/img/slice_route_r2.png)
+
 *`swe_top` after detailed placement (run top-place-r6) with the gcells where
 global routing overflows in magenta (run top-grt-r11): the eight slice copies
 blue, north row mirrored, the TSV keep-out pink with its pins in black, the
-top's flops red and logic green.*
+top's flops red and logic green. Below it, `swe_slice` routed (run
+slice-route-r2): SRAMs blue, flops red, clock buffers yellow, logic green.*
 
 ## Status
 
 The RTL, testbench, models and own checks are in place, and the RTL is
 frozen at commit c7464da (the specification's RTL freeze section says what
-an RTL change needs from now on). `swe_slice` has been placed, given its
-tree and routed globally with no overflow; its detailed routing is the
-slice-route-r2 run below. `swe_top` is placed with its TSV pins spread over
-the field and has a balanced tree, but its global route overflows where the
+an RTL change needs from now on). `swe_slice` has been routed to GDS and has
+had its first whole `signoff` run (slice-route-r2): it fails on setup, hold,
+slew, port skew, one route short, branch coverage at the slice level and the
+spare cells' supply connections, and its drop could not be analysed; each
+miss stands in `signoff/pending` with its figure. Its timing ECO has not yet
+worked (slice-eco-r1). `swe_top` is placed with its TSV pins spread over the
+field and has a balanced tree, but its global route overflows where the
 eastern TSV channels cross the field's east edge (DR-17 in the review table,
-an open item of the plan).
-The design is **not signed off**: no level has had a whole `signoff` run,
-and three open items stand (DR-12 and DR-14 as listed misses in
-`signoff/pending`, DR-17 in the plan). Each figure names the run behind it,
-and `runs/runs.csv` gives the commit of each run.
+an open item of the plan), so it has no routed database, no GDS and no
+whole sign-off run yet, and flat timing has not been run.
+The design is **not signed off**. Open items of the specification: DR-12
+and DR-14 (listed misses in `signoff/pending`) and DR-17. Each figure names
+the run behind it, and `runs/runs.csv` gives the commit of each run.
 
 | target (requirements) | required | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice -16.8 ps setup at SS, -22.1 ps hold at FF at global route; top -0.3 ps setup, -1.4 ps hold at FF after its tree (slice view an estimate) | slice-grt-r3, top-cts-r11 |
+| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice routed: -26.4 ps setup at SS (106 endpoints), -19.3 ps hold at FF (12 endpoints), sign-off's figures; top -0.3 ps setup, -1.4 ps hold at FF after its tree (slice view an estimate) | slice-route-r2 (signoff), top-cts-r11 |
 | setup / hold uncertainty | 28 / 8 ps | in every SDC | signoff early |
 | port budgets L3 / TSV / snoop / APB | 375 / 330 / 515 / 5,000 ps | in the top's SDC, slice budgets derived in the plan | signoff early |
 | swaps per slice | 1 every 2 cycles (500 per kcycle) | 500 (lowest slice); 114 under a snoop hit every cycle on one slice, open | bench workload, `make tb-hit-rate` |
 | snoops | 1 per cycle (1,000 per kcycle) | 1,000 | bench workload |
 | snoop response, uncontended | at most 12 cycles | 11 | bench workload |
 | snoop lookup | one cycle | held by a bench assertion | bench |
-| partition utilization | 52% | 50.0% after the tree (own layout check), 51% at global route (flow) | slice-grt-r2, slice-grt-r3 |
+| partition utilization | 52% | 51% routed (flow), 50.0% after the tree (own layout check) | slice-route-r2, slice-grt-r2 |
 | SLVT share | at most 35% | slice 13.2%, top 15.0% (own layout check) | slice-grt-r2 (tree), top-cts-r12 |
 | top channels | at most 12 um | 6.0 um at most; keep-out 10.0% of the die, centred at 0.333 of its width, no cells and no M1-M5 (own layout check) | top-cts-r12 |
-| static IR drop | 3% per rail (2% slice, 1% top) | not run | |
+| static IR drop | 3% per rail (2% slice, 1% top) | not run: sign-off could not count the spare cells' current (their supply pins were on no net) | slice-route-r2 |
 | spare cells | 2% of area, 20 um | slice 2.29%, 13.5 um farthest; top 4.79%, 14.3 um farthest (own layout check, after the trees) | slice-grt-r2, top-cts-r12 |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | CI function lane |
-| coverage | 90% lines and branches | passes | CI function lane |
+| coverage | 90% lines and branches | passes at the top; 83.7% of branches in the slice's own run | CI function lane, slice-route-r2 |
 
 ## Building and testing
 
@@ -67,10 +73,10 @@ Python 3. `make model` also needs the Debian package `rumur`.
 | `make model` | the two Murphi models (outside CI) |
 | `make slice-place`, `make slice-timing` | the slice flow through global placement, and detailed placement with a timing report |
 | `make slice-cts`, `make slice-grt`, `make slice-route`, `make slice-final` | the slice's clock tree, global and detailed routing, and GDS |
-| `make slice-eco` | the timing ECO on the routed slice, in a variant of its own (`eco`), with its GDS: the slice that sign-off and the top take |
+| `make slice-eco` | the timing ECO on the routed slice, in a variant of its own (`eco`), with its GDS: the slice that sign-off and the top take. It does not work yet: its incremental route has no guides (slice-eco-r1), so `signoff run signoff/swe_slice.toml -D variant=base` judges the routed slice before the ECO |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top flow from the slice's abstract, each stage from the database that the one before saved |
 | `make checks` | the own checks: reset simulation, scan shift, layout, flat timing |
-| `make signoff` | outside CI: both levels from a clean checkout to GDS, a whole `signoff` run on each, and the own checks; it fails if any part fails |
+| `make signoff` | outside CI: both levels from a clean checkout to GDS, a whole `signoff` run on each, and the own checks; it fails if any part fails, and today it fails at the slice's ECO and the top's global route |
 
 Build outputs go to `build/`. `signoff` judges the design. The project's own
 scripts cover only what it does not measure, and `scripts/own_check.sh` runs
