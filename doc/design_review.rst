@@ -213,8 +213,9 @@ fault of the floorplan rather than of the logic.
        die height there, so global routing overflows (22,548 tracks) within
        60 um of the spine.
      - high
-     - None yet. Candidates: fewer M6 straps in the top's grid, no router
-       reserve on M6 and M7, and pins in the field placed so that the
-       eastern channels fan out north and south before the edge. The plan
-       lists it as an open item.
-     - top-grt-r11 (open)
+     - None yet. Fewer M6 straps in the top's grid and no router reserve on
+       M6 and M7 (40% more M6) did not clear it within 25 rounds
+       (top-grt-r12). The remaining candidate is a pin assignment in the
+       field that fans the eastern channels out north and south before the
+       edge. The plan lists it as an open item.
+     - top-grt-r11, top-grt-r12 (open)

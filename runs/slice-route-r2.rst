@@ -43,8 +43,14 @@ What sign-off said (build/signoff/swe_slice, figures in runs/signoff.csv)::
                        slew/func/TT: 112.02 ps (at most 60), u_inbound/g_skid[0].entry_q[204]$_DFF_P_/CLK
     FAIL  routing      rules/Short/M4: 1, in_read_data[250] and inst:u_staging_in/g_bank[3].u_macro
     FAIL  coverage     branches: 83.74 % (at least 90), 206 of 246 covered
-    PASS  lvs, equiv, gatesim, bench, power, parasitics, corners, sdc, constrained,
+    FAIL  mutants      all: 60 % (at least 85), 18 of 30 caught; control: 60 % (at least 70), 12 of 20
+    FAIL  rtl          registers: 18 of 6454 registers' next states differ from the RTL:
+                       u_scheduler.order_tag[1][0], ... ; 4 registers of the final netlist
+                       have no partner: u_scheduler.order_tag[0][5] to [0][8]
+    PASS  lvs, equiv, gatesim, bench, drc, power, parasitics, corners, sdc, constrained,
           exceptions, crossings, structure, size, placement, macros, design, lock
+    SIGNOFF FAIL swe_slice (not signed off): 18 passed; failed: coverage, mutants, rtl,
+          grid, routing, ir, slack, clocks, electrical
 
 Diagnosis.
 
@@ -67,9 +73,17 @@ Diagnosis.
 - 28 of the 2,789 port registers sit more than 30 ps from the mean clock
   arrival, the inbound port registers on the gated skid branches, and one
   skid register's clock pin sees 112 ps of slew at TT.
-- Branch coverage at the slice level is 83.7%: the slice's own run counts
-  each slice's branches, such as the ownership table's write forwarding,
-  which the top-level bench reaches on some slices only.
+- Branch coverage at the slice level is 83.7% and the slice's mutants are
+  caught 18 of 30 and 12 of 20, where the top's run passes both: the slice's
+  own run draws its mutants and counts its branches at the slice, and its
+  uncovered branches include the ownership table's write forwarding. The
+  slice's bench needs the directed cases that the top's bench has.
+- The comparison of the final netlist with the RTL finds 18 registers of the
+  scheduler's order tags whose next states differ, and four tag bits of the
+  netlist without a partner in the RTL. The equivalence of the final netlist
+  with the synthesized one passes, so the difference lies between the RTL and
+  synthesis (the notes on register merging in synthesis are one candidate).
+  The cause is not yet found; it is listed.
 
 Fixes. The spare script now takes the mark off for global_connect and fails
 if a spare's supply pin stays loose (tested on this database: 3,082 loose
@@ -78,6 +92,8 @@ pins, none after). The timing ECO on this database was run next and failed
 the hold cells at the tree (slice-grt-r2) point to the scan stitch and the
 gated branches. All of these need the slice to be run again from detailed
 placement, which is the next pass.
+
+Every miss stands in ``signoff/pending`` under its check with its figure.
 
 Not run: the timing ECO's result (slice-eco-r1 failed), a whole sign-off
 of a corrected slice, flat timing (the top is not routed).

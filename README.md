@@ -29,9 +29,10 @@ The RTL, testbench, models and own checks are in place, and the RTL is
 frozen at commit c7464da (the specification's RTL freeze section says what
 an RTL change needs from now on). `swe_slice` has been routed to GDS and has
 had its first whole `signoff` run (slice-route-r2): it fails on setup, hold,
-slew, port skew, one route short, branch coverage at the slice level and the
-spare cells' supply connections, and its drop could not be analysed; each
-miss stands in `signoff/pending` with its figure. Its timing ECO has not yet
+slew, port skew, one route short, branch coverage and mutants at the slice
+level, 18 scheduler registers against the RTL, and the spare cells' supply
+connections, and its drop could not be analysed; each miss stands in
+`signoff/pending` with its figure. Its timing ECO has not yet
 worked (slice-eco-r1). `swe_top` is placed with its TSV pins spread over the
 field and has a balanced tree, but its global route overflows where the
 eastern TSV channels cross the field's east edge (DR-17 in the review table,
