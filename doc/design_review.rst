@@ -214,7 +214,7 @@ fault of the floorplan rather than of the logic.
        60 um of the spine.
      - high
      - None yet. Fewer M6 straps in the top's grid and no router reserve on
-       M6 and M7 (40% more M6) did not clear it within 25 rounds
+       M6 and M7 (40% more M6) did not clear it within 28 rounds
        (top-grt-r12). The remaining candidate is a pin assignment in the
        field that fans the eastern channels out north and south before the
        edge. The plan lists it as an open item.

@@ -1,4 +1,4 @@
-top-place-r7, top-cts-r12 and top-grt-r12: more of M6 for the cut (not ended)
+top-place-r7, top-cts-r12 and top-grt-r12: more of M6 for the cut (stopped)
 =============================================================================
 
 The top from its floorplan again, with the M6 straps of its grid 21.6 um
@@ -16,13 +16,13 @@ What the tools said::
     M6         Horizontal    3107859       3107859          0.00%
     M7         Vertical      4646400       4646400          0.00%
     [INFO GRT-0101] Running extra iterations to remove overflow.
-    [INFO GRT-0102] Start extra iteration 25/30
+    [INFO GRT-0102] Start extra iteration 28/30
 
 Diagnosis. M6 now offers 3.11 million gcell tracks to the router, against
 2.22 million in top-grt-r11 (+40%), and M7 4.65 million (+14%). The router
-still found overflow after its first pass and was in its 25th round, about
-90 minutes in and four minutes a round, when this stop landed; the run had not
-ended, so there is no congestion report and no database. More capacity alone
+still found overflow after its first pass and was in its 28th round, about
+100 minutes in and four minutes a round, when it was stopped for this stop to
+land, so there is no congestion report and no database. More capacity alone
 did not let the router's rounds clear the cut quickly; the candidate that
 remains is a pin assignment in the field that spreads the eastern channels'
 wires north and south before they reach the edge.
