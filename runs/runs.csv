@@ -26,3 +26,4 @@ slice-grt-r3,swe_slice,367cc1b (working tree),global route,-16.8,-348.5,-22.1,0,
 slice-route-r2,swe_slice,5718ff1,detailed route and GDS; whole sign-off,-26.4,-1342.1,-19.3,1 DRT short (M4 at a staging macro pin),1 (signoff routing),8268 (with SRAMs),51,64 passes in 2 h 51 min; sign-off FAIL: coverage mutants rtl grid routing ir slack clocks electrical; 18 checks pass
 slice-eco-r1,swe_slice,ffca3f5,timing ECO (stopped),-26.4 (before),-1342.1 (before),-19.3 (before),n/a,682743 in the ECO's detailed route,n/a,n/a,no guides for the incremental route; stopped at 40% of the first pass
 top-grt-r12,swe_top,3c05160,global route (stopped),not reached,not reached,not reached,overflow in every round through 28 of 30,not run,n/a,n/a,M6 straps 21.6 um apart and no M6/M7 reserve; placement and tree as top-place-r6 and top-cts-r11 (-0.3 ps setup; -1.4 ps hold at FF)
+slice-grt-r4,swe_slice,354fb91 (working tree),global route,-0.4,-0.4,-2.7,0,not run,7877 (with SRAMs),49,scan chains along clock branches: tree hold cells 2079 (4158 in slice-grt-r3); spares joined to the supply nets; M3 44%

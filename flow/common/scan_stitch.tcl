@@ -2,11 +2,8 @@ set block [ord::get_db_block]
 set max_length 1200
 set band [expr {2 * [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]}]
 
-proc by_x {flops} {
-  set keyed [lmap flop $flops {list $flop [[$flop getBBox] xMin]}]
-  return [lmap item [lsort -integer -index 1 $keyed] {lindex $item 0}]
-}
-
+# A boustrophedon through flops: bands of the given height, west to east in the first,
+# back in the next.
 proc snake {flops band downwards} {
   set keyed {}
   foreach flop $flops {
@@ -24,6 +21,46 @@ proc snake {flops band downwards} {
     lappend ordered {*}[lmap item $in_band {lindex $item 0}]
     set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
   }
+  return $ordered
+}
+
+# The clock net that a flop's clock pin sits on before the tree: the root or one gate's
+# output. Flops on one such net share a branch of the tree.
+proc branch_of {flop} {
+  return [[[$flop findITerm CLK] getNet] getName]
+}
+
+# Flops in branch order: branches by the x of their centre, and each branch as one snake
+# whose bands are as high as its flops are sparse, so that a chain steps from one gated
+# branch to another only where a branch ends.
+proc branch_order {flops row_band} {
+  set branches {}
+  foreach flop $flops {
+    dict lappend branches [branch_of $flop] $flop
+  }
+  set keyed {}
+  dict for {name members} $branches {
+    set xs {}
+    set ys {}
+    foreach flop $members {
+      set box [$flop getBBox]
+      lappend xs [ord::dbu_to_microns [$box xMin]]
+      lappend ys [ord::dbu_to_microns [$box yMin]]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1.0}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1.0}]
+    set band [expr {max($row_band, sqrt($width * $height / [llength $members]))}]
+    set centre [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0}]
+    lappend keyed [list $name $centre $band]
+  }
+  set ordered {}
+  set downwards 1
+  foreach item [lsort -real -index 1 $keyed] {
+    lassign $item name centre band
+    lappend ordered {*}[snake [dict get $branches $name] $band $downwards]
+    set downwards [expr {!$downwards}]
+  }
+  utl::info FLW 926 "[llength $flops] flops in [dict size $branches] clock branches"
   return $ordered
 }
 
@@ -76,9 +113,10 @@ foreach clock [all_clocks] {
 }
 
 # CHAINS
-# Each clock domain is cut into vertical stripes of equal flop count, one chain a stripe.
-# A chain runs down the west half of its stripe and back up the east half, snaking within
-# bands two rows high, so that both of its ends lie near the north edge with the scan pins.
+# Each clock domain is cut into chains of equal flop count along its branch order, so a
+# chain holds whole clock branches but where it is cut. Chains stitched by location alone
+# stepped between gated branches thousands of times, and the tree's skew between branches
+# (about 28 ps at the fast corner) cost 4,158 hold cells in the slice (slice-grt-r2).
 set records {}
 set chain 0
 foreach entry $::env(SCAN_CHAINS) {
@@ -86,17 +124,14 @@ foreach entry $::env(SCAN_CHAINS) {
   if {![dict exists $domains $clock]} {
     utl::error FLW 923 "no scan flops on clock $clock"
   }
-  set flops [by_x [dict get $domains $clock]]
+  set flops [branch_order [dict get $domains $clock] $band]
   set length [expr {int(ceil([llength $flops] / double($count)))}]
   if {$length > $max_length} {
     utl::error FLW 924 "clock $clock needs chains of $length flops, more than $max_length"
   }
 
   for {set stripe 0} {$stripe < $count} {incr stripe} {
-    set members [lrange $flops [expr {$stripe * $length}] [expr {($stripe + 1) * $length - 1}]]
-    set half [expr {[llength $members] / 2}]
-    set order [concat [snake [lrange $members 0 [expr {$half - 1}]] $band 1] \
-      [snake [lrange $members $half end] $band 0]]
+    set order [lrange $flops [expr {$stripe * $length}] [expr {($stripe + 1) * $length - 1}]]
 
     set previous [port_net $block "scan_in\[$chain\]"]
     foreach flop $order {
