@@ -213,9 +213,12 @@ fault of the floorplan rather than of the logic.
        die height there, so global routing overflows (22,548 tracks) within
        60 um of the spine.
      - high
-     - None yet. Fewer M6 straps in the top's grid and no router reserve on
-       M6 and M7 (40% more M6) did not clear it within 28 rounds
-       (top-grt-r12). The remaining candidate is a pin assignment in the
-       field that fans the eastern channels out north and south before the
-       edge. The plan lists it as an open item.
-     - top-grt-r11, top-grt-r12 (open)
+     - Fewer M6 straps in the top's grid and no router reserve on M6 and M7
+       (40% more M6) did not clear it within 28 rounds (top-grt-r12). The
+       registers of slices 3 and 7 now stand in the channel west of their
+       slice, spread over its height, so their runs cross slices 2 and 6 on
+       M6 at many heights. Each run keeps only its port buffer beside the
+       TSV pin and its driver beside the register, and the third column
+       takes the field's eastern quarter, under its own slice. Two rounds
+       then leave 1,902 tracks of overflow, against 22,548 (top-place-r9).
+     - top-grt-r11, top-grt-r12, top-place-r9, top-grt-r14

@@ -72,7 +72,10 @@ Top
 ~~~
 
 - TSV channels. Every channel has exactly one register stage each way,
-  beside its slice's TSV pins, whatever its distance to the keep-out.
+  beside its slice's TSV pins, whatever its distance to the keep-out. The
+  registers of slices 3 and 7, the eastern column, stand in the 6 um channel
+  on the slice's west side, spread over the slice's height, and their wires
+  reach the field over the slice beside them (DR-17).
 - Snoop router. A skid buffer and input register at the west edge, a route
   register that picks the slice by the line-address hash, one spine
   retiming stage to every slice, per-slice response queues and an in-order
@@ -439,7 +442,8 @@ the keep-out and over the slices on M6 and M7.
   clock and reset entry.
 - Strips: retiming for slices 0 and 1 (north) and 4 and 5 (south), and the
   port buffers of the TSV pins.
-- East end (x 337 to 576): retiming for slices 2, 3, 6 and 7.
+- East end (x 337 to 576): retiming for slices 2 and 6. As built, the
+  retiming for slices 3 and 7 stands in the channel west of those slices.
 
 The TSV pins lie inside the keep-out in four columns of 72.5 um, west to east
 in slice-column order (slices 0 and 4 in the first). North-row channels use
@@ -455,6 +459,23 @@ part, so they spread over it, and its wires come down into the field on the
 M7 tracks between the columns. With sites 0.384 um apart the pins of each
 channel were packed into a band about 14 um wide, and global routing
 overflowed there (top-place-r5, top-grt-r8).
+
+Every wire of the eastern slices' channels must cross the field's east edge
+somewhere, and from registers at the spine edge they all crossed it within
+the spine, where M6 is the only horizontal layer over the field (DR-17). As
+built, the channels therefore reach the field as follows (top-place-r9):
+
+- The registers of slices 3 and 7 stand in the channel west of the slice,
+  spread evenly over its rows. Each TSV run leaves the channel at its
+  register's height and crosses slice 2 or 6 on M6, so the crossing spreads
+  over the slice's 105 um instead of the spine.
+- Each such run has one port buffer beside its TSV pin, just outside the
+  field, and a strong driver at the register. Repeaters in between would have
+  no legal place but the spine, so the run keeps none (4,282 were removed).
+- The third column (slices 2 and 6) takes the eastern quarter of the field,
+  which lies under its slice's west end, and the fourth column the quarter
+  west of that. With the quarters in column order the third column's wires
+  ran up to 190 um along the strips and overflowed them.
 
 Pins
 ~~~~
@@ -502,7 +523,9 @@ The slice's budgets follow from where each port group meets the top:
   placement, so 430 ps.
 - TSV. The slice's TSV pins face the top's retiming registers beside the
   slice, so the path is register to register over a short wire and half the
-  period is a fair split.
+  period is a fair split. In the eastern column the registers stand in the
+  channel beside the slice, up to about 270 um of wire from the farthest
+  pin. That run is checked by flat timing.
 - Snoop and status. The router's spine register for each slice stands beside
   that slice, like the TSV registers, so half the period serves here too.
 - Reset and scan. The top drives each slice's ``rst_n`` from a register
@@ -823,11 +846,13 @@ Open items
   with a hitting snoop in every cycle needs 1.5 accesses a cycle. Reads go
   first, and that slice's swaps fall to 114 per kcycle in the bench. The
   requirements fix the macro, so the item stays open.
-- The cut at the TSV field's east edge (DR-17). About 2,800 wires from the
-  four eastern slices and their channels cross it, and M6, the only
-  horizontal layer over the slices, has about 3,600 usable tracks across the
-  whole die height there. Global routing of the top overflows within 60 um
-  of the spine (top-grt-r11), so the top is not yet routed.
+- The cut at the TSV field's east edge (DR-17). About 2,000 wires from the
+  eastern slices and their channels cross it. With the eastern channel
+  registers in the channel beside their slice, their runs unbuffered, and
+  the third column on the field's eastern quarter, global routing went from
+  22,548 tracks of overflow to 1,014 after ten rounds (top-grt-r14), most
+  of what is left on M7 inside the field over the fourth column's pins. The
+  top is not yet routed in detail.
 
 RTL freeze
 ~~~~~~~~~~

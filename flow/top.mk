@@ -3,8 +3,10 @@ TOP_WORK := $(TOP_REPO)/build/flow/swe_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/swe_top/base
 ABSTRACT_WORK := $(TOP_REPO)/build/flow/abstract
 
-# Four threads, so that the top can run beside the slice flow.
+# Four threads, so that the top can run beside the slice flow. Detailed routing, which
+# repeats at any fixed count, takes eight.
 TOP_THREADS = 4
+TOP_ROUTE_THREADS = 8
 
 # Yosys maps every flop to DFFHQx4, which has no scan twin, and the platform overwrites
 # DONT_USE_CELLS from a configuration file, so the list goes on the command line.
@@ -68,7 +70,7 @@ top-grt:
 
 top-route:
 	test -f $(TOP_RESULTS)/5_1_grt.odb || $(MAKE) --no-print-directory top-grt
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final:
 	test -f $(TOP_RESULTS)/5_route.odb || $(MAKE) --no-print-directory top-route

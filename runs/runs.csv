@@ -26,4 +26,9 @@ slice-grt-r3,swe_slice,367cc1b (working tree),global route,-16.8,-348.5,-22.1,0,
 slice-route-r2,swe_slice,5718ff1,detailed route and GDS; whole sign-off,-26.4,-1342.1,-19.3,1 DRT short (M4 at a staging macro pin),1 (signoff routing),8268 (with SRAMs),51,64 passes in 2 h 51 min; sign-off FAIL: coverage mutants rtl grid routing ir slack clocks electrical; 18 checks pass
 slice-eco-r1,swe_slice,ffca3f5,timing ECO (stopped),-26.4 (before),-1342.1 (before),-19.3 (before),n/a,682743 in the ECO's detailed route,n/a,n/a,no guides for the incremental route; stopped at 40% of the first pass
 top-grt-r12,swe_top,3c05160,global route (stopped),not reached,not reached,not reached,overflow in every round through 28 of 30,not run,n/a,n/a,M6 straps 21.6 um apart and no M6/M7 reserve; placement and tree as top-place-r6 and top-cts-r11 (-0.3 ps setup; -1.4 ps hold at FF)
-slice-grt-r4,swe_slice,354fb91 (working tree),global route,-0.4,-0.4,-2.7,0,not run,7877 (with SRAMs),49,scan chains along clock branches: tree hold cells 2079 (4158 in slice-grt-r3); spares joined to the supply nets; M3 44%
+slice-grt-r4,swe_slice,69d9b46,global route,-0.4,-0.4,-2.7,0,not run,7877 (with SRAMs),49,scan chains along clock branches: tree hold cells 2079 (4158 in slice-grt-r3); spares joined to the supply nets; M3 44%
+top-place-r8,swe_top,69d9b46 (working tree),detailed placement,not reported,not reported,not reported,9737 tracks after 2 rounds (separate session; 5122 on M6),not run,n/a,n/a,eastern channel registers in the channel west of slices 3 and 7; their port buffers and repeaters still in the spine east of the field
+top-place-r9,swe_top,69d9b46 (working tree),detailed placement,not reported,not reported,not reported,1902 tracks after 2 rounds (separate session; 391 on M6),not run,6839 (top cells),n/a,third column on the field's eastern quarter; eastern runs with port buffer and driver only (4282 repeaters removed); chains counted at the spine edge; spares 5.42% 15.3 um
+top-cts-r13,swe_top,69d9b46 (working tree),clock tree,-164.7,-4702.2,-262.1,n/a,not run,n/a,n/a,channel regions caught cells at every channel mouth; their roots legalized to the die edge (969-1030 ps); global route stopped in round 8
+top-cts-r14,swe_top,69d9b46 (working tree),clock tree,-171.2,-929.7,-2.1,n/a,not run,n/a,n/a,channel regions only west of slices 3 and 7 with roots at the channel mouth; 24 regions at 666-693 ps; setup left on snp_req_addr (gates placed 250 um from their port registers); three threads in a separate folder
+slice-eco-r2,swe_slice,69d9b46 (working tree),timing ECO (stopped),-26.4 (before),-1342.1 (before),-19.3 (before),n/a,911 at 50% of the first detailed pass,n/a,n/a,repair estimated +8.1 ps setup +5.2 ps hold; 73 nets rerouted; stopped with its session

@@ -2,6 +2,11 @@ include = "signoff/swe_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# The slice's GDS is the one after its timing ECO; -D slice_variant=base takes the routed
+# slice before it.
+[vars]
+slice_variant = "eco"
+
 [files]
 synth = "build/flow/swe_top/results/asap7/swe_top/base/1_2_yosys.v"
 odb = "build/flow/swe_top/results/asap7/swe_top/base/6_final.odb"
@@ -19,7 +24,7 @@ sdc = ["constraints/swe_top_shift.sdc"]
 [[macro]]
 name = "swe_slice"
 lef = "build/flow/abstract/swe_slice.lef"
-gds = "build/flow/swe_slice/results/asap7/swe_slice/eco/6_final.gds"
+gds = "build/flow/swe_slice/results/asap7/swe_slice/$slice_variant/6_final.gds"
 lib = { slow = "build/flow/abstract/swe_slice_slow.lib", typical = "build/flow/abstract/swe_slice_typical.lib", fast = "build/flow/abstract/swe_slice_fast.lib" }
 
 [[macro]]

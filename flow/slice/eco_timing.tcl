@@ -7,6 +7,7 @@ set ::env(RESULTS_DIR) $eco_dir
 file mkdir $::env(RESULTS_DIR) $::env(REPORTS_DIR)
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+source $::env(COMMON_FLOW_DIR)/corner_timing.tcl
 
 proc extract_corners {} {
   define_process_corner -ext_model_index 0 X
@@ -17,10 +18,92 @@ proc extract_corners {} {
   }
 }
 
-# TIMING AS ROUTED
-extract_corners
-source $::env(COMMON_FLOW_DIR)/corner_timing.tcl
+proc report_slew {report_file} {
+  report_check_types -max_slew -violators > $report_file
+  set report [open $report_file]
+  set misses [regexp -all -line {VIOLATED} [read $report]]
+  close $report
+  return $misses
+}
+
+# Connections of every signal net, to find the nets that the repair changes
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+    lappend names {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Sign-off writes the tree's escaped names (clknet_0_u_fill\/beat_clk) with a plain slash
+# and | as its divider. The copy read here names them as the database does.
+proc signoff_spef {spef copy block} {
+  set escaped {}
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    if {[string first "\\/" [$object getName]] >= 0} {
+      dict set escaped [string map {\\ {}} [$object getName]] 1
+    }
+  }
+  set in [open $spef]
+  set out [open $copy w]
+  while {[gets $in line] >= 0} {
+    if {[string match {\*DIVIDER *} $line]} {
+      set line "*DIVIDER /"
+    } elseif {[regexp {^(\*[0-9]+) (\S+)$} $line -> index name]
+              && [dict exists $escaped [string map {\\ {}} $name]]} {
+      set line "$index [string map {/ \\/} $name]"
+    }
+    puts $out $line
+    if {[string match {\*D_NET *} $line]} {
+      break
+    }
+  }
+  fcopy $in $out
+  close $in
+  close $out
+}
+
+# TIMING AS SIGNED OFF
+# Sign-off's parasitics are read when they belong to this routed database, that is when
+# they are newer and hold exactly one net for each routed net in it.
+set wired 0
+foreach net [$block getNets] {
+  incr wired [expr {[$net getWire] ne "NULL"}]
+}
+set signoff_dir [expr {[info exists ::env(ECO_PARASITICS_DIR)] ? $::env(ECO_PARASITICS_DIR) : ""}]
+set signoff_parasitics [expr {$signoff_dir ne ""}]
+foreach {corner file} {slow SS fast FF} {
+  set spef $signoff_dir/$file.spef
+  if {!$signoff_parasitics || ![file exists $spef] || [file mtime $spef] < [file mtime $routed_dir/6_final.odb]
+      || [exec grep -c {^\*D_NET} $spef] != $wired} {
+    set signoff_parasitics 0
+    break
+  }
+  signoff_spef $spef $::env(RESULTS_DIR)/signoff_$file.spef $block
+  read_spef -corner $corner $::env(RESULTS_DIR)/signoff_$file.spef
+}
+if {$signoff_parasitics} {
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  if {![regexp {Found 0 partially} [sta::redirect_string_end]]} {
+    set signoff_parasitics 0
+  }
+}
+if {$signoff_parasitics} {
+  utl::info FLW 963 "timing as routed from the parasitics in $signoff_dir"
+} else {
+  utl::warn FLW 963 "no sign-off parasitics of this database, extracted again"
+  extract_corners
+}
 report_corner_timing $::env(REPORTS_DIR)/6_eco_before.rpt
+utl::info FLW 964 "[report_slew $::env(REPORTS_DIR)/6_eco_before_slew.rpt] max slew misses as routed"
 
 # LOCK THE ROUTED CELLS
 # Only the cells that the repair adds or resizes may move, so that the rest of the
@@ -37,16 +120,26 @@ foreach inst [$block getInsts] {
 }
 set masters {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set masters [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
 }
+set pins_before [net_pins $block]
 
 # REPAIR
 # The HB delay cells are freed here as in the clock tree's repair. Setup comes first
-# so that the hold buffers are not undone by it.
+# so that the hold buffers are not undone by it, and slew last, so that it also covers
+# the nets that the first two leave long. Nets left alone keep the parasitics read above,
+# and the global router, which takes its routes from the guides kept in the database,
+# gives the others theirs. Such guides need not reach every pin of a net, and a buffer
+# tree built on them stops the run (RSZ-0074), so setup repair does not rebuffer and the
+# slew repair works from Steiner trees.
+set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffering -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+est::set_parasitics_src placement
+repair_design -verbose
 
 # Hold repair can leave endpoints behind (RSZ-0064). Each gets a delay cell of its own
 # in front of the pin.
@@ -63,12 +156,13 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpo
   incr mended
 }
 utl::info FLW 960 "$mended hold endpoints given a delay cell"
+report_corner_timing $::env(REPORTS_DIR)/6_eco_repaired.rpt
 
 # PLACE THE NEW CELLS
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $masters $name] || [lindex [dict get $masters $name] 0] ne [$inst getMaster]} {
     $inst setPlacementStatus PLACED
     lappend changed $inst
   }
@@ -83,34 +177,73 @@ foreach inst [$block getInsts] {
 utl::info FLW 961 "[llength $changed] cells added or resized"
 
 # REROUTE THE TOUCHED NETS
+# A net is rerouted when its pins changed, or when one of its cells moved or took a
+# master whose pins lie elsewhere. A threshold voltage swap keeps the layout of the
+# pins, so its nets keep their wires.
+proc same_pins {old new} {
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    return 0
+  }
+  foreach mterm [$old getMTerms] {
+    set other [$new findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return 0
+    }
+    foreach box [$mterm getBBox] other_box [$other getBBox] {
+      if {[$box xMin] != [$other_box xMin] || [$box yMin] != [$other_box yMin]
+          || [$box xMax] != [$other_box xMax] || [$box yMax] != [$other_box yMax]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 set touched {}
+dict for {name pins} [net_pins $block] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
 foreach inst $changed {
+  set name [$inst getName]
+  if {[dict exists $masters $name]} {
+    lassign [dict get $masters $name] master location orient
+    if {[same_pins $master [$inst getMaster]] && $location eq [$inst getLocation]
+        && $orient eq [$inst getOrient]} {
+      continue
+    }
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
-      lappend touched $net
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
     }
   }
 }
-foreach net $touched {
-  set wire [$net getWire]
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
+utl::info FLW 965 "[dict size $touched] nets to reroute"
+global_route -end_incremental -verbose
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 966 "nets left unrouted after the ECO"
+}
 
 # FILL AND SUPPLY
 # global_connect skips instances marked dont_touch (ODB-0383), such as the spare cells, so
 # the mark comes off for the connection.
 filler_placement $::env(FILL_CELLS)
-set touched [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
-foreach inst $touched {
+set held [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+foreach inst $held {
   $inst setDoNotTouch 0
 }
 global_connect
-foreach inst $touched {
+foreach inst $held {
   $inst setDoNotTouch 1
 }
 check_placement
@@ -118,6 +251,7 @@ check_placement
 # TIMING AFTER
 extract_corners
 report_corner_timing $::env(REPORTS_DIR)/6_eco_after.rpt
+utl::info FLW 967 "[report_slew $::env(REPORTS_DIR)/6_eco_after_slew.rpt] max slew misses after the ECO"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $routed_dir/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

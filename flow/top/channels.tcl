@@ -3,6 +3,13 @@
 # of those pins, and stays fixed from here on. Global placement would otherwise leave it
 # anywhere on the line between the slice pin and its TSV pin, because both of its nets
 # have one pin at each end.
+#
+# The registers of the two eastern slices go to the 6 um channel on their west side
+# instead, spread over the slice's height, the pins nearest the channel in the rows nearest
+# the spine. Their TSV pins lie west of x 403 um, and from registers at the spine edge
+# about 2,000 wires crossed the TSV field's east edge within the spine, where only M6
+# runs over the field (DR-17, top-grt-r11). From the channel, each wire runs west over
+# the slice beside it at the height of its register.
 set block [ord::get_db_block]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
@@ -54,22 +61,26 @@ foreach inst [$block getInsts] {
 for {set index 0} {$index < 8} {incr index} {
   set slice [$block findInst u_slice$index]
   set slice_box [$slice getBBox]
-  if {$index < 4} {
-    set edge [$slice_box yMin]
-    set band_y0 [expr {$edge - $band}]
-    set band_y1 $edge
+  set edge [expr {$index < 4 ? [$slice_box yMin] : [$slice_box yMax]}]
+  if {$index % 4 == 3} {
+    set west_box [[$block findInst u_slice[expr {$index - 1}]] getBBox]
+    set band_x0 [$west_box xMax]
+    set band_x1 [$slice_box xMin]
+    set band_y0 [$slice_box yMin]
+    set band_y1 [$slice_box yMax]
   } else {
-    set edge [$slice_box yMax]
-    set band_y0 $edge
-    set band_y1 [expr {$edge + $band}]
+    set band_x0 [$slice_box xMin]
+    set band_x1 [$slice_box xMax]
+    set band_y0 [expr {$index < 4 ? $edge - $band : $edge}]
+    set band_y1 [expr {$index < 4 ? $edge : $edge + $band}]
   }
 
-  # Rows of the band, nearest the slice first
+  # Rows of the band, nearest the spine edge first
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMin] >= $band_y0 && [$box yMax] <= $band_y1
-        && [$box xMax] > [$slice_box xMin] && [$box xMin] < [$slice_box xMax]} {
+        && [$box xMax] > $band_x0 && [$box xMin] < $band_x1} {
       lappend rows [list $row [expr {min(abs([$box yMin] - $edge), abs([$box yMax] - $edge))}]]
     }
   }
@@ -81,7 +92,7 @@ for {set index 0} {$index < 8} {incr index} {
   set taken {}
   foreach row $rows {
     set box [$row getBBox]
-    lappend cursors [expr {max([$box xMin], [$slice_box xMin])}]
+    lappend cursors [expr {max([$box xMin], $band_x0)}]
     set spans {}
     foreach cell $placed {
       lassign $cell x0 y0 x1 y1
@@ -109,11 +120,15 @@ for {set index 0} {$index < 8} {incr index} {
   set registers [lsort -integer -index 1 $registers]
 
   # Each register takes the row where it lands nearest its pin, a row further out costing
-  # as much as 0.6 um along the row.
+  # as much as 0.6 um along the row. In a channel the registers are spread evenly over
+  # its rows.
+  set count 0
   foreach item $registers {
     lassign $item inst pin_x
+    set target [expr {$index % 4 == 3 ? $count * [llength $rows] / [llength $registers] : 0}]
+    incr count
     set width [[$inst getMaster] getWidth]
-    set wanted [expr {$pin_x - $width / 2}]
+    set wanted [expr {$index % 4 == 3 ? $band_x0 : $pin_x - $width / 2}]
     set best ""
     for {set r 0} {$r < [llength $rows]} {incr r} {
       set row [lindex $rows $r]
@@ -127,10 +142,10 @@ for {set index 0} {$index < 8} {incr index} {
           set x [expr {$origin + (($to - $origin + $site_width - 1) / $site_width) * $site_width}]
         }
       }
-      if {$x + $width > min([$box xMax], [$slice_box xMax])} {
+      if {$x + $width > min([$box xMax], $band_x1)} {
         continue
       }
-      set cost [expr {abs($x - $wanted) + $r * [ord::microns_to_dbu 0.6]}]
+      set cost [expr {abs($x - $wanted) + abs($r - $target) * [ord::microns_to_dbu 0.6]}]
       if {$best eq "" || $cost < [lindex $best 0]} {
         set best [list $cost $r $x]
       }

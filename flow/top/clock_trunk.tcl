@@ -99,6 +99,15 @@ foreach half {west east} pair [list [lrange $column_x 0 1] [lrange $column_x 2 3
 # fed from one buffer at the pclk port, and are delayed to their latest region, so that the
 # port registers at the west edge stay near the mean.
 set spine_axis [expr {([$keepout yMin] + [$keepout yMax]) / 2}]
+set ::spine_y0 [[[$block findInst u_slice4] getBBox] yMax]
+set ::spine_y1 [[[$block findInst u_slice0] getBBox] yMin]
+set ::east_channel_x0 [[[$block findInst u_slice2] getBBox] xMax]
+set ::east_channel_x1 [[[$block findInst u_slice3] getBBox] xMin]
+# The channel registers of the eastern slices stand between two slices, away from the
+# spine, and get regions of their own, rooted at the channel's mouth in the spine. Cells
+# that the placer puts at the mouths of the other channels stay in the spine's regions:
+# with regions of their own, rooted at the die edge, they were clocked 280 ps late
+# (top-cts-r13).
 proc nearest_region {inst column_x spine_axis} {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -109,7 +118,11 @@ proc nearest_region {inst column_x spine_axis} {
       set nearest $column
     }
   }
-  return [list $nearest[expr {$y > $spine_axis ? "north" : "south"}] $x $y]
+  set side [expr {$y > $spine_axis ? "north" : "south"}]
+  if {($y > $::spine_y1 || $y < $::spine_y0) && $x > $::east_channel_x0 && $x < $::east_channel_x1} {
+    append side channel
+  }
+  return [list $nearest$side $x $y]
 }
 
 set apb_port [[$block findBTerm pclk] getBBox]
@@ -139,6 +152,9 @@ foreach {clock net prefix} [list clk $port_net "" pclk $apb_net apb] {
     }
     set x [expr {$x / [llength $iterms]}]
     set y [expr {$y / [llength $iterms]}]
+    if {[string match *channel $region]} {
+      set y [expr {$y > $spine_axis ? $::spine_y1 - 2 * $::row_height : $::spine_y0 + $::row_height}]
+    }
     if {$clock eq "clk"} {
       set feed [$block findNet clkbuf_trunk_registers[string index $region 0]_out]
     } else {

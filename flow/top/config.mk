@@ -55,6 +55,7 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/port_registers.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/tsv_buffers.tcl
 export SKIP_REPORT_METRICS = 1
 
 # SPARE CELLS
@@ -85,3 +86,8 @@ export HOLD_SLACK_MARGIN = 5
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route_report.tcl
+# After five rounds about 1,900 tracks still overflowed, most of them on M7 inside the
+# field over the fourth column's pins, where the router counts each pin's keep-out against
+# the tracks between the pin columns (top-grt-r13). The route is written after ten rounds
+# with what overflow is left, for detailed routing to judge.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion

@@ -49,8 +49,13 @@ set_io_pin_constraint -pin_names $names -region left:$spine_bottom-$spine_top
 
 # TSV PINS
 # The TSV field lands on the keep-out, so the TSV ports are M7 pins over it. Each channel
-# takes the part of the field nearest its slice: north row channels the north half, south
-# row channels the south half, and west to east in slice order.
+# takes a quarter of the field: north row channels the north half, south row channels the
+# south half. The first two columns take the two western quarters. The third column takes
+# the eastern quarter, which lies under its slice's west end, and the fourth the quarter
+# west of that. The fourth column's registers stand in the channel west of its slice, and
+# its wires reach the field over the slice beside it, where from registers at the spine
+# edge the third column's wires ran up to 190 um along the strips beside the field and
+# overflowed them (top-place-r8).
 foreach obstruction [$block getObstructions] {
   if {[[[$obstruction getBBox] getTechLayer] getName] eq "M1"} {
     set keepout [$obstruction getBBox]
@@ -79,7 +84,7 @@ for {set index 0} {$index < 8} {incr index} {
       lappend names [$bterm getName]
     }
   }
-  set column [expr {$index % 4}]
+  set column [lindex {0 1 3 2} [expr {$index % 4}]]
   set x0 [expr {$field_x0 + $column * $part}]
   set x1 [expr {$x0 + $part}]
   if {$index < 4} {

@@ -32,6 +32,19 @@ proc remove_unloaded {net} {
   }
 }
 
+# The registers in the channels between slices count at the spine edge of their row, so
+# that the chains that hold them still run through the spine and end at the west edge. By
+# their own height the top band held only the channel's registers, and its chain ended
+# 490 um east of its scan_out (top-place-r9).
+set ::spine_y0 [[[$block findInst u_slice4] getBBox] yMax]
+set ::spine_y1 [[[$block findInst u_slice0] getBBox] yMin]
+proc by_spine_height {flops} {
+  set keyed [lmap flop $flops {
+    list $flop [expr {min(max([[$flop getBBox] yMin], $::spine_y0), $::spine_y1)}]
+  }]
+  return [lmap item [lsort -integer -index 1 -increasing $keyed] {lindex $item 0}]
+}
+
 # FLOPS BY CLOCK DOMAIN
 set domains {}
 foreach clock [all_clocks] {
@@ -51,7 +64,7 @@ foreach entry $::env(SCAN_CHAINS) {
   if {![dict exists $domains $clock]} {
     utl::error FLW 941 "no scan flops on clock $clock"
   }
-  set flops [by_coordinate [dict get $domains $clock] yMin -increasing]
+  set flops [by_spine_height [dict get $domains $clock]]
   set length [expr {int(ceil([llength $flops] / double($count)))}]
   if {$length > $max_length} {
     utl::error FLW 942 "clock $clock needs chains of $length flops, more than $max_length"

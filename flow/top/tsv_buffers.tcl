@@ -1,0 +1,135 @@
+# EASTERN TSV RUNS
+# The registers of the eastern channels stand in the channel west of their slice
+# (flow/top/channels.tcl), and each runs to its TSV pin over the slice beside it. Global
+# placement left the port buffers and the repeaters of those nets in the spine east of the
+# TSV field, between the two ends, so that their wires entered the field from the east on
+# M6 after all (about 950 cells, top-place-r8). Each port buffer therefore goes beside its
+# TSV pin, just outside the field, the repeaters are removed, and the inverters of the run
+# go beside its register.
+# The run between them is driven by a BUFx12f or an INVx11 and kept from further
+# buffering, because a repeater on it has no legal place except the spine.
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set strong_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set strong_inverter [[ord::get_db] findMaster INVx11_ASAP7_75t_R]
+
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M1"} {
+    set keepout [$obstruction getBBox]
+  }
+}
+
+# The buffers and inverters between a TSV port and its register, port side first
+proc tsv_run {bterm} {
+  set cells {}
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[lsearch -exact $cells $inst] >= 0} {
+        continue
+      }
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        return [list $cells $inst]
+      }
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        set next $inst
+      }
+    }
+    if {$next eq ""} {
+      return [list $cells ""]
+    }
+    lappend cells $next
+    set far ""
+    foreach iterm [$next getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne $net} {
+        set far [$iterm getNet]
+      }
+    }
+    set net $far
+  }
+  return [list $cells ""]
+}
+
+proc place_beside {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+array set width {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(tsv_\w+)\[\d+\]$} [$bterm getName] -> base]} {
+    incr width($base)
+  }
+}
+
+set moved 0
+set removed 0
+set runs 0
+foreach index {3 7} {
+  set channel_x0 [[[$block findInst u_slice[expr {$index - 1}]] getBBox] xMax]
+  set channel_x1 [[[$block findInst u_slice$index] getBBox] xMin]
+  if {$index < 4} {
+    set strip_y [expr {[$keepout yMax] + $row_height}]
+  } else {
+    set strip_y [expr {[$keepout yMin] - 2 * $row_height}]
+  }
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(tsv_\w+)\[(\d+)\]$} [$bterm getName] -> base bit]} {
+      continue
+    }
+    if {$bit / ($width($base) / 8) != $index} {
+      continue
+    }
+    lassign [tsv_run $bterm] cells register
+    if {$register eq "" || [llength $cells] == 0} {
+      continue
+    }
+    set register_box [$register getBBox]
+    if {[$register_box xMin] < $channel_x0 || [$register_box xMax] > $channel_x1} {
+      continue
+    }
+
+    # Repeaters go, since none has a place between the ends. Inverters stay for the
+    # polarity.
+    set repeaters [lmap inst [lrange $cells 1 end] {
+      expr {[string match INV* [[$inst getMaster] getName]] ? [continue] : [$inst getName]}
+    }]
+    if {[llength $repeaters] > 0} {
+      remove_buffers {*}$repeaters
+      incr removed [llength $repeaters]
+      lassign [tsv_run $bterm] cells register
+    }
+
+    # Port buffer at the pin, the rest at the register
+    set pin_x [[$bterm getBBox] xCenter]
+    place_beside [lindex $cells 0] $pin_x $strip_y
+    foreach inst [lrange $cells 1 end] {
+      place_beside $inst $channel_x0 [$register_box yMin]
+    }
+    incr moved [llength $cells]
+
+    # Driver of the long run
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driver [lindex $cells 0]
+    } elseif {[llength $cells] > 1} {
+      set driver [lindex $cells 1]
+    } else {
+      set load [[lindex $cells 0] findITerm A]
+      set name tsv_run_$runs
+      insert_buffer -buffer_cell [get_lib_cells */BUFx12f_ASAP7_75t_R] -load_pins [list [sta::dbITerm_to_sta_pin $load]] -buffer_name $name -net_name ${name}_net
+      set driver [$block findInst $name]
+      place_beside $driver $channel_x0 [$register_box yMin]
+      incr moved
+    }
+    set strong [expr {[string match INV* [[$driver getMaster] getName]] ? $strong_inverter : $strong_buffer}]
+    if {[$driver getMaster] ne $strong} {
+      $driver swapMaster $strong
+    }
+    set run_net [[$driver findITerm Y] getNet]
+    set_dont_touch [get_nets [$run_net getName]]
+    incr runs
+  }
+}
+utl::info FLW 990 "eastern TSV runs: $runs, $removed repeaters removed, $moved cells placed at their ends"

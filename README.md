@@ -74,7 +74,7 @@ Python 3. `make model` also needs the Debian package `rumur`.
 | `make model` | the two Murphi models (outside CI) |
 | `make slice-place`, `make slice-timing` | the slice flow through global placement, and detailed placement with a timing report |
 | `make slice-cts`, `make slice-grt`, `make slice-route`, `make slice-final` | the slice's clock tree, global and detailed routing, and GDS |
-| `make slice-eco` | the timing ECO on the routed slice, in a variant of its own (`eco`), with its GDS: the slice that sign-off and the top take. It does not work yet: its incremental route has no guides (slice-eco-r1), so `signoff run signoff/swe_slice.toml -D variant=base` judges the routed slice before the ECO |
+| `make slice-eco` | the timing ECO on the routed slice, in a variant of its own (`eco`), with its GDS: the slice that sign-off and the top take. It has not yet run to its end (slice-eco-r2: its detailed route's first pass takes about an hour), so `signoff run signoff/swe_slice.toml -D variant=base` judges the routed slice before the ECO |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top flow from the slice's abstract, each stage from the database that the one before saved |
 | `make checks` | the own checks: reset simulation, scan shift, layout, flat timing |
 | `make signoff` | outside CI: both levels from a clean checkout to GDS, a whole `signoff` run on each, and the own checks; it fails if any part fails, and today it fails at the slice's ECO and the top's global route |
