@@ -32,3 +32,6 @@ top-place-r9,swe_top,69d9b46 (working tree),detailed placement,not reported,not 
 top-cts-r13,swe_top,69d9b46 (working tree),clock tree,-164.7,-4702.2,-262.1,n/a,not run,n/a,n/a,channel regions caught cells at every channel mouth; their roots legalized to the die edge (969-1030 ps); global route stopped in round 8
 top-cts-r14,swe_top,69d9b46 (working tree),clock tree,-171.2,-929.7,-2.1,n/a,not run,n/a,n/a,channel regions only west of slices 3 and 7 with roots at the channel mouth; 24 regions at 666-693 ps; setup left on snp_req_addr (gates placed 250 um from their port registers); three threads in a separate folder
 slice-eco-r2,swe_slice,69d9b46 (working tree),timing ECO (stopped),-26.4 (before),-1342.1 (before),-19.3 (before),n/a,911 at 50% of the first detailed pass,n/a,n/a,repair estimated +8.1 ps setup +5.2 ps hold; 73 nets rerouted; stopped with its session
+slice-eco-r3,swe_slice,22c0f70,timing ECO (stopped),-10.4 (before),-21.0 (before),-0.2 (before),n/a,1307944 at 80% of the first detailed pass,n/a,n/a,repair estimated +12.0 ps setup +5.3 ps hold with 10 cells; router rerouted the whole slice over its wires; stopped
+slice-route-r3,swe_slice,22c0f70,detailed route and GDS; whole sign-off,-10.4,-21.0,-0.2,0 (63 passes in 3 h 20 min),0 (signoff routing),7877 (with SRAMs),49,sign-off: slack 4 setup and 1 hold endpoint; 16 slew pins; grid routing ir now pass
+top-grt-r14,swe_top,22c0f70,global route (10 rounds; repair after it not finished),not reached,not reached,not reached,1014 tracks (486 on M7; 115 on M6),not run,n/a,n/a,overflow in the field and strips at the fourth column pins (x 247-284 um); top-grt-r13 on the tree of top-cts-r13 stopped in round 8 with 1912 after round 5

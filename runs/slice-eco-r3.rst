@@ -1,5 +1,5 @@
-slice-eco-r2: the timing ECO with the router's state kept (stopped)
-===================================================================
+slice-eco-r2 and slice-eco-r3: the timing ECO with the router's state kept (stopped)
+====================================================================================
 
 The scripted timing ECO (``flow/slice/eco_timing.tcl``) again on the routed
 slice of slice-route-r2, three threads, in a work folder of its own. Changes
@@ -44,3 +44,35 @@ ended, without a database, when the session that ran it stopped.
 Not checked: the router's later passes and final count, extraction after the
 ECO, the ECO's GDS and sign-off. The ECO has since to be run on the slice of
 slice-route-r3.
+
+slice-eco-r3: the same ECO on the slice of slice-route-r3 (stopped)
+-------------------------------------------------------------------
+
+``make slice-eco`` on the routed slice of slice-route-r3, eight threads. The
+sign-off parasitics were older than the database, so the ECO extracted its
+own::
+
+    slow setup: worst slack -10.4, total negative slack -21.0      (as routed)
+    fast hold: worst slack -0.2, total negative slack -0.2
+    [INFO FLW-0964] 17 max slew misses as routed
+    [INFO RSZ-0051] Resized 4 instances: 1 up, 0 up match, 0 down, 3 VT
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+    [INFO RSZ-0038] Inserted 3 buffers in 3 nets.
+    slow setup: worst slack 12.0, total negative slack 0.0         (after repair, estimated)
+    fast hold: worst slack 5.3, total negative slack 0.0
+    [INFO FLW-0965] 14 nets to reroute
+    [INFO GRT-0014] Routed nets: 14
+    [INFO DRT-0157] Number of guides:     347832
+        Completing 20% with 0 violations.
+        Completing 30% with 593973 violations.
+        Completing 80% with 1307944 violations.
+
+Diagnosis. The repair needed ten cells, and the incremental global route
+fourteen nets, but the detailed router's first pass reported over a million
+violations once it reached the middle of the slice, as in slice-eco-r1. The
+router read guides for every net of the routed database and routed the
+whole slice again over its existing wires, so the count says nothing about
+the fourteen nets. The run was stopped. The next attempt follows the
+closing notes of the sign-off help: destroy every signal wire, keep the
+guides, and route the slice again from them, or make the untouched nets'
+wiring fixed before the router runs.

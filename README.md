@@ -13,51 +13,55 @@ built as one hardened partition, `swe_slice` (16 swap slots, 12 SRAMs),
 placed eight times, and the top level `swe_top` with the TSV retiming, the
 snoop router and an APB4 register block.
 
-![swe_top global route, run top-grt-r11](runs/img/top_grt_r11.png)
+![swe_top global route, run top-grt-r14](runs/img/top_grt_r14.png)
 
-![swe_slice routed, run slice-route-r2](runs/img/slice_route_r2.png)
+![swe_slice routed, run slice-route-r3](runs/img/slice_route_r3.png)
 
-*`swe_top` after detailed placement (run top-place-r6) with the gcells where
-global routing overflows in magenta (run top-grt-r11): the eight slice copies
+*`swe_top` after its tree (run top-cts-r14) with the gcells where global
+routing still overflows in magenta (run top-grt-r14): the eight slice copies
 blue, north row mirrored, the TSV keep-out pink with its pins in black, the
-top's flops red and logic green. Below it, `swe_slice` routed (run
-slice-route-r2): SRAMs blue, flops red, clock buffers yellow, logic green.*
+top's flops red and logic green, the eastern channel registers in the
+channels west of slices 3 and 7. Below it, `swe_slice` routed (run
+slice-route-r3): SRAMs blue, flops red, clock buffers yellow, logic green.*
 
 ## Status
 
 The RTL, testbench, models and own checks are in place, and the RTL is
 frozen at commit c7464da (the specification's RTL freeze section says what
-an RTL change needs from now on). `swe_slice` has been routed to GDS and has
-had its first whole `signoff` run (slice-route-r2): it fails on setup, hold,
-slew, port skew, one route short, branch coverage and mutants at the slice
-level, 18 scheduler registers against the RTL, and the spare cells' supply
-connections, and its drop could not be analysed; each miss stands in
-`signoff/pending` with its figure. Its timing ECO has not yet
-worked (slice-eco-r1). `swe_top` is placed with its TSV pins spread over the
-field and has a balanced tree, but its global route overflows where the
-eastern TSV channels cross the field's east edge (DR-17 in the review table,
-an open item of the plan), so it has no routed database, no GDS and no
-whole sign-off run yet, and flat timing has not been run.
+an RTL change needs from now on). `swe_slice` has been routed to GDS a
+second time, with its scan chains along the clock branches and its spare
+cells on the supply nets (slice-route-r3), and has had a whole `signoff`
+run on that database: setup misses by 10.4 ps on 4 endpoints, hold by
+0.2 ps on one, 16 pins in the scheduler are just over the slew limit, and
+port skew, branch coverage, mutants and 18 scheduler registers against the
+RTL stand as before; routing, the grid and static IR drop now pass. Each
+miss stands in `signoff/pending` with its figure. Its timing ECO does not
+work yet (slice-eco-r3). `swe_top` is placed with the eastern TSV registers
+in the channels beside their slices (DR-17), has a balanced tree within
+2.1 ps of hold and 171 ps short of setup on the snoop inputs (top-cts-r14),
+and its global route leaves 1,014 tracks of overflow at the fourth column's
+TSV pins (top-grt-r14), down from 22,548. It has no detailed route, no GDS
+and no whole sign-off run yet, and flat timing has not been run.
 The design is **not signed off**. Open items of the specification: DR-12
 and DR-14 (listed misses in `signoff/pending`) and DR-17. Each figure names
 the run behind it, and `runs/runs.csv` gives the commit of each run.
 
 | target (requirements) | required | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice routed: -26.4 ps setup at SS (106 endpoints), -19.3 ps hold at FF (12 endpoints), sign-off's figures; top -0.3 ps setup, -1.4 ps hold at FF after its tree (slice view an estimate) | slice-route-r2 (signoff), top-cts-r11 |
+| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice routed: -10.4 ps setup at SS (4 endpoints), -0.2 ps hold at FF (1 endpoint), sign-off's figures; top -171 ps setup (snoop inputs), -2.1 ps hold at FF after its tree (slice view an estimate) | slice-route-r3 (signoff), top-cts-r14 |
 | setup / hold uncertainty | 28 / 8 ps | in every SDC | signoff early |
 | port budgets L3 / TSV / snoop / APB | 375 / 330 / 515 / 5,000 ps | in the top's SDC, slice budgets derived in the plan | signoff early |
 | swaps per slice | 1 every 2 cycles (500 per kcycle) | 500 (lowest slice); 114 under a snoop hit every cycle on one slice, open | bench workload, `make tb-hit-rate` |
 | snoops | 1 per cycle (1,000 per kcycle) | 1,000 | bench workload |
 | snoop response, uncontended | at most 12 cycles | 11 | bench workload |
 | snoop lookup | one cycle | held by a bench assertion | bench |
-| partition utilization | 52% | 51% routed (flow), 50.0% after the tree (own layout check) | slice-route-r2, slice-grt-r2 |
+| partition utilization | 52% | 49% routed (flow) | slice-route-r3 |
 | SLVT share | at most 35% | slice 13.2%, top 15.0% (own layout check) | slice-grt-r2 (tree), top-cts-r12 |
 | top channels | at most 12 um | 6.0 um at most; keep-out 10.0% of the die, centred at 0.333 of its width, no cells and no M1-M5 (own layout check) | top-cts-r12 |
-| static IR drop | 3% per rail (2% slice, 1% top) | not run: sign-off could not count the spare cells' current (their supply pins were on no net) | slice-route-r2 |
-| spare cells | 2% of area, 20 um | slice 2.29%, 13.5 um farthest; top 4.79%, 14.3 um farthest (own layout check, after the trees) | slice-grt-r2, top-cts-r12 |
+| static IR drop | 3% per rail (2% slice, 1% top) | slice passes sign-off's drop check; top not run | slice-route-r3 (signoff) |
+| spare cells | 2% of area, 20 um | slice 2.60%, 13.9 um farthest; top 5.42%, 15.3 um farthest (spare script at detailed placement); slice 2.29%, 13.5 um and top 4.79%, 14.3 um by the own layout check after the earlier trees | slice-grt-r4, top-place-r9; slice-grt-r2, top-cts-r12 |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | CI function lane |
-| coverage | 90% lines and branches | passes at the top; 83.7% of branches in the slice's own run | CI function lane, slice-route-r2 |
+| coverage | 90% lines and branches | passes at the top; 83.7% of branches in the slice's own run | CI function lane, slice-route-r3 (signoff) |
 
 ## Building and testing
 
@@ -74,10 +78,10 @@ Python 3. `make model` also needs the Debian package `rumur`.
 | `make model` | the two Murphi models (outside CI) |
 | `make slice-place`, `make slice-timing` | the slice flow through global placement, and detailed placement with a timing report |
 | `make slice-cts`, `make slice-grt`, `make slice-route`, `make slice-final` | the slice's clock tree, global and detailed routing, and GDS |
-| `make slice-eco` | the timing ECO on the routed slice, in a variant of its own (`eco`), with its GDS: the slice that sign-off and the top take. It has not yet run to its end (slice-eco-r2: its detailed route's first pass takes about an hour), so `signoff run signoff/swe_slice.toml -D variant=base` judges the routed slice before the ECO |
+| `make slice-eco` | the timing ECO on the routed slice, in a variant of its own (`eco`), with its GDS: the slice that sign-off and the top take. It does not work yet: its detailed route routes the whole slice again over its wires (slice-eco-r3), so `signoff run signoff/swe_slice.toml -D variant=base` judges the routed slice before the ECO |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top flow from the slice's abstract, each stage from the database that the one before saved |
 | `make checks` | the own checks: reset simulation, scan shift, layout, flat timing |
-| `make signoff` | outside CI: both levels from a clean checkout to GDS, a whole `signoff` run on each, and the own checks; it fails if any part fails, and today it fails at the slice's ECO and the top's global route |
+| `make signoff` | outside CI: both levels from a clean checkout to GDS, a whole `signoff` run on each, and the own checks; it fails if any part fails, and today it fails at the slice's ECO; the top's detailed route has not yet been run |
 
 Build outputs go to `build/`. `signoff` judges the design. The project's own
 scripts cover only what it does not measure, and `scripts/own_check.sh` runs
