@@ -30,9 +30,13 @@ What sign-off said (build/signoff/swe_slice, figures in runs/signoff.csv)::
                        u_inbound/g_skid[1].entry_q[193]$_DFF_P_/SI; 1 of 13649 endpoints miss
     OPEN  electrical   slew/func/SS: 16 pins over; worst u_scheduler/_2115_/A2 0.3237 ns (at most 0.32)
     OPEN  coverage     branches: 83.74 % (at least 90), 206 of 246 covered
-    FAIL  grid, routing, ir   nothing fails under the pending rows: remove the rows
-    PASS  lvs, equiv, gatesim, bench, power, parasitics, corners, crossings, structure,
-          size, placement, macros, design, lock
+    FAIL  grid, routing, ir, clocks   nothing fails under the pending rows: remove the rows
+    PASS  lvs, equiv, gatesim, bench, drc, power, parasitics, corners, crossings, sdc,
+          constrained, exceptions, structure, size, placement, macros, design, lock
+    OPEN  mutants      all: 60 %, 18 of 30 caught; control: 60 %, 12 of 20
+    OPEN  rtl          registers: 18 of 6453 registers' next states differ from the RTL
+    SIGNOFF FAIL swe_slice (not signed off): 18 passed; failed: grid, routing, ir, clocks;
+          open: coverage, mutants, rtl, slack, electrical
 
 Diagnosis.
 
@@ -42,7 +46,8 @@ Diagnosis.
   left are the same ones, from the intake's header register into the slot
   table, short by 10 ps on 4 endpoints.
 - The spare cells now sit on the supply nets, so the grid check passes and
-  the drop analysis runs and passes. Detailed routing ended without
+  the drop analysis runs and passes. Port skew and the clock pins' slew pass
+  too, with the tree built on the new chains. Detailed routing ended without
   violations this time, though it spent passes 49 to 63 on a single M4
   short and took 3 h 20 min.
 - 16 pins in the scheduler are at most 7 ps over the slew limit.
@@ -52,5 +57,8 @@ Diagnosis.
 Fixes. The rows of the checks that now pass left ``signoff/pending``, and
 the rows of the others carry the new figures. The timing ECO that would
 close the last 10 ps did not run to its end (slice-eco-r3).
+
+The own scan shift simulation passes on this database: six chains of 1,063
+to 1,080 flops with the spares, no mismatch in 1,280 cycles.
 
 Not run: the timing ECO's result, flat timing (the top is not routed).

@@ -33,8 +33,8 @@ second time, with its scan chains along the clock branches and its spare
 cells on the supply nets (slice-route-r3), and has had a whole `signoff`
 run on that database: setup misses by 10.4 ps on 4 endpoints, hold by
 0.2 ps on one, 16 pins in the scheduler are just over the slew limit, and
-port skew, branch coverage, mutants and 18 scheduler registers against the
-RTL stand as before; routing, the grid and static IR drop now pass. Each
+branch coverage, mutants and 18 scheduler registers against the RTL stand
+as before; routing, the grid, port skew and static IR drop now pass. Each
 miss stands in `signoff/pending` with its figure. Its timing ECO does not
 work yet (slice-eco-r3). `swe_top` is placed with the eastern TSV registers
 in the channels beside their slices (DR-17), has a balanced tree within
