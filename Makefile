@@ -45,6 +45,8 @@ open-items: tb-build
 	  $(MAKE) --no-print-directory tb-held-window
 	scripts/own_check.sh hit_load_swaps_per_kcycle --miss "FIGURE hit_load_swaps_per_kcycle" \
 	  $(MAKE) --no-print-directory tb-hit-rate
+	scripts/own_check.sh full_table_beats --miss "FIGURE full_table_beats" \
+	  $(MAKE) --no-print-directory tb-full-table
 
 # SIGN-OFF, EARLY
 early-slice: slice-place

@@ -33,7 +33,8 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=slice"
     ],
     "timescale": "1ns/1ps"
   },

@@ -826,11 +826,17 @@ run                 content
                     inbound lines, ``l3_invalidate``, a snoop in a slot's last
                     matchable cycle with the slot reused, and an uncorrectable
                     beat 1 behind a bypassed beat 0
+``slice``           the slice's own sign-off run: each behaviour of slice 0 in
+                    turn with every slice busy (errors with withheld credits
+                    and stalled fills, requests on open swaps, a snoop to
+                    slice 0 every cycle, held invalidations with full
+                    queues, lines in and after their window, a core reset);
+                    each phase fails if it did not reach its behaviour
 ==================  =========================================================
 
-Two more runs show the open items below. They fail while the items stand, and
-CI reports them as listed misses: ``make tb-held-window`` and ``make
-tb-hit-rate``.
+Three more runs show the open items below. They fail while the items stand,
+and CI reports them as listed misses: ``make tb-held-window``, ``make
+tb-hit-rate`` and ``make tb-full-table``.
 
 Open items
 ~~~~~~~~~~
@@ -853,6 +859,12 @@ Open items
   22,548 tracks of overflow to 1,014 after ten rounds (top-grt-r14), most
   of what is left on M7 inside the field over the fourth column's pins. The
   top is not yet routed in detail.
+- Beat 1 against a full slot table. The interface specification keeps a
+  swap's beat 1 waiting with ``l3_req_ready`` low while every slot is held,
+  but the intake takes it at once, and the swap's command leaves once a slot
+  frees. The bench finds 10 such swaps on slice 0 at a die latency
+  of 52 cycles (slice-bench-r1). L3 treats the victim as handed over at beat
+  0, so no outcome changes, but the RTL or the specification must change.
 
 RTL freeze
 ~~~~~~~~~~

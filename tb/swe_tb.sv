@@ -1073,6 +1073,232 @@ module swe_tb;
       fail("too few lines with errors in beat 1 alone filled through the bypass");
   endtask
 
+  // Phases of one run start from the workload's settings.
+  function automatic void default_settings();
+    settings = new();
+    settings.slots = SLOTS;
+    settings.die_latency_low = WORKLOAD_LATENCY;
+    settings.die_latency_high = WORKLOAD_LATENCY;
+  endfunction
+
+  function automatic int slice_lines(int slice, logic [1:0] status);
+    int count = 0;
+    foreach (boards[slice].event_status[k]) if (boards[slice].event_status[k] == status) count++;
+    return count;
+  endfunction
+
+  // The slice's own sign-off run: each path of slice 0 in turn, with every slice busy.
+  task automatic test_slice();
+    int statuses [4];
+    int starved;
+    int stalled;
+    int queued = 0;
+    int beyond;
+    wait_release();
+
+    // errors with withheld credits, then with stalled fills
+    settings.single_percent = 20;
+    settings.double_percent = 10;
+    settings.triple_percent = 4;
+    settings.rx_error_percent = 8;
+    settings.victim_error_percent = 10;
+    settings.die_latency_low = 16;
+    settings.die_latency_high = 40;
+    settings.credit_delay_low = 20;
+    settings.credit_delay_high = 40;
+    settings.snoop_percent = 50;
+    l3_traffic <= 1'b1;
+    snoop_traffic <= 1'b1;
+    repeat (500) @(posedge clk);
+    settings.credit_delay_low = 9;
+    settings.credit_delay_high = 16;
+    settings.fill_ready_percent = 70;
+    settings.fill_stall_longest = 8;
+    settings.beat_gap_percent = 20;
+    settings.swap_gap_percent = 10;
+    settings.swap_gap_low = 1;
+    settings.swap_gap_high = 6;
+    repeat (500) @(posedge clk);
+    drain(3000);
+    for (int k = 0; k < 4; k++) statuses[k] = slice_lines(0, 2'(k));
+    starved = g_slice[0].u_die.held_credit_cycles;
+    stalled = g_slice[0].u_l3.stall_cycles;
+    $display("slice 0: lines clean %0d, corrected %0d, poisoned %0d, way invalid %0d; %0d cycles out of credits, %0d with a fill beat held back",
+             statuses[0], statuses[1], statuses[2], statuses[3], starved, stalled);
+    for (int k = 1; k < 4; k++) if (statuses[k] < 5) fail($sformatf("slice 0 filled only %0d lines with status %0d", statuses[k], k));
+    if (starved < 50 || stalled < 100) fail("slice 0 was too seldom out of credits or held back by L3");
+    pclk_cycles(5);
+    for (int kind = 0; kind < 3; kind++) u_apb.check_count(0, kind);
+
+    // requests on open lines, then every snoop to slice 0
+    default_settings();
+    settings.reuse_percent = 45;
+    settings.die_latency_low = 16;
+    settings.die_latency_high = 44;
+    settings.credit_delay_low = 3;
+    settings.credit_delay_high = 8;
+    settings.fill_ready_percent = 90;
+    settings.fill_stall_longest = 3;
+    settings.snoop_hit_every = 1;
+    settings.snoop_invalidate_percent = 0;
+    l3_traffic <= 1'b1;
+    snoop_traffic <= 1'b1;
+    repeat (600) @(posedge clk);
+    settings.reuse_percent = 0;
+    settings.fill_ready_percent = 100;
+    settings.die_latency_high = 30;
+    settings.snoop_mode = SNOOP_PRESSURE;
+    settings.pressure_slice = 0;
+    repeat (300) @(posedge clk);
+    drain(3000);
+    $display("slice 0: %0d requests met an open swap, %0d snoops taken while it had them all", boards[0].collisions_waited,
+             u_snoop.pressure_taken);
+    if (boards[0].collisions_waited < 5) fail($sformatf("only %0d requests met an open swap on slice 0", boards[0].collisions_waited));
+    if (u_snoop.pressure_taken < 250) fail($sformatf("only %0d snoops in the slice 0 burst", u_snoop.pressure_taken));
+
+    // held invalidations, then full snoop queues behind them
+    default_settings();
+    settings.held_every = 97;
+    settings.fill_start_percent = 3;
+    settings.fill_ready_percent = 85;
+    settings.fill_stall_longest = 4;
+    settings.snoop_invalidate_percent = 25;
+    settings.invalidate_inbound = 1;
+    l3_traffic <= 1'b1;
+    snoop_traffic <= 1'b1;
+    repeat (800) @(posedge clk);
+    default_settings();
+    settings.die_latency_low = 50;
+    settings.die_latency_high = 64;
+    settings.snoop_mode = SNOOP_QUEUE;
+    for (int k = 0; k < 1200 && u_snoop.queue_rounds < 12; k++) @(posedge clk);
+    drain(3000);
+    foreach (u_snoop.queue_covered[0][k]) queued += u_snoop.queue_covered[0][k];
+    $display("held invalidations %0d, snp_req_ready low %0d cycles; %0d queue rounds, %0d on slice 0", u_snoop.held_answers,
+             u_snoop.backpressure_cycles, u_snoop.queue_rounds, queued);
+    if (u_snoop.held_answers < 5 || u_snoop.backpressure_cycles == 0) fail("too few held invalidations");
+    if (queued == 0) fail("no snoop queue of slice 0 filled behind a held invalidation");
+
+    // invalidated victims and inbound lines, in and after their slots
+    default_settings();
+    settings.die_latency_low = 24;
+    settings.die_latency_high = 40;
+    settings.swap_gap_percent = 30;
+    settings.swap_gap_low = 1;
+    settings.swap_gap_high = 8;
+    settings.snoop_mode = SNOOP_SCRIPT;
+    settings.review_case = REVIEW_LINES;
+    l3_traffic <= 1'b1;
+    snoop_traffic <= 1'b1;
+    repeat (1200) @(posedge clk);
+    drain(3000);
+    $display("invalidated victims %0d open and %0d after the fill, inbound lines %0d after the fill started and %0d held",
+             u_snoop.open_victims, u_snoop.window_victims[1] + u_snoop.window_victims[2] + u_snoop.window_victims[3] +
+             u_snoop.window_victims[4], u_snoop.started_fills, u_snoop.held_fills);
+    if (u_snoop.open_victims < 5 || u_snoop.started_fills < 3 || u_snoop.held_fills < 2)
+      fail("too few invalidations of open victims and inbound lines");
+
+    // snoops in the last cycle of a slot and of its window, with every slot in use
+    default_settings();
+    settings.die_latency_low = 24;
+    settings.die_latency_high = 30;
+    settings.snoop_mode = SNOOP_SCRIPT;
+    settings.review_case = REVIEW_LAST_MATCH;
+    l3_traffic <= 1'b1;
+    snoop_traffic <= 1'b1;
+    repeat (800) @(posedge clk);
+    drain(3000);
+    $display("snoops in the last cycle of a slot %0d, of a window %0d", u_snoop.last_match[0], u_snoop.last_match[1]);
+    if (u_snoop.last_match[0] < 5 || u_snoop.last_match[1] < 5) fail("too few snoops in the last cycle of a slot or window");
+
+    // lines in their window, probed behind an invalidation of a line that no swap holds or of
+    // the same line as a newer swap's victim
+    default_settings();
+    settings.die_latency_low = 24;
+    settings.die_latency_high = 40;
+    settings.swap_gap_percent = 30;
+    settings.swap_gap_low = 1;
+    settings.swap_gap_high = 8;
+    settings.snoop_mode = SNOOP_SCRIPT;
+    settings.review_case = REVIEW_NEIGHBOUR;
+    settings.reuse_percent = 40;
+    l3_traffic <= 1'b1;
+    snoop_traffic <= 1'b1;
+    repeat (800) @(posedge clk);
+    drain(3000);
+    $display("lines answered in their window behind an invalidation of another line: hit %0d, victim %0d",
+             u_snoop.neighbour_probes[0], u_snoop.neighbour_probes[1]);
+    $display("filled lines invalidated as a newer swap's victim %0d, then answered filled %0d", u_snoop.successor_first,
+             u_snoop.successor_probes);
+    if (u_snoop.neighbour_probes[0] < 10 || u_snoop.neighbour_probes[1] < 10)
+      fail("too few probes of lines in their window behind an invalidation of another line");
+    if (u_snoop.successor_probes < 5) fail("too few probes of filled lines behind an invalidation of a newer victim");
+
+    // sparse swaps, so that snoops also find a slice's newest line after its window
+    default_settings();
+    settings.exact_latency = 1;
+    settings.fill_start_percent = 40;
+    settings.swap_gap_percent = 100;
+    settings.swap_gap_low = 24;
+    settings.swap_gap_high = 70;
+    settings.snoop_percent = 30;
+    settings.snoop_hit_every = 2;
+    beyond = 0;
+    for (int k = FILLED_WINDOW + 1; k < 8; k++) beyond -= u_snoop.after_fill[k];
+    l3_traffic <= 1'b1;
+    snoop_traffic <= 1'b1;
+    repeat (800) @(posedge clk);
+    drain(3000);
+    for (int k = FILLED_WINDOW + 1; k < 8; k++) beyond += u_snoop.after_fill[k];
+    $display("uncontended snoops on a hit line 0 to 7 cycles after its fill:%s", counts_text(u_snoop.after_fill));
+    if (beyond == 0) fail("no uncontended snoop of sparse swaps matched after a window");
+
+    // core reset while every channel sends, then the counts
+    default_settings();
+    settings.single_percent = 10;
+    settings.double_percent = 5;
+    settings.fill_ready_percent = 95;
+    settings.fill_stall_longest = 2;
+    l3_traffic <= 1'b1;
+    snoop_traffic <= 1'b1;
+    repeat (200) @(posedge clk);
+    while (tsv_tx_valid != '1) @(posedge clk);
+    settings.flush_ack_delay = 30;
+    settings.flush_noise = 1;
+    core_reset(20);
+    wait_release();
+    repeat (300) @(posedge clk);
+    drain(3000);
+    pclk_cycles(5);
+    for (int kind = 0; kind < 3; kind++) u_apb.check_count(0, kind);
+    if (flushes != 2) fail($sformatf("%0d flushes seen, 2 expected", flushes));
+  endtask
+
+  // Listed miss of the specification: with every slot held, beat 1 of the next swap is taken
+  // at once, although l3_req_ready should stay low for it until a slot frees.
+  task automatic test_full_table();
+    swap_record example;
+    longint first_free = NEVER;
+    settings.die_latency_low = 2 * SLOTS + 20;
+    settings.die_latency_high = 2 * SLOTS + 20;
+    l3_traffic <= 1'b1;
+    wait_release();
+    repeat (600) @(posedge clk);
+    drain(3000);
+    $display("FIGURE full_table_beats %0d", g_slice[0].u_l3.full_table_beats);
+    example = g_slice[0].u_l3.full_table_example;
+    if (example != null) begin
+      foreach (g_slice[0].u_l3.full_table_holders[k])
+        if (g_slice[0].u_l3.full_table_holders[k].filled < first_free) first_free = g_slice[0].u_l3.full_table_holders[k].filled;
+      $display("slice 0 swap %0d: beat 0 taken in %0d, beat 1 in %0d, the first of %0d earlier open swaps filled in %0d, command sent in %0d",
+               example.serial, example.taken, example.second_taken, g_slice[0].u_l3.full_table_holders.size(), first_free,
+               example.sent);
+    end
+    if (g_slice[0].u_l3.full_table_beats > 0)
+      fail($sformatf("full_table: beat 1 of %0d swaps on slice 0 taken while every slot was held by an earlier swap",
+                     g_slice[0].u_l3.full_table_beats));
+  endtask
+
   // Listed miss of the specification: a snoop that waits behind a held invalidation while its
   // own line fills and leaves the window is answered miss, with the line in L3.
   task automatic test_held_window();
@@ -1153,6 +1379,8 @@ module swe_tb;
       "review": test_review();
       "held_window": test_held_window();
       "hit_rate": test_hit_rate();
+      "slice": test_slice();
+      "full_table": test_full_table();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", cycle);

@@ -43,6 +43,9 @@ module swe_tb_l3
   int stall_left = 0;
   int fill_beat_index = 0;
   int stall_cycles = 0;
+  int full_table_beats = 0;       // beat 1 taken with no slot free
+  swap_record full_table_example = null;
+  swap_record full_table_holders[$];
   bit was_quiet = 0;
   bit restart = 0;                // a core reset cut the swap on l3_req
   bit stalled = 0;
@@ -202,7 +205,22 @@ module swe_tb_l3
     beat_index = 1;
   endfunction
 
+  // Full slot table: every slot held by an earlier swap through this cycle, so the swap waits
+  // in intake and l3_req_ready should be low for its beat 1. Counted here, judged by the
+  // full_table run.
   function automatic void note_second_beat();
+    slice_board board = boards[SLICE];
+    swap_record holders[$];
+    foreach (board.history[k])
+      if (board.history[k] != current && board.history[k].taken < current.taken && board.history[k].filled > cycle)
+        holders.push_back(board.history[k]);
+    if (holders.size() >= settings.slots) begin
+      full_table_beats++;
+      if (full_table_example == null) begin
+        full_table_example = current;
+        full_table_holders = holders;
+      end
+    end
     current.second_taken = cycle;
     previous = current;
     current = null;

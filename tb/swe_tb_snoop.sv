@@ -98,6 +98,9 @@ module swe_tb_snoop
   int previous_victims = 0;         // victims of the swap allocated before it, answered outbound after that
   int previous_slots [SLICES][32];  // those victims by slot, probed with the table full through the invalidation
   int left_victims_again = 0;       // second snoops of a victim whose swap was the last to leave intake
+  int neighbour_probes [2] = '{0, 0};  // lines answered in their window behind another line's invalidation, hit and victim
+  int successor_first = 0;         // invalidations of a filled line answered by a newer swap's victim
+  int successor_probes = 0;        // later probes of that line answered by the filled line
 
   initial begin
     longint seed = 1;
@@ -593,6 +596,51 @@ module swe_tb_snoop
     return 1;
   endfunction
 
+  // An invalidation of a line that no swap holds, then a probe of a line in its window 1 or 2
+  // cycles after that match. Only the line that answers an invalidation loses its match.
+  function automatic bit plan_neighbour(int slice, swap_record swap);
+    int first_offset = 1 + plan_count % 2;
+    int second_offset = first_offset + 1 + plan_count / 2 % 2;
+    bit victim = plan_count / 4 % 2;
+    longint first = swap.due + 5 + first_offset - MATCH_DELAY;
+    longint second = swap.due + 5 + second_offset - MATCH_DELAY;
+    if (!cycles_free(first, second)) return 0;
+    plan(first, miss_address(slice), 1'b1, PLAN_NEIGHBOUR_FIRST, "invalidation of a line that no swap holds", swap);
+    plan(second, victim ? swap.victim_addr : swap.hit_addr, 1'b0, PLAN_NEIGHBOUR_PROBE,
+         $sformatf("probe of a %s line %0d cycles after its fill, behind an invalidation of another line",
+                   victim ? "victim" : "hit", second_offset), swap);
+    slice_busy[slice] = second + 2;
+    return 1;
+  endfunction
+
+  // A swap whose victim is the hit line of an open swap waits in intake for that fill. An
+  // invalidation of the line in the window after the fill is answered by the newer victim, and
+  // a probe after it by the filled line.
+  function automatic bit plan_successor(int slice);
+    slice_board board = boards[slice];
+    foreach (board.history[k]) begin
+      swap_record later = board.history[k];
+      if (later.planned || later.filled != NEVER) continue;
+      foreach (later.blockers[n]) begin
+        swap_record earlier = later.blockers[n];
+        longint first;
+        longint second;
+        if (earlier.planned || earlier.filled != NEVER || earlier.hit_addr != later.victim_addr) continue;
+        if (earlier.due < cycle + 2 || earlier.due > cycle + 8) continue;
+        first = earlier.due + 5 + 1 + plan_count % 2 - MATCH_DELAY;
+        second = first + 1 + plan_count / 2 % 2;
+        if (!cycles_free(first, second)) return 0;
+        plan(first, later.victim_addr, 1'b1, PLAN_SUCCESSOR_FIRST,
+             "invalidation of a filled line that a newer swap holds as its victim", later);
+        plan(second, earlier.hit_addr, 1'b0, PLAN_SUCCESSOR_PROBE, "probe of a filled line behind that invalidation",
+             earlier);
+        slice_busy[slice] = second + 2;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic int slots_covered(int slice);
     int count = 0;
     for (int s = 0; s < settings.slots; s++) if (previous_slots[slice][s] > 0) count++;
@@ -604,11 +652,16 @@ module swe_tb_snoop
     if (settings.review_case == REVIEW_HELD_WINDOW) return plan_held_window(slice);
     if (settings.review_case == REVIEW_WAITING) return plan_waiting(slice);
     if (settings.review_case == REVIEW_FULL_TABLE) return plan_full_table(slice);
+    if (settings.review_case == REVIEW_NEIGHBOUR && plan_successor(slice)) return 1;
     foreach (board.history[k]) begin
       swap_record swap = board.history[k];
       if (swap.planned || swap.filled != NEVER || swap.sent == NEVER || swap.returned != NEVER) continue;
       if (settings.review_case == REVIEW_LAST_MATCH) begin
         if (swap.due >= cycle + 2 && swap.due <= cycle + 8) return plan_last_match(slice, swap);
+        continue;
+      end
+      if (settings.review_case == REVIEW_NEIGHBOUR) begin
+        if (swap.due >= cycle + 2 && swap.due <= cycle + 8) return plan_neighbour(slice, swap);
         continue;
       end
       case (kind)
@@ -709,6 +762,13 @@ module swe_tb_snoop
         if (state == SNOOP_OUTBOUND && snoop.source == target && target.tag >= 0 && follower_waited(target, match))
           previous_slots[snoop.slice][target.tag]++;
       end
+      PLAN_NEIGHBOUR_PROBE:
+        if (state != SNOOP_MISS && snoop.source == target && target.in_window(match))
+          neighbour_probes[target.victim_addr == snoop.address]++;
+      PLAN_SUCCESSOR_FIRST:
+        if (state == SNOOP_OUTBOUND && snoop.source == target) successor_first++;
+      PLAN_SUCCESSOR_PROBE:
+        if (state == SNOOP_FILLED && snoop.source == target && target.in_window(match)) successor_probes++;
       PLAN_LEFT_AGAIN:
         if (target.victim_invalidated < match && target.sent < match && newest_in(snoop.slice, target, match))
           left_victims_again++;

@@ -1,7 +1,7 @@
 TB_BUILD ?= build/tb
 TB_JOBS ?= 4
 TB_PERIOD_NS ?= 0.938
-TB_RUNS ?= workload latency collision held ecc backpressure apb core_reset apb_reset review
+TB_RUNS ?= workload latency collision held ecc backpressure apb core_reset apb_reset review slice
 TB_PLUSARGS ?=
 VERILATOR ?= verilator
 
@@ -12,7 +12,7 @@ TB_RTL = $(filter %_pkg.sv,$(TB_RTL_ALL)) $(filter-out %_pkg.sv,$(TB_RTL_ALL)) \
 TB_SOURCES = tb/swe_bench_pkg.sv tb/swe_tb_l3.sv tb/swe_tb_die.sv tb/swe_tb_snoop.sv tb/swe_tb_apb.sv tb/swe_tb.sv
 TB_BINARY = $(TB_BUILD)/obj/Vswe_tb
 
-.PHONY: tb tb-build tb-held-window tb-hit-rate
+.PHONY: tb tb-build tb-held-window tb-hit-rate tb-full-table
 
 tb-build: $(TB_BINARY)
 
@@ -41,7 +41,7 @@ tb: $(TB_BINARY)
 
 # Listed misses of the specification, outside the sign-off runs. Each prints its figures and
 # fails while the miss stands.
-tb-held-window tb-hit-rate: tb-%: $(TB_BINARY)
+tb-held-window tb-hit-rate tb-full-table: tb-%: $(TB_BINARY)
 	@run=$$(echo $* | tr - _); log=$(TB_BUILD)/$$run.log; \
 	$(TB_BINARY) +test=$$run $(TB_PLUSARGS) +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
 	grep -e "^FIGURE" -e "BENCH FAIL" $$log; \
