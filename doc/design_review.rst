@@ -221,4 +221,7 @@ fault of the floorplan rather than of the logic.
        TSV pin and its driver beside the register, and the third column
        takes the field's eastern quarter, under its own slice. Two rounds
        then leave 1,902 tracks of overflow, against 22,548 (top-place-r9).
-     - top-grt-r11, top-grt-r12, top-place-r9, top-grt-r14
+       Ten rounds on the placement with the slice's final views leave 365
+       tracks, most on M7 along the field's north edge over the fourth
+       column's pins (top-grt-r18).
+     - top-grt-r11, top-grt-r12, top-place-r9, top-grt-r14, top-grt-r18

@@ -445,6 +445,15 @@ the keep-out and over the slices on M6 and M7.
 - East end (x 337 to 576): retiming for slices 2 and 6. As built, the
   retiming for slices 3 and 7 stands in the channel west of those slices.
 
+As built, the router's port and skid registers are fixed at the west edge
+beside their pins, and its request registers at the centre of the slice
+pins that they drive, in the strips at about x 300 um. Synthesis merges
+each bit's eight request registers into one, since they load the same
+value, so a request register at the west edge would drive slice 3 across
+the die (top-cts-r15, -149 ps); at the centre the farthest slice is about
+300 um away, and the path into it from the route register has the whole
+cycle (top-cts-r16, -27 ps after the tree).
+
 The TSV pins lie inside the keep-out in four columns of 72.5 um, west to east
 in slice-column order (slices 0 and 4 in the first). North-row channels use
 the north half of a column and south-row channels the south half. The longest

@@ -3,8 +3,8 @@ TOP_WORK := $(TOP_REPO)/build/flow/swe_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/swe_top/base
 ABSTRACT_WORK := $(TOP_REPO)/build/flow/abstract
 
-# Four threads, so that the top can run beside the slice flow. Detailed routing, which
-# repeats at any fixed count, takes eight.
+# Four threads, so that the top can run beside the slice flow. Global and detailed routing,
+# whose pin access and routing take most of the top's time, take eight.
 TOP_THREADS = 4
 TOP_ROUTE_THREADS = 8
 
@@ -66,7 +66,7 @@ top-cts:
 
 top-grt:
 	test -f $(TOP_RESULTS)/4_cts.odb || $(MAKE) --no-print-directory top-cts
-	$(TOP_ORFS) do-5_1_grt
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_1_grt
 
 top-route:
 	test -f $(TOP_RESULTS)/5_1_grt.odb || $(MAKE) --no-print-directory top-grt

@@ -35,3 +35,8 @@ slice-eco-r2,swe_slice,69d9b46 (working tree),timing ECO (stopped),-26.4 (before
 slice-eco-r3,swe_slice,22c0f70,timing ECO (stopped),-10.4 (before),-21.0 (before),-0.2 (before),n/a,1307944 at 80% of the first detailed pass,n/a,n/a,repair estimated +12.0 ps setup +5.3 ps hold with 10 cells; router rerouted the whole slice over its wires; stopped
 slice-route-r3,swe_slice,22c0f70,detailed route and GDS; whole sign-off,-10.4,-21.0,-0.2,0 (63 passes in 3 h 20 min),0 (signoff routing),7877 (with SRAMs),49,sign-off: slack 4 setup and 1 hold endpoint; 16 slew pins; grid routing ir now pass
 top-grt-r14,swe_top,22c0f70,global route (10 rounds; repair after it not finished),not reached,not reached,not reached,1014 tracks (486 on M7; 115 on M6),not run,n/a,n/a,overflow in the field and strips at the fourth column pins (x 247-284 um); top-grt-r13 on the tree of top-cts-r13 stopped in round 8 with 1912 after round 5
+top-grt-r15,swe_top,f8b2be3 (working tree),global route (10 rounds; slew repair before it),not reached,not reached,not reached,984 tracks (504 on M7; 85 on M6),not run,n/a,n/a,tree of top-cts-r14 (views of slice-route-r2); stage stopped with GRT-0116 in its incremental route after power recovery; no database
+top-cts-r15,swe_top,f8b2be3 (working tree),clock tree,-148.7,-5793.5,-3.1,n/a,not run,n/a,n/a,views of slice-route-r3 (35 slice pins moved); snoop port and skid registers fixed at the west edge (150 in all); merged request registers pulled west: slice_req_addr into u_slice3; 2871 hold buffers
+top-grt-r16,swe_top,f8b2be3 (working tree),global route (10 rounds),not reached,not reached,not reached,253 tracks (161 on M7; 3 on M6),not run,n/a,n/a,tree of top-cts-r15; incremental route with -allow_congestion dropped the routes and the stage stopped with EST-0005; no database
+top-cts-r16,swe_top,f8b2be3 (working tree),clock tree,-26.6,-371.0,-1.8,n/a,not run,n/a,n/a,as top-cts-r15 and the 49 merged request registers fixed at the centre of their slice pins; setup left on snp_req_addr through two hold cells
+top-grt-r17,swe_top,f8b2be3 (working tree),global route (10 rounds),not reached,not reached,not reached,365 tracks (175 on M7; 39 on M6),not run,n/a,n/a,tree of top-cts-r16; incremental routes skipped; the antenna repair (0 violations) dropped the routes and the stage stopped with EST-0005; no database

@@ -9,15 +9,6 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 source $::env(COMMON_FLOW_DIR)/corner_timing.tcl
 
-proc extract_corners {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/eco.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco.spef
-  }
-}
-
 proc report_slew {report_file} {
   report_check_types -max_slew -violators > $report_file
   set report [open $report_file]
@@ -72,7 +63,10 @@ proc signoff_spef {spef copy block} {
 
 # TIMING AS SIGNED OFF
 # Sign-off's parasitics are read when they belong to this routed database, that is when
-# they are newer and hold exactly one net for each routed net in it.
+# they are newer and hold exactly one net for each routed net in it. Otherwise the routed
+# database is extracted in a session of its own. Extraction rewrites every wire in path
+# order and drops the router's patch shapes, and the router would then find every net in
+# violation and route the whole slice again.
 set wired 0
 foreach net [$block getNets] {
   incr wired [expr {[$net getWire] ne "NULL"}]
@@ -100,7 +94,10 @@ if {$signoff_parasitics} {
   utl::info FLW 963 "timing as routed from the parasitics in $signoff_dir"
 } else {
   utl::warn FLW 963 "no sign-off parasitics of this database, extracted again"
-  extract_corners
+  exec {*}$::env(OPENROAD_CMD) $::env(REPO_ROOT)/flow/slice/eco_extract.tcl >@ stdout 2>@ stderr
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_routed.spef
+  }
 }
 report_corner_timing $::env(REPORTS_DIR)/6_eco_before.rpt
 utl::info FLW 964 "[report_slew $::env(REPORTS_DIR)/6_eco_before_slew.rpt] max slew misses as routed"
@@ -229,9 +226,31 @@ foreach name [dict keys $touched] {
 }
 utl::info FLW 965 "[dict size $touched] nets to reroute"
 global_route -end_incremental -verbose
+
+# The tree's non-default rules (double spacing) are taken off for the route and put back
+# after it. The router writes the tree's pin connections on M1 and M2 with the default
+# rule (TAPER in the DEF) but checks them under the net's rule when it reads them back,
+# which gave 267 spacing violations, mostly to the rails beside the pins. It cannot
+# repair them on nets that keep their wires, and a run with the rules in place went on
+# to a third iteration over the whole die and stopped there with DRT-1231. Sign-off holds
+# these nets to the LEF's spacing. The tree's wires are written back unchanged, marked
+# TAPER.
+set rules {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set rules [$net getName] [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+  }
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+dict for {name rule} $rules {
+  [$block findNet $name] setNonDefaultRule $rule
+}
 if {![design_is_routed]} {
   utl::error FLW 966 "nets left unrouted after the ECO"
+}
+if {[detailed_route_num_drvs] > 0} {
+  utl::error FLW 968 "[detailed_route_num_drvs] routing violations left after the ECO"
 }
 
 # FILL AND SUPPLY
@@ -248,10 +267,16 @@ foreach inst $held {
 }
 check_placement
 
-# TIMING AFTER
-extract_corners
-report_corner_timing $::env(REPORTS_DIR)/6_eco_after.rpt
-utl::info FLW 967 "[report_slew $::env(REPORTS_DIR)/6_eco_after_slew.rpt] max slew misses after the ECO"
-
+# The database is written ahead of extraction, which drops the router's patch shapes.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $routed_dir/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# TIMING AFTER
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco.spef
+}
+report_corner_timing $::env(REPORTS_DIR)/6_eco_after.rpt
+utl::info FLW 967 "[report_slew $::env(REPORTS_DIR)/6_eco_after_slew.rpt] max slew misses after the ECO"

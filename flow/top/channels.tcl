@@ -162,3 +162,5 @@ for {set index 0} {$index < 8} {incr index} {
   }
   utl::info FLW 962 "u_channel$index: [llength $registers] registers beside u_slice$index in [llength $rows] rows"
 }
+
+source [file join [file dirname [info script]] router_registers.tcl]

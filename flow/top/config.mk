@@ -91,3 +91,16 @@ export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route_report.tcl
 # the tracks between the pin columns (top-grt-r13). The route is written after ten rounds
 # with what overflow is left, for detailed routing to judge.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The flow's repair after global routing found 424 slew misses, and its incremental reroute
+# then ran for over 45 minutes without ending, with the overflow left (top-grt-r14). The
+# hook repairs slew and load from the placement's estimate before routing, and the stage
+# does no repair after it.
+export SKIP_INCREMENTAL_REPAIR = 1
+# The stage's antenna repair finds no violation on this kit, which has no diode cell, but
+# with overflow left it drops the routes, and the parasitics estimate after it stops the
+# stage with EST-0005 (top-grt-r16, top-grt-r17).
+export SKIP_ANTENNA_REPAIR = 1
+# Detailed routing stops after 30 passes, so that a field that does not converge leaves a
+# database whose violations sign-off reports. The slice spent its passes 49 to 63, about an
+# hour, on one short (slice-route-r3).
+export DETAILED_ROUTE_END_ITERATION = 30

@@ -43,6 +43,36 @@ proc port_register {bterm} {
   return ""
 }
 
+# The snoop address reaches its port and skid registers through their enable and skid
+# muxes, and with only the registers on the port's own net fixed, the placer put those
+# muxes with the router, 250 um east, which the path crossed twice (top-cts-r14, -171 ps).
+# An input that feeds at most two registers within four gates therefore has them fixed
+# too. Wider fanouts, such as the APB write data, stay with their block.
+proc logic_registers {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      }
+      continue
+    }
+    if {$depth == 0 || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        lappend found {*}[logic_registers [$other getNet] [expr {$depth - 1}]]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 # Registers of the west-edge ports, by the height of their pins
 set registers {}
 foreach bterm [$block getBTerms] {
@@ -53,9 +83,17 @@ foreach bterm [$block getBTerms] {
   if {[$box xMin] > [$core xMin]} {
     continue
   }
-  set inst [port_register $bterm]
-  if {$inst ne "" && [$inst getPlacementStatus] ni {FIRM LOCKED}} {
-    lappend registers [list $inst [$box yCenter]]
+  set insts [port_register $bterm]
+  if {$insts eq "" && [$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+    set insts [logic_registers [$bterm getNet] 4]
+    if {[llength $insts] > 2} {
+      set insts {}
+    }
+  }
+  foreach inst $insts {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend registers [list $inst [$box yCenter]]
+    }
   }
 }
 set registers [lsort -integer -index 1 [lsort -unique -index 0 $registers]]

@@ -13,12 +13,12 @@ built as one hardened partition, `swe_slice` (16 swap slots, 12 SRAMs),
 placed eight times, and the top level `swe_top` with the TSV retiming, the
 snoop router and an APB4 register block.
 
-![swe_top global route, run top-grt-r14](runs/img/top_grt_r14.png)
+![swe_top global route, run top-grt-r17](runs/img/top_grt_r17.png)
 
 ![swe_slice routed, run slice-route-r3](runs/img/slice_route_r3.png)
 
-*`swe_top` after its tree (run top-cts-r14) with the gcells where global
-routing still overflows in magenta (run top-grt-r14): the eight slice copies
+*`swe_top` after its tree (run top-cts-r16) with the gcells where global
+routing still overflows in magenta (run top-grt-r17): the eight slice copies
 blue, north row mirrored, the TSV keep-out pink with its pins in black, the
 top's flops red and logic green, the eastern channel registers in the
 channels west of slices 3 and 7. Below it, `swe_slice` routed (run
