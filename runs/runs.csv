@@ -43,4 +43,4 @@ top-grt-r17,swe_top,f8b2be3 (working tree),global route (10 rounds),not reached,
 slice-eco-r4,swe_slice,f8b2be3 (working tree),timing ECO (stopped),-10.4 (before),-21.0 (before),-0.2 (before),n/a,533 after the first pass; 267 after the second; stopped in the third with DRT-1231,n/a,n/a,the ECO's own extraction had dropped the router's patch shapes in slice-eco-r3; extraction moved to a session of its own; four threads
 slice-eco-r5,swe_slice,a7164ad,timing ECO; sign-off layout checks (--only),+13.0,0,+5.3,n/a,0 (4 passes; 46 min on four threads),0 (signoff routing and drc),5308,n/a,tree's spacing rules off during the route; 10 cells and 14 nets; slack and electrical pass; rtl open (18 order tags)
 top-grt-r18,swe_top,a7164ad,global route (10 rounds),-454.0,-10682.6,-114.7 (SS); -96.3 (FF),365 tracks (175 on M7; 39 on M6),not run,n/a,n/a,tree of top-cts-r16; database written; eastern TSV runs detoured (122 fF); channel region roots 65-95 ps later than the tree's estimate
-top-route-r18,swe_top,a7164ad,detailed route (stopped in pass 5),not reached,not reached,not reached,n/a,"46,035 / 23,391 / 23,038 / 19,057 after passes 0-3; 14,640 of them Rect Only on M7 at the TSV pins",n/a,n/a,TSV pins 0.064 um squares off the M7 track grid; stopped for the stop to land; no database
+top-route-r18,swe_top,a7164ad,detailed route (stopped in its sixth pass),not reached,not reached,not reached,n/a,"46,035 / 23,391 / 23,038 / 19,057 / 18,463 after passes 0-4; 14,640 of them Rect Only on M7 at the TSV pins",n/a,n/a,TSV pins 0.064 um squares off the M7 track grid; stopped for the stop to land; no database

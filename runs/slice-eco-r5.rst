@@ -47,7 +47,9 @@ routing violations              0                 0
 ECO run time (4 threads)        n/a               46 min, 43 in routing
 ==============================  ================  ================
 
-The slack and electrical rows were removed from ``signoff/pending``.
+The own scan shift simulation (``make checks-scan-slice``) passes on the
+ECO's result. The slack and electrical rows were removed from
+``signoff/pending``.
 Besides the 14 touched nets and 7 new ones, the router rerouted 5
 untouched neighbours; the tree's wires kept their shapes.
 

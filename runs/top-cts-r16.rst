@@ -59,6 +59,21 @@ What is left in r16 is on the snoop inputs again, now from the hold
 buffers that the fast corner's input window asks for: two HB4 cells of
 115 ps each in front of the skid register.
 
+Own checks on the tree of top-cts-r16 with the slice of slice-eco-r5
+(``make checks-scan-top checks-layout-top``)::
+
+    FIGURE scan_chains 58
+    FIGURE scan_flops 60657
+    FIGURE scan_shift_mismatches 0
+    SCAN SHIFT PASS
+    FIGURE channel_max_um 6.00
+    FIGURE keepout_instances 0
+    FIGURE keepout_nets_on_m1_m5 0
+    FIGURE slvt_pct 15.1
+    FIGURE spare_area_pct 4.79
+    FIGURE spare_distance_max_um 16.7
+    LAYOUT PASS
+
 Next. The input hold and setup windows of the snoop port share one
 budget; the hold repair's delay cells sit in front of the registers at the
 edge. The top's detailed routing starts from top-cts-r16.

@@ -5,7 +5,8 @@ The tree of top-cts-r16 routed by the flow's stages on eight threads: the
 global route with ten rounds (top-grt-r18), with the stage's incremental
 routes and antenna repair skipped (top-grt-r17), then detailed routing
 with at most 30 passes (top-route-r18). The detailed route was stopped in
-its fifth pass, after 2 h, for this stop to land; it wrote no database.
+its sixth pass, after 2 h 10 min, for this stop to land; it wrote no
+database.
 
 What the tools said::
 
@@ -26,6 +27,7 @@ What the tools said::
     iteration 1   39:01   23,391
     iteration 2   15:12   23,038
     iteration 3   18:27   19,057, of them 14,640 "Rect Only" on M7
+    iteration 4           18,463
     Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
     Rect Only            0      0      0      0      0      0      0      0      0      0  14640
     Short              245      5     50      2    179      3     23      0    289     53    556
@@ -44,11 +46,12 @@ clocks came 65 to 95 ps later than the tree had balanced them. The stage
 repairs nothing after the route at this level.
 
 Detailed routing. Without the "Rect Only" markers, the violations fell
-from 31,395 to 4,417 in four passes, most of them shorts and end-of-line
+from 31,395 to 3,823 in five passes, most of them shorts and end-of-line
 keep-outs on M2, M4, M6 and M7. The 14,640 "Rect Only" markers, three for
-each of the 4,880 TSV pins, did not move. The pins are 0.064 um squares
-whose centres lie off the M7 track grid (tracks at 0.016 + k x 0.064 um; a
-pin centred at x 125.640 um), and M7 wires are 0.032 um wide, so every
+each of the 4,880 TSV pins, did not move. The pins are 0.064 um squares,
+and none of them is centred on an M7 track (tracks at 0.016 + k x 0.064 um;
+a pin centred at x 125.640 um) or on an M6 track, since the pattern starts
+at the keep-out's corner. M7 wires are 0.032 um wide, so every
 wire that reaches a pin makes a shape that is not a rectangle, which the
 kit's router rules forbid on M7 (RECTONLY).
 

@@ -45,7 +45,7 @@ tree, setup misses by 26.6 ps on the snoop inputs and hold by 1.8 ps
 TSV field's north edge (top-grt-r18), and with its parasitics setup misses
 by 454 ps and hold by 115 ps, on the eastern TSV runs and on clock region
 roots that the route made slower than the tree's estimate. Its detailed
-route was started but had not converged when this stop landed
+route was started and stopped in its sixth pass with 18,463 violations, 14,640 of them at the TSV pins
 (top-route-r18). The top has no GDS and no sign-off run yet, and flat
 timing has not been run. The design is **not signed off**. Open items of
 the specification: DR-12, DR-14 and beat 1 against a full slot table
@@ -62,10 +62,10 @@ behind it, and `runs/runs.csv` gives the commit of each run.
 | snoop response, uncontended | at most 12 cycles | 11 | bench workload |
 | snoop lookup | one cycle | held by a bench assertion | bench |
 | partition utilization | 52% | 49% routed (flow) | slice-route-r3 |
-| SLVT share | at most 35% | slice 13.2%, top 15.0% (own layout check) | slice-grt-r2 (tree), top-cts-r12 |
-| top channels | at most 12 um | 6.0 um at most; keep-out 10.0% of the die, centred at 0.333 of its width, no cells and no M1-M5 (own layout check) | top-cts-r12 |
+| SLVT share | at most 35% | slice 13.2%, top 15.1% (own layout check) | slice-grt-r2 (tree), top-cts-r16 |
+| top channels | at most 12 um | 6.0 um at most; keep-out 10.0% of the die, centred at 0.333 of its width, no cells and no M1-M5 (own layout check) | top-cts-r16 |
 | static IR drop | 3% per rail (2% slice, 1% top) | slice passes sign-off's drop check; top not run | slice-route-r3 (signoff), slice-eco-r5 |
-| spare cells | 2% of area, 20 um | slice 2.60%, 13.9 um farthest; top 5.42%, 15.3 um farthest (spare script at detailed placement); slice 2.29%, 13.5 um and top 4.79%, 14.3 um by the own layout check after the earlier trees | slice-grt-r4, top-place-r9; slice-grt-r2, top-cts-r12 |
+| spare cells | 2% of area, 20 um | slice 2.60%, 13.9 um farthest; top 5.42%, 15.3 um farthest (spare script at detailed placement); slice 2.29%, 13.5 um by the own layout check after an earlier tree, top 4.79%, 16.7 um after its tree | slice-grt-r4, top-place-r9; slice-grt-r2, top-cts-r16 |
 | mutants | 26 of 30, 14 of 20 | top 30 of 30, 19 of 20; slice's own run 29 of 30, 20 of 20 | CI function lane, slice-bench-r1 |
 | coverage | 90% lines and branches | passes at the top; slice's own run 99.5% of lines, 98.8% of branches | CI function lane, slice-bench-r1 |
 
