@@ -40,6 +40,7 @@ package swe_bench_pkg;
   localparam int REVIEW_WAITING = 5;      // victims of swaps that wait in intake or just left it
   localparam int REVIEW_FULL_TABLE = 6;   // victims of swaps that wait for a free slot
   localparam int REVIEW_NEIGHBOUR = 7;    // lines in their window behind an invalidation of another holder
+  localparam int REVIEW_AFTER_WINDOW = 8; // hit lines probed just after their window
 
   localparam int PLAN_OPEN_FIRST = 1;
   localparam int PLAN_OPEN_AGAIN = 2;
@@ -63,6 +64,7 @@ package swe_bench_pkg;
   localparam int PLAN_NEIGHBOUR_PROBE = 20;
   localparam int PLAN_SUCCESSOR_FIRST = 21;
   localparam int PLAN_SUCCESSOR_PROBE = 22;
+  localparam int PLAN_AFTER_WINDOW = 23;
 
   typedef logic [71:0] word_t;
   typedef logic [287:0] beat_t;

@@ -1248,6 +1248,11 @@ module swe_tb;
     l3_traffic <= 1'b1;
     snoop_traffic <= 1'b1;
     repeat (800) @(posedge clk);
+
+    // then planned probes just after the window
+    settings.snoop_mode = SNOOP_SCRIPT;
+    settings.review_case = REVIEW_AFTER_WINDOW;
+    repeat (400) @(posedge clk);
     drain(3000);
     for (int k = FILLED_WINDOW + 1; k < 8; k++) beyond += u_snoop.after_fill[k];
     $display("uncontended snoops on a hit line 0 to 7 cycles after its fill:%s", counts_text(u_snoop.after_fill));

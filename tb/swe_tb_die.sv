@@ -25,6 +25,9 @@ module swe_tb_die
 );
 
   random_stream random;
+  random_stream filler;           // rx pins while idle and stray pulses
+  beat_t filler_beat = '0;
+  logic [8:0] filler_bits = '0;
   line_t memory [logic [15:0]];
   die_return returns[$];
   die_return sending = null;      // beat 1 goes out next cycle
@@ -54,6 +57,7 @@ module swe_tb_die
     longint seed = 1;
     void'($value$plusargs("seed=%d", seed));
     random = new(seed * 1000 + 17 * SLICE + 9);
+    filler = new(seed * 1000 + 17 * SLICE + 13);
     rx_beat = '0;
     rx_last = 1'b0;
     rx_tag = '0;
@@ -234,10 +238,8 @@ module swe_tb_die
       if (returns[k].due <= cycle + 1 && (index < 0 || returns[k].due < returns[index].due)) index = k;
     if (index < 0) begin
       valid_q <= 1'b0;
-      rx_beat <= random.noise();
-      rx_last <= 1'(random.next());
-      rx_tag <= 5'(random.next());
-      rx_error <= 1'(random.next());
+      rx_beat <= filler_beat;
+      {rx_error, rx_tag, rx_last} <= filler_bits[8:2];
       return;
     end
 
@@ -267,6 +269,13 @@ module swe_tb_die
   // CYCLE
   always @(posedge clk) begin
     bit acked;
+
+    // Filler comes from a stream of its own, drawn in every cycle. Until the core reset has
+    // acted, flush_req follows the reset synchronizer's start value, and the lines, errors and
+    // latencies must not depend on it.
+    filler_beat = filler.noise();
+    filler_bits = 9'(filler.next());
+
     if (flush_req) begin
       if (checking && tx_valid) fail($sformatf("%s tsv_tx_valid high during the channel flush", where()));
       returns.delete();
@@ -281,12 +290,9 @@ module swe_tb_die
       credit_q <= 1'b0;
       valid_q <= 1'b0;
       stray_on <= settings.flush_noise && ack_count > 2;
-      stray_credit <= 1'(random.next());
-      stray_valid <= 1'(random.next());
-      rx_beat <= random.noise();
-      rx_last <= 1'(random.next());
-      rx_tag <= 5'(random.next());
-      rx_error <= 1'(random.next());
+      {stray_valid, stray_credit} <= filler_bits[1:0];
+      rx_beat <= filler_beat;
+      {rx_error, rx_tag, rx_last} <= filler_bits[8:2];
     end else begin
       ack_count = 0;
       flush_ack <= 1'b0;

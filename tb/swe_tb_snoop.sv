@@ -641,6 +641,17 @@ module swe_tb_snoop
     return 0;
   endfunction
 
+  // A probe of a hit line 1 to 3 cycles after its window.
+  function automatic bit plan_after_window(int slice, swap_record swap);
+    int offset = FILLED_WINDOW + 1 + plan_count % 3;
+    longint first = swap.due + 5 + offset - MATCH_DELAY;
+    if (!cycles_free(first, first)) return 0;
+    plan(first, swap.hit_addr, 1'b0, PLAN_AFTER_WINDOW, $sformatf("probe of a hit line %0d cycles after its fill", offset),
+         swap);
+    slice_busy[slice] = first + 2;
+    return 1;
+  endfunction
+
   function automatic int slots_covered(int slice);
     int count = 0;
     for (int s = 0; s < settings.slots; s++) if (previous_slots[slice][s] > 0) count++;
@@ -662,6 +673,10 @@ module swe_tb_snoop
       end
       if (settings.review_case == REVIEW_NEIGHBOUR) begin
         if (swap.due >= cycle + 2 && swap.due <= cycle + 8) return plan_neighbour(slice, swap);
+        continue;
+      end
+      if (settings.review_case == REVIEW_AFTER_WINDOW) begin
+        if (swap.due >= cycle + 2 && swap.due <= cycle + 8) return plan_after_window(slice, swap);
         continue;
       end
       case (kind)
