@@ -99,7 +99,7 @@ slice-final: slice-route
 SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/swe_slice/eco
 .PHONY: slice-eco
 slice-eco: slice-final
-	$(call stage_digest,eco,$(SLICE_SETTINGS) $(SLICE_RESULTS)/6_final.odb $(REPO_ROOT)/flow/slice/eco_timing.tcl $(REPO_ROOT)/flow/slice/eco_extract.tcl \
+	$(call stage_digest,eco,$(SLICE_SETTINGS) $(SLICE_RESULTS)/6_final.odb $(REPO_ROOT)/flow/slice/eco_timing.tcl $(REPO_ROOT)/flow/common/eco_extract.tcl \
 	  $(REPO_ROOT)/flow/common/final_report.tcl $(REPO_ROOT)/flow/common/corner_timing.tcl,../eco/6_final.odb)
 	test -f $(SLICE_ECO_RESULTS)/6_final.odb || { \
 	  $(SLICE_ORFS) NUM_CORES=$(ROUTE_THREADS) run FLOW_VARIANT=eco RUN_SCRIPT=$(REPO_ROOT)/flow/slice/eco_timing.tcl \

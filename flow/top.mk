@@ -75,3 +75,13 @@ top-route:
 top-final:
 	test -f $(TOP_RESULTS)/5_route.odb || $(MAKE) --no-print-directory top-route
 	$(TOP_ORFS) do-finish do-gds
+
+# The timing ECO works on a copy of the routed top in a variant of its own, as the slice's
+# does, and its result is the top that sign-off takes.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/swe_top/eco
+.PHONY: top-eco
+top-eco:
+	test -f $(TOP_RESULTS)/6_final.odb || $(MAKE) --no-print-directory top-final
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run FLOW_VARIANT=eco RUN_SCRIPT=$(TOP_REPO)/flow/top/eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=6_eco ECO_SOURCE_DIR=$(TOP_RESULTS) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_ROUTE_PASSES=20
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) FLOW_VARIANT=eco do-6_report do-gds

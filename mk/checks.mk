@@ -16,11 +16,12 @@ ASAP7_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 CHECKS_LEF = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
              $(foreach flavor,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 
-# The furthest database of each level, placed at least; the slice's timing ECO comes last.
+# The furthest database of each level, placed at least; each level's timing ECO comes last.
 CHECKS_STAGES = 3_place 4_cts 5_route 6_final
 CHECKS_SLICE_DB ?= $(lastword $(wildcard $(foreach stage,$(CHECKS_STAGES),$(CHECKS_SLICE_RESULTS)/$(stage).odb) \
                      $(CHECKS_SLICE_RESULTS)/../eco/6_final.odb))
-CHECKS_TOP_DB ?= $(lastword $(wildcard $(foreach stage,$(CHECKS_STAGES),$(CHECKS_TOP_RESULTS)/$(stage).odb)))
+CHECKS_TOP_DB ?= $(lastword $(wildcard $(foreach stage,$(CHECKS_STAGES),$(CHECKS_TOP_RESULTS)/$(stage).odb) \
+                   $(CHECKS_TOP_RESULTS)/../eco/6_final.odb))
 
 # $(call checks_need,DATABASE,LEVEL)
 checks_need = @test -n "$(1)" || { echo "no placed database of $(2) ($(CHECKS_STAGES:=.odb))" >&2; exit 1; }

@@ -94,7 +94,7 @@ if {$signoff_parasitics} {
   utl::info FLW 963 "timing as routed from the parasitics in $signoff_dir"
 } else {
   utl::warn FLW 963 "no sign-off parasitics of this database, extracted again"
-  exec {*}$::env(OPENROAD_CMD) $::env(REPO_ROOT)/flow/slice/eco_extract.tcl >@ stdout 2>@ stderr
+  exec {*}$::env(OPENROAD_CMD) $::env(COMMON_FLOW_DIR)/eco_extract.tcl >@ stdout 2>@ stderr
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_routed.spef
   }

@@ -104,3 +104,9 @@ export SKIP_ANTENNA_REPAIR = 1
 # database whose violations sign-off reports. The slice spent its passes 49 to 63, about an
 # hour, on one short (slice-route-r3).
 export DETAILED_ROUTE_END_ITERATION = 30
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/detail_route.tcl
+
+# FINISH
+# The slices' layout is merged into the top's GDS, as the one after the slice's timing ECO.
+export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final_report.tcl
+export ADDITIONAL_GDS = $(REPO_DIR)/build/flow/swe_slice/results/asap7/swe_slice/eco/6_final.gds

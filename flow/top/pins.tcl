@@ -75,8 +75,14 @@ set part [expr {($field_x1 - $field_x0) / 4.0}]
 # 14 um wide at the edge of its part nearest its registers (top-place-r5), and with
 # columns 0.384 um apart the pins took most of M7 over the field, so that wires could
 # only enter it on M6 from the east (top-grt-r8); global routing overflowed both times.
+# The pattern's first pin stands at the region's corner, which is moved to the nearest M7
+# track in x and M6 track in y, so that every pin centre lies on both grids (steps of 48
+# and 12 tracks).
+source [file join [file dirname [info script]] track_grid.tcl]
+set pattern_x0 [ord::dbu_to_microns [nearest_track M7 x [$keepout xMin]]]
+set pattern_y0 [ord::dbu_to_microns [nearest_track M6 y [$keepout yMin]]]
 define_pin_shape_pattern -layer M7 -x_step 3.072 -y_step 0.768 \
-  -region [list $field_x0 $field_y0 $field_x1 $field_y1] -size {0.064 0.064} -pin_keepout 0.128
+  -region [list $pattern_x0 $pattern_y0 $field_x1 $field_y1] -size $::tsv_pin_size -pin_keepout 0.128
 for {set index 0} {$index < 8} {incr index} {
   set names {}
   foreach bterm [$block getBTerms] {
