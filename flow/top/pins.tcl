@@ -93,6 +93,7 @@ for {set index 0} {$index < 8} {incr index} {
   set column [lindex {0 1 3 2} [expr {$index % 4}]]
   set x0 [expr {$field_x0 + $column * $part}]
   set x1 [expr {$x0 + $part}]
+  set x0 [expr {max($x0, $pattern_x0)}]
   if {$index < 4} {
     set_io_pin_constraint -pin_names $names -region up:[list $x0 $field_ym $x1 $field_y1]
   } else {
