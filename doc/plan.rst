@@ -866,8 +866,19 @@ Open items
   registers in the channel beside their slice, their runs unbuffered, and
   the third column on the field's eastern quarter, global routing went from
   22,548 tracks of overflow to 1,014 after ten rounds (top-grt-r14), most
-  of what is left on M7 inside the field over the fourth column's pins. The
-  top is not yet routed in detail.
+  of what is left on M7 inside the field over the fourth column's pins.
+  Detailed routing from a global route with 365 tracks left stalled at
+  about 2,800 markers, most of them in a band at the field's north edge
+  where the fourth column's wires come down on M7, the only vertical layer
+  over the keep-out (top-route-r19). The grid's M7 straps now stop at the
+  field's edges, which gives those wires about 15% more tracks. The top is
+  not yet routed in detail.
+- Register names after synthesis. Synthesis widens the scheduler's order
+  tag memory into three 40-bit words, so one of its netlist registers takes
+  the name of another RTL register, and sign-off's rtl check pairs the two
+  (slice-signoff-r1). Mapping that memory before it can be widened keeps
+  the RTL's names. It changes the slice's netlist, so it comes with the
+  slice's next build.
 - Beat 1 against a full slot table. The interface specification keeps a
   swap's beat 1 waiting with ``l3_req_ready`` low while every slot is held,
   but the intake takes it at once, and the swap's command leaves once a slot

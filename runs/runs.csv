@@ -44,3 +44,7 @@ slice-eco-r4,swe_slice,f8b2be3 (working tree),timing ECO (stopped),-10.4 (before
 slice-eco-r5,swe_slice,a7164ad,timing ECO; sign-off layout checks (--only),+13.0,0,+5.3,n/a,0 (4 passes; 46 min on four threads),0 (signoff routing and drc),5308,n/a,tree's spacing rules off during the route; 10 cells and 14 nets; slack and electrical pass; rtl open (18 order tags)
 top-grt-r18,swe_top,a7164ad,global route (10 rounds),-454.0,-10682.6,-114.7 (SS); -96.3 (FF),365 tracks (175 on M7; 39 on M6),not run,n/a,n/a,tree of top-cts-r16; database written; eastern TSV runs detoured (122 fF); channel region roots 65-95 ps later than the tree's estimate
 top-route-r18,swe_top,a7164ad,detailed route (stopped in its sixth pass),not reached,not reached,not reached,n/a,"46,035 / 23,391 / 23,038 / 19,057 / 18,463 after passes 0-4; 14,640 of them Rect Only on M7 at the TSV pins",n/a,n/a,TSV pins 0.064 um squares off the M7 track grid; stopped for the stop to land; no database
+slice-signoff-r1,swe_slice,52fd75f,whole sign-off of slice-eco-r5,+13.0,0,+5.3,n/a,0 (signoff routing and drc),5308,n/a,"25 passed; gatesim failed on the slice run from ones and seed 1 (testbench filler stream, fixed); rtl open: order tag memory widened by synthesis, names collide"
+top-grt-r19,swe_top,70b3605,global route (10 rounds),-530.0,-17065.4,-167.2 (SS); -141.5 (FF),312 tracks (157 on M7; 25 on M6),not run,n/a,n/a,tree of top-cts-r16 with the TSV pins on the track grid; six threads
+top-route-r19,swe_top,52fd75f (working tree),detailed route (stopped in its ninth pass),not reached,not reached,not reached,n/a,"31,275 / 8,357 / 8,243 / 3,970 / 3,491 / 3,221 / 3,071 / 2,847 / 2,786 after passes 0-8; no Rect Only",n/a,n/a,global route of top-grt-r18 with the TSV pins on the track grid; 2,475 of 3,221 markers after pass 5 in the field's north edge band x 240-320 um; no database
+slice-signoff-r2,swe_slice,adb9552,sign-off function checks (--only gatesim bench coverage mutants),n/a,n/a,n/a,n/a,n/a,n/a,n/a,"bench with its own filler stream: gatesim 4 of 4, bench, coverage (99.5% lines, 98.8% branches), mutants 29/30 and 20/20 pass"

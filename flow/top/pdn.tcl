@@ -28,3 +28,18 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -macro -cells swe_slice -name slices -voltage_domains CORE \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
 add_pdn_connect -grid slices -layers {M5 M6}
+
+# NO M7 STRAPS OVER THE FIELD
+# The field has no cells, and M7 is its only vertical layer, where the straps took about 15%
+# of the tracks that every TSV wire needs to enter it. Global and detailed routing
+# overflowed M7 just inside the field's north edge (top-grt-r18, top-route-r19). An M7
+# obstruction over the field makes pdngen stop the straps at its edges, and pdn_field.tcl
+# takes it away again once the grid is built.
+set block [ord::get_db_block]
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M1"} {
+    set keepout [$obstruction getBBox]
+  }
+}
+set ::field_m7_obstruction [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M7] \
+  [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]]

@@ -1,0 +1,1 @@
+odb::dbObstruction_destroy $::field_m7_obstruction

@@ -29,32 +29,34 @@ slice-route-r3): SRAMs blue, flops red, clock buffers yellow, logic green.*
 The RTL, testbench, models and own checks are in place, and the RTL is
 frozen at commit c7464da (the specification's RTL freeze section says what
 an RTL change needs from now on). `swe_slice` is routed to GDS
-(slice-route-r3), and its timing ECO on that database now works: 10 cells
-and 14 rerouted nets, no routing violation (slice-eco-r5). Sign-off's
-layout checks on the ECO's result pass, with setup +13.0 ps at SS and hold
-+5.3 ps at FF, and slew within its limit; the rtl check still finds 18
-scheduler registers different from the RTL. The slice's own bench run now
-covers 98.8% of branches and catches 29 of 30 and 20 of 20 mutants
-(slice-bench-r1). A whole sign-off run of the ECO's result, with
-gate-level simulation of the new bench run, has not been made; the last
-whole run is that of slice-route-r3. `swe_top` was placed again with the
-views of that slice, the snoop router's port registers at the west edge
-and its request registers at the centre of their slice pins: after its
-tree, setup misses by 26.6 ps on the snoop inputs and hold by 1.8 ps
-(top-cts-r16). Its global route leaves 365 tracks of overflow along the
-TSV field's north edge (top-grt-r18), and with its parasitics setup misses
-by 454 ps and hold by 115 ps, on the eastern TSV runs and on clock region
-roots that the route made slower than the tree's estimate. Its detailed
-route was started and stopped in its sixth pass with 18,463 violations, 14,640 of them at the TSV pins
-(top-route-r18). The top has no GDS and no sign-off run yet, and flat
-timing has not been run. The design is **not signed off**. Open items of
-the specification: DR-12, DR-14 and beat 1 against a full slot table
-(listed misses in `signoff/pending`), and DR-17. Each figure names the run
-behind it, and `runs/runs.csv` gives the commit of each run.
+(slice-route-r3) and closed by its timing ECO (slice-eco-r5). A whole
+sign-off run on the ECO's result passed 25 checks, with setup +13.0 ps at
+SS and hold +5.3 ps at FF, and failed gate-level simulation of the slice's
+own bench run from two starting states (slice-signoff-r1). The bench was at
+fault: its die model drew filler values from the stream that gives its
+traffic, so the reset synchronizer's start value changed the traffic. With
+that fixed, gate-level simulation, bench, coverage and mutants pass on the
+same database (slice-signoff-r2). The rtl check still pairs 18 scheduler
+registers wrongly, because synthesis widens the order tag memory and one
+netlist register takes the name of another RTL register; the fix waits for
+the slice's next synthesis. `swe_top` has its TSV pins on the M7 and M6
+track grids now, which removed the 14,640 Rect Only markers of
+top-route-r18. Its detailed route from the global route of top-grt-r18 was
+stopped in its ninth pass with 2,786 violations, most of them in a band at
+the TSV field's north edge where that global route overflowed
+(top-route-r19). The grid's M7 straps now stop at the field's edges, to
+free tracks there; no global route has yet been made with that grid. A timing ECO for the routed top, which
+rebalances the register regions' clocks with the route's parasitics, is
+written (`make top-eco`) but has not run on a routed top. The top has no
+GDS and no sign-off run yet, and flat timing has not been run. The design
+is **not signed off**. Open items of the specification: DR-12, DR-14 and
+beat 1 against a full slot table (listed misses in `signoff/pending`), and
+DR-17. Each figure names the run behind it, and `runs/runs.csv` gives the
+commit of each run.
 
 | target (requirements) | required | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice after its ECO: +13.0 ps setup at SS, +5.3 ps hold at FF (sign-off's layout checks); top -26.6 ps setup (snoop inputs), -1.8 ps hold at FF after its tree, -454 / -115 ps with global route parasitics | slice-eco-r5 (signoff --only), top-cts-r16, top-grt-r18 |
+| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice after its ECO: +13.0 ps setup at SS, +5.3 ps hold at FF (whole sign-off); top -26.6 ps setup (snoop inputs), -1.8 ps hold at FF after its tree, -454 / -115 ps with global route parasitics | slice-signoff-r1, top-cts-r16, top-grt-r18 |
 | setup / hold uncertainty | 28 / 8 ps | in every SDC | signoff early |
 | port budgets L3 / TSV / snoop / APB | 375 / 330 / 515 / 5,000 ps | in the top's SDC, slice budgets derived in the plan | signoff early |
 | swaps per slice | 1 every 2 cycles (500 per kcycle) | 500 (lowest slice); 114 under a snoop hit every cycle on one slice, open | bench workload, `make tb-hit-rate` |
@@ -64,10 +66,10 @@ behind it, and `runs/runs.csv` gives the commit of each run.
 | partition utilization | 52% | 49% routed (flow) | slice-route-r3 |
 | SLVT share | at most 35% | slice 13.2%, top 15.1% (own layout check) | slice-grt-r2 (tree), top-cts-r16 |
 | top channels | at most 12 um | 6.0 um at most; keep-out 10.0% of the die, centred at 0.333 of its width, no cells and no M1-M5 (own layout check) | top-cts-r16 |
-| static IR drop | 3% per rail (2% slice, 1% top) | slice passes sign-off's drop check; top not run | slice-route-r3 (signoff), slice-eco-r5 |
+| static IR drop | 3% per rail (2% slice, 1% top) | slice passes sign-off's drop check; top not run | slice-signoff-r1 |
 | spare cells | 2% of area, 20 um | slice 2.60%, 13.9 um farthest; top 5.42%, 15.3 um farthest (spare script at detailed placement); slice 2.29%, 13.5 um by the own layout check after an earlier tree, top 4.79%, 16.7 um after its tree | slice-grt-r4, top-place-r9; slice-grt-r2, top-cts-r16 |
-| mutants | 26 of 30, 14 of 20 | top 30 of 30, 19 of 20; slice's own run 29 of 30, 20 of 20 | CI function lane, slice-bench-r1 |
-| coverage | 90% lines and branches | passes at the top; slice's own run 99.5% of lines, 98.8% of branches | CI function lane, slice-bench-r1 |
+| mutants | 26 of 30, 14 of 20 | top 30 of 30, 19 of 20; slice's own run 29 of 30, 20 of 20 | CI function lane, slice-signoff-r2 |
+| coverage | 90% lines and branches | passes at the top; slice's own run 99.5% of lines, 98.8% of branches | CI function lane, slice-signoff-r2 |
 
 ## Building and testing
 
@@ -86,6 +88,7 @@ Python 3. `make model` also needs the Debian package `rumur`.
 | `make slice-cts`, `make slice-grt`, `make slice-route`, `make slice-final` | the slice's clock tree, global and detailed routing, and GDS |
 | `make slice-eco` | the timing ECO on the routed slice, in a variant of its own (`eco`), with its GDS: the slice that sign-off and the top take. Only the nets that it touches are routed again (slice-eco-r5) |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top flow from the slice's abstract, each stage from the database that the one before saved |
+| `make top-eco` | the timing ECO on the routed top, in a variant of its own (`eco`): the register regions' clock chains rebalanced with the route's parasitics, then slew, setup and hold repair and a route of the touched nets. Not yet run on a routed top |
 | `make checks` | the own checks: reset simulation, scan shift, layout, flat timing |
 | `make signoff` | outside CI: both levels from a clean checkout to GDS, a whole `signoff` run on each, and the own checks; it fails if any part fails. The top's detailed route has not yet run to its end, so it has not been run whole |
 
