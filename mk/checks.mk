@@ -110,6 +110,11 @@ checks-selftest:
 	$(CHECKS_EXPECT_FAILURE) "a channel is 15.00 um wide" "1 instances in the keep-out" "M3 shapes in the keep-out" -- \
 	  $(CHECKS_OPENROAD) scripts/checks/layout.py --level top \
 	  --def $(CHECKS_CASES)/layout_top.def --lef $(CHECKS_LEF) $(CHECKS_CASES)/layout_partition.lef
+	$(CHECKS_EXPECT_FAILURE) "utilization 38.6% placed" "port l3_req is not on the south edge" \
+	  "port tsv_data is on M6" "differs from the order" "spans clock roots" -- \
+	  $(CHECKS_OPENROAD) scripts/check_floorplan.py --def $(CHECKS_CASES)/floorplan_slice.def \
+	  --lef $(CHECKS_LEF) $(ASAP7_LEF_DIR)/fakeregfile_64x64.lef \
+	  $(CHECKS_CASES)/floorplan_slice.mk $(CHECKS_CASES)/floorplan_slice_chains.json
 	$(CHECKS_EXPECT_FAILURE) "flop_b0/QN differs" -- \
 	  python3 scripts/checks/scan_isolation.py --level scan_case \
 	  --build $(CHECKS_BUILD)/selftest/scan_isolation --netlist $(CHECKS_CASES)/scan_isolation_leak.v \

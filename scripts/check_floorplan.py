@@ -18,6 +18,8 @@ SOUTH_PORTS = ("l3_",)
 NORTH_PORTS = ("tsv_", "snp_", "stat_", "scan_", "clk", "rst_n")
 STAGING = {"outbound": "u_staging_out", "inbound": "u_staging_in"}
 
+USAGE = "usage: openroad -python check_floorplan.py {PLACED.odb | --def PLACED.def --lef LEF...} CONFIG.mk SCAN_CHAINS.json"
+
 failures = []
 
 
@@ -230,14 +232,28 @@ def check_layers(block, config):
         fail(f"supply pins are on {sorted(supply_pins)}, not {TOP_ROUTING_LAYER}")
 
 
-def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: openroad -python check_floorplan.py PLACED.odb CONFIG.mk SCAN_CHAINS.json")
-    odb_file, config_file, chain_file = sys.argv[1:]
-    db = odb.read_db(odb.dbDatabase.create(), odb_file)
+def read_layout(inputs):
+    db = odb.dbDatabase.create()
+    if len(inputs) == 1:
+        layout = inputs[0]
+        db = odb.read_db(db, layout)
+    elif len(inputs) >= 4 and inputs[0] == "--def" and inputs[2] == "--lef":
+        layout = inputs[1]
+        for lef in inputs[3:]:
+            odb.read_lef(db, lef)
+        odb.read_def(db.getTech(), layout)
+    else:
+        sys.exit(USAGE)
     if db is None or db.getChip() is None:
-        sys.exit(f"cannot read {odb_file}")
-    block = db.getChip().getBlock()
+        sys.exit(f"cannot read {layout}")
+    return db.getChip().getBlock()
+
+
+def main():
+    if len(sys.argv) < 4:
+        sys.exit(USAGE)
+    *inputs, config_file, chain_file = sys.argv[1:]
+    block = read_layout(inputs)
     check_utilization(block)
     check_pins(block)
     check_macros(block)
