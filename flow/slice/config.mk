@@ -15,6 +15,8 @@ export SDC_FILE      = $(REPO_ROOT)/constraints/swe_slice.sdc
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export TIMING_SDC_FILE = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 938
+# The scheduler's order queue is mapped to registers before the memory passes.
+export SYNTH_CANONICALIZE_TCL = $(SLICE_DIR)/synth_memories.tcl
 
 # SRAM MACROS
 SLICE_MACROS = fakeregfile_64x64 fakeram_32x46 fakeram7_64x28
