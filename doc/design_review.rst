@@ -223,5 +223,10 @@ fault of the floorplan rather than of the logic.
        then leave 1,902 tracks of overflow, against 22,548 (top-place-r9).
        Ten rounds on the placement with the slice's final views leave 365
        tracks, most on M7 along the field's north edge over the fourth
-       column's pins (top-grt-r18).
-     - top-grt-r11, top-grt-r12, top-place-r9, top-grt-r14, top-grt-r18
+       column's pins (top-grt-r18), and detailed routing stalled there
+       (top-route-r19). The M7 straps now stop at the field's edges (204
+       tracks, top-grt-r20), and the pin rows stand 1.152 um apart, so that
+       each channel's pins cover its part of the field (49 tracks,
+       top-grt-r21).
+     - top-grt-r11, top-grt-r12, top-place-r9, top-grt-r14, top-grt-r18,
+       top-route-r19, top-grt-r20, top-grt-r21

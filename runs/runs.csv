@@ -48,3 +48,7 @@ slice-signoff-r1,swe_slice,52fd75f,whole sign-off of slice-eco-r5,+13.0,0,+5.3,n
 top-grt-r19,swe_top,70b3605,global route (10 rounds),-530.0,-17065.4,-167.2 (SS); -141.5 (FF),312 tracks (157 on M7; 25 on M6),not run,n/a,n/a,tree of top-cts-r16 with the TSV pins on the track grid; six threads
 top-route-r19,swe_top,52fd75f (working tree),detailed route (stopped in its ninth pass),not reached,not reached,not reached,n/a,"31,275 / 8,357 / 8,243 / 3,970 / 3,491 / 3,221 / 3,071 / 2,847 / 2,786 after passes 0-8; no Rect Only",n/a,n/a,global route of top-grt-r18 with the TSV pins on the track grid; 2,475 of 3,221 markers after pass 5 in the field's north edge band x 240-320 um; no database
 slice-signoff-r2,swe_slice,adb9552,sign-off function checks (--only gatesim bench coverage mutants),n/a,n/a,n/a,n/a,n/a,n/a,n/a,"bench with its own filler stream: gatesim 4 of 4, bench, coverage (99.5% lines, 98.8% branches), mutants 29/30 and 20/20 pass"
+slice-grt-r5,swe_slice,317fe61,global route,+1.0,0,-2.9 (FF),0,not run,7878 (with SRAMs),49,order queue mapped to registers before the memory passes; the rtl check passes on this build's placed netlist (trial configuration); 2106 hold buffers in the tree; spares 2.60%
+top-grt-r20,swe_top,317fe61,global route (10 rounds),-578.0,-20622.8,-88.7 (SS); -76.3 (FF),204 tracks (129 on M7; 53 on M5),not run,n/a,n/a,no M7 straps over the field; views of the placed slice of slice-grt-r5; 6100 hold buffers; overflow where the fourth column's pins are packed; detailed route stopped in its pin access
+top-grt-r21,swe_top,317fe61 (working tree),global route (10 rounds),-668.8,-26574.2,-163.2 (SS); -131.9 (FF),49 tracks (16 on M7; 10 on M6),not run,n/a,n/a,TSV pin rows 1.152 um apart so that each channel's pins cover its part; 5941 hold buffers; eastern TSV runs of the fourth column 2.8 ns of slew
+top-grt-r22,swe_top,317fe61 (working tree),global route (30 rounds),-632.5,-61887.9,-279.6 (SS); -238.7 (FF),0,not run,n/a,n/a,tree of top-grt-r21; overflow 316 / 88 / 3 / 1 after rounds 5 / 10 / 15 / 20; region clock roots later than the tree's estimate; not routed in detail

@@ -89,9 +89,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route_report.tcl
 # After five rounds about 1,900 tracks still overflowed, most of them on M7 inside the
 # field over the fourth column's pins, where the router counts each pin's keep-out against
-# the tracks between the pin columns (top-grt-r13). The route is written after ten rounds
-# with what overflow is left, for detailed routing to judge.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# the tracks between the pin columns (top-grt-r13). With the pins spread over their
+# parts, ten rounds took the overflow from 316 tracks after five to 46, still falling
+# (top-grt-r21), so the route now gets 30 rounds. It is written with what overflow is left,
+# for detailed routing to judge.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # The flow's repair after global routing found 424 slew misses, and its incremental reroute
 # then ran for over 45 minutes without ending, with the overflow left (top-grt-r14). The
 # hook repairs slew and load from the placement's estimate before routing, and the stage

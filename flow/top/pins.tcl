@@ -67,21 +67,21 @@ set field_y0 [ord::dbu_to_microns [$keepout yMin]]
 set field_y1 [ord::dbu_to_microns [$keepout yMax]]
 set field_ym [expr {($field_y0 + $field_y1) / 2.0}]
 set part [expr {($field_x1 - $field_x0) / 4.0}]
-# The pins stand in columns 3.072 um (48 M7 tracks) apart and rows 0.768 um (12 M6
-# tracks) apart. A channel's 610 pins then need most of the sites in its part (about 25
-# free columns of 33 rows, between the M7 straps), so they spread over the part, and its
-# wires come down into the field on the M7 tracks between the columns from above and
-# below it. With sites every 0.384 um the placer packed each channel into a band about
-# 14 um wide at the edge of its part nearest its registers (top-place-r5), and with
-# columns 0.384 um apart the pins took most of M7 over the field, so that wires could
-# only enter it on M6 from the east (top-grt-r8); global routing overflowed both times.
+# The pins stand in columns 3.072 um (48 M7 tracks) apart and rows 1.152 um (18 M6
+# tracks) apart, 22 rows to half the field. A channel's 610 pins then need 28 of the 30
+# columns in its part, and its wires come down into the field on the M7 tracks between
+# the columns from above and below it. With rows 0.768 um apart the placer filled about
+# 19 columns nearest the registers, and the M7 wires leaving them overflowed at the
+# field's edges (top-grt-r20). With sites every 0.384 um it packed each channel into a
+# band about 14 um wide (top-place-r5), and with columns 0.384 um apart the pins took
+# most of M7 over the field, so that wires could only enter it on M6 from the east
+# (top-grt-r8).
 # The pattern's first pin stands at the region's corner, which is moved to the nearest M7
-# track in x and M6 track in y, so that every pin centre lies on both grids (steps of 48
-# and 12 tracks).
+# track in x and M6 track in y, so that every pin centre lies on both grids.
 source [file join [file dirname [info script]] track_grid.tcl]
 set pattern_x0 [ord::dbu_to_microns [nearest_track M7 x [$keepout xMin]]]
 set pattern_y0 [ord::dbu_to_microns [nearest_track M6 y [$keepout yMin]]]
-define_pin_shape_pattern -layer M7 -x_step 3.072 -y_step 0.768 \
+define_pin_shape_pattern -layer M7 -x_step 3.072 -y_step 1.152 \
   -region [list $pattern_x0 $pattern_y0 $field_x1 $field_y1] -size $::tsv_pin_size -pin_keepout 0.128
 for {set index 0} {$index < 8} {incr index} {
   set names {}
