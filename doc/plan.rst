@@ -870,15 +870,13 @@ Open items
   Detailed routing from a global route with 365 tracks left stalled at
   about 2,800 markers, most of them in a band at the field's north edge
   where the fourth column's wires come down on M7, the only vertical layer
-  over the keep-out (top-route-r19). The grid's M7 straps now stop at the
-  field's edges, which gives those wires about 15% more tracks. The top is
+  over the keep-out (top-route-r19). With the grid's M7 straps stopped at
+  the field's edges the overflow fell to 204 tracks (top-grt-r20), and with
+  the TSV pin rows 1.152 um apart, so that each channel's pins cover its
+  whole part of the field, to 49 (top-grt-r21). The eastern TSV runs of
+  the fourth column then miss setup by up to 669 ps at global route,
+  because they have no repeaters and the route detours them. The top is
   not yet routed in detail.
-- Register names after synthesis. Synthesis widens the scheduler's order
-  tag memory into three 40-bit words, so one of its netlist registers takes
-  the name of another RTL register, and sign-off's rtl check pairs the two
-  (slice-signoff-r1). Mapping that memory before it can be widened keeps
-  the RTL's names. It changes the slice's netlist, so it comes with the
-  slice's next build.
 - Beat 1 against a full slot table. The interface specification keeps a
   swap's beat 1 waiting with ``l3_req_ready`` low while every slot is held,
   but the intake takes it at once, and the swap's command leaves once a slot

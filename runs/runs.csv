@@ -41,14 +41,18 @@ top-grt-r16,swe_top,f8b2be3 (working tree),global route (10 rounds),not reached,
 top-cts-r16,swe_top,f8b2be3 (working tree),clock tree,-26.6,-371.0,-1.8,n/a,not run,n/a,n/a,as top-cts-r15 and the 49 merged request registers fixed at the centre of their slice pins; setup left on snp_req_addr through two hold cells
 top-grt-r17,swe_top,f8b2be3 (working tree),global route (10 rounds),not reached,not reached,not reached,365 tracks (175 on M7; 39 on M6),not run,n/a,n/a,tree of top-cts-r16; incremental routes skipped; the antenna repair (0 violations) dropped the routes and the stage stopped with EST-0005; no database
 slice-eco-r4,swe_slice,f8b2be3 (working tree),timing ECO (stopped),-10.4 (before),-21.0 (before),-0.2 (before),n/a,533 after the first pass; 267 after the second; stopped in the third with DRT-1231,n/a,n/a,the ECO's own extraction had dropped the router's patch shapes in slice-eco-r3; extraction moved to a session of its own; four threads
-slice-eco-r5,swe_slice,a7164ad,timing ECO; sign-off layout checks (--only),+13.0,0,+5.3,n/a,0 (4 passes; 46 min on four threads),0 (signoff routing and drc),5308,n/a,tree's spacing rules off during the route; 10 cells and 14 nets; slack and electrical pass; rtl open (18 order tags)
+slice-eco-r5,swe_slice,a7164ad,timing ECO; sign-off layout checks (--only),+13.0,0,+5.3,n/a,0 (4 passes in 46 min on four threads; signoff routing and drc 0),5308,n/a,tree's spacing rules off during the route; 10 cells and 14 nets; slack and electrical pass; rtl open (18 order tags)
 top-grt-r18,swe_top,a7164ad,global route (10 rounds),-454.0,-10682.6,-114.7 (SS); -96.3 (FF),365 tracks (175 on M7; 39 on M6),not run,n/a,n/a,tree of top-cts-r16; database written; eastern TSV runs detoured (122 fF); channel region roots 65-95 ps later than the tree's estimate
 top-route-r18,swe_top,a7164ad,detailed route (stopped in its sixth pass),not reached,not reached,not reached,n/a,"46,035 / 23,391 / 23,038 / 19,057 / 18,463 after passes 0-4; 14,640 of them Rect Only on M7 at the TSV pins",n/a,n/a,TSV pins 0.064 um squares off the M7 track grid; stopped for the stop to land; no database
 slice-signoff-r1,swe_slice,52fd75f,whole sign-off of slice-eco-r5,+13.0,0,+5.3,n/a,0 (signoff routing and drc),5308,n/a,"25 passed; gatesim failed on the slice run from ones and seed 1 (testbench filler stream, fixed); rtl open: order tag memory widened by synthesis, names collide"
 top-grt-r19,swe_top,70b3605,global route (10 rounds),-530.0,-17065.4,-167.2 (SS); -141.5 (FF),312 tracks (157 on M7; 25 on M6),not run,n/a,n/a,tree of top-cts-r16 with the TSV pins on the track grid; six threads
-top-route-r19,swe_top,52fd75f (working tree),detailed route (stopped in its ninth pass),not reached,not reached,not reached,n/a,"31,275 / 8,357 / 8,243 / 3,970 / 3,491 / 3,221 / 3,071 / 2,847 / 2,786 after passes 0-8; no Rect Only",n/a,n/a,global route of top-grt-r18 with the TSV pins on the track grid; 2,475 of 3,221 markers after pass 5 in the field's north edge band x 240-320 um; no database
+top-route-r19,swe_top,52fd75f (working tree),detailed route (stopped in its ninth pass),not reached,not reached,not reached,n/a,"31,275 / 8,357 / 8,243 / 3,970 / 3,491 / 3,221 / 3,071 / 2,847 / 2,786 after passes 0-8; no Rect Only",n/a,n/a,global route of top-grt-r18 with the TSV pins on the track grid; 2475 of 3221 markers after pass 5 in the field's north edge band x 240-320 um; no database
 slice-signoff-r2,swe_slice,adb9552,sign-off function checks (--only gatesim bench coverage mutants),n/a,n/a,n/a,n/a,n/a,n/a,n/a,"bench with its own filler stream: gatesim 4 of 4, bench, coverage (99.5% lines, 98.8% branches), mutants 29/30 and 20/20 pass"
 slice-grt-r5,swe_slice,317fe61,global route,+1.0,0,-2.9 (FF),0,not run,7878 (with SRAMs),49,order queue mapped to registers before the memory passes; the rtl check passes on this build's placed netlist (trial configuration); 2106 hold buffers in the tree; spares 2.60%
 top-grt-r20,swe_top,317fe61,global route (10 rounds),-578.0,-20622.8,-88.7 (SS); -76.3 (FF),204 tracks (129 on M7; 53 on M5),not run,n/a,n/a,no M7 straps over the field; views of the placed slice of slice-grt-r5; 6100 hold buffers; overflow where the fourth column's pins are packed; detailed route stopped in its pin access
 top-grt-r21,swe_top,317fe61 (working tree),global route (10 rounds),-668.8,-26574.2,-163.2 (SS); -131.9 (FF),49 tracks (16 on M7; 10 on M6),not run,n/a,n/a,TSV pin rows 1.152 um apart so that each channel's pins cover its part; 5941 hold buffers; eastern TSV runs of the fourth column 2.8 ns of slew
 top-grt-r22,swe_top,317fe61 (working tree),global route (30 rounds),-632.5,-61887.9,-279.6 (SS); -238.7 (FF),0,not run,n/a,n/a,tree of top-grt-r21; overflow 316 / 88 / 3 / 1 after rounds 5 / 10 / 15 / 20; region clock roots later than the tree's estimate; not routed in detail
+slice-route-r4,swe_slice,317fe61,detailed route and GDS,-17.1,-198.4,-4.2 (FF),0,2 DRT (M4 spacing at in_read_data[266] in the gap between staging banks 3 and 4),7878 (with SRAMs),49,64 rounds in 1 h 34 min on eight threads; 2 markers from pass 5 to the end
+slice-eco-r6,swe_slice,317fe61 (working tree),timing ECO (stopped twice),-17.1 (before),-198.4 (before),-4.2 (before),n/a,2 through about 40 rounds each,n/a,n/a,the ECO as it stood and a version that routed the marked net again with the gaps between macros blocked; both kept the 2 markers and would have stopped on them
+slice-eco-r7,swe_slice,317fe61 (working tree),timing ECO,+5.7,0,+5.8 (FF),n/a,2 (as routed),7879 (with SRAMs),49,22 cells and 25 nets; the ECO now stops only on violations beyond those of the routed database
+slice-signoff-r3,swe_slice,317fe61 (working tree),whole sign-off of slice-eco-r7,+5.7,0,+5.8,n/a,2 (signoff routing),5308,n/a,25 passed; rtl passes (pending row removed); routing: the 2 M4 spacing markers; own scan shift and layout checks pass

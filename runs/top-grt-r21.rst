@@ -62,3 +62,32 @@ by up to 280 ps at SS on the registers of channel 5: the longer routes of
 estimate, the mismatch that the top's timing ECO rebalances after the
 route. The overflowing gcells shown above are those of top-grt-r21; the
 congestion report of top-grt-r22 is empty.
+
+Diagnosis on the database of top-grt-r22 (an OpenSTA session with its
+global route parasitics):
+
+* Eastern TSV runs. Each is one net from a port buffer at the pin to a
+  fixed register in the channel at x 489 um, about 320 um apart, routed
+  700 to 745 um long (117 fF, 2.2 ns of slew). 170 TSV inputs and 371
+  outputs of channels 3 and 7 carry more than 60 fF; no other channel has
+  a net above 40.4 fF. The runs are marked dont_touch by the TSV buffer
+  script, so no repair reaches them, and 563 of the 1,220 runs have guides
+  that reach a die-edge channel. The spine between the field's east edge
+  and the channel mouth (x 403 to 488 um) is 12% used, which leaves room
+  for a repeater at each end of that stretch.
+* Snoop router, queue 7. The path crosses the die between x 190 and 470 um
+  four times (about 1,240 um). The capture register stands at the west
+  edge beside its scan neighbours while its queue sits at x 480 um, and the
+  launch register's region clock is 333 ps later than the capture's.
+* Hold. Region 1south's clock arrives at 1,089 ps on average against 821 to
+  886 ps for the other register regions. Its feed from
+  ``clkbuf_trunk_registers1`` crosses the TSV field and was routed 391 um
+  for a 72 um distance, and the first delay buffer then takes 220 ps on the
+  slow input slew. ``clkbuf_trunk_column1_out`` is routed 420 um, which
+  makes the clock pins of slices 1 and 5 75 to 145 ps later than the other
+  six. 1,119 of the hold misses are in region 1south.
+
+The next placement therefore keeps repeaters on the eastern runs at the
+field's edge and the channel mouth, keeps each snoop queue's registers
+with its logic, and feeds the south register regions and slice taps without
+crossing the field, before the top is routed in detail.

@@ -13,63 +13,66 @@ built as one hardened partition, `swe_slice` (16 swap slots, 12 SRAMs),
 placed eight times, and the top level `swe_top` with the TSV retiming, the
 snoop router and an APB4 register block.
 
-![swe_top global route, run top-grt-r17](runs/img/top_grt_r17.png)
+![swe_top global route, run top-grt-r22](runs/img/top_grt_r22.png)
 
-![swe_slice routed, run slice-route-r3](runs/img/slice_route_r3.png)
+![swe_slice after its timing ECO, run slice-eco-r7](runs/img/slice_eco_r7.png)
 
-*`swe_top` after its tree (run top-cts-r16) with the gcells where global
-routing still overflows in magenta (run top-grt-r17): the eight slice copies
-blue, north row mirrored, the TSV keep-out pink with its pins in black, the
-top's flops red and logic green, the eastern channel registers in the
-channels west of slices 3 and 7. Below it, `swe_slice` routed (run
-slice-route-r3): SRAMs blue, flops red, clock buffers yellow, logic green.*
+*`swe_top` after global routing without overflow (run top-grt-r22): the
+eight slice copies blue, north row mirrored, the TSV keep-out pink with its
+pins in black, the top's flops red and logic green, the eastern channel
+registers in the channels west of slices 3 and 7. Below it, `swe_slice`
+routed and after its timing ECO (run slice-eco-r7): SRAMs blue, flops red,
+clock buffers yellow, logic green.*
 
 ## Status
 
 The RTL, testbench, models and own checks are in place, and the RTL is
 frozen at commit c7464da (the specification's RTL freeze section says what
-an RTL change needs from now on). `swe_slice` is routed to GDS
-(slice-route-r3) and closed by its timing ECO (slice-eco-r5). A whole
-sign-off run on the ECO's result passed 25 checks, with setup +13.0 ps at
-SS and hold +5.3 ps at FF, and failed gate-level simulation of the slice's
-own bench run from two starting states (slice-signoff-r1). The bench was at
-fault: its die model drew filler values from the stream that gives its
-traffic, so the reset synchronizer's start value changed the traffic. With
-that fixed, gate-level simulation, bench, coverage and mutants pass on the
-same database (slice-signoff-r2). The rtl check still pairs 18 scheduler
-registers wrongly, because synthesis widens the order tag memory and one
-netlist register takes the name of another RTL register; the fix waits for
-the slice's next synthesis. `swe_top` has its TSV pins on the M7 and M6
-track grids now, which removed the 14,640 Rect Only markers of
-top-route-r18. Its detailed route from the global route of top-grt-r18 was
-stopped in its ninth pass with 2,786 violations, most of them in a band at
-the TSV field's north edge where that global route overflowed
-(top-route-r19). The grid's M7 straps now stop at the field's edges, to
-free tracks there; no global route has yet been made with that grid. A timing ECO for the routed top, which
-rebalances the register regions' clocks with the route's parasitics, is
-written (`make top-eco`) but has not run on a routed top. The top has no
-GDS and no sign-off run yet, and flat timing has not been run. The design
-is **not signed off**. Open items of the specification: DR-12, DR-14 and
-beat 1 against a full slot table (listed misses in `signoff/pending`), and
-DR-17. Each figure names the run behind it, and `runs/runs.csv` gives the
-commit of each run.
+an RTL change needs from now on). `swe_slice` was built again from
+synthesis, which now maps the scheduler's order queue to registers before
+Yosys's memory passes, so that its registers keep the RTL's names. It is
+routed to GDS (slice-route-r4) and closed by its timing ECO, with setup
++5.7 ps at SS and hold +5.8 ps at FF in the flow (slice-eco-r7). A whole
+sign-off run on that database passes 25 checks, with setup +5.7 ps and
+hold +5.8 ps (slice-signoff-r3). The rtl check now pairs every register
+with the RTL and failed only on its stale pending row, which is removed.
+Routing fails on two M4 spacing markers where one staging read data net
+drops into the 0.08 um gap between two stacked macros; the ECO keeps them,
+and they stand in `signoff/pending`.
+
+`swe_top` now routes globally without overflow (DR-17): the grid's M7
+straps stop at the TSV field's edges (204 tracks left, top-grt-r20), the
+TSV pin rows stand 1.152 um apart so that each channel's pins cover its
+part of the field (49 tracks, top-grt-r21), and 30 rounds clear the rest
+(top-grt-r22). Its timing with the global route's parasitics is far from
+met: setup misses by 633 ps on the eastern TSV runs, which have no
+repeaters, and on the snoop router's queue 7, and hold by 280 ps at SS
+where the register regions' clock roots came out later than the tree's
+estimate. The top is not routed in detail, has no GDS and no sign-off
+run, and flat timing has not been run. A timing ECO for the routed top,
+which rebalances the register regions' clocks with the route's parasitics,
+is written (`make top-eco`) but has not run. The design is **not signed
+off**. Open items of the specification: DR-12, DR-14 and beat 1 against a
+full slot table (listed misses in `signoff/pending`), and DR-17. Each
+figure names the run behind it, and `runs/runs.csv` gives the commit of
+each run.
 
 | target (requirements) | required | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice after its ECO: +13.0 ps setup at SS, +5.3 ps hold at FF (whole sign-off); top -26.6 ps setup (snoop inputs), -1.8 ps hold at FF after its tree, -454 / -115 ps with global route parasitics | slice-signoff-r1, top-cts-r16, top-grt-r18 |
+| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice after its ECO: +5.7 ps setup at SS, +5.8 ps hold at FF (whole sign-off); top -633 ps setup, -280 ps hold at SS with global route parasitics | slice-signoff-r3, top-grt-r22 |
 | setup / hold uncertainty | 28 / 8 ps | in every SDC | signoff early |
 | port budgets L3 / TSV / snoop / APB | 375 / 330 / 515 / 5,000 ps | in the top's SDC, slice budgets derived in the plan | signoff early |
 | swaps per slice | 1 every 2 cycles (500 per kcycle) | 500 (lowest slice); 114 under a snoop hit every cycle on one slice, open | bench workload, `make tb-hit-rate` |
 | snoops | 1 per cycle (1,000 per kcycle) | 1,000 | bench workload |
 | snoop response, uncontended | at most 12 cycles | 11 | bench workload |
 | snoop lookup | one cycle | held by a bench assertion | bench |
-| partition utilization | 52% | 49% routed (flow) | slice-route-r3 |
-| SLVT share | at most 35% | slice 13.2%, top 15.1% (own layout check) | slice-grt-r2 (tree), top-cts-r16 |
+| partition utilization | 52% | 48.8% routed (own layout check) | slice-eco-r7 |
+| SLVT share | at most 35% | slice 17.0%, top 15.1% (own layout check) | slice-eco-r7, top-cts-r16 |
 | top channels | at most 12 um | 6.0 um at most; keep-out 10.0% of the die, centred at 0.333 of its width, no cells and no M1-M5 (own layout check) | top-cts-r16 |
-| static IR drop | 3% per rail (2% slice, 1% top) | slice passes sign-off's drop check; top not run | slice-signoff-r1 |
-| spare cells | 2% of area, 20 um | slice 2.60%, 13.9 um farthest; top 5.42%, 15.3 um farthest (spare script at detailed placement); slice 2.29%, 13.5 um by the own layout check after an earlier tree, top 4.79%, 16.7 um after its tree | slice-grt-r4, top-place-r9; slice-grt-r2, top-cts-r16 |
-| mutants | 26 of 30, 14 of 20 | top 30 of 30, 19 of 20; slice's own run 29 of 30, 20 of 20 | CI function lane, slice-signoff-r2 |
-| coverage | 90% lines and branches | passes at the top; slice's own run 99.5% of lines, 98.8% of branches | CI function lane, slice-signoff-r2 |
+| static IR drop | 3% per rail (2% slice, 1% top) | slice passes sign-off's drop check; top not run | slice-signoff-r3 |
+| spare cells | 2% of area, 20 um | slice 2.34%, 13.5 um farthest (own layout check); top 5.42%, 15.3 um farthest (spare script at detailed placement), 4.79%, 16.7 um by the own layout check after its tree | slice-eco-r7, top-place-r9, top-cts-r16 |
+| mutants | 26 of 30, 14 of 20 | top 30 of 30, 19 of 20; slice's own run passes sign-off's bar | CI function lane, slice-signoff-r3 |
+| coverage | 90% lines and branches | passes at the top and in the slice's own run | CI function lane, slice-signoff-r3 |
 
 ## Building and testing
 
