@@ -15,6 +15,7 @@ CHECKS_OPENROAD = openroad -python -no_init -no_splash -exit
 ASAP7_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 CHECKS_LEF = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
              $(foreach flavor,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+CHECKS_FLOORPLAN_LEF = $(CHECKS_LEF) $(ASAP7_LEF_DIR)/fakeregfile_64x64.lef
 
 # The furthest database of each level, placed at least; each level's timing ECO comes last.
 CHECKS_STAGES = 3_place 4_cts 5_route 6_final
@@ -96,6 +97,8 @@ checks-flat-timing:
 
 # SELF-TEST
 # Each check runs on a small broken input and must fail on the fault that was put into it.
+# The floorplan check also runs on its case cut off in the components, which odb cannot
+# read, and must say so itself.
 checks-selftest:
 	$(CHECKS_EXPECT_FAILURE) "UNKNOWN apb_irq" -- \
 	  python3 scripts/checks/reset_x.py --build $(CHECKS_BUILD)/selftest/reset_x \
@@ -111,10 +114,18 @@ checks-selftest:
 	  $(CHECKS_OPENROAD) scripts/checks/layout.py --level top \
 	  --def $(CHECKS_CASES)/layout_top.def --lef $(CHECKS_LEF) $(CHECKS_CASES)/layout_partition.lef
 	$(CHECKS_EXPECT_FAILURE) "utilization 38.6% placed" "port l3_req is not on the south edge" \
-	  "port tsv_data is on M6" "differs from the order" "spans clock roots" -- \
+	  "port tsv_data is on M6" "differs from the order" "spans clock roots" \
+	  "counts 10 macros, 9 logic cells and 3 taps as the layout check does, without 1 fill" \
+	  "scan_in\[0\] -> scan_out\[0\]: 2 flops on \['clk'\]" \
+	  "chain scan_in\[2\] is recorded on clk but clocked from scan_clk" \
+	  "passes through u_clock_and (AND2x2_ASAP7_75t_R)" "MIN_ROUTING_LAYER is M1, not M2" -- \
 	  $(CHECKS_OPENROAD) scripts/check_floorplan.py --def $(CHECKS_CASES)/floorplan_slice.def \
-	  --lef $(CHECKS_LEF) $(ASAP7_LEF_DIR)/fakeregfile_64x64.lef \
-	  $(CHECKS_CASES)/floorplan_slice.mk $(CHECKS_CASES)/floorplan_slice_chains.json
+	  --lef $(CHECKS_FLOORPLAN_LEF) $(CHECKS_CASES)/floorplan_slice.mk $(CHECKS_CASES)/floorplan_slice_chains.json
+	@mkdir -p $(CHECKS_BUILD)/selftest
+	head -n 30 $(CHECKS_CASES)/floorplan_slice.def > $(CHECKS_BUILD)/selftest/floorplan_truncated.def
+	$(CHECKS_EXPECT_FAILURE) "FAIL cannot read $(CHECKS_BUILD)/selftest/floorplan_truncated.def: openroad stopped" -- \
+	  $(CHECKS_OPENROAD) scripts/check_floorplan.py --def $(CHECKS_BUILD)/selftest/floorplan_truncated.def \
+	  --lef $(CHECKS_FLOORPLAN_LEF) $(CHECKS_CASES)/floorplan_slice.mk $(CHECKS_CASES)/floorplan_slice_chains.json
 	$(CHECKS_EXPECT_FAILURE) "flop_b0/QN differs" -- \
 	  python3 scripts/checks/scan_isolation.py --level scan_case \
 	  --build $(CHECKS_BUILD)/selftest/scan_isolation --netlist $(CHECKS_CASES)/scan_isolation_leak.v \

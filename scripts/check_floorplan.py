@@ -1,4 +1,5 @@
 import json
+import os
 import re
 import sys
 
@@ -13,10 +14,12 @@ PLACEMENT_GROWTH_PCT = 6.3
 UTILIZATION_TOLERANCE_PCT = 4.0
 MAX_CHAIN_LENGTH = 1200
 CHANNEL_UM = (10.0, 20.0)
+BOTTOM_ROUTING_LAYER = "M2"  # M1 holds the cell pins and rails
 TOP_ROUTING_LAYER = "M5"
 SOUTH_PORTS = ("l3_",)
 NORTH_PORTS = ("tsv_", "snp_", "stat_", "scan_", "clk", "rst_n")
 STAGING = {"outbound": "u_staging_out", "inbound": "u_staging_in"}
+PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP")
 
 USAGE = "usage: openroad -python check_floorplan.py {PLACED.odb | --def PLACED.def --lef LEF...} CONFIG.mk SCAN_CHAINS.json"
 
@@ -26,6 +29,12 @@ failures = []
 def fail(message):
     failures.append(message)
     print(f"FAIL {message}")
+
+
+def stop(message):
+    print(f"FAIL {message}")
+    print("floorplan check: cannot run")
+    sys.exit(1)
 
 
 def settings(path):
@@ -46,15 +55,29 @@ def layer_number(name):
 
 
 # UTILIZATION
+# Cells are counted as the layout check counts them, so that both give one figure: logic
+# cells, macros and taps (the endcaps of ASAP7 are taps too), without fill, decaps or any
+# other physical-only cell.
 def check_utilization(block):
     core = block.getCoreArea()
+    counts = {"macros": 0, "logic": 0, "taps": 0, "physical": 0}
     used = 0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.getType() in ("CORE_SPACER", "CORE_ANTENNACELL") or master.getName().startswith(("FILLER", "DECAP")):
+        if master.isBlock():
+            kind = "macros"
+        elif master.getName().startswith("TAPCELL"):
+            kind = "taps"
+        elif master.getType().startswith(PHYSICAL_TYPES) or master.getName().startswith(("FILLER", "DECAP")):
+            counts["physical"] += 1
             continue
+        else:
+            kind = "logic"
+        counts[kind] += 1
         used += master.getWidth() * master.getHeight()
     percent = 100.0 * used / (core.dx() * core.dy())
+    print(f"utilization counts {counts['macros']} macros, {counts['logic']} logic cells and {counts['taps']} taps "
+          f"as the layout check does, without {counts['physical']} fill, decap and other physical-only cells")
     expected = percent + PLACEMENT_GROWTH_PCT
     print(f"utilization {percent:.1f}% of the core placed, about {expected:.1f}% once routed, target {UTILIZATION_PCT:.0f}%")
     if abs(expected - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
@@ -141,7 +164,18 @@ def is_buffer(inst):
     return re.match(r"(BUF|HB\d|INV)", inst.getMaster().getName()) is not None
 
 
+def clock_input(inst):
+    # The input that carries the clock through a buffer, an inverter or a clock gate.
+    if inst.getMaster().getName().startswith("ICG"):
+        return inst.findITerm("CLK")
+    inputs = [term for term in inst.getITerms() if term.isInputSignal()]
+    if is_buffer(inst) and len(inputs) == 1:
+        return inputs[0]
+    return None
+
+
 def clock_root(iterm, depth=0):
+    # The port at the root of a clock pin, or the cell that stops the trace.
     net = iterm.getNet()
     if net is None or depth > 64:
         return None
@@ -150,9 +184,8 @@ def clock_root(iterm, depth=0):
     for driver in net.getITerms():
         if driver.isOutputSignal():
             inst = driver.getInst()
-            source = inst.findITerm("CLK") if inst.getMaster().getName().startswith("ICG") else \
-                next((term for term in inst.getITerms() if term.isInputSignal()), None)
-            return clock_root(source, depth + 1) if source else None
+            source = clock_input(inst)
+            return clock_root(source, depth + 1) if source else inst
     return None
 
 
@@ -184,18 +217,28 @@ def check_chains(block, chain_file):
         if port is None:
             fail(f"{chain['scan_in']} is missing")
             continue
-        order, clocks = [], set()
+        order, clocks, blocked = [], set(), {}
         found = next_in_chain(port.getNet(), chain["scan_out"])
         while isinstance(found, odb.dbInst) and len(order) <= len(scan_flops):
             order.append(found.getName())
-            clocks.add(clock_root(found.findITerm("CLK")))
+            root = clock_root(found.findITerm("CLK"))
+            if isinstance(root, odb.dbInst):
+                blocked.setdefault(root.getName(), (root.getMaster().getName(), found.getName()))
+            else:
+                clocks.add(root)
             found = next_in_chain(found.findITerm("QN").getNet(), chain["scan_out"])
         if found != chain["scan_out"]:
             fail(f"chain {chain['scan_in']} does not reach {chain['scan_out']}")
         if len(order) > MAX_CHAIN_LENGTH:
             fail(f"chain {chain['scan_in']} has {len(order)} flops, more than {MAX_CHAIN_LENGTH}")
-        if len(clocks) != 1 or None in clocks:
+        for cell, (master, flop) in sorted(blocked.items()):
+            fail(f"the clock of {flop} on chain {chain['scan_in']} passes through {cell} ({master}), "
+                 f"which is neither a buffer, an inverter nor a clock gate")
+        if len(clocks) > 1 or None in clocks or not clocks and not blocked:
             fail(f"chain {chain['scan_in']} spans clock roots {sorted(str(clock) for clock in clocks)}")
+        foreign = sorted(clock for clock in clocks if clock is not None and clock != chain.get("clock"))
+        if foreign:
+            fail(f"chain {chain['scan_in']} is recorded on {chain.get('clock')} but clocked from {', '.join(foreign)}")
         if [name.replace("\\", "") for name in order] != [name.replace("\\", "") for name in chain["flops"]]:
             fail(f"chain {chain['scan_in']} differs from the order in {chain_file}")
         stitched.update(order)
@@ -205,11 +248,28 @@ def check_chains(block, chain_file):
 
 
 # ROUTING LAYERS
-def check_layers(block, config):
-    if config.get("MAX_ROUTING_LAYER") != TOP_ROUTING_LAYER:
-        fail(f"MAX_ROUTING_LAYER is {config.get('MAX_ROUTING_LAYER')}, not {TOP_ROUTING_LAYER}")
-    if layer_number(config.get("MIN_ROUTING_LAYER", "M1")) < 1:
-        fail("MIN_ROUTING_LAYER is below M1")
+def check_layers(block, config, layout):
+    required = f"{BOTTOM_ROUTING_LAYER} to {TOP_ROUTING_LAYER}"
+    configured = f"{config.get('MIN_ROUTING_LAYER')} to {config.get('MAX_ROUTING_LAYER')}"
+
+    # The floorplan stores the range that the router takes. A DEF carries none, and odb
+    # then leaves the top level at -1.
+    tech = block.getTech()
+    levels = (block.getMinRoutingLayer(), block.getMaxRoutingLayer())
+    stored = None
+    if levels[1] >= 1:
+        stored = " to ".join(tech.findRoutingLayer(level).getName() if tech.findRoutingLayer(level) else f"level {level}"
+                             for level in levels)
+        print(f"routing layers {stored} in the database, {configured} in the config, required {required}")
+    else:
+        print(f"routing layers {configured} in the config, required {required}, "
+              f"none recorded in {layout}, so only the config is checked")
+    for setting, layer in (("MIN_ROUTING_LAYER", BOTTOM_ROUTING_LAYER), ("MAX_ROUTING_LAYER", TOP_ROUTING_LAYER)):
+        if config.get(setting) != layer:
+            fail(f"{setting} is {config.get(setting)}, not {layer}")
+    if stored is not None and stored != required:
+        fail(f"the database routes on {stored}, not {required}")
+
     for net in block.getNets():
         for swire in net.getSWires():
             for wire in swire.getWires():
@@ -232,33 +292,55 @@ def check_layers(block, config):
         fail(f"supply pins are on {sorted(supply_pins)}, not {TOP_ROUTING_LAYER}")
 
 
-def read_layout(inputs):
+def read_files(inputs):
     db = odb.dbDatabase.create()
     if len(inputs) == 1:
+        return odb.read_db(db, inputs[0])
+    for lef in inputs[3:]:
+        odb.read_lef(db, lef)
+    odb.read_def(db.getTech(), inputs[1])
+    return db
+
+
+def read_layout(inputs):
+    if len(inputs) == 1:
         layout = inputs[0]
-        db = odb.read_db(db, layout)
     elif len(inputs) >= 4 and inputs[0] == "--def" and inputs[2] == "--lef":
         layout = inputs[1]
-        for lef in inputs[3:]:
-            odb.read_lef(db, lef)
-        odb.read_def(db.getTech(), layout)
     else:
         sys.exit(USAGE)
-    if db is None or db.getChip() is None:
-        sys.exit(f"cannot read {layout}")
-    return db.getChip().getBlock()
+    for path in [layout] + inputs[3:]:
+        if not os.path.isfile(path):
+            stop(f"cannot read {path}: no such file")
+
+    # odb aborts the process on a truncated or corrupt file before Python sees an error, so
+    # the files are read once in a child process first.
+    sys.stdout.flush()
+    child = os.fork()
+    if child == 0:
+        db = read_files(inputs)
+        os._exit(0 if db is not None and db.getChip() is not None and db.getChip().getBlock() is not None else 1)
+    status = os.waitstatus_to_exitcode(os.waitpid(child, 0)[1])
+    if status < 0:
+        stop(f"cannot read {layout}: openroad stopped on it with signal {-status}")
+    if status > 0:
+        stop(f"cannot read {layout}: it holds no block")
+    return read_files(inputs).getChip().getBlock(), layout
 
 
 def main():
     if len(sys.argv) < 4:
         sys.exit(USAGE)
     *inputs, config_file, chain_file = sys.argv[1:]
-    block = read_layout(inputs)
+    for path in (config_file, chain_file):
+        if not os.path.isfile(path):
+            stop(f"cannot read {path}: no such file")
+    block, layout = read_layout(inputs)
     check_utilization(block)
     check_pins(block)
     check_macros(block)
     check_chains(block, chain_file)
-    check_layers(block, settings(config_file))
+    check_layers(block, settings(config_file), layout)
     if failures:
         print(f"floorplan check: {len(failures)} failures")
         sys.exit(1)

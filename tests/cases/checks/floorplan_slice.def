@@ -9,7 +9,10 @@ ROW ROW_0 asap7sc7p5t 0 0 N DO 1300 BY 1 STEP 54 0 ;
 ROW ROW_319 asap7sc7p5t 0 86130 FS DO 1300 BY 1 STEP 54 0 ;
 # The staging banks fill 38.6% of the core, l3_req is on the north edge, tsv_data is on
 # M6, chain 0 is stitched in the reverse of its record and u_chain1_b runs on scan_clk.
-COMPONENTS 14 ;
+# Chain 2 is recorded on clk but runs on scan_clk, and an AND gate drives the clock of
+# chain 3. Chain 0 is clocked through a buffer and a clock gate, which the trace passes.
+# The taps count in the utilization, and the decap does not.
+COMPONENTS 23 ;
 - u_staging_out0 fakeregfile_64x64 + FIXED ( 0 1080 ) FN ;
 - u_staging_out1 fakeregfile_64x64 + FIXED ( 0 29160 ) FN ;
 - u_staging_out2 fakeregfile_64x64 + FIXED ( 0 57240 ) FN ;
@@ -24,8 +27,17 @@ COMPONENTS 14 ;
 - u_chain0_b SDFHx1_ASAP7_75t_R + PLACED ( 33750 0 ) N ;
 - u_chain1_a SDFHx1_ASAP7_75t_R + PLACED ( 32400 86130 ) FS ;
 - u_chain1_b SDFHx1_ASAP7_75t_R + PLACED ( 33750 86130 ) FS ;
+- u_chain2_a SDFHx1_ASAP7_75t_R + PLACED ( 35100 86130 ) FS ;
+- u_chain3_a SDFHx1_ASAP7_75t_R + PLACED ( 36450 86130 ) FS ;
+- u_clock_buffer BUFx2_ASAP7_75t_R + PLACED ( 35100 0 ) N ;
+- u_clock_gate ICGx1_ASAP7_75t_R + PLACED ( 35370 0 ) N ;
+- u_clock_and AND2x2_ASAP7_75t_R + PLACED ( 36342 0 ) N ;
+- u_decap DECAPx10_ASAP7_75t_R + PLACED ( 37044 0 ) N ;
+- TAP_0 TAPCELL_ASAP7_75t_R + FIXED ( 31806 0 ) N ;
+- TAP_1 TAPCELL_ASAP7_75t_R + FIXED ( 38340 0 ) N ;
+- TAP_2 TAPCELL_ASAP7_75t_R + FIXED ( 31806 86130 ) FS ;
 END COMPONENTS
-PINS 10 ;
+PINS 14 ;
 - clk + NET clk + DIRECTION INPUT + USE CLOCK
   + LAYER M5 ( -12 -48 ) ( 12 0 ) + PLACED ( 35100 86400 ) N ;
 - scan_clk + NET scan_clk + DIRECTION INPUT + USE CLOCK
@@ -38,6 +50,14 @@ PINS 10 ;
   + LAYER M5 ( -12 -48 ) ( 12 0 ) + PLACED ( 34236 86400 ) N ;
 - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
   + LAYER M5 ( -12 -48 ) ( 12 0 ) + PLACED ( 34668 86400 ) N ;
+- scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
+  + LAYER M5 ( -12 -48 ) ( 12 0 ) + PLACED ( 36864 86400 ) N ;
+- scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
+  + LAYER M5 ( -12 -48 ) ( 12 0 ) + PLACED ( 37296 86400 ) N ;
+- scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
+  + LAYER M5 ( -12 -48 ) ( 12 0 ) + PLACED ( 37728 86400 ) N ;
+- scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL
+  + LAYER M5 ( -12 -48 ) ( 12 0 ) + PLACED ( 38160 86400 ) N ;
 - tsv_data + NET tsv_data + DIRECTION INPUT + USE SIGNAL
   + LAYER M6 ( -16 -64 ) ( 16 0 ) + PLACED ( 36000 86400 ) N ;
 - l3_req + NET l3_req + DIRECTION OUTPUT + USE SIGNAL
@@ -51,15 +71,22 @@ SPECIALNETS 2 ;
 - VDD + USE POWER ;
 - VSS + USE GROUND ;
 END SPECIALNETS
-NETS 10 ;
-- clk ( PIN clk ) ( u_chain0_a CLK ) ( u_chain0_b CLK ) ( u_chain1_a CLK ) + USE CLOCK ;
-- scan_clk ( PIN scan_clk ) ( u_chain1_b CLK ) + USE CLOCK ;
+NETS 17 ;
+- clk ( PIN clk ) ( u_clock_buffer A ) ( u_chain1_a CLK ) ( u_clock_and A ) + USE CLOCK ;
+- clk_buffered ( u_clock_buffer Y ) ( u_clock_gate CLK ) + USE CLOCK ;
+- clk_gated ( u_clock_gate GCLK ) ( u_chain0_a CLK ) ( u_chain0_b CLK ) + USE CLOCK ;
+- clk_and ( u_clock_and Y ) ( u_chain3_a CLK ) + USE CLOCK ;
+- scan_clk ( PIN scan_clk ) ( u_chain1_b CLK ) ( u_chain2_a CLK ) + USE CLOCK ;
 - scan_in[0] ( PIN scan_in[0] ) ( u_chain0_a SI ) ;
 - chain0_link ( u_chain0_a QN ) ( u_chain0_b SI ) ;
 - scan_out[0] ( PIN scan_out[0] ) ( u_chain0_b QN ) ;
 - scan_in[1] ( PIN scan_in[1] ) ( u_chain1_a SI ) ;
 - chain1_link ( u_chain1_a QN ) ( u_chain1_b SI ) ;
 - scan_out[1] ( PIN scan_out[1] ) ( u_chain1_b QN ) ;
+- scan_in[2] ( PIN scan_in[2] ) ( u_chain2_a SI ) ;
+- scan_out[2] ( PIN scan_out[2] ) ( u_chain2_a QN ) ;
+- scan_in[3] ( PIN scan_in[3] ) ( u_chain3_a SI ) ;
+- scan_out[3] ( PIN scan_out[3] ) ( u_chain3_a QN ) ;
 - tsv_data ( PIN tsv_data ) ;
 - l3_req ( PIN l3_req ) ;
 END NETS
