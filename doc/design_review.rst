@@ -227,6 +227,13 @@ fault of the floorplan rather than of the logic.
        (top-route-r19). The M7 straps now stop at the field's edges (204
        tracks, top-grt-r20), and the pin rows stand 1.152 um apart, so that
        each channel's pins cover its part of the field (49 tracks,
-       top-grt-r21).
+       top-grt-r21). Thirty rounds clear the rest (top-grt-r22), and the
+       detailed route from there converges, to 228 markers after 15 passes
+       at the field's edges over the fourth column's part (top-route-r22,
+       stopped). The register end of the eastern runs is the congested one:
+       the 6 um channels beside slices 3 and 7 hold 1,230 registers and about
+       1,200 inverters, and the runs' guides wander along it and the die's edge channels,
+       700 um to 1.3 mm for about 320 (top-grt-r22, top-grt-r23). Those
+       registers need more room than the channel gives.
      - top-grt-r11, top-grt-r12, top-place-r9, top-grt-r14, top-grt-r18,
-       top-route-r19, top-grt-r20, top-grt-r21
+       top-route-r19, top-grt-r20, top-grt-r21, top-route-r22, top-grt-r23

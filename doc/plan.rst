@@ -235,6 +235,12 @@ construction.
   symmetry leaves.
 - The trunk is placed by script, its sinks are moved to the taps, and the tree
   builder is run on the tap nets only.
+- As built, the trunk splits at the spine's axis west of the keep-out into two
+  mirrored trunks, one in each strip, and each feeds its own row's slices and
+  register regions. With one trunk in the north strip, the feeds of the south
+  taps and regions crossed the keep-out on M7 among the TSV wires, and the
+  global route took them round it: region 1south's clock came 200 to 270 ps
+  late and slices 1 and 5 75 to 145 ps late (top-grt-r22).
 - The top's own flops hang on leaf trees from the same branches, delayed to
   the slice's insertion delay as given by its routed timing views.
 - Port registers of both levels must stay within 47 ps (5% of the period) of
@@ -287,7 +293,9 @@ chains invert from stage to stage. No scan flop has an asynchronous reset,
 which is why every flop uses a synchronous one.
 
 Chains are stitched by location after global placement, with at most 1,200
-flops each. Each clock domain has its own chains, and no chain ends on the
+flops each. The top stitches after the placement with its pins placed, so that
+no register is drawn to its chain neighbours (top-grt-r22: a snoop queue's
+count register stood at the west edge, 400 um from its queue). Each clock domain has its own chains, and no chain ends on the
 first stage of a synchronizer.
 
 ===========  ======  ==============  =================  ==============
@@ -873,10 +881,16 @@ Open items
   over the keep-out (top-route-r19). With the grid's M7 straps stopped at
   the field's edges the overflow fell to 204 tracks (top-grt-r20), and with
   the TSV pin rows 1.152 um apart, so that each channel's pins cover its
-  whole part of the field, to 49 (top-grt-r21). The eastern TSV runs of
-  the fourth column then miss setup by up to 669 ps at global route,
-  because they have no repeaters and the route detours them. The top is
-  not yet routed in detail.
+  whole part of the field, to 49 (top-grt-r21), and 30 rounds clear it
+  (top-grt-r22). The detailed route from there converges, to 228 markers
+  after 15 passes, but its passes take 6 to 17 minutes each (top-route-r22,
+  stopped before its end). The eastern TSV runs of the fourth column miss
+  setup by 500 ps and more at global route, because they have no
+  repeaters and the route detours them round the 6 um channels where their
+  1,230 registers and about 1,200 inverters stand (top-grt-r22,
+  top-grt-r23).
+  The next placement gives those registers more room. The top has no
+  routed database yet.
 - Beat 1 against a full slot table. The interface specification keeps a
   swap's beat 1 waiting with ``l3_req_ready`` low while every slot is held,
   but the intake takes it at once, and the swap's command leaves once a slot

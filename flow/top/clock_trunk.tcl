@@ -31,18 +31,24 @@ foreach iterm $slice_pins {
 }
 set ::clock_trunk_buffers {}
 
-# SLICE TRUNK
-# An H-tree in the strip north of the keep-out: from the port to the middle of the four slice
-# columns, then to the middle of each half, then to each column, and from there to one tap
-# buffer at each slice's clock pin. Every slice sees the same buffers and about the same
-# wire, so the taps stay balanced at both corners. The buffers stand in the strips, never
-# over the keep-out, which the nets to the south taps cross on M6 and M7.
+# SLICE TRUNKS
+# Two mirrored H-trees, one in the strip north of the keep-out for the north row and one in
+# the strip south of it for the south row, each from a split at the spine's axis west of the
+# keep-out to the middle of the four slice columns, then to the middle of each half, then to
+# each column, and from there to one tap buffer at each slice's clock pin. Every slice sees
+# the same buffers and about the same wire, so the taps stay balanced at both corners. No
+# clock net crosses the keep-out: with one trunk in the north strip, the nets to the south
+# taps and to the south register regions crossed it on M7, where the TSV wires come down
+# into the field, and the global route took them round it (region 1south's feed 391 um for
+# 72, slices 1 and 5 75 to 145 ps late, 1,119 hold misses in region 1south, top-grt-r22).
 foreach obstruction [$block getObstructions] {
   if {[[[$obstruction getBBox] getTechLayer] getName] eq "M1"} {
     set keepout [$obstruction getBBox]
   }
 }
-set trunk_y [expr {[$keepout yMax] + 2 * $::row_height}]
+set spine_axis [expr {([$keepout yMin] + [$keepout yMax]) / 2}]
+set trunk_y [dict create north [expr {[$keepout yMax] + 2 * $::row_height}] \
+                         south [expr {[$keepout yMin] - 3 * $::row_height}]]
 set columns {}
 foreach iterm $slice_pins {
   dict lappend columns [[$iterm getBBox] xCenter] $iterm
@@ -53,52 +59,62 @@ if {[llength $column_x] != 4} {
 }
 set middle_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2}]
 
-# Port to the middle, repeated about every 160 um
+# Port to the split at the spine's axis, halfway between the port and the keep-out
 set port_box [[$block findBTerm clk] getBBox]
-set net [add_buffer clkbuf_trunk_0 BUFx16f_ASAP7_75t_L [$port_box xMax] $trunk_y $port_net]
-set run [expr {$middle_x - [$port_box xMax]}]
-set repeats [expr {int(ceil($run / double([ord::microns_to_dbu 160.0]))) - 1}]
-for {set step 1} {$step <= $repeats} {incr step} {
-  set x [expr {[$port_box xMax] + $step * $run / ($repeats + 1)}]
-  set net [add_buffer clkbuf_trunk_$step BUFx16f_ASAP7_75t_L $x $trunk_y $net]
+set net [add_buffer clkbuf_trunk_0 BUFx16f_ASAP7_75t_L [$port_box xMax] [$port_box yMin] $port_net]
+set split_x [expr {([$port_box xMax] + [$keepout xMin]) / 2}]
+set split_net [add_buffer clkbuf_trunk_split BUFx24_ASAP7_75t_L $split_x $spine_axis $net]
+
+# Split to the middle of each strip, repeated about every 160 um
+foreach side {north south} {
+  set y [dict get $trunk_y $side]
+  set net [add_buffer clkbuf_trunk_${side}_0 BUFx16f_ASAP7_75t_L $split_x $y $split_net]
+  set run [expr {$middle_x - $split_x}]
+  set repeats [expr {int(ceil($run / double([ord::microns_to_dbu 160.0]))) - 1}]
+  for {set step 1} {$step <= $repeats} {incr step} {
+    set x [expr {$split_x + $step * $run / ($repeats + 1)}]
+    set net [add_buffer clkbuf_trunk_${side}_$step BUFx16f_ASAP7_75t_L $x $y $net]
+  }
+  set middle_net($side) [add_buffer clkbuf_trunk_${side}_middle BUFx24_ASAP7_75t_L $middle_x $y $net]
 }
-set middle_net [add_buffer clkbuf_trunk_middle BUFx24_ASAP7_75t_L $middle_x $trunk_y $net]
 
 # Halves, columns and taps
-# The column buffer stands in the north strip, 63 um from the south slice's pin and 10 um
-# from the north slice's. The north tap buffer is set 24 um along the strip, so that both
-# taps are reached over about the same length of wire.
-set tap_offset [ord::microns_to_dbu 24.0]
-foreach half {west east} pair [list [lrange $column_x 0 1] [lrange $column_x 2 3]] {
-  set half_x [expr {([lindex $pair 0] + [lindex $pair 1]) / 2}]
-  set half_net [add_buffer clkbuf_trunk_$half BUFx16f_ASAP7_75t_L $half_x $trunk_y $middle_net]
-  foreach x $pair {
-    set column [lsearch $column_x $x]
-    set column_net [add_buffer clkbuf_trunk_column$column BUFx16f_ASAP7_75t_L $x $trunk_y $half_net]
-    add_buffer clkbuf_trunk_registers$column BUFx16f_ASAP7_75t_L $x $trunk_y $half_net
-    foreach iterm [dict get $columns $x] {
-      set slice [[$iterm getInst] getName]
-      set pin_y [[$iterm getBBox] yCenter]
-      if {$pin_y > $trunk_y} {
-        set tap_x [expr {$x + $tap_offset}]
-        set tap_y [expr {$pin_y - 2 * $::row_height}]
-      } else {
-        set tap_x $x
-        set tap_y [expr {$pin_y + $::row_height}]
+# The column buffer stands in its strip, about 10 um from its slice's clock pin, and the
+# tap buffer beside the pin.
+foreach side {north south} {
+  set y [dict get $trunk_y $side]
+  foreach half {west east} pair [list [lrange $column_x 0 1] [lrange $column_x 2 3]] {
+    set half_x [expr {([lindex $pair 0] + [lindex $pair 1]) / 2}]
+    set half_net [add_buffer clkbuf_trunk_${side}_$half BUFx16f_ASAP7_75t_L $half_x $y $middle_net($side)]
+    foreach x $pair {
+      set column [lsearch $column_x $x]
+      set column_net [add_buffer clkbuf_trunk_column$column$side BUFx16f_ASAP7_75t_L $x $y $half_net]
+      add_buffer clkbuf_trunk_registers$column$side BUFx16f_ASAP7_75t_L $x $y $half_net
+      foreach iterm [dict get $columns $x] {
+        set pin_y [[$iterm getBBox] yCenter]
+        if {($pin_y > $spine_axis) != ($side eq "north")} {
+          continue
+        }
+        set slice [[$iterm getInst] getName]
+        if {$side eq "north"} {
+          set tap_y [expr {$pin_y - 2 * $::row_height}]
+        } else {
+          set tap_y [expr {$pin_y + $::row_height}]
+        }
+        $iterm connect [add_buffer clkbuf_tap_$slice BUFx12_ASAP7_75t_L $x $tap_y $column_net]
       }
-      $iterm connect [add_buffer clkbuf_tap_$slice BUFx12_ASAP7_75t_L $tap_x $tap_y $column_net]
     }
   }
 }
 
 # REGISTER TREES
-# The top's registers hang on the trunk too, from a second buffer at each column, in eight
-# regions: the nearest column, north or south of the spine's axis. Each region gets a root
+# The top's registers hang on the trunks too, from a second buffer at each column of the
+# trunk on their side, in eight regions: the nearest column, north or south of the spine's
+# axis. Each region gets a root
 # buffer at its registers' centre and a tree of its own, and the tree repair delays each
 # root to the slices' register arrival. The APB registers get regions of the same shape,
 # fed from one buffer at the pclk port, and are delayed to their latest region, so that the
 # port registers at the west edge stay near the mean.
-set spine_axis [expr {([$keepout yMin] + [$keepout yMax]) / 2}]
 set ::spine_y0 [[[$block findInst u_slice4] getBBox] yMax]
 set ::spine_y1 [[[$block findInst u_slice0] getBBox] yMin]
 set ::east_channel_x0 [[[$block findInst u_slice2] getBBox] xMax]
@@ -156,7 +172,8 @@ foreach {clock net prefix} [list clk $port_net "" pclk $apb_net apb] {
       set y [expr {$y > $spine_axis ? $::spine_y1 - 2 * $::row_height : $::spine_y0 + $::row_height}]
     }
     if {$clock eq "clk"} {
-      set feed [$block findNet clkbuf_trunk_registers[string index $region 0]_out]
+      regexp {^(\d)(north|south)} $region -> column side
+      set feed [$block findNet clkbuf_trunk_registers$column${side}_out]
     } else {
       set feed $apb_root
     }

@@ -51,7 +51,12 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/channels.tcl
 export SCAN_CHAINS = clk:8 pclk:2
 export SCAN_CHAIN_FIRST = 48
 export SCAN_CHAIN_FILE = $(WORK_HOME)/scan_chains.json
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+# The chains are stitched after global placement, from where the registers stand by their
+# function. Stitched before it, they pulled registers to their chain neighbours: the snoop
+# router's queue 7 count register stood at the west edge beside the status counters
+# while its queue was at x 480 um, and the path into it crossed the die four times
+# (-632 ps, top-grt-r22).
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5

@@ -40,18 +40,23 @@ Routing fails on two M4 spacing markers where one staging read data net
 drops into the 0.08 um gap between two stacked macros; the ECO keeps them,
 and they stand in `signoff/pending`.
 
-`swe_top` now routes globally without overflow (DR-17): the grid's M7
-straps stop at the TSV field's edges (204 tracks left, top-grt-r20), the
-TSV pin rows stand 1.152 um apart so that each channel's pins cover its
-part of the field (49 tracks, top-grt-r21), and 30 rounds clear the rest
-(top-grt-r22). Its timing with the global route's parasitics is far from
-met: setup misses by 633 ps on the eastern TSV runs, which have no
-repeaters, and on the snoop router's queue 7, and hold by 280 ps at SS
-where the register regions' clock roots came out later than the tree's
-estimate. The top is not routed in detail, has no GDS and no sign-off
-run, and flat timing has not been run. A timing ECO for the routed top,
-which rebalances the register regions' clocks with the route's parasitics,
-is written (`make top-eco`) but has not run. The design is **not signed
+`swe_top` routes globally without overflow (DR-17): the grid's M7 straps
+stop at the TSV field's edges (top-grt-r20), the TSV pin rows stand 1.152 um
+apart (top-grt-r21), and 30 rounds clear the rest (top-grt-r22). The
+detailed route from that global route converges (228 markers after 15
+passes) but takes 6 to 17 minutes a pass, and it was stopped before its
+end (top-route-r22), so the top has no routed database, GDS or sign-off
+run yet, and flat timing has not been run. Its timing at global route is
+far from met: setup misses by 633 ps on the eastern TSV runs, which have
+no repeaters and are detoured round the 6 um channels where their
+registers stand, and hold by 280 ps where register regions' clock feeds
+were detoured (top-grt-r22). The clock trunk is now mirrored in the two
+strips, so that no clock feed crosses the field, and the top's scan chains
+are stitched after placement. In the run that brought both in, setup
+after the tree went from -440 to -59 ps, but its global route left 98
+tracks of overflow and -1,338 ps on eastern runs that the same run had
+stripped of their port buffers; those buffers are back (top-grt-r23). A timing ECO for the routed top is written
+(`make top-eco`) but has not run. The design is **not signed
 off**. Open items of the specification: DR-12, DR-14 and beat 1 against a
 full slot table (listed misses in `signoff/pending`), and DR-17. Each
 figure names the run behind it, and `runs/runs.csv` gives the commit of
@@ -59,7 +64,7 @@ each run.
 
 | target (requirements) | required | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice after its ECO: +5.7 ps setup at SS, +5.8 ps hold at FF (whole sign-off); top -633 ps setup, -280 ps hold at SS with global route parasitics | slice-signoff-r3, top-grt-r22 |
+| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice after its ECO: +5.7 ps setup at SS, +5.8 ps hold at FF (whole sign-off); top -633 ps setup, -280 ps hold at SS with global route parasitics (after the tree in top-grt-r23: -59 ps setup, -5.9 ps hold at FF) | slice-signoff-r3, top-grt-r22, top-grt-r23 |
 | setup / hold uncertainty | 28 / 8 ps | in every SDC | signoff early |
 | port budgets L3 / TSV / snoop / APB | 375 / 330 / 515 / 5,000 ps | in the top's SDC, slice budgets derived in the plan | signoff early |
 | swaps per slice | 1 every 2 cycles (500 per kcycle) | 500 (lowest slice); 114 under a snoop hit every cycle on one slice, open | bench workload, `make tb-hit-rate` |
