@@ -433,9 +433,13 @@ Every channel between the slices and the die edges is at most 12 um. The
 blockage, so no top cell stands in them.
 
 As built, the die follows the slice's outline by the same rule (flow/top/die.tcl):
-with slices of 157.68 x 105.3 um it is 654.72 x 292.6 um (2.24:1,
-0.192 mm2), with the rows at y 4 to 109.3 and 183.3 to 288.6 and the slice
-columns at x 3, 166.68, 330.36 and 494.04.
+with slices of 157.68 x 105.3 um it is 660.6 x 292.6 um (2.26:1,
+0.193 mm2), with the rows at y 4 to 109.3 and 183.3 to 288.6 and the slice
+columns at x 3, 166.7, 330.4 and 500.0. The channels west of slices 3 and 7
+are 11.9 um wide and the others 6 um. The wider channels hold the TSV
+registers and run drivers of slices 3 and 7 (see below); at 6 um the global
+route took the nets at both ends of those runs along the channels and
+the die's edge channels (top-grt-r23).
 
 Keep-out and spine
 ~~~~~~~~~~~~~~~~~~
@@ -468,9 +472,9 @@ the north half of a column and south-row channels the south half. The longest
 run, from the east end of slice 3 or 7 to the west edge of its column, is
 about 300 um.
 
-As built, the keep-out is 369.5 x 51.84 um (x 33.48 to 403.0, y 120.42 to
-172.26; 10.0% of the die), so each column is 92.4 um wide. The pins are M7
-shapes on sites 3.072 um (48 M7 tracks) by 0.768 um (12 M6 tracks) apart,
+As built, the keep-out is 372.9 x 51.84 um (x 33.75 to 406.62, y 120.42
+to 172.26; 10.0% of the die), so each column is 93.2 um wide. The pins are M7
+shapes on sites 3.072 um (48 M7 tracks) by 1.152 um (18 M6 tracks) apart,
 clear of the M7 straps. A channel's 610 pins fill most of the sites of its
 part, so they spread over it, and its wires come down into the field on the
 M7 tracks between the columns. With sites 0.384 um apart the pins of each

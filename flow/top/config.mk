@@ -108,10 +108,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # with overflow left it drops the routes, and the parasitics estimate after it stops the
 # stage with EST-0005 (top-grt-r16, top-grt-r17).
 export SKIP_ANTENNA_REPAIR = 1
-# Detailed routing stops after 30 passes, so that a field that does not converge leaves a
-# database whose violations sign-off reports. The slice spent its passes 49 to 63, about an
-# hour, on one short (slice-route-r3).
-export DETAILED_ROUTE_END_ITERATION = 30
+# Detailed routing stops after 20 passes, so that a route that has not converged still
+# leaves a database whose violations sign-off reports and the ECO works on. The top's first
+# route took 3 h 40 min to its 15th pass, 228 markers, and took 10% to 35% of them a pass
+# (top-route-r22).
+export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/detail_route.tcl
 
 # FINISH

@@ -24,6 +24,9 @@ foreach inst [$block getInsts] {
   regexp {u_slice(\d)$} [$inst getName] -> index
   set column [expr {$index % 4}]
   set x [snap [expr {3.0 + $column * ($slice_width + 6.0)}] $site_width]
+  if {$column == 3} {
+    set x [snap [expr {$die_width - 3.0 - $slice_width}] $site_width]
+  }
   if {$index < 4} {
     place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation MX
   } else {

@@ -55,7 +55,9 @@ strips, so that no clock feed crosses the field, and the top's scan chains
 are stitched after placement. In the run that brought both in, setup
 after the tree went from -440 to -59 ps, but its global route left 98
 tracks of overflow and -1,338 ps on eastern runs that the same run had
-stripped of their port buffers; those buffers are back (top-grt-r23). A timing ECO for the routed top is written
+stripped of their port buffers; those buffers are back (top-grt-r23). The channels west of slices 3 and 7,
+where those runs' registers stand, are now 11.9 um wide (-49 ps setup after
+the tree, top-cts-r24; its global route has not run to its end). A timing ECO for the routed top is written
 (`make top-eco`) but has not run. The design is **not signed
 off**. Open items of the specification: DR-12, DR-14 and beat 1 against a
 full slot table (listed misses in `signoff/pending`), and DR-17. Each
