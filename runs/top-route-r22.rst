@@ -26,6 +26,10 @@ What the tool said (pass, violations, elapsed time of the pass)::
     pass 5    1,307    6:25        pass 13   296  16:57
     pass 6    1,081    6:33        pass 14   261   7:53
     pass 7    1,000    6:07        pass 15   228  17:26
+                                   pass 16   175  18:37
+                                   pass 17   493   7:03
+                                   pass 18   188  17:35
+                                   pass 19   153  11:33
 
     after pass 8: M7 short 110, M7 spacing 117, M7 end of line 60, V6 cut spacing 62
 
@@ -49,5 +53,5 @@ below it. The passes take 6 to 17 minutes each, so at that rate the 30
 passes end about 6 h after the start, longer than a stop leaves.
 
 Not run: the rest of the detailed route, fill and GDS of the top, its
-timing ECO, its sign-off and flat timing. The route was stopped for this
-stop to land (see the run's row in runs.csv for the pass it reached).
+timing ECO, its sign-off and flat timing. The route was stopped in its
+20th pass for this stop to land, with 153 markers after pass 19.
