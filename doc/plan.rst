@@ -887,7 +887,7 @@ Open items
   the TSV pin rows 1.152 um apart, so that each channel's pins cover its
   whole part of the field, to 49 (top-grt-r21), and 30 rounds clear it
   (top-grt-r22). The detailed route from there converges, to 228 markers
-  after 15 passes, but its passes take 6 to 17 minutes each (top-route-r22,
+  after 15 passes, but its passes take 6 to 27 minutes each (top-route-r22,
   stopped before its end). The eastern TSV runs of the fourth column miss
   setup by 500 ps and more at global route, because they have no
   repeaters and the route detours them round the 6 um channels where their

@@ -46,11 +46,13 @@ the snoop router's skid registers at the west edge (-37 ps).
 Global route. The global route of this tree was started and was ended by
 the stop before its last round. Its congestion report after five rounds
 lists 115 overflowing gcells, against 283 for top-grt-r21/r22 and 415 for
-top-grt-r23 at the same round, and the channel mouths at x 450 to 500 um,
+top-grt-r23 at the same round, and after ten rounds 22, against 86 and 191,
+and the channel mouths at x 450 to 500 um,
 where top-grt-r23 had most of its overflow, now hold 7 of them; the rest
 lie at the field's edges over the fourth column's part (x 250 to 300 um)::
 
     5_1_grt   congestion-5.rpt   115 gcells (top-grt-r22: 283, top-grt-r23: 415)
+              congestion-10.rpt   22 gcells (top-grt-r22:  86, top-grt-r23: 191)
 
 Not run: the rest of that global route, its timing, the detailed route,
 and everything after.

@@ -30,6 +30,7 @@ What the tool said (pass, violations, elapsed time of the pass)::
                                    pass 17   493   7:03
                                    pass 18   188  17:35
                                    pass 19   153  11:33
+                                   pass 20   106  26:58
 
     after pass 8: M7 short 110, M7 spacing 117, M7 end of line 60, V6 cut spacing 62
 
@@ -49,9 +50,9 @@ top-route-r19 stalled at about 2,800 markers: every pass from the third
 takes 10% to 35% of what is left. What is left lies where the TSV wires of
 the fourth column come down into the field, mostly at its south edge over
 channel 7's part (x 225 to 260 um, y 110 to 130 um), on M7 and the V6 cuts
-below it. The passes take 6 to 17 minutes each, so at that rate the 30
+below it. The passes take 6 to 27 minutes each, so at that rate the 30
 passes end about 6 h after the start, longer than a stop leaves.
 
 Not run: the rest of the detailed route, fill and GDS of the top, its
 timing ECO, its sign-off and flat timing. The route was stopped in its
-20th pass for this stop to land, with 153 markers after pass 19.
+21st pass for this stop to land, with 106 markers after pass 20.

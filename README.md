@@ -43,8 +43,8 @@ and they stand in `signoff/pending`.
 `swe_top` routes globally without overflow (DR-17): the grid's M7 straps
 stop at the TSV field's edges (top-grt-r20), the TSV pin rows stand 1.152 um
 apart (top-grt-r21), and 30 rounds clear the rest (top-grt-r22). The
-detailed route from that global route converges (153 markers after 19
-passes) but takes 6 to 18 minutes a pass, and it was stopped before its
+detailed route from that global route converges (106 markers after 20
+passes) but takes 6 to 27 minutes a pass, and it was stopped before its
 end (top-route-r22), so the top has no routed database, GDS or sign-off
 run yet, and flat timing has not been run. Its timing at global route is
 far from met: setup misses by 633 ps on the eastern TSV runs, which have
@@ -57,8 +57,8 @@ after the tree went from -440 to -59 ps, but its global route left 98
 tracks of overflow and -1,338 ps on eastern runs that the same run had
 stripped of their port buffers; those buffers are back (top-grt-r23). The channels west of slices 3 and 7,
 where those runs' registers stand, are now 11.9 um wide (-49 ps setup after
-the tree, top-cts-r24; 115 overflowing gcells after five rounds of its
-global route, against 283 and 415, before the stop ended it). A timing ECO for the routed top is written
+the tree, top-cts-r24; 22 overflowing gcells after ten rounds of its
+global route, against 86 and 191, before the stop ended it). A timing ECO for the routed top is written
 (`make top-eco`) but has not run. The design is **not signed
 off**. Open items of the specification: DR-12, DR-14 and beat 1 against a
 full slot table (listed misses in `signoff/pending`), and DR-17. Each
