@@ -4,9 +4,10 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/swe_top/base
 ABSTRACT_WORK := $(TOP_REPO)/build/flow/abstract
 
 # Four threads, so that the top can run beside the slice flow. Global and detailed routing,
-# whose pin access and routing take most of the top's time, take eight.
+# whose pin access and routing take most of the top's time, take twelve: the detailed
+# route's first two passes kept 7.6 of eight threads busy (top-route-r22).
 TOP_THREADS = 4
-TOP_ROUTE_THREADS = 8
+TOP_ROUTE_THREADS = 12
 
 # Yosys maps every flop to DFFHQx4, which has no scan twin, and the platform overwrites
 # DONT_USE_CELLS from a configuration file, so the list goes on the command line.

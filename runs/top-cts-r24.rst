@@ -43,16 +43,45 @@ into ``u_channel7/slice_rst_n``, which the flow times with the scan enable
 left free and which sign-off times in the shift mode at 10 ns; then come
 the snoop router's skid registers at the west edge (-37 ps).
 
-Global route. The global route of this tree was started and was ended by
-the stop before its last round. Its congestion report after five rounds
-lists 115 overflowing gcells, against 283 for top-grt-r21/r22 and 415 for
-top-grt-r23 at the same round, and after ten rounds 22, against 86 and 191,
-and the channel mouths at x 450 to 500 um,
-where top-grt-r23 had most of its overflow, now hold 7 of them; the rest
-lie at the field's edges over the fourth column's part (x 250 to 300 um)::
+Global route. The global route of this tree ran to its end (top-grt-r24,
+eight threads, 42 min for the stage) and left no overflow after 13 of its
+30 rounds; its congestion report after five rounds listed 115 overflowing
+gcells, against 283 for top-grt-r21/r22 and 415 for top-grt-r23 at the same
+round, and after ten rounds 22, against 86 and 191::
 
-    5_1_grt   congestion-5.rpt   115 gcells (top-grt-r22: 283, top-grt-r23: 415)
-              congestion-10.rpt   22 gcells (top-grt-r22:  86, top-grt-r23: 191)
+    5_1_grt   [INFO GRT-0102] Start extra iteration 13/30
+              M6 21.54%, M7 9.62%, M4 31.01%; Total overflow 0
+              [INFO GRT-0018] Total wirelength: 1418556 um
+              [INFO GRT-0303] Global routing runtime = 00:32:48
+    5_1_corners  slow setup: worst slack -640.9, total negative slack -10955.3
+                 slow hold: worst slack -275.6, total negative slack -48107.6
+                 fast setup: worst slack -491.5, total negative slack -2357.8
+                 fast hold: worst slack -429.6, total negative slack -147199.8
 
-Not run: the rest of that global route, its timing, the detailed route,
-and everything after.
+.. image:: img/top_grt_r24.png
+
+The global-routed database (no overflow left, so nothing in magenta).
+
+Diagnosis of the timing at global route.
+
+- Worst setup, ``u_channel7/tsv_tx_loc[13]`` to the port ``tsv_tx_loc[125]``:
+  the register's inverter drives 119 fF, and the wire to the port buffer in
+  the field takes 1,045 ps at SS; the run's guide wanders as in
+  top-grt-r23. The stage repairs nothing after global routing, so this is
+  left to the timing ECO on the routed database.
+- Worst hold, pclk: the pclk feed. Each pclk region's root stands at its
+  registers' centre with its delay buffers beside it, so the one buffer at
+  the pclk port drives six feeds spread over 360 um. The global route took
+  that net 825 um, 116 um of it on M2 (x 54 to 170 um along the keep-out's
+  south edge), and region apb1north's first delay buffer comes 783 ps after
+  the pclk buffer at FF, so a scan path from ``u_apb_reset_sync`` (region
+  apb0north) into a spare flop of apb1north misses hold by 430 ps.
+- clk hold at FF (-89 ps) is in the TSV inputs of channel 1, and the
+  feeds of the channel regions show the same effect on a smaller scale:
+  region 2southchannel's first delay buffer is 144 um from its trunk buffer
+  and takes 82 ps at SS.
+
+Fix for the next pass: each region's delay chain gets at least one buffer
+for every 60 um of its feed and stands evenly along it, so that no clock
+feed runs unbuffered across the die (flow/top/clock_tree_repair.tcl). The
+detailed route of this database goes on meanwhile (top-route-r24).

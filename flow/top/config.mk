@@ -108,11 +108,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # with overflow left it drops the routes, and the parasitics estimate after it stops the
 # stage with EST-0005 (top-grt-r16, top-grt-r17).
 export SKIP_ANTENNA_REPAIR = 1
-# Detailed routing stops after 20 passes, so that a route that has not converged still
-# leaves a database whose violations sign-off reports and the ECO works on. The top's first
-# route took 3 h 40 min to its 15th pass, 228 markers, and took 10% to 35% of them a pass
-# (top-route-r22).
-export DETAILED_ROUTE_END_ITERATION = 20
+# Detailed routing stops after 12 passes, so that a route that has not converged still
+# leaves a database whose violations sign-off reports and the ECO's route works on. The
+# top's first route took 5 h 25 min to its 22nd pass (98 markers) and 2 h 50 min to its
+# 12th (324); the first two passes ran 7.6 threads wide, the later ones 2 to 3 (top-route-r22).
+export DETAILED_ROUTE_END_ITERATION = 12
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/detail_route.tcl
 
 # FINISH
