@@ -60,3 +60,4 @@ top-grt-r23,swe_top,249825f (working tree),global route (30 rounds),-1337.9,-123
 top-route-r22,swe_top,249825f,detailed route (stopped),not reached,not reached,not reached,n/a,"33,213 / 7,116 / 6,991 / 2,587 / 1,674 after passes 0-4; 838 after pass 8; 228 / 175 / 493 / 188 / 153 / 106 after passes 15-20",n/a,n/a,global route of top-grt-r22 (no overflow); 3 h 40 min to pass 15; stopped in pass 21 for the stop to land; no database
 top-cts-r24,swe_top,43d9cfd (working tree),clock tree,-48.6,-644.4,-2.2 (FF),n/a,not run,n/a,n/a,channels west of slices 3 and 7 11.9 um wide (die 660.6 um); 2752 hold buffers; own layout check passes on its placement (channel 11.90 um); its global route had 115 / 22 overflowing gcells after 5 / 10 rounds (r22: 283 / 86; r23: 415 / 191) and was ended by the stop
 top-grt-r24,swe_top,542a030,global route (13 of 30 rounds),-640.9,-10955.3,-275.6 (SS); -429.6 (FF),0,not run,n/a,n/a,channels west of slices 3 and 7 at 11.9 um; no overflow after 13 rounds (42 min); worst setup an eastern TSV output run (1045 ps of wire); worst hold the unbuffered pclk feed (825 um of route; 783 ps to region apb1north at FF)
+top-grt-r25,swe_top,c027eeb (working tree),global route (11 of 30 rounds),-401.6,-10997.4,-47.7 (SS); -30.7 (FF),0,not run,n/a,n/a,placement of top-cts-r24; each region delay chain at least one buffer per 60 um of its feed and spread along it: pclk regions 500-522 ps at SS; FF hold TNS -1472 against -147200 (top-grt-r24); setup led by the eastern TSV runs

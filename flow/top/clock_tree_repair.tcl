@@ -88,6 +88,95 @@ utl::info FLW 980 [format "slice clock pins at %.0f to %.0f ps, slice tree %.0f 
   [tcl::mathfunc::min {*}$slices] [tcl::mathfunc::max {*}$slices] $insertion $target $corner]
 
 set ::clock_region_chain [dict map {region names} $::clock_region_members {list}]
+
+# REPEATED FEEDS
+# A region's root stands at its registers' centre, and its delay buffers stood beside it, so
+# each feed ran unbuffered from its trunk buffer or from the pclk buffer at the west edge to
+# the root. The global route took the pclk feed 825 um round the keep-out, 116 um of it on M2,
+# and region apb1north's first buffer came 783 ps after the pclk buffer at the fast corner
+# (top-grt-r24). Each region's chain now has at least one buffer for every 60 um between the
+# feed's driver and the root, and the chain stands evenly on the straight line between them,
+# each point moved out of a slice or the keep-out to the nearest edge.
+set ::feed_spacing [ord::microns_to_dbu 60.0]
+set ::feed_margin [ord::microns_to_dbu 0.5]
+set ::feed_obstacles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::feed_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend ::feed_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set core [$block getCoreArea]
+set ::feed_core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+
+proc feed_point {x y} {
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    foreach box $::feed_obstacles {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set options [list \
+          [list [expr {$x0 - $::feed_margin}] $y [expr {$x - $x0}]] \
+          [list [expr {$x1 + $::feed_margin}] $y [expr {$x1 - $x}]] \
+          [list $x [expr {$y0 - $::feed_margin}] [expr {$y - $y0}]] \
+          [list $x [expr {$y1 + $::feed_margin}] [expr {$y1 - $y}]]]
+        lassign [lindex [lsort -real -index 2 $options] 0] x y
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  lassign $::feed_core cx0 cy0 cx1 cy1
+  set x [expr {min(max($x, $cx0), $cx1 - 20 * $::site_width)}]
+  set y [expr {min(max($y, $cy0), $cy1 - $::row_height)}]
+  return [list [expr {int($x / $::site_width) * $::site_width}] [expr {int($y / $::row_height) * $::row_height}]]
+}
+
+# The feed's driver and the region's root, as locations
+proc feed_ends {region} {
+  set block [ord::get_db_block]
+  set root [$block findInst clkbuf_region$region]
+  set chain [dict get $::clock_region_chain $region]
+  set first [expr {[llength $chain] ? [lindex $chain 0] : $root}]
+  foreach iterm [[[$first findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list {*}[[$iterm getInst] getLocation] {*}[$root getLocation]]
+    }
+  }
+  utl::error FLW 987 "no driver on the feed of clock region $region"
+}
+
+proc spread_chain {region} {
+  lassign [feed_ends $region] x0 y0 x1 y1
+  set chain [dict get $::clock_region_chain $region]
+  set count [llength $chain]
+  for {set index 0} {$index < $count} {incr index} {
+    set share [expr {($index + 1.0) / ($count + 1.0)}]
+    set buffer [lindex $chain $index]
+    $buffer setLocation {*}[feed_point [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+set ::clock_region_minimum {}
+dict for {region names} $::clock_region_members {
+  lassign [feed_ends $region] x0 y0 x1 y1
+  set minimum [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / $::feed_spacing)}]
+  dict set ::clock_region_minimum $region $minimum
+  for {set step 0} {$step < $minimum} {incr step} {
+    delay_region $region
+  }
+  spread_chain $region
+  utl::info FLW 988 [format "region %s: feed of %.0f um, at least %d buffers" $region \
+    [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]] $minimum]
+}
+estimate_parasitics -placement
 set stage 24.0
 set previous {}
 for {set round 0} {$round < 5} {incr round} {
@@ -126,13 +215,17 @@ for {set round 0} {$round < 5} {incr round} {
       delay_region $region
       incr changed
     }
-    for {set step 0} {$step < -$count && [llength [dict get $::clock_region_chain $region]]} {incr step} {
+    for {set step 0} {$step < -$count && [llength [dict get $::clock_region_chain $region]] >
+                      [dict get $::clock_region_minimum $region]} {incr step} {
       undelay_region $region
       incr changed
     }
   }
   if {$changed == 0} {
     break
+  }
+  dict for {region names} $::clock_region_members {
+    spread_chain $region
   }
   estimate_parasitics -placement
 }

@@ -155,7 +155,18 @@ dict for {region pins} $regions {
   set count [expr {int(floor(($goal - $mean) / $stage + 0.5))}]
   set root [$block findInst clkbuf_region$region]
   set chain [region_chain $region]
-  for {set step 0} {$step < -$count && [llength $chain]} {incr step} {
+  # The tree's repair keeps a buffer for every 60 um of the feed (flow/top/clock_tree_repair.tcl),
+  # and so does this one.
+  set first [expr {[llength $chain] ? [lindex $chain 0] : $root}]
+  set minimum 0
+  foreach iterm [[[$first findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x0 y0
+      lassign [$root getLocation] x1 y1
+      set minimum [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / [ord::microns_to_dbu 60.0])}]
+    }
+  }
+  for {set step 0} {$step < -$count && [llength $chain] > $minimum} {incr step} {
     remove_buffers [get_cells [[lindex $chain end] getName]]
     set chain [lrange $chain 0 end-1]
   }
