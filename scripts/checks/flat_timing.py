@@ -45,8 +45,8 @@ def session(args, build, mode, corner, sdc):
                        FLAT_TOP=args.top,
                        FLAT_BLOCK=args.block,
                        FLAT_INSTANCES=" ".join(args.instances),
-                       FLAT_TOP_SPEF=args.top_spef.format(corner=corner),
-                       FLAT_BLOCK_SPEF=args.block_spef.format(corner=corner),
+                       FLAT_TOP_SPEF=args.top_spef.format(corner=CORNER_TAGS[corner]),
+                       FLAT_BLOCK_SPEF=args.block_spef.format(corner=CORNER_TAGS[corner]),
                        FLAT_SDC=" ".join(sdc),
                        FLAT_TYPICAL_ONLY=" ".join(f"*/{cell}" for cell in args.typical_only))
     log = build / f"{name}.log"
@@ -84,8 +84,8 @@ def main():
     parser.add_argument("--instances", nargs="+", required=True)
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--block-netlist", required=True)
-    parser.add_argument("--top-spef", required=True, help="path with {corner}")
-    parser.add_argument("--block-spef", required=True, help="path with {corner}")
+    parser.add_argument("--top-spef", required=True, help="path with {corner}, which becomes sign-off's corner name (SS, FF)")
+    parser.add_argument("--block-spef", required=True, help="path with {corner}, which becomes sign-off's corner name (SS, FF)")
     parser.add_argument("--sdc", nargs="+", required=True, help="MODE=FILE[,FILE]")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--macro-liberty", nargs="*", default=[])
@@ -107,7 +107,8 @@ def main():
         if corner not in CORNER_TAGS:
             fail(f"unknown corner {corner}")
     inputs = [args.top_netlist, args.block_netlist, args.top_report, args.block_report] + args.macro_liberty
-    inputs += [pattern.format(corner=corner) for pattern in (args.top_spef, args.block_spef) for corner in args.corners]
+    inputs += [pattern.format(corner=CORNER_TAGS[corner]) for pattern in (args.top_spef, args.block_spef)
+               for corner in args.corners]
     inputs += [file for files in modes.values() for file in files]
     missing = [path for path in inputs if not pathlib.Path(path).is_file()]
     if missing:
@@ -145,7 +146,7 @@ def main():
                 print(f"FIGURE flat_{word}_wns_{mode}_{corner}_ns {wns:.4f}")
                 print(f"FIGURE flat_{word}_tns_{mode}_{corner}_ns {tns:.4f}")
                 print(f"FIGURE flat_{word}_failing_endpoints_{mode}_{corner} {int(found[(side, 'endpoints')])}")
-                own = f"{word}_slack_{mode}_{corner}_ns"
+                own = f"{word}_slack_{mode}_{CORNER_TAGS[corner]}_ns"
                 levels = []
                 for label, figures in (("top", top_figures), ("block", block_figures)):
                     if own not in figures:
