@@ -243,6 +243,13 @@ construction.
   late and slices 1 and 5 75 to 145 ps late (top-grt-r22).
 - The top's own flops hang on leaf trees from the same branches, delayed to
   the slice's insertion delay as given by its routed timing views.
+- As built, each register region's delay chain has at least one buffer for
+  every 60 um between its feed's driver and the region's root, and its
+  buffers stand along that line, so that no clock feed runs unbuffered. The
+  pclk feeds, from one buffer at the west edge to regions up to 408 um away,
+  were routed round the keep-out, partly on M2, and one region's clock came
+  783 ps late at FF; with the chains along the feeds, hold at FF at global
+  route went from -430 to -31 ps (top-grt-r24, top-grt-r25).
 - Port registers of both levels must stay within 47 ps (5% of the period) of
   the mean clock arrival, and clock pins see at most 60 ps of slew at the
   typical corner.

@@ -61,3 +61,4 @@ top-route-r22,swe_top,249825f,detailed route (stopped),not reached,not reached,n
 top-cts-r24,swe_top,43d9cfd (working tree),clock tree,-48.6,-644.4,-2.2 (FF),n/a,not run,n/a,n/a,channels west of slices 3 and 7 11.9 um wide (die 660.6 um); 2752 hold buffers; own layout check passes on its placement (channel 11.90 um); its global route had 115 / 22 overflowing gcells after 5 / 10 rounds (r22: 283 / 86; r23: 415 / 191) and was ended by the stop
 top-grt-r24,swe_top,542a030,global route (13 of 30 rounds),-640.9,-10955.3,-275.6 (SS); -429.6 (FF),0,not run,n/a,n/a,channels west of slices 3 and 7 at 11.9 um; no overflow after 13 rounds (42 min); worst setup an eastern TSV output run (1045 ps of wire); worst hold the unbuffered pclk feed (825 um of route; 783 ps to region apb1north at FF)
 top-grt-r25,swe_top,c027eeb (working tree),global route (11 of 30 rounds),-401.6,-10997.4,-47.7 (SS); -30.7 (FF),0,not run,n/a,n/a,placement of top-cts-r24; each region delay chain at least one buffer per 60 um of its feed and spread along it: pclk regions 500-522 ps at SS; FF hold TNS -1472 against -147200 (top-grt-r24); setup led by the eastern TSV runs
+top-route-r24,swe_top,c027eeb,detailed route (13 passes),not timed,not timed,not timed,n/a,"31,374 after pass 0; 2,450 after pass 3; 932 after pass 9; 414 after pass 12 (M7 182; M6 79; M5 72)",n/a,n/a,global route of top-grt-r24; 2 h 37 min with 12 threads; markers along the TSV field's north and south edges at x 225-325 um
