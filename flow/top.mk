@@ -55,6 +55,13 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP_ORFS) place
 
+# The placement again from its global placement, for a change to the resize stage's hook or
+# later (the eastern TSV runs, the spare cells).
+.PHONY: top-resize
+top-resize:
+	test -f $(TOP_RESULTS)/3_3_place_gp.odb || $(MAKE) --no-print-directory top-place
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
 top-timing: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/common/report_placement.tcl RUN_LOG_NAME_STEM=3_timing
 

@@ -118,8 +118,13 @@ foreach index {3 7} {
     } else {
       set load [[lindex $cells 0] findITerm A]
       set name tsv_run_$runs
-      insert_buffer -buffer_cell [get_lib_cells */BUFx12f_ASAP7_75t_R] -load_pins [list [sta::dbITerm_to_sta_pin $load]] -buffer_name $name -net_name ${name}_net
-      set driver [$block findInst $name]
+      set driver [odb::dbInst_create $block $strong_buffer $name]
+      set feed [$load getNet]
+      set run [odb::dbNet_create $block ${name}_net]
+      $load disconnect
+      $load connect $run
+      [$driver findITerm A] connect $feed
+      [$driver findITerm Y] connect $run
       place_beside $driver $channel_x0 [$register_box yMin]
       incr moved
     }
