@@ -138,3 +138,12 @@ checks-selftest:
 	  --sdc func=$(CHECKS_CASES)/flat_timing/constraints.sdc \
 	  --top-report $(CHECKS_CASES)/flat_timing/top_report.json \
 	  --block-report $(CHECKS_CASES)/flat_timing/block_report.json
+	# The block's parasitics without one loaded net, with OpenROAD's divider '|'.
+	$(CHECKS_EXPECT_FAILURE) "drivers with loads lack parasitics" -- \
+	  python3 scripts/checks/flat_timing.py --build $(CHECKS_BUILD)/selftest/flat_timing_unannotated \
+	  --top flat_top --block flat_block --instances u_block0 u_block1 \
+	  --top-netlist $(CHECKS_CASES)/flat_timing/top.v --block-netlist $(CHECKS_CASES)/flat_timing/block.v \
+	  --top-spef $(CHECKS_CASES)/flat_timing/top.spef --block-spef $(CHECKS_CASES)/flat_timing/block_unannotated.spef \
+	  --sdc func=$(CHECKS_CASES)/flat_timing/constraints.sdc \
+	  --top-report $(CHECKS_CASES)/flat_timing/top_report.json \
+	  --block-report $(CHECKS_CASES)/flat_timing/block_report.json

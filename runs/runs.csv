@@ -63,3 +63,4 @@ top-grt-r24,swe_top,542a030,global route (13 of 30 rounds),-640.9,-10955.3,-275.
 top-grt-r25,swe_top,c027eeb (working tree),global route (11 of 30 rounds),-401.6,-10997.4,-47.7 (SS); -30.7 (FF),0,not run,n/a,n/a,placement of top-cts-r24; each region delay chain at least one buffer per 60 um of its feed and spread along it: pclk regions 500-522 ps at SS; FF hold TNS -1472 against -147200 (top-grt-r24); setup led by the eastern TSV runs
 top-route-r24,swe_top,c027eeb,detailed route (13 passes),not timed,not timed,not timed,n/a,"31,374 after pass 0; 2,450 after pass 3; 932 after pass 9; 414 after pass 12 (M7 182; M6 79; M5 72)",n/a,n/a,global route of top-grt-r24; 2 h 37 min with 12 threads; markers along the TSV field's north and south edges at x 225-325 um
 top-grt-r26,swe_top,79b3766 (working tree),global route (30 rounds),-744.0,-309757.0,-334.8 (SS); -279.1 (FF),0,not run,n/a,n/a,repeaters on the eastern TSV runs at the channel mouths and the field's east edge (1962 BUFx12f in four clusters): 24% more wire and detours everywhere; not kept
+top-signoff-r1,swe_top,c027eeb,whole sign-off of top-route-r24,-594.3,see slack check,-350.9 (FF),n/a,"routing 96 shorts; drc 141 markers in 9 rules; lvs 66 shorts",7449 (top cells),n/a,19 checks pass; fail: structure and crossings (now listed; pass alone) slack electrical clocks ir (25.1% VDD; 20.1% VSS) routing lvs drc levels; 1 h 54 min with -j 8

@@ -15,7 +15,7 @@ FLAVORS = ("LVT", "RVT", "SLVT")
 CORNER_TAGS = {"slow": "SS", "fast": "FF"}
 SESSION_TIMEOUT_S = 7200
 RESULT = re.compile(r"FLAT (max|min) (wns|tns|endpoints) (\S+)")
-ANNOTATION = re.compile(r"Found (\d+) (unannotated|partially unannotated) drivers\.")
+ANNOTATION = re.compile(r"FLAT annotation (unannotated|partial|loadless) (\d+)")
 
 
 def fail(message):
@@ -35,6 +35,38 @@ def cell_libraries(corner):
     return found
 
 
+def netlist_spef(source, target):
+    """Writes SPEF whose names match a netlist read with read_verilog.
+
+    OpenROAD writes a flat layout's SPEF with '|' as its divider, so a name such as
+    u_channel5/_0563_ is one net, while the netlist that read_verilog reads names it
+    \\u_channel5/_0563_ (escaped). OpenSTA then looks the SPEF name up as a path through an
+    instance u_channel5 and finds nothing. The copy uses '/' as its divider and escapes each
+    '/' inside a name, so that both name the same net."""
+    with open(source) as spef, open(target, "w") as out:
+        divider = None
+        in_header = True
+        for line in spef:
+            if in_header:
+                if line.startswith("*DIVIDER"):
+                    divider = line.split()[1]
+                    out.write("*DIVIDER /\n")
+                    continue
+                if line.startswith("*NAME_MAP") or line.startswith("*D_NET") or line.startswith("*PORTS"):
+                    in_header = False
+                    if divider is None:
+                        fail(f"{source} has no *DIVIDER line in its header")
+                else:
+                    out.write(line)
+                    continue
+            if divider == "/":
+                out.write(line)
+            else:
+                out.write(line.replace("\\/", "/").replace("/", "\\/").replace(divider, "/"))
+        if divider is None:
+            fail(f"{source} has no *DIVIDER line")
+
+
 def session(args, build, mode, corner, sdc):
     name = f"{mode}_{corner}"
     environment = dict(os.environ,
@@ -45,8 +77,8 @@ def session(args, build, mode, corner, sdc):
                        FLAT_TOP=args.top,
                        FLAT_BLOCK=args.block,
                        FLAT_INSTANCES=" ".join(args.instances),
-                       FLAT_TOP_SPEF=args.top_spef.format(corner=CORNER_TAGS[corner]),
-                       FLAT_BLOCK_SPEF=args.block_spef.format(corner=CORNER_TAGS[corner]),
+                       FLAT_TOP_SPEF=str(build / f"top_{CORNER_TAGS[corner]}.spef"),
+                       FLAT_BLOCK_SPEF=str(build / f"block_{CORNER_TAGS[corner]}.spef"),
                        FLAT_SDC=" ".join(sdc),
                        FLAT_TYPICAL_ONLY=" ".join(f"*/{cell}" for cell in args.typical_only))
     log = build / f"{name}.log"
@@ -60,12 +92,13 @@ def session(args, build, mode, corner, sdc):
     if status != 0 or "FLAT END" not in text:
         return name, None, f"sta stopped (exit {status}), see {log}"
     results = {(side, kind): float(value) for side, kind, value in RESULT.findall(text)}
-    annotation = {kind: int(count) for count, kind in ANNOTATION.findall(text)}
-    if len(results) != 6 or len(annotation) != 2:
+    annotation = {kind: int(count) for kind, count in ANNOTATION.findall(text)}
+    if len(results) != 6 or len(annotation) != 3:
         return name, None, f"the report is incomplete, see {log}"
-    if any(annotation.values()):
-        return name, None, f"{annotation['unannotated']} drivers lack parasitics and " \
-                           f"{annotation['partially unannotated']} have them in part, see {log}"
+    # Drivers whose net has no load (unread inputs, spare cells' outputs) have no wire.
+    if annotation["unannotated"] or annotation["partial"]:
+        return name, None, f"{annotation['unannotated']} drivers with loads lack parasitics and " \
+                           f"{annotation['partial']} have them in part, see {log}"
     return name, results, None
 
 
@@ -120,6 +153,12 @@ def main():
     if build.exists():
         shutil.rmtree(build)
     build.mkdir(parents=True)
+
+    # PARASITICS
+    for corner in args.corners:
+        tag = CORNER_TAGS[corner]
+        netlist_spef(args.top_spef.format(corner=tag), build / f"top_{tag}.spef")
+        netlist_spef(args.block_spef.format(corner=tag), build / f"block_{tag}.spef")
 
     # SESSIONS
     # One corner is loaded in each session: with two, generated latencies mix the corners.

@@ -63,7 +63,8 @@ read_all_parasitics
 
 # REPORT
 set_cmd_units -time ns
-report_parasitic_annotation
+source [file join [file dirname [info script]] flat_annotation.tcl]
+report_annotation
 foreach side {max min} {
   puts "FLAT $side wns [sta::format_time [sta::worst_slack_cmd $side] 4]"
   puts "FLAT $side tns [sta::format_time [sta::total_negative_slack_cmd $side] 4]"

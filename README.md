@@ -13,11 +13,11 @@ built as one hardened partition, `swe_slice` (16 swap slots, 12 SRAMs),
 placed eight times, and the top level `swe_top` with the TSV retiming, the
 snoop router and an APB4 register block.
 
-![swe_top global route, run top-grt-r22](runs/img/top_grt_r22.png)
+![swe_top routed, run top-route-r24](runs/img/top_route_r24.png)
 
 ![swe_slice after its timing ECO, run slice-eco-r7](runs/img/slice_eco_r7.png)
 
-*`swe_top` after global routing without overflow (run top-grt-r22): the
+*`swe_top` after detailed routing (run top-route-r24): the
 eight slice copies blue, north row mirrored, the TSV keep-out pink with its
 pins in black, the top's flops red and logic green, the eastern channel
 registers in the channels west of slices 3 and 7. Below it, `swe_slice`
@@ -40,34 +40,28 @@ Routing fails on two M4 spacing markers where one staging read data net
 drops into the 0.08 um gap between two stacked macros; the ECO keeps them,
 and they stand in `signoff/pending`.
 
-`swe_top` routes globally without overflow (DR-17): the grid's M7 straps
-stop at the TSV field's edges (top-grt-r20), the TSV pin rows stand 1.152 um
-apart (top-grt-r21), and 30 rounds clear the rest (top-grt-r22). The
-detailed route from that global route converges (106 markers after 20
-passes) but takes 6 to 27 minutes a pass, and it was stopped before its
-end (top-route-r22), so the top has no routed database, GDS or sign-off
-run yet, and flat timing has not been run. Its timing at global route is
-far from met: setup misses by 633 ps on the eastern TSV runs, which have
-no repeaters and are detoured round the 6 um channels where their
-registers stand, and hold by 280 ps where register regions' clock feeds
-were detoured (top-grt-r22). The clock trunk is now mirrored in the two
-strips, so that no clock feed crosses the field, and the top's scan chains
-are stitched after placement. In the run that brought both in, setup
-after the tree went from -440 to -59 ps, but its global route left 98
-tracks of overflow and -1,338 ps on eastern runs that the same run had
-stripped of their port buffers; those buffers are back (top-grt-r23). The channels west of slices 3 and 7,
-where those runs' registers stand, are now 11.9 um wide (-49 ps setup after
-the tree, top-cts-r24; 22 overflowing gcells after ten rounds of its
-global route, against 86 and 191, before the stop ended it). A timing ECO for the routed top is written
-(`make top-eco`) but has not run. The design is **not signed
-off**. Open items of the specification: DR-12, DR-14 and beat 1 against a
-full slot table (listed misses in `signoff/pending`), and DR-17. Each
-figure names the run behind it, and `runs/runs.csv` gives the commit of
-each run.
+`swe_top` is routed to GDS from committed scripts for the first time
+(top-route-r24: 13 passes of detailed routing in 2 h 37 min, 414 markers
+left along the TSV field's edges), and a whole `signoff` run has been made
+on it (top-signoff-r1, record in `runs/top-signoff-r1.rst`). It is far from
+signed off: setup misses by 594 ps and hold by 195 ps at SS, the eastern
+TSV runs and a pclk feed break the slew limit, static IR drop is 25% on
+VDD and 20% on VSS (against 1%) where rows beside the field and the slices
+are fed only along their rails, and routing and LVS fail on the markers
+that the route left. Since that database was made, the register regions'
+delay chains stand along their feeds as repeaters: at global route hold
+went from -430 to -31 ps at FF (top-grt-r25), and that global route is
+being routed in detail. Repeaters on the eastern TSV runs at two shared
+points made the global route detour everything and were taken out again
+(top-grt-r26). Flat timing has not run on the top yet. The design is
+**not signed off**. Open items of the specification: DR-12, DR-14 and beat
+1 against a full slot table (listed misses in `signoff/pending`), and
+DR-17. Each figure names the run behind it, and `runs/runs.csv` gives the
+commit of each run.
 
 | target (requirements) | required | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice after its ECO: +5.7 ps setup at SS, +5.8 ps hold at FF (whole sign-off); top -633 ps setup, -280 ps hold at SS with global route parasitics (after the tree in top-grt-r23: -59 ps setup, -5.9 ps hold at FF) | slice-signoff-r3, top-grt-r22, top-grt-r23 |
+| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice after its ECO: +5.7 ps setup at SS, +5.8 ps hold at FF (whole sign-off); top -594 ps setup at SS, -351 ps hold at FF (whole sign-off of the first routed top); at global route since then -402 ps setup, -31 ps hold at FF | slice-signoff-r3, top-signoff-r1, top-grt-r25 |
 | setup / hold uncertainty | 28 / 8 ps | in every SDC | signoff early |
 | port budgets L3 / TSV / snoop / APB | 375 / 330 / 515 / 5,000 ps | in the top's SDC, slice budgets derived in the plan | signoff early |
 | swaps per slice | 1 every 2 cycles (500 per kcycle) | 500 (lowest slice); 114 under a snoop hit every cycle on one slice, open | bench workload, `make tb-hit-rate` |
@@ -75,12 +69,12 @@ each run.
 | snoop response, uncontended | at most 12 cycles | 11 | bench workload |
 | snoop lookup | one cycle | held by a bench assertion | bench |
 | partition utilization | 52% | 48.8% routed (own layout check) | slice-eco-r7 |
-| SLVT share | at most 35% | slice 17.0%, top 15.1% (own layout check) | slice-eco-r7, top-cts-r16 |
-| top channels | at most 12 um | 6.0 um at most; keep-out 10.0% of the die, centred at 0.333 of its width, no cells and no M1-M5 (own layout check) | top-cts-r16 |
-| static IR drop | 3% per rail (2% slice, 1% top) | slice passes sign-off's drop check; top not run | slice-signoff-r3 |
-| spare cells | 2% of area, 20 um | slice 2.34%, 13.5 um farthest (own layout check); top 5.42%, 15.3 um farthest (spare script at detailed placement), 4.79%, 16.7 um by the own layout check after its tree | slice-eco-r7, top-place-r9, top-cts-r16 |
-| mutants | 26 of 30, 14 of 20 | top 30 of 30, 19 of 20; slice's own run passes sign-off's bar | CI function lane, slice-signoff-r3 |
-| coverage | 90% lines and branches | passes at the top and in the slice's own run | CI function lane, slice-signoff-r3 |
+| SLVT share | at most 35% | slice 17.0%, top 16.3% (own layout check) | slice-eco-r7, top-cts-r24 |
+| top channels | at most 12 um | 11.9 um at most; keep-out 10.0% of the die, centred at 0.333 of its width, no cells and no M1-M5 (own layout check) | top-cts-r24 |
+| static IR drop | 3% per rail (2% slice, 1% top) | slice passes sign-off's drop check; top 25.1% on VDD, 20.1% on VSS | slice-signoff-r3, top-signoff-r1 |
+| spare cells | 2% of area, 20 um | slice 2.34%, 13.5 um farthest (own layout check); top 5.50%, 15.8 um farthest by the own layout check after its tree | slice-eco-r7, top-cts-r24 |
+| mutants | 26 of 30, 14 of 20 | pass at both levels in their whole sign-off runs | top-signoff-r1, slice-signoff-r3 |
+| coverage | 90% lines and branches | passes at both levels in their whole sign-off runs | top-signoff-r1, slice-signoff-r3 |
 
 ## Building and testing
 
@@ -98,10 +92,10 @@ Python 3. `make model` also needs the Debian package `rumur`.
 | `make slice-place`, `make slice-timing` | the slice flow through global placement, and detailed placement with a timing report |
 | `make slice-cts`, `make slice-grt`, `make slice-route`, `make slice-final` | the slice's clock tree, global and detailed routing, and GDS |
 | `make slice-eco` | the timing ECO on the routed slice, in a variant of its own (`eco`), with its GDS: the slice that sign-off and the top take. Only the nets that it touches are routed again (slice-eco-r5) |
-| `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top flow from the slice's abstract, each stage from the database that the one before saved |
+| `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top flow from the slice's abstract, each stage from the database that the one before saved; `make top-resize` redoes the placement from its global placement |
 | `make top-eco` | the timing ECO on the routed top, in a variant of its own (`eco`): the register regions' clock chains rebalanced with the route's parasitics, then slew, setup and hold repair and a route of the touched nets. Not yet run on a routed top |
 | `make checks` | the own checks: reset simulation, scan shift, layout, flat timing |
-| `make signoff` | outside CI: both levels from a clean checkout to GDS, a whole `signoff` run on each, and the own checks; it fails if any part fails. The top's detailed route has not yet run to its end, so it has not been run whole |
+| `make signoff` | outside CI: both levels from a clean checkout to GDS, a whole `signoff` run on each, and the own checks; it fails if any part fails. Its parts have run one by one (top-route-r24, top-signoff-r1), not yet as one command from a clean checkout |
 
 Build outputs go to `build/`. `signoff` judges the design. The project's own
 scripts cover only what it does not measure, and `scripts/own_check.sh` runs
