@@ -2,12 +2,24 @@
 # unread input or a spare cell's output, has no wire and is left out; any other, and any name
 # that cannot be found again, counts.
 proc annotation_object {name} {
+  # A name is a path through the block's instances, whose own flat names hold '/' as well:
+  # the part before the first divider is tried as an instance of the top, then the whole
+  # name as one flat name of the top.
   set divider [string last / $name]
   if {$divider > 0} {
-    set instance [string map {/ \\/} [string range $name 0 [expr {$divider - 1}]]]
-    set pin [get_pins -quiet "$instance/[string range $name [expr {$divider + 1}] end]"]
-    if {[llength $pin]} {
-      return [list pin $pin]
+    set owner [string range $name 0 [expr {$divider - 1}]]
+    set pin [string range $name [expr {$divider + 1}] end]
+    set first [string first / $owner]
+    set candidates [list [string map {/ \\/} $owner]/$pin]
+    if {$first > 0} {
+      set candidates [linsert $candidates 0 \
+        "[string range $owner 0 [expr {$first - 1}]]/[string map {/ \\/} [string range $owner [expr {$first + 1}] end]]/$pin"]
+    }
+    foreach candidate $candidates {
+      set found [get_pins -quiet $candidate]
+      if {[llength $found] == 1} {
+        return [list pin $found]
+      }
     }
   }
   return [list port [get_ports -quiet [string map {/ \\/} $name]]]
