@@ -81,3 +81,31 @@ Diagnosis, check by check.
 
 This run stands as the top's first whole sign-off, with each miss in
 signoff/pending.
+
+Flat timing
+-----------
+
+``make checks-flat-timing`` on this run's and slice-signoff-r3's final
+netlists and parasitics, each slice copy with the slice's own extraction,
+one corner per session. Its first two tries on real data failed as the
+check should, since it could not read what it was given: it looked for
+``slow.spef`` and ``setup_slack_func_slow_ns``, which sign-off does not
+write, and OpenROAD's SPEF of the flat top, with ``|`` as its divider,
+named none of read_verilog's nets (270,578 warnings, no net annotated). The
+check now rewrites each SPEF with ``/`` and escaped names, and counts
+drivers without load (unread inputs, spare cells' and SRAMs' unused
+outputs, CTS dummy loads: 22,034) apart from those with loads (none left
+unannotated). A new self-test drops one loaded net of the block and must
+fail. What the functional mode gave::
+
+    func_slow  FLAT annotation unannotated 0   loadless 22034
+               FLAT max wns -0.6184   tns -31.7118   endpoints 848
+               FLAT min wns -0.1949   tns -13.6780
+    func_fast  FLAT max wns -0.4599   tns -1.9143    endpoints 19
+               FLAT min wns -0.3509   tns -117.0510  endpoints 2992
+
+Flat, setup at SS is 24 ps worse than the top's own figure (-594 ps) and
+848 endpoints miss against the top's 258, since the slices' inputs from
+the top's late nets now count inside the slices; hold at FF equals the
+top's (-351 ps). The shift mode's two sessions were still running when
+this record was written.

@@ -4,7 +4,8 @@
 proc annotation_object {name} {
   # A name is a path through the block's instances, whose own flat names hold '/' as well:
   # the part before the first divider is tried as an instance of the top, then the whole
-  # name as one flat name of the top.
+  # name as one flat name of the top. The report escapes some of those '/' already.
+  set name [string map {\\/ /} $name]
   set divider [string last / $name]
   if {$divider > 0} {
     set owner [string range $name 0 [expr {$divider - 1}]]

@@ -53,7 +53,8 @@ delay chains stand along their feeds as repeaters: at global route hold
 went from -430 to -31 ps at FF (top-grt-r25), and that global route is
 being routed in detail. Repeaters on the eastern TSV runs at two shared
 points made the global route detour everything and were taken out again
-(top-grt-r26). Flat timing has not run on the top yet. The design is
+(top-grt-r26). Flat timing across both levels gives -618 ps setup at SS
+and -351 ps hold at FF in the functional mode (top-signoff-r1). The design is
 **not signed off**. Open items of the specification: DR-12, DR-14 and beat
 1 against a full slot table (listed misses in `signoff/pending`), and
 DR-17. Each figure names the run behind it, and `runs/runs.csv` gives the
