@@ -107,5 +107,12 @@ fail. What the functional mode gave::
 Flat, setup at SS is 24 ps worse than the top's own figure (-594 ps) and
 848 endpoints miss against the top's 258, since the slices' inputs from
 the top's late nets now count inside the slices; hold at FF equals the
-top's (-351 ps). The shift mode's two sessions were still running when
-this record was written.
+top's (-351 ps). The shift mode, at 10 ns, meets setup and misses hold as
+the functional mode does::
+
+    shift_slow FLAT max wns 0.4847  endpoints 0;   FLAT min wns -0.1949  tns -13.3882  endpoints 391
+    shift_fast FLAT max wns 0.6785  endpoints 0;   FLAT min wns -0.3509  tns -93.8265  endpoints 1503
+    FLAT TIMING FAIL: 6 failures
+
+(That run began before signoff/pending listed the miss, so its wrapper
+reported ``OWN CHECK flat_timing: FAIL``; it is now a listed miss.)
