@@ -87,3 +87,7 @@ min = 1000
 [[goal]]
 figure = "bench_snoop_latency_cycles"  # longest uncontended snoop, port to port
 max = 12
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: eight 157.68 x 105.3 um slices at the 52%
+max = 197000                       # partition utilization, the spine as drawn, channels at most 12 um
