@@ -50,6 +50,7 @@ export SCAN_CHAINS                   = clk:6
 export SCAN_CHAIN_FILE               = $(WORK_HOME)/scan_chains.json
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(SLICE_DIR)/pins.tcl
+export SLICE_PIN_TABLE               = $(SLICE_DIR)/pin_table.txt
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
 export POST_GLOBAL_PLACE_TCL         = $(COMMON_DIR)/placement_checks.tcl
@@ -73,7 +74,9 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -bala
                                 -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
                                 -root_buf BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 10
+# Hold is repaired with 16 ps to spare, 6 ps more than before, because hold inside the
+# slice reads 4 to 6 ps worse in flat timing than alone.
+export HOLD_SLACK_MARGIN      = 16
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL  = $(SLICE_DIR)/global_route.tcl

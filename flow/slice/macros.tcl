@@ -73,6 +73,28 @@ foreach i {3 4} {
   place [lindex $inbound $i] $east_pair $y MY $row_height
 }
 
+# GAPS IN THE STACKS
+# Macros stacked on whole rows stand 0.08 um apart, which no wire can use, since M4
+# keeps 0.072 um from the macros' wide obstructions. A via stack the router put there
+# left two M4 spacing markers (slice-route-r4). Each gap is blocked on M1 to M4, and
+# M5 still runs over the stacks. Abutting them instead would put the upper macro's M4
+# pins off their tracks.
+set stacked [concat $outbound $inbound]
+foreach lower $stacked {
+  foreach upper $stacked {
+    set low [$lower getBBox]
+    set high [$upper getBBox]
+    set gap [expr {[$high yMin] - [$low yMax]}]
+    if {$gap <= 0 || $gap >= [$site getHeight] || [$low xMin] != [$high xMin]} {
+      continue
+    }
+    foreach layer {M1 M2 M3 M4} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [$low xMin] [$low yMax] [$low xMax] [$high yMin]
+    }
+  }
+}
+
 # The pin channels get no partial blockage. The detailed placer treats one as hard and
 # empties the channel, which must hold the pin registers.
 

@@ -1,42 +1,29 @@
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set width [ord::dbu_to_microns [$die dx]]
-set top [ord::dbu_to_microns [$die yMax]]
-set third [expr {$width / 3}]
-
-proc port_names {patterns} {
-  return [lmap port [get_ports $patterns] {get_full_name $port}]
-}
-
-# The side columns of the staging banks leave no rows beside the die edge, so no pin
-# goes above them, where its port buffer could find no place.
-set core [$block getCoreArea]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set halo 2.0
-set west 0.0
-set east $width
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {![[$inst getMaster] isBlock]} {
+# Every port goes to the place it had in the A0 slice, from the table that
+# pin_table.tcl wrote from that slice. The top's pin plan and the slice's abstract
+# rest on these places, which place_pins would move with every new placement.
+set table [open $::env(SLICE_PIN_TABLE)]
+set placed {}
+while {[gets $table line] >= 0} {
+  if {[string match "#*" $line]} {
     continue
   }
-  if {[$box xMin] - [$core xMin] < $site_width} {
-    set west [expr {max($west, [ord::dbu_to_microns [$box xMax]] + $halo)}]
+  lassign $line name layer x_min y_min x_max y_max
+  if {[llength [get_ports -quiet $name]] != 1} {
+    utl::error FLW 921 "the pin table names $name, which is no port of the slice"
   }
-  if {[$core xMax] - [$box xMax] < $site_width} {
-    set east [expr {min($east, [ord::dbu_to_microns [$box xMin]] - $halo)}]
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]] \
+    -pin_size [list [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]]
+  lappend placed $name
+}
+close $table
+
+set missing {}
+foreach term [[ord::get_db_block] getBTerms] {
+  if {[[$term getNet] getSigType] ni {POWER GROUND} && [lsearch -exact $placed [$term getName]] < 0} {
+    lappend missing [$term getName]
   }
 }
-
-# L3 EDGE (SOUTH)
-# Requests enter below the outbound staging bank and fills leave below the inbound one.
-set_io_pin_constraint -pin_names [port_names l3_req_*] -region bottom:$west-[expr {$width / 2}]
-set_io_pin_constraint -pin_names [port_names {l3_fill_* l3_invalidate_*}] -region bottom:[expr {$width / 2}]-$east
-
-# SPINE EDGE (NORTH)
-# The top's clock trunk taps each slice at the middle of its spine edge.
-place_pin -pin_name clk -layer M5 -location [list [expr {$width / 2}] $top] -pin_size {0.024 0.24} \
-  -force_to_die_boundary
-set_io_pin_constraint -pin_names [port_names tsv_tx_*] -region top:$west-$third
-set_io_pin_constraint -pin_names [port_names tsv_rx_*] -region top:[expr {2 * $third}]-$east
-set_io_pin_constraint -pin_names [port_names {snp_* stat_* rst_n scan_*}] -region top:$third-[expr {2 * $third}]
+if {[llength $missing] > 0} {
+  utl::error FLW 922 "[llength $missing] ports have no place in the pin table: [lrange $missing 0 9]"
+}
