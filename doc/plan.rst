@@ -275,8 +275,9 @@ builder balances gated branches only coarsely.
   five buffers an input beside the macros' pins, in the bank channels for
   staging. That is about 4,000 cells per slice, which the cell estimate below
   includes.
-- The slice repairs hold with a margin of 10 ps, because hold inside a block
-  reads 4 to 6 ps worse in flat timing than alone. The top uses 5 ps.
+- The slice repairs hold with a margin of 16 ps. Hold inside a block reads 4
+  to 6 ps worse in flat timing than alone, and routing took 12 ps of the
+  repaired hold back in slice-route-r4. The top uses 5 ps.
 
 The slice's timing views are written from the routed database, one corner per
 session and from a constraint file without a driving cell on the clock. A
@@ -417,6 +418,14 @@ so the channel is open at both ends. The north row is placed MX. That flips
 the slice about its horizontal axis, keeps every pin edge on its side and
 keeps M4 pins horizontal.
 
+The macros of a column are stacked on whole rows, 28.08 um apart, which
+leaves 0.08 um between a 28 um macro and the next. No wire fits in that gap,
+because M4 must keep 0.072 um from the macros' wide obstructions, so the gap
+is blocked on M1 to M4 and M5 runs on over the column. Without the blockage
+the router dropped a via stack into one such gap and left two M4 spacing
+markers (slice-route-r4). Abutting the macros instead would need a 28 um
+pitch, which puts the upper macro's M4 pins 0.016 um off their tracks.
+
 Die
 ~~~
 
@@ -518,12 +527,19 @@ top, west edge, spine only    ``snp_``, ``apb_``, ``scan_``, ``clk``,        M4,
                               ``pclk``, ``rst_n``, ``presetn``
 top, keep-out                 ``tsv_`` of all channels                       M6, M7
 top, east edge                none                                           \
-slice, L3 edge                ``l3_req_*``, ``l3_fill_*``                    M3, M5
-slice, spine edge             ``tsv_``, ``snp_``, ``stat_``, ``clk``,        M3, M5
+slice, L3 edge                ``l3_req_*``, ``l3_fill_*``                    M5
+slice, spine edge             ``tsv_``, ``snp_``, ``stat_``, ``clk``,        M5
                               ``rst_n``, ``scan_``
 ============================  =============================================  ==========
 
 The slices route on M1 to M5 and the top on M1 to M7.
+
+Every slice pin is placed from a table, one place per port, that was written
+from the routed A0 slice (flow/slice/pin_table.tcl writes it from a database).
+The top's pin plan and the slice's abstract rest on these places. Before, the
+pin placer found them from each new placement, so they moved from run to run.
+A port that the table does not name, or a row that names no port, stops the
+placement.
 
 Port budgets
 ------------

@@ -74,8 +74,9 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -bala
                                 -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
                                 -root_buf BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-# Hold is repaired with 16 ps to spare, 6 ps more than before, because hold inside the
-# slice reads 4 to 6 ps worse in flat timing than alone.
+# Hold is repaired with 16 ps to spare. 6 ps of it is for flat timing, where hold inside
+# the slice reads 4 to 6 ps worse than alone, and the rest for what routing takes back
+# (12 ps from the tree to the routed slice in slice-route-r4).
 export HOLD_SLACK_MARGIN      = 16
 
 # GLOBAL ROUTE
