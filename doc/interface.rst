@@ -349,7 +349,7 @@ stat_ecc_uncorrectable   out    1         pulse: that line's status was poisoned
 
 The slice has no snoop ready. The router holds at most 12 snoops in flight to
 a slice, counted from the slice's ``snp_req_valid`` to the router taking the
-response from its own per-slice queue, so the slice's snoop queue holds 12.
+response from its own per-slice queue, so the slice's response queue holds 12.
 
 Latencies
 ---------
@@ -391,10 +391,11 @@ Ordering and collisions
 -----------------------
 
 Match cycle. A snoop taken at the top in cycle p is compared with the slice's
-swaps in its match cycle m. With nothing ahead of it in the slice's snoop
-queue, m = p+4 and the response leaves in m+7. Later, m can only be later,
-and the response leaves at or after m+7. The response reflects the swaps as
-they stand in cycle m:
+swaps in its match cycle m. The slice matches every snoop in the cycle after
+it arrives, so m = p+4 unless the router waited for a credit of the slice or
+an order entry (see the A0 rule below), and m is then later. The response
+leaves in m+7 unless an answer ahead of it in the same slice is held, and
+later otherwise. The response reflects the swaps as they stand in cycle m:
 
 - a swap is *open* in cycle m when its beat 0 was taken on ``l3_req`` in a
   cycle before m and its last fill beat was not taken before m;
@@ -415,10 +416,10 @@ changes nothing.
 
 Invalidated lines. Each swap keeps an invalidated bit for each of its two
 lines, and a filled line keeps its bit through the window. An invalidation
-that is answered *outbound*, *inbound* or *filled* sets the bit of the line
-that answered. From the next match cycle on, that line no longer matches any
-snoop, so a second snoop is answered by the next holder in the order above,
-or *miss*. The bits are cleared when a swap takes a slot, except that a swap
+that is answered *outbound*, *inbound* or *filled*, or held under the A0 rule
+below, sets the bit of the line that answered in its match cycle. From the
+next match cycle on, that line no longer matches any snoop, so a second snoop
+is answered by the next holder in the order above, or *miss*. The bits are cleared when a swap takes a slot, except that a swap
 keeps the bits it gained while it waited in intake.
 
 An invalidated victim must not survive in the stacked die, where L3 would
@@ -439,20 +440,28 @@ record again.
 
 Snoop against fill (the A0 rule). An invalidation that gets *inbound* is held
 if the swap's fill has not started, that is, if beat 0 of its fill was not
-offered on the slice's ``l3_fill`` in a cycle before or at m. A held
-invalidation waits until that swap's last fill beat is taken and is then
-matched again like any snoop, from the next cycle on, so it is answered *filled* with
-the hit line's record unless a newer swap on the line is open by then. Every snoop behind it
-in the same slice waits, in order, and snoops to other slices go on until the
-router runs out of credits for the held slice or out of order entries (32
-snoops in flight, plus the two that the port's skid buffer holds); ``snp_req_ready`` then falls. The wait is bounded by the
-fill's own back-pressure from L3: at most ``2*SLOTS`` fills plus the cycles
-that ``l3_fill_ready`` is low. A snoop queued behind the held one is matched
-only after the release. If its line filled during the wait and left the
-4-cycle window, it is answered *miss* although L3 may hold the line, because
-L3's lookup for that snoop can have come before the fill. The Cyclades-SWE
-specification lists this as an open item. An invalidation that finds the fill started is
-answered *inbound* at once; the fill completes and L3 owns the line.
+offered on the slice's ``l3_fill`` in a cycle before or at m. Only its answer
+is held. When that swap's last fill beat is taken in cycle f, the held
+invalidation is answered *filled* with the hit line's record, and its
+response leaves the top's port in f+8 at the earliest, as for a match in
+f+1. Its invalidated bit is set in m, so a later snoop of the line is
+answered *miss*, or by a newer swap that holds it.
+
+The snoops behind a held invalidation in the same slice are matched in their
+own match cycles, and their responses follow the held one in order. Snoops
+to other slices go on until the router runs out of credits for the held
+slice or out of order entries (32 snoops in flight, plus the two that the
+port's skid buffer holds); ``snp_req_ready`` then falls. The wait is bounded
+by the fill's own back-pressure from L3: at most ``2*SLOTS`` fills plus the
+cycles that ``l3_fill_ready`` is low. A snoop that the router has taken but
+holds for lack of a credit or an order entry (at most two, in the port and
+skid registers) is matched only when it reaches the slice. If its line filled
+meanwhile and left the 4-cycle window, it is answered *miss* although L3's
+lookup for it can have come before the fill. The Cyclades-SWE specification
+lists this as an open item.
+
+An invalidation that finds the fill started is answered *inbound* at once;
+the fill completes and L3 owns the line.
 
 Snoop hit against table write. The ownership records are written when a swap
 is taken. A snoop whose match cycle is the cycle after beat 0 was taken reads

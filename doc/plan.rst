@@ -194,9 +194,25 @@ Held invalidations
 The 12-cycle and one-per-cycle figures exclude one case. In A0 an
 invalidation that hits an inbound line whose fill has not started is held
 until the fill's last beat is taken. It sets its slot's held-invalidation bit
-and blocks the snoops behind it in that slice's queue. Snoops to other slices
-go on until the router runs out of credits for the held slice (12 in flight)
-or out of order entries (32 in flight). ``snp_req_ready`` then falls.
+and the line's invalidated bit, reads the line's record at once, and takes
+its place in the slice's response queue. The snoops behind it are matched in
+their own match cycles, so a line that fills and leaves its window during the
+wait is still seen, and their responses wait behind the held one. When the
+fill ends in cycle f, the held answer becomes *filled* with the record it
+read and leaves the slice in f+5, as the answer of a match in f+1 would.
+
+The response queue holds 12 answers of 24 bits (state, record, waiting bit,
+and the table row of the swap waited for or a mark for the intake header).
+It replaces the 12-entry snoop queue of 41-bit addresses that held the snoops
+behind a held one before their match, so the slice has about 180 flops fewer.
+A held answer waits on a table row rather than a slot, because the slot can
+be taken again before the delayed release reaches the queue.
+
+Snoops to other slices go on until the router runs out of credits for the
+held slice (12 in flight) or out of order entries (32 in flight).
+``snp_req_ready`` then falls. Up to two snoops that the router has taken
+wait in its port and skid registers, and they are matched only when they
+reach their slice. That residue of DR-12 is an open item below.
 
 With the die within its latency budget, the held line's fill ends at most
 D + 9 <= 2 x ``SLOTS`` - 2 cycles after allocation, because fills keep pace
@@ -829,7 +845,11 @@ collide:
   table and staging, and only the stalls and bypasses stated here
 
 They check ownership, data, order and deadlock. Each counterexample becomes a
-testbench run. A reference model in Python, written from the interface,
+testbench run. The pipeline model holds snoops behind a held invalidation as
+the slice does, and fails when a snoop is matched more than two cycles after
+its own match cycle. Its table reads yield to the pending write for one
+cycle, and it leaves out the invalidated bits, so a second invalidation of a
+held line is held as well there and is answered *filled* with it. A reference model in Python, written from the interface,
 predicts the fills, responses and counts of a sequence of transfers.
 
 Testbench
@@ -854,6 +874,10 @@ run                 content
                     in the cycle after its write
 ``held``            an invalidation on an inbound line one cycle after
                     allocation under full snoop load
+``held_window``     an invalidation held until a late fill (die latency 70),
+                    and behind it a probe of another line that fills and
+                    leaves its window during the wait; it prints ``FIGURE
+                    held_window_misses`` (must be 0)
 ``ecc``             single and double errors in every word position, poisoned
                     fills, die errors filled as way invalid
 ``backpressure``    ``l3_fill_ready`` and ``l3_req_valid`` gaps, credits
@@ -878,19 +902,21 @@ run                 content
                     each phase fails if it did not reach its behaviour
 ==================  =========================================================
 
-Three more runs show the open items below. They fail while the items stand,
-and CI reports them as listed misses: ``make tb-held-window``, ``make
-tb-hit-rate`` and ``make tb-full-table``.
+Two more runs show the open items below. They fail while the items stand,
+and CI reports them as listed misses: ``make tb-hit-rate`` and ``make
+tb-full-table``.
 
 Open items
 ~~~~~~~~~~
 
-- Snoops behind a held invalidation (DR-12). A queued snoop is matched only
-  after the held one is released. A line that filled and left its window in
-  the meantime is answered *miss*, although L3's lookup for that snoop may
-  have come before the fill. The bench finds 58 of 79 such probes answered
-  *miss*. Matching queued snoops at their own match cycle, and holding only
-  their responses in order, would close it.
+- Snoops behind a held invalidation (DR-12). The slice now matches them in
+  their own match cycles and holds only their responses, and the bench's 79
+  probes behind a held invalidation, 58 of which were answered *miss* before,
+  are all answered from their own match cycle (``held_window``). Up to two
+  snoops that the router has taken while the held slice has no credit or no
+  order entry is free still wait in the router's port and skid registers
+  and are matched late. Closing that needs the router to take no snoop that
+  it cannot route, and no bench run covers it yet.
 - Snoop hits against full-rate swaps (DR-14). The dual-ownership table is one
   single-port macro. A swap writes it once and a hit reads it once, so a slice
   with a hitting snoop in every cycle needs 1.5 accesses a cycle. Reads go

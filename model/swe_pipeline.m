@@ -43,13 +43,13 @@ type
   Snoop: record
     address: Address;
     invalidate: boolean;
+    late: 0..2;                    -- checker: cycles past its own match cycle
   end;
 
-  Held: record
-    valid: boolean;
-    snoop: Snoop;
-    release: boolean;
-    id: Id;                        -- checker: swap it waits for
+  Response: record
+    held: boolean;                 -- waits for the fill of swap id
+    answer: Answer;
+    id: Id;                        -- checker: expected record
   end;
 
   Result: record
@@ -62,6 +62,7 @@ type
 
   ReadStage: record
     valid: boolean;
+    held: boolean;
     row: Slot;
     fromRow: boolean;
     answer: Answer;
@@ -98,7 +99,8 @@ var
   requestReady: boolean;
   queue: array[QueueIndex] of Snoop;
   queueCount: QueueCount;
-  held: Held;
+  responses: array[QueueIndex] of Response;
+  responseCount: QueueCount;
   read: ReadStage;
   pending: PendingWrite;
   ownerTable: array[Slot] of Id;
@@ -255,7 +257,7 @@ end;
 
 function Idle(): boolean;
 begin
-  return queueCount = 0 & !held.valid & !read.valid & !header.valid & !offerValid & !expectBeat1
+  return queueCount = 0 & responseCount = 0 & !read.valid & !header.valid & !offerValid & !expectBeat1
     & forall s: Slot do !slots[s].valid end;
 end;
 
@@ -301,6 +303,7 @@ end;
 procedure ClearRead();
 begin
   read.valid := false;
+  read.held := false;
   undefine read.row;
   read.fromRow := false;
   undefine read.answer;
@@ -390,6 +393,8 @@ var
   freedId: Id;
   freedHit: Address;
   releaseHeld: boolean;
+  released: boolean;
+  queued: QueueCount;
   collided: boolean;
   allocatedSlot: Slot;
   target: SlotRef;
@@ -416,7 +421,32 @@ begin
         assert ownerTable[read.row] = read.id "table row holds another swap's record";
       end;
     end;
+  end;
+
+  -- responses leave in order, and a held answer keeps its place
+  queued := responseCount;
+  if responseCount > 0 & !responses[0].held then
+    for q := 0 to QUEUE-2 do
+      if q + 1 < responseCount then responses[q] := responses[q+1]; else undefine responses[q]; end;
+    end;
+    undefine responses[QUEUE-1];
+    responseCount := responseCount - 1;
     inflight := inflight - 1;
+  end;
+  if read.valid then
+    if read.held | queued > 0 then
+      assert responseCount < QUEUE "response queue overflow";
+      responses[responseCount].held := read.held;
+      responses[responseCount].answer := read.answer;
+      if read.answer = MISS then
+        undefine responses[responseCount].id;
+      else
+        responses[responseCount].id := read.id;
+      end;
+      responseCount := responseCount + 1;
+    else
+      inflight := inflight - 1;
+    end;
   end;
   ClearRead();
   nextRead := read;
@@ -427,23 +457,9 @@ begin
   end;
 
   -- match stage
-  if held.valid then
-    -- The released invalidation takes its answer from the line just filled, not from a new
-    -- match, because a colliding swap on the same line may already be open.
-    if held.release then
-      assert window[0].valid "released snoop finds no filled line";
-      assert window[0].id = held.id & !swaps[held.id].open "released snoop answered for another swap";
-      assert window[0].hit = held.snoop.address "released snoop answered for another line";
-      nextRead.valid := true;
-      nextRead.fromRow := false;
-      nextRead.answer := FILLED;
-      nextRead.id := window[0].id;
-      held.valid := false;
-      held.release := false;
-      undefine held.snoop;
-      undefine held.id;
-    end;
-  elsif queueCount > 0 then
+  -- Every snoop is matched in its own cycle, also behind a held invalidation. A held one
+  -- reads its record now and waits in the response order for its fill.
+  if queueCount > 0 then
     match := MatchSnoop(queue[0].address);
     -- A snoop that needs a table read yields one cycle when the pending write could not drain,
     -- so that the next swap's write never finds it full.
@@ -454,22 +470,18 @@ begin
       assert NeedsHold(match, queue[0].invalidate) = NeedsHold(expect, queue[0].invalidate)
         "hold decision differs from the fill-start rule";
       if NeedsHold(match, queue[0].invalidate) then
-        held.valid := true;
-        held.release := false;
-        held.snoop := queue[0];
-        held.id := expect.id;
         if match.source = ROW then
           slots[match.slot].held := true;
         else
           header.held := true;
         end;
-      else
-        nextRead.valid := true;
-        nextRead.fromRow := match.source = ROW;
-        if match.source = ROW then nextRead.row := match.slot; end;
-        nextRead.answer := match.answer;
-        if match.answer != MISS then nextRead.id := expect.id; end;
       end;
+      nextRead.valid := true;
+      nextRead.held := NeedsHold(match, queue[0].invalidate);
+      nextRead.fromRow := match.source = ROW;
+      if match.source = ROW then nextRead.row := match.slot; end;
+      nextRead.answer := match.answer;
+      if match.answer != MISS then nextRead.id := expect.id; end;
       for q := 0 to QUEUE-2 do
         if q + 1 < queueCount then queue[q] := queue[q+1]; else undefine queue[q]; end;
       end;
@@ -478,6 +490,15 @@ begin
     end;
   end;
   read := nextRead;
+
+  -- A snoop matched late can miss a line that filled after L3's own lookup for it, so only
+  -- the yields to the table write may delay a match, by at most two cycles.
+  for q: QueueIndex do
+    if q < queueCount then
+      assert queue[q].late < 2 "snoop matched more than two cycles after its own match cycle";
+      queue[q].late := queue[q].late + 1;
+    end;
+  end;
 
   -- fill port
   freed := SLOTS;
@@ -509,9 +530,23 @@ begin
     window[0].valid := true; window[0].hit := freedHit; window[0].id := freedId;
     filledLines[0].valid := true; filledLines[0].hit := freedHit; filledLines[0].id := freedId;
   end;
+  -- The released invalidation takes its answer from the line just filled, not from a new
+  -- match, because a colliding swap on the same line may already be open.
   if releaseHeld then
-    assert held.valid "held bit without a held snoop";
-    held.release := true;
+    assert window[0].valid & window[0].id = freedId "released snoop finds no filled line";
+    released := false;
+    for q: QueueIndex do
+      if q < responseCount then
+        if responses[q].held then
+          if responses[q].id = freedId then
+            responses[q].held := false;
+            responses[q].answer := FILLED;
+            released := true;
+          end;
+        end;
+      end;
+    end;
+    assert released "held bit without a held snoop";
   end;
 
   -- returned lines
@@ -611,6 +646,7 @@ begin
     snoopIn.address := snoopAddress;
     undefine snoopAddress;
     snoopIn.invalidate := snoop = INVALIDATE;
+    snoopIn.late := 0;
     assert queueCount < QUEUE "snoop queue overflow";
     queue[queueCount] := snoopIn;
     queueCount := queueCount + 1;
@@ -734,10 +770,8 @@ begin
   requestReady := true;
   for q: QueueIndex do undefine queue[q]; end;
   queueCount := 0;
-  held.valid := false;
-  held.release := false;
-  undefine held.snoop;
-  undefine held.id;
+  for q: QueueIndex do undefine responses[q]; end;
+  responseCount := 0;
   ClearRead();
   pending.valid := false;
   undefine pending.row;

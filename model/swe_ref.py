@@ -136,8 +136,7 @@ class Slice:
         self.slots = slots
         self.open = []
         self.closed = []
-        self.held = None
-        self.held_address = None
+        self.held = []
         self.invalidations = []
         self.counts = {"swaps": 0, "corrected": 0, "uncorrectable": 0}
 
@@ -176,15 +175,17 @@ class Slice:
         if status == POISONED:
             self.counts["uncorrectable"] = (self.counts["uncorrectable"] + 1) % COUNT_MODULO
         released = None
-        if self.held is not None and self.held is swap:
-            self.held = None
-            released = self.match(cycle + 1, self.held_address, True)
+        if swap in self.held:
+            self.held.remove(swap)
+            released = Answer(FILLED, swap.hit_meta)
         return status, out, released
 
     def match(self, cycle, address, invalidate):
-        """Answer of a snoop whose match cycle is cycle, or HELD."""
-        if self.held is not None:
-            raise RuntimeError("snoop matched behind a held invalidation")
+        """Answer of a snoop whose match cycle is cycle, or HELD.
+
+        A held invalidation sets its line's bit at once and is answered filled with the hit
+        line's record when the fill ends; snoops behind it are matched at their own cycle.
+        """
         candidates = [s for s in self.open if s.taken < cycle and s.matches(cycle, address)]
         if candidates:
             swap = max(candidates, key=lambda s: s.taken)
@@ -192,8 +193,8 @@ class Slice:
                 return self.answer(cycle, swap, address, invalidate, OUTBOUND, swap.victim_meta)
             started = swap.fill_offered is not None and swap.fill_offered <= cycle
             if invalidate and not started:
-                self.held = swap
-                self.held_address = address
+                swap.invalidated[address] = cycle
+                self.held.append(swap)
                 return HELD
             return self.answer(cycle, swap, address, invalidate, INBOUND, swap.hit_meta)
         recent = [s for s in self.closed
@@ -238,6 +239,7 @@ class Top:
         return answer
 
     def release(self, tag, answer, cycle):
+        """Last fill beat of the held swap taken in cycle; answered as a match in cycle + 1."""
         self.answers[tag] = (answer, cycle + 1 + MATCH_TO_RESPONSE)
 
     def responses(self):
@@ -350,6 +352,26 @@ def self_test():
     expect(unit.match(105, g, False), Answer(MISS, 0), "no holder left")
     expect(unit.invalidations, [(57, e), (105, h), (105, g)], "pulses for outbound answers only")
     expect(unit.counts, {"swaps": 4, "corrected": 1, "uncorrectable": 1}, "counts after four fills")
+
+    # Snoops behind a held invalidation are matched at their own cycle, and only their
+    # responses wait for the held one.
+    m, n, q, r = 0x048, 0x053, 0x05A, 0x065
+    expect([slice_of(x) for x in (m, n, q, r)], [0] * 4, "addresses of the held case in slice 0")
+    late = unit.take(200, hit=m, victim=n, hit_meta=0x111, victim_meta=0x222)
+    early = unit.take(202, hit=q, victim=r, hit_meta=0x333, victim_meta=0x444)
+    expect(top.snoop(206, m, True, tag=3), HELD, "invalidation held on a late fill")
+    expect(top.snoop(207, q, False, tag=4), Answer(INBOUND, 0x333), "probe behind it matched at its own cycle")
+    expect(top.snoop(208, m, False, tag=5), Answer(MISS, 0), "probe of the held line after its bit is set")
+    unit.offer_fill(215, early)
+    unit.finish_fill(216, early, line)
+    expect(unit.match(221, q, False), Answer(MISS, 0), "filled line out of its window while the hold lasts")
+    unit.offer_fill(260, late)
+    _, _, released = unit.finish_fill(261, late, line)
+    expect(released, Answer(FILLED, 0x111), "held answer filled with the hit record")
+    expect(unit.held, [], "no invalidation left held")
+    top.release(3, released, 261)
+    expect([(r[0], r[1], r[3]) for r in top.responses()[2:]],
+           [(3, FILLED, 269), (4, INBOUND, 270), (5, MISS, 271)], "held answer first, then the rest in order")
 
     try:
         expect(unit.match(120, g, False), Answer(FILLED, 0x707), "deliberately wrong expectation")

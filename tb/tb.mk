@@ -1,7 +1,7 @@
 TB_BUILD ?= build/tb
 TB_JOBS ?= 4
 TB_PERIOD_NS ?= 0.938
-TB_RUNS ?= workload latency collision held ecc backpressure apb core_reset apb_reset review slice
+TB_RUNS ?= workload latency collision held held_window ecc backpressure apb core_reset apb_reset review slice
 TB_PLUSARGS ?=
 VERILATOR ?= verilator
 

@@ -10,7 +10,6 @@ module swe_match #(
   input  logic                issue_valid,
   input  logic [39:0]         issue_addr,
   input  logic                issue_op,
-  input  logic                kill,              // drop the decision loaded this cycle
 
   // slot table
   input  logic [SLOTS*40-1:0] slot_hit_addr,
@@ -164,8 +163,8 @@ module swe_match #(
   // LINES ANSWERED BY THE DECISION
   // An invalidation in the decision register sets the bit of the line that answered it at
   // the end of this cycle, so this cycle's comparators leave that line out through these
-  // terms. They come from flops alone and settle before the address compare. They ignore
-  // the hold, because a held decision kills this cycle's match anyway.
+  // terms. They come from flops alone and settle before the address compare. A held
+  // invalidation sets its bit too, because its answer is sure to be filled.
   logic             invalidating;
   logic             header_answers;
   logic             slot_victim_answers;
@@ -225,11 +224,10 @@ module swe_match #(
                                                : direct_hit);
   end
 
-  // Only an inbound answer can be held, and a held one sets nothing.
   assign victim_set        = victim_answered;
-  assign hit_set           = kill ? '0 : hit_answered;
+  assign hit_set           = hit_answered;
   assign header_victim_set = header_victim_answered;
-  assign header_hit_set    = header_hit_answered && !kill;
+  assign header_hit_set    = header_hit_answered;
 
   // SLOT COMPARATORS
   logic [SLOTS-1:0] victim_match;
@@ -274,7 +272,7 @@ module swe_match #(
           window_victim_matchable[entry] <= window_victim_matchable[entry] && window_age[entry] > 3'd1
                                             && !window_victim_answered[entry];
           window_hit_matchable[entry]    <= window_hit_matchable[entry] && window_age[entry] > 3'd1
-                                            && !(window_hit_answered[entry] && !kill);
+                                            && !window_hit_answered[entry];
         end
       end
     end
@@ -292,7 +290,7 @@ module swe_match #(
     if (!rst_n) begin
       decision_valid <= 1'b0;
     end else begin
-      decision_valid <= snoop_valid_q && !kill;
+      decision_valid <= snoop_valid_q;
     end
   end
 

@@ -197,7 +197,6 @@ module swe_slice #(
   logic             issue_valid;
   logic [39:0]      issue_addr;
   logic             issue_op;
-  logic             kill;
   logic             conflict;
   logic             decision_valid;
   logic             decision_op;
@@ -219,7 +218,6 @@ module swe_slice #(
     .issue_valid            (issue_valid),
     .issue_addr             (issue_addr),
     .issue_op               (issue_op),
-    .kill                   (kill),
     .slot_hit_addr          (slot_hit_addr),
     .slot_victim_addr       (slot_victim_addr),
     .slot_valid             (slot_valid),
@@ -495,7 +493,6 @@ module swe_slice #(
     .issue_valid            (issue_valid),
     .issue_addr             (issue_addr),
     .issue_op               (issue_op),
-    .kill                   (kill),
     .decision_valid         (decision_valid),
     .decision_op            (decision_op),
     .decision_victim        (decision_victim),
@@ -511,10 +508,13 @@ module swe_slice #(
     .slot_gen               (slot_gen),
     .header_valid           (header_valid),
     .last_alloc_tag         (last_alloc_tag),
+    .alloc                  (alloc),
+    .alloc_row              (owner_write_row),
     .held_set_valid         (held_set_valid),
     .held_set_tag           (held_set_tag),
     .held_set_header        (header_held_set),
     .release_held           (release_held),
+    .release_row            ({close_gen, close_tag}),
     .owner_read_valid       (owner_read_valid),
     .owner_read_row         (owner_read_row),
     .owner_read_data        (owner_read_data),

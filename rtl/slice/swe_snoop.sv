@@ -14,7 +14,6 @@ module swe_snoop #(
   output logic             issue_valid,
   output logic [39:0]      issue_addr,
   output logic             issue_op,
-  output logic             kill,
   input  logic             decision_valid,
   input  logic             decision_op,
   input  logic [SLOTS-1:0] decision_victim,
@@ -31,12 +30,15 @@ module swe_snoop #(
   input  logic [SLOTS-1:0] slot_gen,
   input  logic             header_valid,
   input  logic [4:0]       last_alloc_tag,
+  input  logic             alloc,
+  input  logic [5:0]       alloc_row,          // table row of the swap taking a slot
 
   // held-invalidation set port
   output logic             held_set_valid,
   output logic [4:0]       held_set_tag,
   output logic             held_set_header,
   input  logic             release_held,
+  input  logic [5:0]       release_row,        // table row of the swap whose fill ended
 
   // dual-ownership table
   output logic             owner_read_valid,
@@ -89,6 +91,8 @@ module swe_snoop #(
   logic [5:0]       table_row;
   logic             hold;
   logic             final_decision;
+  logic [SLOTS-1:0] moved_slot;
+  logic [5:0]       held_row;
 
   assign header_match      = decision_header_victim || decision_header_hit;
   assign slot_victim_hit   = |decision_victim;
@@ -99,6 +103,10 @@ module swe_snoop #(
   assign window_victim_hit = |decision_window_victim;
   assign window_hit_hit    = |decision_window_hit;
   assign window_entry      = window_victim_hit ? decision_window_victim[1] : decision_window_hit[1];
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_moved
+    assign moved_slot[slot] = last_alloc_tag == 5'(slot);
+  end
 
   always_comb begin
     state       = MISS;
@@ -123,113 +131,26 @@ module swe_snoop #(
 
   // An invalidation that finds a hit line whose fill has not started waits for that fill.
   // A swap in the header register has not started, and when it took its slot in the match
-  // cycle the hold goes to that slot.
+  // cycle the hold goes to that slot. Only the answer waits: the held snoop reads its record
+  // now and keeps a place in the response order.
   assign hold = decision_valid && decision_op && state == INBOUND
                 && (header_match || |decision_fresh);
   assign final_decision = decision_valid && !hold;
-  assign kill           = hold;
 
   assign held_set_valid  = hold && !(header_match && header_valid);
   assign held_set_tag    = header_match ? last_alloc_tag : slot_tag;
   assign held_set_header = hold && header_match && header_valid;
+  assign held_row        = header_match ? {|(slot_gen & moved_slot), last_alloc_tag} : {slot_row_gen, slot_tag};
 
-  assign owner_read_valid = final_decision && from_table;
+  assign owner_read_valid = decision_valid && from_table;
   assign owner_read_row   = table_row;
 
-  // SNOOP QUEUE
-  // Every snoop takes an entry until its decision is final. A held snoop and the one
-  // behind it are issued again from the queue once the fill releases it.
-  //
-  // snp_req_valid arrives late, so here it only reaches the arrived flop. The free entry
-  // at the write pointer loads the port every cycle, and the base registers count a snoop
-  // one cycle late, which the assignments below make up for.
-  logic [39:0] entry_addr [DEPTH];
-  logic        entry_op   [DEPTH];
-  logic        arrived;          // snp_req_valid of the last cycle
-  logic        bypassed;         // last cycle's arrival could issue straight from the port
-  logic [3:0]  write_base;
-  logic [3:0]  issue_base;
-  logic [3:0]  occupied_base;
-  logic [3:0]  waiting_base;
-  logic [3:0]  write_entry;
-  logic [3:0]  issue_entry;
-  logic [3:0]  commit_entry;
-  logic [3:0]  occupied;
-  logic [3:0]  waiting;          // entries not yet issued
-  logic        queue_full;
-  logic        blocked;
-  logic        blocked_now;
-  logic        issue_queue;
-
-  assign write_entry = arrived ? next_entry(write_base) : write_base;
-  assign issue_entry = arrived && bypassed ? next_entry(issue_base) : issue_base;
-  assign occupied    = occupied_base + {3'd0, arrived};
-  assign waiting     = waiting_base + {3'd0, arrived && !bypassed};
-  assign queue_full  = occupied == 4'(DEPTH);
-
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic entry_clk;
-
-    swe_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (!queue_full && write_entry == 4'(entry)),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    logic [39:0] addr_q;
-    logic        op_q;
-
-    always_ff @(posedge entry_clk) begin
-      addr_q <= snp_req_addr;
-      op_q   <= snp_req_op;
-    end
-
-    assign entry_addr[entry] = addr_q;
-    assign entry_op[entry]   = op_q;
-  end
-
-  assign blocked_now = blocked || hold;
-  assign issue_queue = waiting != 4'd0;
-  assign issue_valid = !blocked_now && (issue_queue || snp_req_valid);
-  assign issue_addr  = issue_queue ? entry_addr[issue_entry] : snp_req_addr;
-  assign issue_op    = issue_queue ? entry_op[issue_entry] : snp_req_op;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      arrived       <= 1'b0;
-      bypassed      <= 1'b0;
-      write_base    <= 4'd0;
-      issue_base    <= 4'd0;
-      commit_entry  <= 4'd0;
-      occupied_base <= 4'd0;
-      waiting_base  <= 4'd0;
-      blocked       <= 1'b0;
-    end else begin
-      arrived    <= snp_req_valid;
-      bypassed   <= !blocked_now && !issue_queue;
-      write_base <= write_entry;
-      if (final_decision)
-        commit_entry <= next_entry(commit_entry);
-      occupied_base <= occupied - {3'd0, final_decision};
-
-      if (hold) begin
-        issue_base   <= commit_entry;
-        waiting_base <= occupied;
-      end else if (!blocked_now && issue_queue) begin
-        issue_base   <= next_entry(issue_entry);
-        waiting_base <= waiting - 4'd1;
-      end else begin
-        issue_base   <= issue_entry;
-        waiting_base <= waiting;
-      end
-
-      if (hold)
-        blocked <= 1'b1;
-      else if (release_held)
-        blocked <= 1'b0;
-    end
-  end
+  // MATCH ISSUE
+  // Every snoop is matched in the cycle after it arrives, held invalidations included, so
+  // the port feeds the match stage directly.
+  assign issue_valid = snp_req_valid;
+  assign issue_addr  = snp_req_addr;
+  assign issue_op    = snp_req_op;
 
   // VICTIM INVALIDATION TO L3
   logic invalidate_victim;
@@ -256,41 +177,173 @@ module swe_snoop #(
     l3_invalidate_addr <= decision_addr;
 
   // RESPONSE PIPELINE
-  // Two stages cover the table read; the response register takes the macro output.
-  logic        response_valid [2];
-  logic [1:0]  response_state [2];
-  logic        response_table [2];
-  logic        response_upper [2];
-  logic [13:0] response_meta  [2];
+  // Two stages cover the table read. A held answer carries the table row of the swap that
+  // it waits for, or waits on the header until the header's swap takes a slot. The row
+  // tells a slot's next swap from the one that held.
+  logic        response_valid  [2];
+  logic        response_held   [2];
+  logic        response_header [2];
+  logic [5:0]  response_row    [2];
+  logic [1:0]  response_state  [2];
+  logic        response_table  [2];
+  logic        response_upper  [2];
+  logic [13:0] response_meta   [2];
+  logic [13:0] result_meta;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_valid[0] <= 1'b0;
       response_valid[1] <= 1'b0;
-      snp_rsp_valid     <= 1'b0;
     end else begin
-      response_valid[0] <= final_decision;
+      response_valid[0] <= decision_valid;
       response_valid[1] <= response_valid[0];
-      snp_rsp_valid     <= response_valid[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    response_state[0] <= state;
-    response_table[0] <= from_table;
-    response_upper[0] <= upper_half;
-    response_meta[0]  <= direct_meta;
-    response_state[1] <= response_state[0];
-    response_table[1] <= response_table[0];
-    response_upper[1] <= response_upper[0];
-    response_meta[1]  <= response_meta[0];
-    snp_rsp_state     <= response_state[1];
+    response_held[0]   <= hold;
+    response_header[0] <= held_set_header && !alloc;
+    response_row[0]    <= held_set_header ? alloc_row : held_row;
+    response_state[0]  <= state;
+    response_table[0]  <= from_table;
+    response_upper[0]  <= upper_half;
+    response_meta[0]   <= direct_meta;
+    response_held[1]   <= response_held[0];
+    response_header[1] <= response_header[0] && !alloc;
+    response_row[1]    <= response_header[0] && alloc ? alloc_row : response_row[0];
+    response_state[1]  <= response_state[0];
+    response_table[1]  <= response_table[0];
+    response_upper[1]  <= response_upper[0];
+    response_meta[1]   <= response_meta[0];
+  end
+
+  always_comb begin
     if (!response_table[1])
-      snp_rsp_meta <= response_meta[1];
+      result_meta = response_meta[1];
     else if (response_upper[1])
-      snp_rsp_meta <= owner_read_data[27:14];
+      result_meta = owner_read_data[27:14];
     else
-      snp_rsp_meta <= owner_read_data[13:0];
+      result_meta = owner_read_data[13:0];
+  end
+
+  // RELEASE
+  // The release is delayed so that a held answer leaves as if matched in the cycle after
+  // the fill's last beat, and so that its entry has reached the response queue.
+  logic       release_valid_q [3];
+  logic [5:0] release_row_q   [3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_valid_q[0] <= 1'b0;
+      release_valid_q[1] <= 1'b0;
+      release_valid_q[2] <= 1'b0;
+    end else begin
+      release_valid_q[0] <= release_held;
+      release_valid_q[1] <= release_valid_q[0];
+      release_valid_q[2] <= release_valid_q[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_row_q[0] <= release_row;
+    release_row_q[1] <= release_row_q[0];
+    release_row_q[2] <= release_row_q[1];
+  end
+
+  // RESPONSE QUEUE
+  // Answers leave in order. One behind a held answer, and the held answer itself, wait
+  // here. The router keeps at most DEPTH snoops in flight to the slice, so it never fills.
+  logic [DEPTH-1:0] entry_waiting;
+  logic [DEPTH-1:0] entry_header;
+  logic [5:0]       entry_row   [DEPTH];
+  logic [1:0]       entry_state [DEPTH];
+  logic [13:0]      entry_meta  [DEPTH];
+  logic [3:0]       head;
+  logic [3:0]       tail;
+  logic [3:0]       count;
+  logic             push;
+  logic             pop;
+  logic             direct;
+
+  assign pop    = count != 4'd0 && !entry_waiting[head];
+  assign push   = response_valid[1] && (count != 4'd0 || response_held[1]);
+  assign direct = response_valid[1] && count == 4'd0 && !response_held[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head  <= 4'd0;
+      tail  <= 4'd0;
+      count <= 4'd0;
+    end else begin
+      if (pop)
+        head <= next_entry(head);
+      if (push)
+        tail <= next_entry(tail);
+      count <= count + {3'd0, push} - {3'd0, pop};
+    end
+  end
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic load;
+    logic released;
+    logic meta_clk;
+
+    assign load     = push && tail == 4'(entry);
+    assign released = release_valid_q[2] && entry_waiting[entry] && !entry_header[entry]
+                      && entry_row[entry] == release_row_q[2];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_waiting[entry] <= 1'b0;
+      end else if (load) begin
+        entry_waiting[entry] <= response_held[1];
+      end else if (released) begin
+        entry_waiting[entry] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        entry_header[entry] <= response_header[1] && !alloc;
+        entry_row[entry]    <= response_header[1] && alloc ? alloc_row : response_row[1];
+        entry_state[entry]  <= response_state[1];
+      end else begin
+        if (entry_header[entry] && alloc) begin
+          entry_header[entry] <= 1'b0;
+          entry_row[entry]    <= alloc_row;
+        end
+        if (released)
+          entry_state[entry] <= FILLED;
+      end
+    end
+
+    swe_clock_gate u_meta_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (meta_clk)
+    );
+
+    logic [13:0] meta_q;
+
+    always_ff @(posedge meta_clk)
+      meta_q <= result_meta;
+
+    assign entry_meta[entry] = meta_q;
+  end
+
+  // RESPONSE REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snp_rsp_valid <= 1'b0;
+    end else begin
+      snp_rsp_valid <= pop || direct;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    snp_rsp_state <= pop ? entry_state[head] : response_state[1];
+    snp_rsp_meta  <= pop ? entry_meta[head] : result_meta;
   end
 
 endmodule
