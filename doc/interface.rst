@@ -475,8 +475,11 @@ if just taken, so its command leaves no earlier than 4 cycles after the
 blocking swap's last fill beat.
 
 Request against a full slot table. When every slot is open, beat 0 of a new
-swap can still be taken. The swap then waits in the intake header register,
-with ``l3_req_ready`` low for its beat 1, until a slot frees.
+swap can still be taken. The swap then waits in the intake header register
+until a slot frees. As on a collision, its beat 1 is still taken, and
+``l3_req_ready`` stays low for the next swap's beat 0 until the waiting swap
+has a slot. It takes a slot freed by a last fill beat in cycle f in f+1 at
+the earliest, and the next beat 0 can be taken from the cycle after that.
 Requests of one slice are otherwise independent, and their fills may leave in
 any order; each fill follows the order in which its line came back on
 ``tsv_rx``.

@@ -944,12 +944,15 @@ Open items
   top-grt-r23).
   The next placement gives those registers more room. The top has no
   routed database yet.
-- Beat 1 against a full slot table. The interface specification keeps a
+- Beat 1 against a full slot table. The interface specification kept a
   swap's beat 1 waiting with ``l3_req_ready`` low while every slot is held,
   but the intake takes it at once, and the swap's command leaves once a slot
-  frees. The bench finds 10 such swaps on slice 0 at a die latency
-  of 52 cycles (slice-bench-r1). L3 treats the victim as handed over at beat
-  0, so no outcome changes, but the RTL or the specification must change.
+  frees. The bench finds 10 such swaps on slice 0 at a die latency of 52
+  cycles (slice-bench-r1). The interface now gives the intake's behaviour,
+  which is the one it already gives for a swap that waits on a collision:
+  L3 hands the victim over at beat 0, finishes the transfer with beat 1, and
+  only the next swap's beat 0 waits. The ``full_table`` run still checks the
+  earlier rule and fails until it follows the interface.
 
 RTL freeze
 ~~~~~~~~~~
