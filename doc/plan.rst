@@ -440,7 +440,8 @@ because M4 must keep 0.072 um from the macros' wide obstructions, so the gap
 is blocked on M1 to M4 and M5 runs on over the column. Without the blockage
 the router dropped a via stack into one such gap and left two M4 spacing
 markers (slice-route-r4). Abutting the macros instead would need a 28 um
-pitch, which puts the upper macro's M4 pins 0.016 um off their tracks.
+pitch, which is not whole rows and puts the upper macro's M4 pins 0.016 um
+off their tracks.
 
 Die
 ~~~

@@ -77,8 +77,8 @@ foreach i {3 4} {
 # Macros stacked on whole rows stand 0.08 um apart, which no wire can use, since M4
 # keeps 0.072 um from the macros' wide obstructions. A via stack the router put there
 # left two M4 spacing markers (slice-route-r4). Each gap is blocked on M1 to M4, and
-# M5 still runs over the stacks. Abutting them instead would put the upper macro's M4
-# pins off their tracks.
+# M5 still runs over the stacks. Abutted, the upper macro would stand off the row grid
+# and its M4 pins 0.016 um off their tracks.
 set stacked [concat $outbound $inbound]
 foreach lower $stacked {
   foreach upper $stacked {
