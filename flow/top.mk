@@ -62,6 +62,14 @@ top-resize:
 	test -f $(TOP_RESULTS)/3_3_place_gp.odb || $(MAKE) --no-print-directory top-place
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+# Drop of the grid alone, from the floorplan, with each slice at its sign-off power
+# (119 mW in slice-signoff-r3).
+.PHONY: top-grid-estimate
+top-grid-estimate:
+	test -f $(TOP_RESULTS)/2_floorplan.odb || $(MAKE) --no-print-directory top-floorplan
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/top/grid_estimate.tcl RUN_LOG_NAME_STEM=2_grid_estimate \
+	  SLICE_POWER_W=0.119
+
 top-timing: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/common/report_placement.tcl RUN_LOG_NAME_STEM=3_timing
 

@@ -24,10 +24,17 @@ add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SLICE SUPPLY PINS
-# The slices bring their supplies up on M5, where the top's M6 straps cross them.
-define_pdn_grid -macro -cells swe_slice -name slices -voltage_domains CORE \
-  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+# The slices bring their supplies up on M5, where the top's M6 straps cross them. The grid
+# takes no halo around the slices: with one, the top's M5 straps stopped short of the last
+# rail beside each slice, and the row under it was fed along its rails alone (25% drop in
+# top-signoff-r1). Over the slices the M6 straps keep the top's pitch, and a wide pair
+# lies along the middle of the slice pins, where the drop analysis puts each pin's
+# current (Cyclades-SWE specification, Power).
+define_pdn_grid -macro -cells swe_slice -name slices -voltage_domains CORE -halo "0 0 0 0"
+add_pdn_stripe -grid slices -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 3.0
+add_pdn_stripe -grid slices -layer M6 -width 1.2 -spacing 0.096 -pitch 200 -offset 51.99 -starts_with GROUND
 add_pdn_connect -grid slices -layers {M5 M6}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # NO M7 STRAPS OVER THE FIELD
 # The field has no cells, and M7 is its only vertical layer, where the straps took about 15%

@@ -5,6 +5,7 @@
 # edge, where a chain that ends in the east would leave a 600 um path from its last flop
 # to scan_out within half a clk period.
 set block [ord::get_db_block]
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set max_length 1200
 
 proc by_coordinate {flops axis order} {
@@ -99,12 +100,20 @@ foreach entry $::env(SCAN_CHAINS) {
       }
     }
 
-    # The RTL ties scan_out low, so the port moves from the tie to the last flop.
+    # The RTL ties scan_out low, so the port moves from the tie to a port buffer on the last
+    # flop. The flow's port buffers were inserted before the chains existed.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set tied [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous
     remove_unloaded $tied
+    set port_buffer [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$chain]
+    set port_net [odb::dbNet_create $block scan_out_buffer_${chain}_net]
+    [$port_buffer findITerm A] connect $previous
+    [$port_buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+    set pin_box [$scan_out getBBox]
+    $port_buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $port_buffer setPlacementStatus PLACED
 
     set names [lmap flop $order {format {"%s"} [string map {\\ \\\\} [$flop getName]]}]
     lappend records [format {  {"scan_in": "scan_in[%d]", "scan_out": "scan_out[%d]", "clock": "%s", "length": %d, "flops": [%s]}} \

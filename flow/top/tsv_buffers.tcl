@@ -6,12 +6,15 @@
 # M6 after all (about 950 cells, top-place-r8). Each port buffer therefore goes beside its
 # TSV pin, just outside the field, the repeaters are removed, and the inverters of the run
 # go beside its register.
-# The run between them is driven by a BUFx12f or an INVx11 and kept from further
-# buffering, because a repeater on it has no legal place except the spine.
+# The run between them is driven by a BUFx12f or an INVx11, gets one repeater in the
+# channel west of the slice that it crosses, and is kept from further buffering. Each
+# segment is then at most about 230 um, within the length that meets the TSV budget and the
+# slew limit at SS (Cyclades-SWE specification, Eastern TSV runs).
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set strong_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set strong_inverter [[ord::get_db] findMaster INVx11_ASAP7_75t_R]
+set repeater_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
 
 foreach obstruction [$block getObstructions] {
   if {[[[$obstruction getBBox] getTechLayer] getName] eq "M1"} {
@@ -70,6 +73,8 @@ set runs 0
 foreach index {3 7} {
   set channel_x0 [[[$block findInst u_slice[expr {$index - 1}]] getBBox] xMax]
   set channel_x1 [[[$block findInst u_slice$index] getBBox] xMin]
+  set repeater_x [expr {([[[$block findInst u_slice[expr {$index - 2}]] getBBox] xMax]
+                         + [[[$block findInst u_slice[expr {$index - 1}]] getBBox] xMin]) / 2}]
   if {$index < 4} {
     set strip_y [expr {[$keepout yMax] + $row_height}]
   } else {
@@ -133,8 +138,25 @@ foreach index {3 7} {
       $driver swapMaster $strong
     }
     set run_net [[$driver findITerm Y] getNet]
-    set_dont_touch [get_nets [$run_net getName]]
+
+    # Repeater halfway, in the channel that the run crosses at its register's height
+    set repeater [odb::dbInst_create $block $repeater_master tsv_repeater_$runs]
+    set far_net [odb::dbNet_create $block tsv_repeater_${runs}_net]
+    foreach iterm [$run_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $far_net
+      }
+    }
+    foreach bterm_load [$run_net getBTerms] {
+      $bterm_load disconnect
+      $bterm_load connect $far_net
+    }
+    [$repeater findITerm A] connect $run_net
+    [$repeater findITerm Y] connect $far_net
+    place_beside $repeater $repeater_x [$register_box yMin]
+    set_dont_touch [get_nets [list [$run_net getName] [$far_net getName]]]
     incr runs
   }
 }
-utl::info FLW 990 "eastern TSV runs: $runs, $removed repeaters removed, $moved cells placed at their ends"
+utl::info FLW 990 "eastern TSV runs: $runs, $removed repeaters removed, $moved cells placed at their ends, $runs run repeaters"
