@@ -11,6 +11,8 @@ include model/model.mk
 include flow/flow.mk
 include flow/top.mk
 include mk/checks.mk
+include mk/b0.mk
+include mk/handoff.mk
 
 # TOOLS
 # Every tool that the test command calls; a missing one fails the run.

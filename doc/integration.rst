@@ -12,24 +12,68 @@ chip needs to place, connect and time the block.
 Views
 -----
 
-==================  ===========================================================
-view                content
-==================  ===========================================================
-GDS                 ``swe_top`` with the eight slices, and ``swe_slice`` alone
-LEF                 abstracts of both, with pins and obstructions
-Liberty             SS, TT and FF timing models of both, written from the
-                    routed databases, one corner per session
-netlist             the final Verilog netlists of both levels
-SPEF                parasitics of both levels, for flat timing
-SDC                 the constraints of the modes ``func`` and ``shift``
-==================  ===========================================================
+``make handoff`` writes one set of views for each stepping, into
+``build/handoff/A0`` and ``build/handoff/B0``. Each set comes from that
+stepping's final databases, which are only read: for A0 the slice after its
+timing ECO and the routed top, for B0 the databases of the flow variant
+``b0`` once they exist. The top's work folder is given by
+``HANDOFF_TOP_WORK``. No view is committed.
 
-``swe_slice`` routes on M1 to M5 and ``swe_top`` on M1 to M7. The north row of
-slices is placed MX and the south row R0. The slice's timing models are
-written from a constraint file without a driving cell on the clock, because
-that cell's delay would otherwise enter every arc and hide hold at the top. For
-the chip's own flat timing, read each slice's netlist and parasitics under its
-instance.
+==========  ==================================  =======================================================
+view        files                               made by
+==========  ==================================  =======================================================
+GDS         ``swe_slice.gds``, ``swe_top.gds``  the flow's merged layout, copied; the top's holds the
+                                                eight slices
+LEF         ``swe_slice.lef``, ``swe_top.lef``  an abstract of the final database with pins and
+                                                obstructions
+Liberty     ``<level>_SS.lib``, ``_TT``,        a timing model written in one OpenROAD session per
+            ``_FF``                             corner, with only that corner's cells loaded
+netlist     ``swe_slice.v``, ``swe_top.v``      the final database, without supply pins
+SPEF        ``<level>_SS.spef``, ``_TT``,       OpenRCX extraction of the final database
+            ``_FF``
+SDC         ``<level>_func.sdc``,               the committed constraints of each mode, read on the
+            ``_shift.sdc``                      final database and written out with the port budgets
+                                                resolved
+==========  ==================================  =======================================================
+
+- The timing models are written from a constraint file that only defines
+  the clocks. No port has a driving cell, the clocks included, because that
+  cell's delay would otherwise enter every arc and hide hold at the level
+  above.
+- The top's models and constraints read each slice as the slice's own model
+  of the same corner.
+- ASAP7 has one set of extraction rules, so the three parasitics files of a
+  level are the same, and SS and FF timing from them uses typical wires.
+- ``swe_slice`` routes on M1 to M5 and ``swe_top`` on M1 to M7. The north row
+  of slices is placed MX and the south row R0. For the chip's own flat
+  timing, read each slice's netlist and parasitics under its instance.
+
+The A0 set was made by run handoff-r1 from the slice of slice-eco-r7 and the
+top of top-route-r24, in 18 minutes on one thread (5 for the slice, 13 for
+the top). The B0 set has not been made, because no B0 database exists yet.
+
+These figures are estimates:
+
+- the slice's SS and FF models, wherever a path runs through an SRAM,
+  because the SRAM macros have timing views at the typical corner only
+- every arc of the top's models that enters or leaves a slice, and the top's
+  port budgets that take a clock arrival inside a slice, because they rest
+  on the slice's abstract model
+
+Layout XOR
+~~~~~~~~~~
+
+``make handoff-xor`` compares B0 with A0 at each level, layer by layer over
+the whole flattened hierarchy, so that every placed cell is included. M1 to
+M9 and the vias V1 to V9 may differ. A difference on any other layer (the
+front-end layers, LIG, LISD, V0 and the marker layers) fails the check. The
+layer names come from the kit's layer map, and each level's report is
+``build/handoff/xor_<level>.rpt``.
+
+On the A0 slice against a copy with one inverter moved by 54 nm, the check
+failed on 14 layers, from the well to V0, SDT and BOUNDARY, and reported M1
+as an allowed difference. It took 258 s and 1 GB on one thread (run
+xor-r1). The XOR of B0 against A0 has not been run.
 
 Pins
 ----
