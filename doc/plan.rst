@@ -466,13 +466,15 @@ Every channel between the slices and the die edges is at most 12 um. The
 blockage, so no top cell stands in them.
 
 As built, the die follows the slice's outline by the same rule (flow/top/die.tcl):
-with slices of 157.68 x 105.3 um it is 660.6 x 292.6 um (2.26:1,
-0.193 mm2), with the rows at y 4 to 109.3 and 183.3 to 288.6 and the slice
-columns at x 3, 166.7, 330.4 and 500.0. The channels west of slices 3 and 7
-are 11.9 um wide and the others 6 um. The wider channels hold the TSV
-registers and run drivers of slices 3 and 7 (see below); at 6 um the global
-route took the nets at both ends of those runs along the channels and
-the die's edge channels (top-grt-r23).
+with slices of 157.68 x 105.3 um it is 666.6 x 292.6 um (2.28:1,
+195,047 um2, within the specification's 197,000 um2), with the rows at y 4
+to 109.3 and 183.3 to 288.6 and the slice columns at x 3, 166.7, 336.4 and
+505.9. The channels west of slices 3 and 7 are 11.9 um wide and hold the TSV
+registers and run drivers of those slices; at 6 um the global route took
+the nets at both ends of those runs along the channels and the die's edge
+channels (top-grt-r23). The channels west of slices 2 and 6 are 12 um wide
+and hold one repeater on each of those runs (see Eastern TSV runs). The
+channels west of slices 1 and 5 are 6 um wide.
 
 Keep-out and spine
 ~~~~~~~~~~~~~~~~~~
@@ -524,12 +526,39 @@ built, the channels therefore reach the field as follows (top-place-r9):
   register's height and crosses slice 2 or 6 on M6, so the crossing spreads
   over the slice's 105 um instead of the spine.
 - Each such run has one port buffer beside its TSV pin, just outside the
-  field, and a strong driver at the register. Repeaters in between would have
-  no legal place but the spine, so the run keeps none (4,282 were removed).
+  field, a strong driver at the register, and one repeater in the 12 um
+  channel west of slice 2 or 6, at the register's height. The placer's own
+  repeaters on these runs stood in the spine and are removed.
 - The third column (slices 2 and 6) takes the eastern quarter of the field,
   which lies under its slice's west end, and the fourth column the quarter
   west of that. With the quarters in column order the third column's wires
   ran up to 190 um along the strips and overflowed them.
+
+Eastern TSV runs
+~~~~~~~~~~~~~~~~
+
+A TSV output of channels 2, 3, 6 and 7 has 580 ps at SS from the clock at
+its register to its pin: the 938 ps period less 330 ps of port budget and
+28 ps of uncertainty. Its fixed parts take about 190 ps: clock to output of
+``SDFHx1`` (103 ps), the run's driver (42 ps), the port buffer at the pin
+(30 ps) and 5% OCV on those. That leaves about 390 ps for the wire, which is
+not what binds. The slew limit of 320 ps at the port buffer's input binds
+first. The far-end slew of a wire of length L driven by a strong buffer is
+about 1.1 rcL^2, where rc is 2.1e-3 ps/um2 on M6 and M7 and 3.6e-3 ps/um2 on
+M4 and M5 (11.9 to 20.3 ohm/um, 0.15 to 0.19 fF/um). With 250 ps allowed
+for the wire's own slew, so that the driver's slew and OCV fit in the rest,
+the longest unrepeated run is about 330 um on M6 and M7 and 250 um if the
+router takes it down to M4 and M5. An input run has the same limit at its
+register's input.
+
+The runs of slices 3 and 7 are longest: from the register in the channel
+west of the slice, at x 494 um, over slice 2 or 6 to a pin in the fourth
+column, 390 um at most (top-grt-r25 found 111 fF, about 630 um, on the worst
+run after detours). One repeater in the channel west of slice 2 or 6, at
+x 330 um and the register's height, splits each run into 165 um over the
+slice and at most 250 um from the channel to the pin. The runs of slices 2
+and 6 start in the spine east of the field, at most about 190 um from their
+pins, and keep the placer's repeaters.
 
 Pins
 ~~~~
@@ -632,9 +661,45 @@ The eight slices carry 264 mW of macro power.
 - Top. The same rails and straps in its own area, plus M6 and M7 straps that
   join the slices' M5 pins. The top is fed from its M7 pins. The M6 and M7
   straps cover the whole die except the keep-out, whose tracks go to the TSV
-  pins and the channels that cross it.
+  pins and the channels that cross it. The top's grid is derived below.
 - M6 to M7 vias need a cut pitch that meets the via spacing rule, which the
   grid generator's default does not.
+
+The top's grid is sized from the power of the workload run at TT, 1,010 mW
+(top-signoff-r1): 119 mW in each slice and 58 mW in the top's own cells.
+Each slice then draws 170 mA on each rail, and the top's cells 83 mA in all.
+The top's share of the drop is 1% of 0.7 V, 7 mV.
+
+- Slice pins. Each slice has 29 pins a net on M5, 0.12 um wide and 5.4 um
+  apart, over its full height. The drop analysis puts each pin's share,
+  5.9 mA, at the middle of the pin. A 0.12 um M5 pin has 3.9 ohm/um, so every
+  micron between that point and a join costs 23 mV, and a join of two V5
+  cuts (11.8 ohm each) costs 35 mV. With the M6 straps 21.6 um apart, the
+  middle of a pin was up to 11 um from a join, and the pins read 96 to 141 mV
+  (14 to 20%, top-signoff-r1).
+- Joins. Every pin is joined where an M6 strap of its net crosses it: five
+  straps a net at the 21.6 um pitch, 145 joins of two cuts, and a pair of
+  1.2 um straps along the middle of the pins, 29 joins a net of 36 cuts, each
+  strap's edge within 0.05 um of the pins' middle. Spread over its pins, a
+  slice's 170 mA then crosses 1,334 cuts a net, 9 milliohm or 1.5 mV. With the
+  current at the middle of each pin, the estimate from the floorplan is
+  14.4 mV (2.1%) on the worst pin (make top-grid-estimate). The rest is the
+  M5 of the pin between its middle and the cuts. Both nets' pins have their
+  middle at the same height, so only one strap a net can lie beside it, and
+  the top's grid alone cannot bring this point under 7 mV.
+- Rows. Every rail of the top's rows joins an M5 strap of its net every
+  10.8 um through a via stack from M2 to M5, the rows beside the slices
+  included. The grid generator left out the stacks within the slices' halo,
+  so the rails of the last row beside each slice were fed only from the
+  channels, up to 80 um away (25.1% in top-signoff-r1); the slices now have
+  no halo in the grid. The 3 um channel east of slices 3 and 7 has no M5 strap
+  and is fed along its rails from the edge channels. Only spare cells stand
+  there.
+- Routing. The M6 straps keep their 21.6 um pitch over the slices, about 3% of
+  the layer, because DR-17's eastern runs cross slices 2 and 6 on M6. The
+  middle pair takes 2.5 um of each slice's 105.3 um, 2.4% of the M6 tracks
+  over the slices. A 10.8 um pitch, tried on the floorplan, did not change the
+  drop at the pins' middle.
 
 Reset
 -----

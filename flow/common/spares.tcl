@@ -258,6 +258,11 @@ foreach inst $spares {
 # CLOCK AND SCAN
 # A spare flop takes the root clock of the nearest scan flop, and the tree builder puts it
 # on the leaf of its neighbours. It joins the chain just ahead of that flop.
+# A group with no scan flop within SPARE_FLOP_REACH keeps no flop, since no clock leaf
+# is near it: at the top, a flop in the south edge channel hung on a leaf 240 um away and
+# saw 554 ps of clock slew (top-signoff-r1).
+set flop_reach [expr {[info exists ::env(SPARE_FLOP_REACH)] ? $::env(SPARE_FLOP_REACH) : 1e9}]
+set kept_flops {}
 foreach spare $spare_flops {
   lassign [center $spare] x y
   set nearest {}
@@ -270,6 +275,12 @@ foreach spare $spare_flops {
       set nearest $inst
     }
   }
+  if {$distance > $flop_reach} {
+    set spares [lsearch -all -inline -not -exact $spares $spare]
+    odb::dbInst_destroy $spare
+    continue
+  }
+  lappend kept_flops $spare
   set root [clock_root [[$nearest findITerm CLK] getNet]]
   if {$root eq "NULL"} {
     utl::error FLW 942 "no clock root found from [$nearest getName]"
@@ -283,6 +294,7 @@ foreach spare $spare_flops {
   [$spare findITerm QN] connect $link
   [$nearest findITerm SI] connect $link
 }
+set spare_flops $kept_flops
 
 # CHAIN FILE
 # The chains are traced again from their ports, through any buffer that repair added. At

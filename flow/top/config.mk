@@ -70,6 +70,7 @@ export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/spares.tcl
 export SPARE_DENSE_CELLS     = u_apb_regs/*
 export SPARE_AREA_PCT        = 3.0
+export SPARE_FLOP_REACH      = 20
 export SCAN_CHAIN_SPARE_FILE = $(WORK_HOME)/scan_chains_spares.json
 
 # CLOCK TREE

@@ -8,7 +8,7 @@
 # go beside its register.
 # The run between them is driven by a BUFx12f or an INVx11, gets one repeater in the
 # channel west of the slice that it crosses, and is kept from further buffering. Each
-# segment is then at most about 230 um, within the length that meets the TSV budget and the
+# segment is then at most about 250 um, within the length that meets the TSV budget and the
 # slew limit at SS (Cyclades-SWE specification, Eastern TSV runs).
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
