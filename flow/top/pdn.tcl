@@ -48,5 +48,9 @@ foreach obstruction [$block getObstructions] {
     set keepout [$obstruction getBBox]
   }
 }
+# The straps stop 1.5 um short of the field's north and south edges, where every TSV wire
+# turns from M6 down onto M7: ending at the edge, they left M7 spacing and end-of-line
+# markers against those wires (top-route-r24).
+set pullback [ord::microns_to_dbu 1.5]
 set ::field_m7_obstruction [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M7] \
-  [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]]
+  [$keepout xMin] [expr {[$keepout yMin] - $pullback}] [$keepout xMax] [expr {[$keepout yMax] + $pullback}]]
