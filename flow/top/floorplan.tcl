@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
   }
   regexp {u_slice(\d)$} [$inst getName] -> index
   set column [expr {$index % 4}]
-  set x [snap [expr {3.0 + $column * $slice_width + [lindex {0.0 6.0 18.0} $column]}] $site_width]
+  set x [snap [expr {3.0 + $column * $slice_width + [lindex {0.0 6.0 18.0 29.88} $column]}] $site_width]
   if {$column == 3} {
     set x [snap [expr {$die_width - 3.0 - $slice_width}] $site_width]
   }
