@@ -79,14 +79,27 @@ signoff: tools
 # CI
 # Two lanes side by side: the function checks with the four-state reset simulation and
 # the own checks' failure cases, and the flow through the slice's global placement and
-# the top's synthesis.
+# the top's synthesis. Every part of the function lane gets a job of its own, and the flow
+# lane comes first, so that no part waits for a free job.
+CI_JOBS = 8
+
 ci-function: function function-slice model-selftest open-items checks-reset-x checks-selftest
 
-# The top's abstract takes the furthest slice database that exists when make reads the
-# makefiles, so the top's part runs in a make of its own once the slice is placed.
+# The top needs only the slice's placed pins, so its part starts once the slice's pin
+# placement has ended and runs beside the slice's global placement. Its abstract always
+# comes from that database, so the top's part repeats from run to run. A slice that
+# fails before its pins are placed leaves no database, and the top's part then fails too.
+CI_SLICE_PINS = $(SLICE_RESULTS)/3_2_place_iop.odb
+CI_SLICE_PINS_LOG = $(SLICE_WORK)/logs/asap7/swe_slice/base/3_2_place_iop.log
+CI_FLOW_START = build/ci-flow.start
+
 ci-flow:
-	$(MAKE) --no-print-directory slice-check early-slice
-	$(MAKE) --no-print-directory early-top
+	@mkdir -p build && touch $(CI_FLOW_START)
+	$(MAKE) --no-print-directory slice-check early-slice & slice=$$!; \
+	until [ $(CI_SLICE_PINS_LOG) -nt $(CI_FLOW_START) ] || ! kill -0 $$slice 2>/dev/null; do sleep 5; done; \
+	$(MAKE) --no-print-directory early-top SLICE_ABSTRACT_DB=$(CI_SLICE_PINS); top_status=$$?; \
+	wait $$slice; slice_status=$$?; \
+	[ $$slice_status -eq 0 ] && [ $$top_status -eq 0 ]
 
 ci: tools
-	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	$(MAKE) --no-print-directory -j$(CI_JOBS) ci-flow ci-function
