@@ -41,6 +41,7 @@ package swe_bench_pkg;
   localparam int REVIEW_FULL_TABLE = 6;   // victims of swaps that wait for a free slot
   localparam int REVIEW_NEIGHBOUR = 7;    // lines in their window behind an invalidation of another holder
   localparam int REVIEW_AFTER_WINDOW = 8; // hit lines probed just after their window
+  localparam int REVIEW_CANCEL = 9;       // B0: invalidations of inbound lines around their fill start
 
   localparam int PLAN_OPEN_FIRST = 1;
   localparam int PLAN_OPEN_AGAIN = 2;
@@ -65,11 +66,25 @@ package swe_bench_pkg;
   localparam int PLAN_SUCCESSOR_FIRST = 21;
   localparam int PLAN_SUCCESSOR_PROBE = 22;
   localparam int PLAN_AFTER_WINDOW = 23;
+  localparam int PLAN_CANCEL_FIRST = 24;
+  localparam int PLAN_CANCEL_AGAIN = 25;
+  localparam int PLAN_CANCEL_WINDOW = 26;
+  localparam int PLAN_FIRST_CYCLE = 27;
+
+  localparam int CANCEL_UNKNOWN = -1;
+  localparam int CANCEL_NONE = 0;
+  localparam int CANCEL_REQUIRED = 1;
+  localparam int CANCEL_EITHER = 2;     // the answer fits match cycles on both sides of the fill start
 
   typedef logic [71:0] word_t;
   typedef logic [287:0] beat_t;
   typedef logic [575:0] line_t;
   typedef logic [39:0] address_t;
+
+  // B0 RULES
+  // An invalidation that finds an inbound line before its fill starts is answered at once,
+  // and the fill leaves with status way invalid. Set by the B0 runs.
+  bit b0_rules = 0;
 
   // ERROR REPORTING
   int error_count = 0;
@@ -235,6 +250,10 @@ package swe_bench_pkg;
     longint hit_invalidated = NEVER;     // match cycle of the invalidation that set the bit
     longint victim_invalidated = NEVER;
     bit planned = 0;              // a review case has picked it
+    int cancel = CANCEL_UNKNOWN;  // B0: what the invalidation of its hit line asks of the fill
+    bit cancel_seen = 0;          // B0: its fill left way invalid although the die returned it readable
+    logic [1:0] die_status = STATUS_CLEAN;
+    string first_beat_error = ""; // B0: beat 0 differed, judged once the status is known
     swap_record next_on_slot = null;
 
     function bit open_in(longint cycle);
@@ -325,6 +344,11 @@ package swe_bench_pkg;
     int early_beats = 0;          // beat 0 of a line that beat 1 poisons, left before the poison was known
     int bypass_lines [4] = '{0, 0, 0, 0};  // lines offered 4 cycles after tsv_rx with every error in beat 1
     int location_use [logic [15:0]];   // swaps generated and not yet filled, by stacked-die location
+    swap_record cancels[$];       // B0: fills cancelled and not yet explained by an invalidation
+    int cancel_count = 0;
+    int cancel_poisoned = 0;      // cancelled fills of lines that the die returned poisoned
+    realtime flag_low = 0;        // B0: last clear of the uncorrectable flag, earliest and latest
+    realtime flag_high = 0;
     longint longest_send_wait;
 
     function new();
@@ -345,6 +369,7 @@ package swe_bench_pkg;
       unsent.delete();
       fills.delete();
       pulses.delete();
+      cancels.delete();
       foreach (slot_owner[k]) slot_owner[k] = null;
     endfunction
 
@@ -434,6 +459,7 @@ package swe_bench_pkg;
     int pressure_hit_percent = 85;
     int error_beat = -1;          // beat that takes the injected errors, or either
     int review_case = 0;
+    int first_cycle_slice = -1;   // B0: slice whose first swap after a core reset is invalidated at once
   endclass
 
   bench_settings settings;

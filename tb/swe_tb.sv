@@ -336,9 +336,12 @@ module swe_tb;
     #(PCLK_PERIOD * 0.25);
     presetn = 1'b1;
     apb_reset_rise = $realtime;
-    foreach (boards[i])
+    foreach (boards[i]) begin
       for (int kind = 0; kind < 3; kind++)
         boards[i].set_reference(kind, apb_reset_fall - 4 * PCLK_PERIOD, apb_reset_rise + 4 * PCLK_PERIOD);
+      boards[i].flag_low = boards[i].reference_low[COUNT_UNCORRECTABLE];
+      boards[i].flag_high = boards[i].reference_high[COUNT_UNCORRECTABLE];
+    end
   endtask
 
   // MEASUREMENT
@@ -701,6 +704,40 @@ module swe_tb;
         fail($sformatf("IRQ_STATUS bit %0d is %b with %0d to %0d poisoned lines counted", i, value[i], lowest, highest));
       sure[i] = lowest > 0;
     end
+  endtask
+
+  // B0: IRQ_STATUS bit i reads the uncorrectable flag of slice i. The flag is set while the
+  // count is not zero and kept until its own clear or an APB reset, which the board's flag
+  // references follow. It takes an event one pclk cycle after the count does, so a bit may go
+  // either way only where an event lies within 5 pclk cycles of the read or of a clear.
+  task automatic check_flags(output logic [7:0] value, output logic [7:0] set, output logic [7:0] clear);
+    logic [31:0] data;
+    bit error;
+    u_apb.access(1'b0, 12'h00C, '0, '0, data, error);
+    value = data[7:0];
+    if (error || data[31:8] != '0) fail($sformatf("IRQ_STATUS read %h, error %b", data, error));
+    foreach (boards[i]) begin
+      slice_board board = boards[i];
+      int lowest = board.events_between(COUNT_UNCORRECTABLE, board.flag_high, u_apb.access_start - 5 * PCLK_PERIOD);
+      int highest = board.events_between(COUNT_UNCORRECTABLE, board.flag_low, u_apb.access_end);
+      set[i] = lowest > 0;
+      clear[i] = highest == 0;
+      if (set[i] && !value[i] || clear[i] && value[i])
+        fail($sformatf("IRQ_STATUS bit %0d is %b with %0d to %0d poisoned lines since its flag was last cleared", i, value[i],
+                       lowest, highest));
+    end
+  endtask
+
+  // The flags must read exactly so, each for sure.
+  task automatic expect_flags(input logic [7:0] expected, input string when);
+    logic [7:0] value;
+    logic [7:0] set;
+    logic [7:0] clear;
+    check_flags(value, set, clear);
+    if (value != expected) fail($sformatf("IRQ_STATUS %b %s, expected %b", value, when, expected));
+    if (set != expected || clear != ~expected)
+      fail($sformatf("IRQ_STATUS %s: the bench cannot tell the flags %b apart from traffic (sure set %b, sure clear %b)",
+                     when, expected, set, clear));
   endtask
 
   // Slow credits first, then slow L3 fills with gaps on l3_req.
@@ -1279,6 +1316,257 @@ module swe_tb;
     if (flushes != 2) fail($sformatf("%0d flushes seen, 2 expected", flushes));
   endtask
 
+  // B0 RUNS
+  function automatic int total_cancels();
+    int total = 0;
+    foreach (boards[i]) total += boards[i].cancel_count;
+    return total;
+  endfunction
+
+  function automatic void cancel_settings();
+    default_settings();
+    settings.die_latency_low = 24;
+    settings.die_latency_high = 40;
+    settings.swap_gap_percent = 30;
+    settings.swap_gap_low = 1;
+    settings.swap_gap_high = 8;
+    settings.snoop_mode = SNOOP_SCRIPT;
+    settings.review_case = REVIEW_CANCEL;
+  endfunction
+
+  // B0: invalidations of inbound lines early in their slots and in each cycle around their fill
+  // start, with errors in the returned lines, then streams of invalidations on lines just
+  // allocated under full snoop load. No invalidation waits.
+  task automatic test_b0_snoop();
+    int poisoned = 0;
+    int streamed;
+    b0_rules = 1;
+    wait_release();
+
+    // planned invalidations with snoops after them
+    cancel_settings();
+    settings.single_percent = 15;
+    settings.double_percent = 15;
+    settings.rx_error_percent = 5;
+    l3_traffic <= 1'b1;
+    snoop_traffic <= 1'b1;
+    repeat (4000) @(posedge clk);
+    drain(3000);
+    foreach (boards[i]) poisoned += boards[i].cancel_poisoned;
+    $display("invalidations answered inbound at once: early in the slot %0d, 2 and 1 cycles before the fill start %0d %0d, at it %0d, after it %0d",
+             u_snoop.cancel_first[0], u_snoop.cancel_first[1], u_snoop.cancel_first[2], u_snoop.cancel_first[3],
+             u_snoop.cancel_first[4]);
+    $display("fills cancelled %0d (%0d of lines the die returned poisoned); later snoops answered miss before the fill ends %0d kept, %0d cancelled, in the window %0d kept, %0d cancelled",
+             total_cancels(), poisoned, u_snoop.cancel_again[0], u_snoop.cancel_again[1], u_snoop.cancel_window[0],
+             u_snoop.cancel_window[1]);
+    for (int k = 0; k < 5; k++)
+      if (u_snoop.cancel_first[k] < 10)
+        fail($sformatf("only %0d invalidations answered at once in place %0d around the fill start", u_snoop.cancel_first[k], k));
+    if (total_cancels() < 40 || poisoned < 3) fail("too few cancelled fills");
+    if (u_snoop.cancel_again[0] < 10 || u_snoop.cancel_again[1] < 10 || u_snoop.cancel_window[0] < 10 ||
+        u_snoop.cancel_window[1] < 10)
+      fail("too few second snoops of invalidated inbound lines");
+    pclk_cycles(5);
+    u_apb.check_all_counts();
+
+    // invalidations in the cycle after allocation and at fill starts, one snoop a cycle
+    default_settings();
+    settings.held_every = 97;
+    settings.fill_start_percent = 3;
+    settings.fill_ready_percent = 85;
+    settings.fill_stall_longest = 4;
+    settings.snoop_invalidate_percent = 25;
+    settings.invalidate_inbound = 1;
+    streamed = total_cancels();
+    l3_traffic <= 1'b1;
+    snoop_traffic <= 1'b1;
+    repeat (2500) @(posedge clk);
+    drain(4000);
+    streamed = total_cancels() - streamed;
+    $display("under full snoop load: fills cancelled %0d, held invalidations %0d, snp_req_ready low %0d cycles", streamed,
+             u_snoop.held_answers, u_snoop.backpressure_cycles);
+    if (streamed < 20) fail($sformatf("only %0d fills cancelled under full snoop load", streamed));
+    if (u_snoop.held_answers > 0) fail($sformatf("%0d invalidations waited for a fill", u_snoop.held_answers));
+    pclk_cycles(5);
+    u_apb.check_all_counts();
+  endtask
+
+  // B0: the uncorrectable flag of each slice, through clears, a core reset and an APB reset.
+  task automatic test_b0_flag();
+    b0_rules = 1;
+    settings.snoop_percent = 20;
+    settings.error_slices = 8'hFF;
+    settings.single_percent = 60;
+    settings.rx_error_percent = 40;
+    l3_traffic <= 1'b1;
+    snoop_traffic <= 1'b1;
+    wait_release();
+    u_apb.write(12'h004, 32'h1);
+
+    // corrected lines and die errors set no flag
+    repeat (300) @(posedge clk);
+    drain(2000);
+    pclk_cycles(6);
+    expect_flags(8'h00, "after corrected and failed lines only");
+    expect_irq(1'b0, "after corrected and failed lines only");
+
+    // each slice alone: set, kept through a clear of its count, cleared by its own bit
+    settings.single_percent = 0;
+    settings.rx_error_percent = 0;
+    settings.double_percent = 100;
+    for (int i = 0; i < SLICES; i++) begin
+      logic [7:0] flag = 8'h01 << i;
+      settings.error_slices = flag;
+      l3_traffic <= 1'b1;
+      snoop_traffic <= 1'b1;
+      repeat (100) @(posedge clk);
+      drain(2000);
+      pclk_cycles(6);
+      expect_flags(flag, $sformatf("after poisoned lines in slice %0d", i));
+      expect_irq(1'b1, $sformatf("with the flag of slice %0d set", i));
+      if (i % 4 == 3) begin
+        // Its count is not zero, so the flag is set again at once.
+        u_apb.clear(i, 4'b1000);
+        pclk_cycles(2);
+        expect_flags(flag, $sformatf("after slice %0d's flag was cleared with its count not zero", i));
+      end
+      u_apb.clear(i, 4'b0100);
+      pclk_cycles(2);
+      u_apb.check_count(i, COUNT_UNCORRECTABLE);
+      expect_flags(flag, $sformatf("after slice %0d's count was cleared", i));
+      expect_irq(1'b1, $sformatf("after slice %0d's count was cleared", i));
+      if (i % 2 == 0) begin
+        // count and flag cleared in one write, with the count not zero
+        l3_traffic <= 1'b1;
+        repeat (100) @(posedge clk);
+        drain(2000);
+        pclk_cycles(6);
+        u_apb.clear(i, 4'b1100);
+      end else begin
+        u_apb.clear(i, 4'b1000);
+      end
+      pclk_cycles(2);
+      u_apb.check_count(i, COUNT_UNCORRECTABLE);
+      expect_flags(8'h00, $sformatf("after slice %0d's flag was cleared", i));
+      expect_irq(1'b0, $sformatf("after slice %0d's flag was cleared", i));
+    end
+
+    // The flags stay through a core reset in mid-traffic, the counts do not.
+    settings.error_slices = 8'b0101_0010;
+    l3_traffic <= 1'b1;
+    snoop_traffic <= 1'b1;
+    repeat (100) @(posedge clk);
+    settings.double_percent = 0;
+    repeat (150) @(posedge clk);
+    pclk_cycles(6);
+    expect_flags(8'b0101_0010, "before the core reset");
+    fork
+      core_reset(20);
+      begin
+        pclk_cycles(3);
+        expect_flags(8'b0101_0010, "during the core reset");
+      end
+    join
+    wait_release();
+    expect_flags(8'b0101_0010, "after the core reset");
+    expect_irq(1'b1, "after the core reset");
+    for (int i = 0; i < SLICES; i++) u_apb.check_count(i, COUNT_UNCORRECTABLE);
+
+    // An APB reset in mid-traffic clears them; the first access after it reads them.
+    fork
+      repeat (500) @(posedge clk);
+      begin
+        pclk_cycles(4);
+        apb_reset(12);
+        expect_flags(8'h00, "in the first access after the APB reset");
+        u_apb.read_expect(12'h004, 32'h0);
+      end
+    join
+    expect_irq(1'b0, "after the APB reset");
+    u_apb.write(12'h004, 32'h1);
+    settings.error_slices = 8'b0010_0000;
+    settings.double_percent = 100;
+    repeat (100) @(posedge clk);
+    drain(2000);
+    pclk_cycles(6);
+    expect_flags(8'b0010_0000, "after poisoned lines in slice 5 that followed the APB reset");
+    expect_irq(1'b1, "after poisoned lines in slice 5 that followed the APB reset");
+    u_apb.check_all_counts();
+  endtask
+
+  // B0: core resets while invalidations cancel fills, each followed in its first cycle by a
+  // swap and an invalidation of its hit line, then an APB reset in mid-traffic.
+  task automatic test_b0_reset();
+    logic [7:0] value;
+    logic [7:0] set;
+    logic [7:0] clear;
+    int cancelled;
+    b0_rules = 1;
+    wait_release();
+    u_apb.write(12'h004, 32'h1);
+
+    // a flag to keep through the core resets
+    settings.error_slices = 8'b0000_0100;
+    settings.double_percent = 100;
+    l3_traffic <= 1'b1;
+    repeat (150) @(posedge clk);
+    drain(2000);
+
+    // Each core reset lands 4 to 11 cycles after a planned invalidation was taken, around its
+    // match cycle and the fill that it cancels.
+    cancel_settings();
+    l3_traffic <= 1'b1;
+    snoop_traffic <= 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      int taken = u_snoop.cancel_taken;
+      for (int n = 0; n < 3000 && u_snoop.cancel_taken == taken; n++) @(posedge clk);
+      if (u_snoop.cancel_taken == taken) fail($sformatf("no planned invalidation before core reset %0d", k));
+      repeat (3 + k) @(posedge clk);
+      snoop_traffic <= 1'b0;
+      settings.first_cycle_slice = k;
+      core_reset(8 + k);
+      wait_release();
+      settings.first_cycle_slice = -1;
+      snoop_traffic <= 1'b1;
+      repeat (250) @(posedge clk);
+    end
+    drain(3000);
+    $display("core resets %0d, invalidations taken in the first cycle after them and answered inbound %0d, fills cancelled %0d",
+             flushes - 1, u_snoop.first_cycle_cancels, total_cancels());
+    if (flushes != 9) fail($sformatf("%0d flushes seen, 9 expected", flushes));
+    if (u_snoop.first_cycle_cancels < 6)
+      fail($sformatf("only %0d invalidations in the first cycle after a core reset answered inbound", u_snoop.first_cycle_cancels));
+    pclk_cycles(6);
+    expect_flags(8'b0000_0100, "after the core resets");
+    u_apb.check_all_counts();
+
+    // APB reset alone while fills are cancelled and lines poisoned
+    cancelled = total_cancels();
+    cancel_settings();
+    settings.error_slices = 8'hFF;
+    settings.double_percent = 10;
+    l3_traffic <= 1'b1;
+    snoop_traffic <= 1'b1;
+    fork
+      repeat (1500) @(posedge clk);
+      begin
+        pclk_cycles(20);
+        apb_reset(12);
+        u_apb.read_expect(12'h004, 32'h0);
+        check_flags(value, set, clear);
+        u_apb.write(12'h004, 32'h1);
+      end
+    join
+    drain(3000);
+    cancelled = total_cancels() - cancelled;
+    $display("fills cancelled across the APB reset %0d", cancelled);
+    if (cancelled < 10) fail($sformatf("only %0d fills cancelled across the APB reset", cancelled));
+    pclk_cycles(6);
+    check_flags(value, set, clear);
+    expect_irq(value != '0, "after the APB reset and new poisoned lines");
+    u_apb.check_all_counts();
+  endtask
+
   // Listed miss of the specification: with every slot held, beat 1 of the next swap is taken
   // at once, although l3_req_ready should stay low for it until a slot frees.
   task automatic test_full_table();
@@ -1386,6 +1674,9 @@ module swe_tb;
       "hit_rate": test_hit_rate();
       "slice": test_slice();
       "full_table": test_full_table();
+      "b0_snoop": test_b0_snoop();
+      "b0_flag": test_b0_flag();
+      "b0_reset": test_b0_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", cycle);
@@ -1393,6 +1684,10 @@ module swe_tb;
     $display("%0d lines filled, %0d snoops taken, answers miss %0d outbound %0d inbound %0d filled %0d", total_fills(),
              u_snoop.taken_count, u_snoop.answers[0], u_snoop.answers[1], u_snoop.answers[2], u_snoop.answers[3]);
     $display("%0d answers checked against the match cycle of a snoop with nothing ahead", u_snoop.strict_answers);
+    foreach (boards[i])
+      foreach (boards[i].cancels[k])
+        fail($sformatf("slice %0d: fill of swap %0d left way invalid in %0d, and no invalidation of its line matched before its fill start",
+                       i, boards[i].cancels[k].serial, boards[i].cancels[k].filled));
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", error_count);
     $finish;

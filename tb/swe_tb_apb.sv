@@ -131,10 +131,21 @@ module swe_tb_apb
       for (int kind = 0; kind < 3; kind++) check_count(slice, kind);
   endtask
 
+  // Bit 3 stays low, since in B0 it clears the uncorrectable flag.
   task automatic clear_counts(input int slice, input logic [2:0] which);
-    write(count_address(slice, 3), {29'(random.next()), which}, 4'b0001);
+    clear(slice, {1'b0, which});
+  endtask
+
+  // B0: a count that is not zero sets the flag again at once, so a cleared flag is set by
+  // every event that its count still holds.
+  task automatic clear(input int slice, input logic [3:0] which);
+    write(count_address(slice, 3), {28'(random.next()), which}, 4'b0001);
     for (int kind = 0; kind < 3; kind++)
       if (which[kind]) boards[slice].set_reference(kind, access_start - 4 * PCLK_PERIOD, access_end + 2 * PCLK_PERIOD);
+    if (which[3]) begin
+      boards[slice].flag_low = boards[slice].reference_low[COUNT_UNCORRECTABLE];
+      boards[slice].flag_high = boards[slice].reference_high[COUNT_UNCORRECTABLE];
+    end
   endtask
 
 endmodule

@@ -304,9 +304,12 @@ module swe_tb_l3
       if (fill_last) fail($sformatf("%s l3_fill_last set on beat 0 of swap %0d", where(), expected.swap.serial));
       check_fill_header(expected);
       if (expected.late_poison && fill_beat == expected.corrected[287:0]) board.early_beats++;
-      else if (expected.status != STATUS_WAY_INVALID && fill_beat != expected.line[287:0])
-        fail($sformatf("%s fill beat 0 of swap %0d (status %0d): %h, expected %h", where(), expected.swap.serial,
-                       expected.status, fill_beat, expected.line[287:0]));
+      else if (expected.status != STATUS_WAY_INVALID && fill_beat != expected.line[287:0]) begin
+        // Under the B0 rules the line may still be cancelled, which leaves its beats undefined.
+        expected.swap.first_beat_error = $sformatf("%s fill beat 0 of swap %0d (status %0d): %h, expected %h", where(),
+                                                   expected.swap.serial, expected.status, fill_beat, expected.line[287:0]);
+        if (!b0_rules) fail(expected.swap.first_beat_error);
+      end
       if (expected.swap.fill_hold > 0) stall_left = expected.swap.fill_hold;
       fill_beat_index = 1;
       return;
@@ -315,20 +318,58 @@ module swe_tb_l3
     if (!fill_ready) return;
     if (!fill_last) fail($sformatf("%s l3_fill_last clear on beat 1 of swap %0d", where(), expected.swap.serial));
     check_fill_header(expected);
-    if (fill_status != expected.status)
-      fail($sformatf("%s fill status of swap %0d is %0d, expected %0d", where(), expected.swap.serial, fill_status, expected.status));
-    if (expected.status != STATUS_WAY_INVALID && fill_beat != expected.line[575:288])
-      fail($sformatf("%s fill beat 1 of swap %0d (status %0d): %h, expected %h", where(), expected.swap.serial,
-                     expected.status, fill_beat, expected.line[575:288]));
+    expected.swap.die_status = expected.status;
+    if (b0_rules && fill_status == STATUS_WAY_INVALID && expected.status != STATUS_WAY_INVALID) begin
+      note_cancel(expected.swap);
+    end else begin
+      if (fill_status != expected.status)
+        fail($sformatf("%s fill status of swap %0d is %0d, expected %0d", where(), expected.swap.serial, fill_status,
+                       expected.status));
+      if (expected.swap.cancel == CANCEL_REQUIRED && fill_status != STATUS_WAY_INVALID)
+        fail($sformatf("%s fill of swap %0d left with status %0d after an invalidation matched before its fill start in %0d; way invalid expected",
+                       where(), expected.swap.serial, fill_status, expected.swap.fill_start));
+      if (expected.swap.first_beat_error != "") fail(expected.swap.first_beat_error);
+      if (expected.status != STATUS_WAY_INVALID && fill_beat != expected.line[575:288])
+        fail($sformatf("%s fill beat 1 of swap %0d (status %0d): %h, expected %h", where(), expected.swap.serial,
+                       expected.status, fill_beat, expected.line[575:288]));
+    end
     expected.swap.filled = cycle;
     if (expected.swap.fill_start == expected.swap.returned + 4 && only_second_beat_spoiled(expected.received))
       board.bypass_lines[expected.status]++;
     board.release_location(expected.swap.die_loc);
     board.fills.pop_front();
     board.event_time.push_back($realtime);
-    board.event_status.push_back(expected.status);
+    board.event_status.push_back(expected.swap.cancel_seen ? STATUS_WAY_INVALID : expected.status);
     if (measuring) board.window_fills++;
     fill_beat_index = 0;
+  endfunction
+
+  // B0: a fill that leaves way invalid, although the stacked die returned its line readable,
+  // needs an invalidation of its hit line matched before its fill start. Where that snoop
+  // has not been answered yet, the fill waits for it in the board's list.
+  function automatic void note_cancel(swap_record swap);
+    slice_board board = boards[SLICE];
+    swap.cancel_seen = 1;
+    board.cancel_count++;
+    if (swap.die_status == STATUS_POISONED) board.cancel_poisoned++;
+    if (swap.cancel == CANCEL_NONE)
+      fail($sformatf("%s fill of swap %0d left way invalid, but the invalidation of its line matched after its fill start in %0d",
+                     where(), swap.serial, swap.fill_start));
+    else if (swap.cancel == CANCEL_UNKNOWN) board.cancels.push_back(swap);
+  endfunction
+
+  // Every invalidation has been answered well before this.
+  localparam int CANCEL_PATIENCE = 400;
+
+  function automatic void check_cancels();
+    slice_board board = boards[SLICE];
+    while (board.cancels.size() > 0 && (board.cancels[0].cancel != CANCEL_UNKNOWN ||
+                                        board.cancels[0].filled + CANCEL_PATIENCE < cycle)) begin
+      swap_record swap = board.cancels.pop_front();
+      if (swap.cancel == CANCEL_UNKNOWN)
+        fail($sformatf("%s fill of swap %0d left way invalid in %0d with status %0d from the die, and no invalidation of its line matched before its fill start",
+                       where(), swap.serial, swap.filled, swap.die_status));
+    end
   endfunction
 
   function automatic bit only_second_beat_spoiled(line_t received);
@@ -395,6 +436,7 @@ module swe_tb_l3
     if (checking && !quiet) begin
       check_fill();
       check_invalidate();
+      check_cancels();
     end
     drive_request();
     drive_fill_ready();

@@ -101,6 +101,13 @@ module swe_tb_snoop
   int neighbour_probes [2] = '{0, 0};  // lines answered in their window behind another line's invalidation, hit and victim
   int successor_first = 0;         // invalidations of a filled line answered by a newer swap's victim
   int successor_probes = 0;        // later probes of that line answered by the filled line
+  int cancel_variant = 0;
+  int cancel_taken = 0;             // B0: planned invalidations of inbound lines taken
+  int cancel_first [5];             // answered inbound at once: early in the slot, 2 and 1 before the fill start, at it, after it
+  int cancel_again [2];             // second snoops before the fill ends answered miss, fill kept and cancelled
+  int cancel_window [2];            // the same in the window after the fill
+  int first_cycle_cancels = 0;      // invalidations taken beside the first swap after a core reset, answered inbound
+  bit first_cycle_offered = 0;
 
   initial begin
     longint seed = 1;
@@ -120,6 +127,9 @@ module swe_tb_snoop
     foreach (window_victims[k]) window_victims[k] = 0;
     foreach (last_match[k]) last_match[k] = 0;
     foreach (previous_slots[i, s]) previous_slots[i][s] = 0;
+    foreach (cancel_first[k]) cancel_first[k] = 0;
+    foreach (cancel_again[k]) cancel_again[k] = 0;
+    foreach (cancel_window[k]) cancel_window[k] = 0;
     req_valid = 1'b0;
     req_addr = '0;
     req_op = 1'b0;
@@ -652,6 +662,28 @@ module swe_tb_snoop
     return 1;
   endfunction
 
+  // B0: an invalidation of an inbound line early in its slot, or from 2 cycles before its fill
+  // start to 1 after, then a second snoop before the fill ends and one in the window after
+  // it. L3 holds beat 1 back for 3 cycles, so the fill ends 4 cycles after it starts.
+  function automatic bit plan_cancel(int slice, swap_record swap, bit early);
+    int offsets [6] = '{-1, 0, -1, 0, -2, 1};
+    int offset = offsets[cancel_variant % 6];
+    longint first = early ? cycle + 2 : swap.due + offset;
+    longint second = first + 1 + random.below(2);
+    longint third = swap.due + 5 + random.below(FILLED_WINDOW);
+    if (!cycles_free(first, second) || !cycles_free(third, third)) return 0;
+    swap.fill_hold = 3;
+    plan(first, swap.hit_addr, 1'b1, PLAN_CANCEL_FIRST,
+         early ? "invalidation of an inbound line early in its slot" :
+                 $sformatf("invalidation of an inbound line matched %0d cycles from its fill start", offset), swap);
+    plan(second, swap.hit_addr, random.percent(50), PLAN_CANCEL_AGAIN, "second snoop of an invalidated inbound line before its fill ends",
+         swap);
+    plan(third, swap.hit_addr, random.percent(50), PLAN_CANCEL_WINDOW, "snoop of an invalidated inbound line in the window", swap);
+    slice_busy[slice] = third + 2;
+    if (!early) cancel_variant++;
+    return 1;
+  endfunction
+
   function automatic int slots_covered(int slice);
     int count = 0;
     for (int s = 0; s < settings.slots; s++) if (previous_slots[slice][s] > 0) count++;
@@ -677,6 +709,11 @@ module swe_tb_snoop
       end
       if (settings.review_case == REVIEW_AFTER_WINDOW) begin
         if (swap.due >= cycle + 2 && swap.due <= cycle + 8) return plan_after_window(slice, swap);
+        continue;
+      end
+      if (settings.review_case == REVIEW_CANCEL) begin
+        if (kind == 0 && swap.due >= cycle + 20) return plan_cancel(slice, swap, 1'b1);
+        if (kind != 0 && swap.due >= cycle + 4 && swap.due <= cycle + 10) return plan_cancel(slice, swap, 1'b0);
         continue;
       end
       case (kind)
@@ -787,6 +824,20 @@ module swe_tb_snoop
       PLAN_LEFT_AGAIN:
         if (target.victim_invalidated < match && target.sent < match && newest_in(snoop.slice, target, match))
           left_victims_again++;
+      PLAN_CANCEL_FIRST:
+        if (state == SNOOP_INBOUND && snoop.source == target && snoop.alone && response - snoop.taken == SNOOP_LATENCY) begin
+          if (target.fill_start == NEVER || match + 2 < target.fill_start) cancel_first[0]++;
+          else if (match <= target.fill_start + 1) cancel_first[match + 3 - target.fill_start]++;
+        end
+      PLAN_CANCEL_AGAIN:
+        if (state == SNOOP_MISS && target.hit_invalidated < match && target.open_in(match))
+          cancel_again[target.cancel == CANCEL_REQUIRED]++;
+      PLAN_CANCEL_WINDOW:
+        if (state == SNOOP_MISS && target.hit_invalidated < match && target.in_window(match))
+          cancel_window[target.cancel == CANCEL_REQUIRED]++;
+      PLAN_FIRST_CYCLE:
+        if (state == SNOOP_INBOUND && snoop.source == target && snoop.alone && snoop.taken == target.taken)
+          first_cycle_cancels++;
       default: ;
     endcase
   endfunction
@@ -835,6 +886,7 @@ module swe_tb_snoop
   endfunction
 
   function automatic bit waits_on(snoop_record snoop, swap_record swap, longint match);
+    if (b0_rules) return 0;
     return snoop.invalidate && swap != null && swap.hit_addr == snoop.address && swap.open_in(match) &&
            swap.fill_start > match;
   endfunction
@@ -929,6 +981,7 @@ module swe_tb_snoop
     int index = -1;
 
     if (!snoop.invalidate || state == SNOOP_MISS || snoop.source == null) return;
+    if (state == SNOOP_INBOUND && b0_rules) judge_cancel(snoop, response);
     if (state != SNOOP_OUTBOUND) begin
       snoop.source.hit_invalidated = snoop.matched;
       return;
@@ -959,6 +1012,28 @@ module swe_tb_snoop
       end
     end
     snoop.source.victim_invalidated = snoop.matched;
+  endfunction
+
+  // B0: an invalidation answered inbound cancels the fill when it matched before the fill
+  // start. The latest match cycle that the answer fits decides, and where the fits lie on
+  // both sides of the start, either outcome is taken.
+  function automatic void judge_cancel(snoop_record snoop, longint response);
+    swap_record swap = snoop.source;
+    swap_record source;
+    longint last = snoop.alone ? snoop.matched : response - (SNOOP_LATENCY - MATCH_DELAY);
+    longint latest = snoop.matched;
+    for (longint match = snoop.matched + 1; match <= last; match++)
+      if (fits_at(snoop, match, SNOOP_INBOUND, swap.hit_meta, source) == 1 && source == swap) latest = match;
+    if (swap.fill_start == NEVER || latest < swap.fill_start) swap.cancel = CANCEL_REQUIRED;
+    else if (snoop.matched >= swap.fill_start) swap.cancel = CANCEL_NONE;
+    else swap.cancel = CANCEL_EITHER;
+    if (swap.filled == NEVER) return;
+    if (swap.cancel == CANCEL_REQUIRED && !swap.cancel_seen && swap.die_status != STATUS_WAY_INVALID)
+      fail($sformatf("%s fill of swap %0d left with status %0d in %0d, although the invalidation matched in %0d, before its fill start in %0d: %s",
+                     where(), swap.serial, swap.die_status, swap.filled, latest, swap.fill_start, describe(snoop)));
+    if (swap.cancel == CANCEL_NONE && swap.cancel_seen)
+      fail($sformatf("%s fill of swap %0d left way invalid in %0d, although the invalidation matched in %0d, after its fill start in %0d: %s",
+                     where(), swap.serial, swap.filled, snoop.matched, swap.fill_start, describe(snoop)));
   endfunction
 
   // Every pulse belongs to an unanswered invalidation of that line, matched at least two
@@ -1167,6 +1242,7 @@ module swe_tb_snoop
         snoop.target = offered_plan.target;
         snoop.kind = offered_plan.kind;
         snoop.purpose = offered_plan.purpose;
+        if (snoop.kind == PLAN_CANCEL_FIRST) cancel_taken++;
       end
       if (settings.review_case == REVIEW_HIT_RATE && snoop.slice == settings.pressure_slice) hit_rate_taken++;
       if (!resetting) slice_taken[snoop.slice]++;
@@ -1186,7 +1262,22 @@ module swe_tb_snoop
       swap_record target = null;
       planned_snoop entry = null;
       bit send;
-      if (traffic && !quiet && settings.snoop_mode == SNOOP_SCRIPT) begin
+      if (!quiet) first_cycle_offered = 0;
+      if (quiet && settings.first_cycle_slice >= 0 && !first_cycle_offered &&
+          boards[settings.first_cycle_slice].offered != null) begin
+        // B0: the port takes this in the first cycle after the flush, beside the swap that
+        // L3 offers there, whose hit line it invalidates.
+        entry = new();
+        entry.target = boards[settings.first_cycle_slice].offered;
+        entry.address = entry.target.hit_addr;
+        entry.invalidate = 1;
+        entry.kind = PLAN_FIRST_CYCLE;
+        entry.purpose = "invalidation of the first swap after a core reset";
+        address = entry.address;
+        invalidate = 1;
+        send = 1;
+        first_cycle_offered = 1;
+      end else if (traffic && !quiet && settings.snoop_mode == SNOOP_SCRIPT) begin
         send = next_planned(address, invalidate, entry);
       end else if (traffic && !quiet && settings.snoop_mode != SNOOP_RANDOM) begin
         send = pick_directed(address, invalidate, target);

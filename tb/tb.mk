@@ -2,11 +2,12 @@ TB_BUILD ?= build/tb
 TB_JOBS ?= 4
 TB_PERIOD_NS ?= 0.938
 TB_RUNS ?= workload latency collision held held_window ecc backpressure apb core_reset apb_reset review slice
+TB_RTL_DIR ?= rtl
 TB_PLUSARGS ?=
 VERILATOR ?= verilator
 
 # Design sources, packages first
-TB_RTL_ALL = $(sort $(wildcard rtl/common/*.sv rtl/mem/*.sv rtl/slice/*.sv rtl/top/*.sv))
+TB_RTL_ALL = $(sort $(foreach part,common mem slice top,$(wildcard $(TB_RTL_DIR)/$(part)/*.sv)))
 TB_RTL = $(filter %_pkg.sv,$(TB_RTL_ALL)) $(filter-out %_pkg.sv,$(TB_RTL_ALL)) \
          $(sort $(wildcard macros/*.v)) $(wildcard tb/cells/*.v)
 TB_SOURCES = tb/swe_bench_pkg.sv tb/swe_tb_l3.sv tb/swe_tb_die.sv tb/swe_tb_snoop.sv tb/swe_tb_apb.sv tb/swe_tb.sv
@@ -46,3 +47,15 @@ tb-held-window tb-hit-rate tb-full-table: tb-%: $(TB_BINARY)
 	$(TB_BINARY) +test=$$run $(TB_PLUSARGS) +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
 	grep -e "^FIGURE" -e "BENCH FAIL" $$log; \
 	[ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" $$log
+
+# B0
+# The B0 runs, and the A0 runs whose behaviour B0 leaves as it is, against the RTL with the
+# B0 patches applied. The A0 runs above stay as they are for A0.
+TB_RUNS_B0 ?= b0_snoop b0_flag b0_reset workload backpressure core_reset apb_reset
+TB_B0_RTL_DIR ?= build/b0/rtl
+TB_B0_BUILD ?= build/tb-b0/b0
+
+.PHONY: tb-b0
+tb-b0:
+	@test -d $(TB_B0_RTL_DIR)/slice || { echo "no B0 RTL in $(TB_B0_RTL_DIR); make b0-rtl writes it" >&2; exit 1; }
+	$(MAKE) --no-print-directory tb TB_RTL_DIR=$(TB_B0_RTL_DIR) TB_BUILD=$(TB_B0_BUILD) TB_RUNS="$(TB_RUNS_B0)"
