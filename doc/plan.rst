@@ -13,10 +13,12 @@ The block is built in ASAP7 for 1,066 MHz (0.938 ns) at SS, 0.63 V, 100 C. It
 has two levels:
 
 - ``swe_slice``, a hardened partition placed eight times (``u_slice0`` to
-  ``u_slice7``), with about 25,000 cells and 12 SRAMs each
+  ``u_slice7``), with 12 SRAMs and 28,179 synthesized cells each, against
+  about 25,000 planned
 - ``swe_top``, which holds one retiming stage each way for the eight TSV
   channels, the snoop router with its in-order merge, the APB4 register block
-  on ``pclk`` and the reset and flush logic
+  on ``pclk`` and the reset and flush logic, in 29,517 synthesized cells
+  against about 15,000 planned
 
 Ports, registers, transfers and collision outcomes are given in the
 Cyclades-SWE interface. This document derives the sizes and margins behind
@@ -387,6 +389,14 @@ slice outline (um)                            138 x 90          151.2 x 99.36
 top cells, synthesized                        10,000            19,625
 top flops, ``clk`` / ``pclk``                 8,050 / 1,230     7,870 / 1,190
 ============================================  ================  ================
+
+As built at the RTL freeze, synthesis gives 28,179 cells a slice and 29,517 at
+the top (slice-signoff-r3, top-signoff-r1), against the 25,000 and 15,000 of
+the plan. The top's count follows from its 9,083 registers: the TSV retiming
+alone holds 4,880 (610 a channel) and the router about 2,700, where the plan
+counted 15,000 cells for all of the top's logic. ``SLOTS`` stays at 16, the
+floor of the accepted range of 16 to 32, and sets the slice's count. Neither
+level is padded or cut to meet the planned figure.
 
 The first global route of the slice (slice-grt-r1) came to 8,179 um2 of
 cells and macros, 56% of the 151.2 x 99.36 um outline's core: the clock
