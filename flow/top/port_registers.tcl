@@ -160,31 +160,3 @@ foreach item $registers {
   dict set ends $y [expr {$x + $width + $gap}]
 }
 utl::info FLW 971 "[llength $registers] port registers fixed at the west edge"
-
-# REGISTER BLOCK
-# The register block reads every slice's counts, and unplaced it stood east of the keep-out,
-# 300 um from the APB pins and 825 um along the pclk feed from its port (top-signoff-r1).
-# Its cells are held in the west end of the spine, between the APB pins and the keep-out,
-# where the pclk entry is. The spare groups of the block follow it there.
-set keepout_x0 ""
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[[$box getTechLayer] getName] eq "M1"} {
-    set keepout_x0 [$box xMin]
-    set keepout_y0 [$box yMin]
-    set keepout_y1 [$box yMax]
-  }
-}
-set margin [ord::microns_to_dbu 2.0]
-set region [odb::dbRegion_create $block register_block]
-odb::dbBox_create $region [expr {[$core xMin] + $margin}] [expr {$keepout_y0 - [ord::microns_to_dbu 8.0]}] \
-  [expr {$keepout_x0 - $margin}] [expr {$keepout_y1 + [ord::microns_to_dbu 8.0]}]
-set group [odb::dbGroup_create $region register_block]
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match u_apb_regs/* [$inst getName]] && ![$inst isFixed]} {
-    $group addInst $inst
-    incr members
-  }
-}
-utl::info FLW 991 "register block: $members cells held in the spine's west end"

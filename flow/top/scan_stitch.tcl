@@ -4,6 +4,8 @@
 # of its band and back west through the upper half. Both of its ends then lie near the west
 # edge, where a chain that ends in the east would leave a 600 um path from its last flop
 # to scan_out within half a clk period.
+source [file join [file dirname [info script]] register_block.tcl]
+
 set block [ord::get_db_block]
 set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set max_length 1200
