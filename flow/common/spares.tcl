@@ -277,7 +277,10 @@ foreach spare $spare_flops {
   }
   if {$distance > $flop_reach} {
     set spares [lsearch -all -inline -not -exact $spares $spare]
+    set low [[$spare findITerm D] getNet]
+    $low setDoNotTouch 0
     odb::dbInst_destroy $spare
+    $low setDoNotTouch 1
     continue
   }
   lappend kept_flops $spare
