@@ -1,0 +1,55 @@
+read_db $::env(B0_REACH_DB)
+source [file join [file dirname [info script]] eco_cells.tcl]
+source [file join [file dirname [info script]] $::env(B0_LEVEL)_logic.tcl]
+set spare_reach $::env(B0_REACH_UM)
+set spare_dry 1
+
+# GROUPS IN REACH
+# A group is in reach of a part when one of its cells lies within the reach of the point
+# where the part joins the logic. The parts take their cells in the order of the ECO, as
+# the ECO would.
+proc groups_near {point radius} {
+  global spare_cells
+  lassign $point x y
+  set groups {}
+  foreach inst $spare_cells {
+    lassign [center $inst] sx sy
+    if {hypot($sx - $x, $sy - $y) <= $radius} {
+      regexp {^spare_([0-9]+)_} [$inst getName] -> group
+      lappend groups $group
+    }
+  }
+  return [lsort -unique -integer $groups]
+}
+
+set report [open $::env(B0_REACH_REPORT) w]
+puts $report [format "reach %.1f um, %s" $spare_reach $::env(B0_REACH_DB)]
+puts $report [format "%-8s %-8s %-14s %6s  %-44s %s" change part point groups needed short]
+set short_total 0
+foreach part $change_parts {
+  lassign $part change name point mix
+  set short {}
+  set farthest 0.0
+  dict for {base count} $mix {
+    set test [expr {$base eq "SDFHx1" && [llength [info procs on_pclk]] ? "on_pclk" : ""}]
+    for {set k 0} {$k < $count} {incr k} {
+      lassign [take_spare $change/$name $base $point $test] inst distance
+      if {$inst eq "NULL"} {
+        lappend short [format "%s (nearest %.1f um)" $base $distance]
+      } else {
+        set farthest [expr {max($farthest, $distance)}]
+      }
+    }
+  }
+  incr short_total [llength $short]
+  set needed [join [lmap {base count} $mix {string cat $count " " $base}] ", "]
+  puts $report [format "%-8s %-8s %-14s %6d  %-44s %s" $change $name \
+    [format "%.1f,%.1f" {*}$point] [llength [groups_near $point $spare_reach]] \
+    "$needed ([format %.1f $farthest] um)" [expr {[llength $short] ? [join $short ", "] : "-"}]]
+}
+puts $report "cells short: $short_total"
+close $report
+puts [exec cat $::env(B0_REACH_REPORT)]
+if {$short_total} {
+  utl::error FLW 1010 "$short_total spare cells are out of reach of their logic"
+}
