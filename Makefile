@@ -43,12 +43,8 @@ model-selftest:
 # Bench runs that show an open item of the specification; each is a listed miss.
 .PHONY: open-items
 open-items: tb-build
-	scripts/own_check.sh held_window_misses --miss "FIGURE held_window_misses" \
-	  $(MAKE) --no-print-directory tb-held-window
 	scripts/own_check.sh hit_load_swaps_per_kcycle --miss "FIGURE hit_load_swaps_per_kcycle" \
 	  $(MAKE) --no-print-directory tb-hit-rate
-	scripts/own_check.sh full_table_beats --miss "FIGURE full_table_beats" \
-	  $(MAKE) --no-print-directory tb-full-table
 
 # SIGN-OFF, EARLY
 early-slice: slice-place

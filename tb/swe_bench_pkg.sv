@@ -237,6 +237,7 @@ package swe_bench_pkg;
     logic [7:0] id;
     line_t victim;
     longint taken = NEVER;        // beat 0 taken on l3_req
+    longint second_offered = NEVER;
     longint second_taken = NEVER;
     longint sent = NEVER;         // beat 0 on tsv_tx
     longint due = NEVER;          // cycle the stacked die means to return the line
@@ -245,6 +246,7 @@ package swe_bench_pkg;
     longint filled = NEVER;       // last fill beat taken
     int tag = -1;
     swap_record blockers[$];      // open swaps sharing an address when beat 0 was taken
+    swap_record slot_holders[$];  // earlier swaps holding every slot when beat 0 was taken
     int die_latency = -1;         // a planned latency instead of a random one
     int fill_hold = 0;            // cycles that L3 holds back beat 1 of the fill
     longint hit_invalidated = NEVER;     // match cycle of the invalidation that set the bit
@@ -275,6 +277,22 @@ package swe_bench_pkg;
 
     function bit shares_address(swap_record other);
       return holds(other.hit_addr) || holds(other.victim_addr);
+    endfunction
+
+    // First fill among the swaps that held every slot when beat 0 was taken
+    function longint first_free();
+      longint result = NEVER;
+      foreach (slot_holders[k]) if (slot_holders[k].filled < result) result = slot_holders[k].filled;
+      return result;
+    endfunction
+
+    // Earliest end of its wait in intake, NEVER while that is not known
+    function longint wait_end();
+      longint result = 0;
+      if (blockers.size() == 0 && slot_holders.size() == 0) return NEVER;
+      if (slot_holders.size() > 0) result = first_free();
+      foreach (blockers[k]) if (blockers[k].filled > result) result = blockers[k].filled;
+      return result;
     endfunction
   endclass
 
@@ -340,6 +358,8 @@ package swe_bench_pkg;
     realtime reference_high[3];
     int window_fills;
     int collisions_waited;
+    int slot_waits = 0;           // swaps whose beat 0 was taken with every slot held
+    int slot_wait_beats = 0;      // their beat 1 taken while every slot was still held
     int pulse_count = 0;
     int early_beats = 0;          // beat 0 of a line that beat 1 poisons, left before the poison was known
     int bypass_lines [4] = '{0, 0, 0, 0};  // lines offered 4 cycles after tsv_rx with every error in beat 1

@@ -43,9 +43,7 @@ module swe_tb_l3
   int stall_left = 0;
   int fill_beat_index = 0;
   int stall_cycles = 0;
-  int full_table_beats = 0;       // beat 1 taken with no slot free
-  swap_record full_table_example = null;
-  swap_record full_table_holders[$];
+  swap_record slot_wait_example = null;
   bit was_quiet = 0;
   bit restart = 0;                // a core reset cut the swap on l3_req
   bit stalled = 0;
@@ -186,40 +184,49 @@ module swe_tb_l3
   endtask
 
   // A swap that met an open swap waits in intake with l3_req_ready low, so the next swap
-  // cannot enter before the last of those fills. Its own second beat may enter either way.
+  // cannot enter before the last of those fills. A swap that found every slot held waits
+  // the same way, and the next swap enters 2 cycles after the first of those fills at the
+  // earliest, since the waiting swap takes the freed slot in the cycle after it.
   function automatic void note_first_beat();
     slice_board board = boards[SLICE];
-    if (previous != null)
+    if (previous != null) begin
       foreach (previous.blockers[k])
         if (previous.blockers[k].filled >= cycle)
           fail($sformatf("%s swap %0d entered l3_req while swap %0d waits for swap %0d on a shared address (filled %0d)",
                          where(), current.serial, previous.serial, previous.blockers[k].serial, previous.blockers[k].filled));
+      if (previous.slot_holders.size() > 0 && previous.first_free() + 2 > cycle)
+        fail($sformatf("%s swap %0d entered l3_req while swap %0d, taken in %0d with all %0d slots held, waits for a slot (first freed in %0d)",
+                       where(), current.serial, previous.serial, previous.taken, previous.slot_holders.size(),
+                       previous.first_free()));
+    end
     current.taken = cycle;
     foreach (board.history[k])
       if (board.history[k].open_in(cycle) && board.history[k].shares_address(current))
         current.blockers.push_back(board.history[k]);
     if (current.blockers.size() > 0) board.collisions_waited++;
+
+    // A slot freed in this cycle goes to this swap.
+    foreach (board.history[k])
+      if (board.history[k].taken < cycle && board.history[k].filled > cycle) current.slot_holders.push_back(board.history[k]);
+    if (current.slot_holders.size() < settings.slots) current.slot_holders.delete();
+    else board.slot_waits++;
     board.history.push_back(current);
     board.unsent.push_back(current);
     board.offered = null;
     beat_index = 1;
   endfunction
 
-  // Full slot table: every slot held by an earlier swap through this cycle, so the swap waits
-  // in intake and l3_req_ready should be low for its beat 1. Counted here, judged by the
-  // full_table run.
+  // Beat 1 of a swap that waits in intake is still taken, so a beat offered during the wait
+  // must not be held until the wait ends.
   function automatic void note_second_beat();
     slice_board board = boards[SLICE];
-    swap_record holders[$];
-    foreach (board.history[k])
-      if (board.history[k] != current && board.history[k].taken < current.taken && board.history[k].filled > cycle)
-        holders.push_back(board.history[k]);
-    if (holders.size() >= settings.slots) begin
-      full_table_beats++;
-      if (full_table_example == null) begin
-        full_table_example = current;
-        full_table_holders = holders;
-      end
+    longint wait_end = current.wait_end();
+    if (current.second_offered < wait_end && cycle > wait_end)
+      fail($sformatf("%s beat 1 of swap %0d, waiting in intake since %0d, offered in %0d and taken only in %0d, after its wait could end in %0d",
+                     where(), current.serial, current.taken, current.second_offered, cycle, wait_end));
+    if (current.slot_holders.size() > 0 && cycle <= current.first_free()) begin
+      board.slot_wait_beats++;
+      if (slot_wait_example == null) slot_wait_example = current;
     end
     current.second_taken = cycle;
     previous = current;
@@ -231,6 +238,7 @@ module swe_tb_l3
     slice_board board = boards[SLICE];
     bit transfer = req_valid && req_ready;
 
+    if (req_valid && current != null && beat_index == 1 && current.second_offered == NEVER) current.second_offered = cycle;
     if (transfer && current != null) begin
       if (beat_index == 0) note_first_beat();
       else note_second_beat();

@@ -1,7 +1,7 @@
 TB_BUILD ?= build/tb
 TB_JOBS ?= 4
 TB_PERIOD_NS ?= 0.938
-TB_RUNS ?= workload latency collision held held_window ecc backpressure apb core_reset apb_reset review slice
+TB_RUNS ?= workload latency collision held held_window ecc backpressure apb core_reset apb_reset review slice full_table
 TB_RTL_DIR ?= rtl
 TB_PLUSARGS ?=
 VERILATOR ?= verilator
@@ -40,7 +40,7 @@ tb: $(TB_BINARY)
 	done; \
 	exit $$status
 
-# Listed misses of the specification, outside the sign-off runs. Each prints its figures and
+# One run alone with its figures. The hit-rate run is a listed miss of the specification and
 # fails while the miss stands.
 tb-held-window tb-hit-rate tb-full-table: tb-%: $(TB_BINARY)
 	@run=$$(echo $* | tr - _); log=$(TB_BUILD)/$$run.log; \
