@@ -954,6 +954,9 @@ run                 content
                     and behind it a probe of another line that fills and
                     leaves its window during the wait; it prints ``FIGURE
                     held_window_misses`` (must be 0)
+``full_table``      swaps that find every slot held: beat 1 still taken, the
+                    next swap's beat 0 no earlier than two cycles after the
+                    first holder's fill
 ``ecc``             single and double errors in every word position, poisoned
                     fills, die errors filled as way invalid
 ``backpressure``    ``l3_fill_ready`` and ``l3_req_valid`` gaps, credits
@@ -978,9 +981,8 @@ run                 content
                     each phase fails if it did not reach its behaviour
 ==================  =========================================================
 
-Two more runs show the open items below. They fail while the items stand,
-and CI reports them as listed misses: ``make tb-hit-rate`` and ``make
-tb-full-table``.
+One more run shows an open item below. It fails while the item stands, and
+CI reports it as a listed miss: ``make tb-hit-rate``.
 
 Open items
 ~~~~~~~~~~
@@ -1020,15 +1022,6 @@ Open items
   top-grt-r23).
   The next placement gives those registers more room. The top has no
   routed database yet.
-- Beat 1 against a full slot table. The interface specification kept a
-  swap's beat 1 waiting with ``l3_req_ready`` low while every slot is held,
-  but the intake takes it at once, and the swap's command leaves once a slot
-  frees. The bench finds 10 such swaps on slice 0 at a die latency of 52
-  cycles (slice-bench-r1). The interface now gives the intake's behaviour,
-  which is the one it already gives for a swap that waits on a collision:
-  L3 hands the victim over at beat 0, finishes the transfer with beat 1, and
-  only the next swap's beat 0 waits. The ``full_table`` run still checks the
-  earlier rule and fails until it follows the interface.
 
 RTL freeze
 ~~~~~~~~~~
