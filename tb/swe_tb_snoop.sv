@@ -662,9 +662,10 @@ module swe_tb_snoop
     return 1;
   endfunction
 
-  // B0: an invalidation of an inbound line early in its slot, or from 2 cycles before its fill
-  // start to 1 after, then a second snoop before the fill ends and one in the window after
-  // it. L3 holds beat 1 back for 3 cycles, so the fill ends 4 cycles after it starts.
+  // B0: an invalidation of an inbound line early in its slot, or around its fill start, then a
+  // second snoop before the fill ends and one in the window after it. L3 holds beat 1 back for
+  // 3 cycles, so the fill ends 4 cycles after it starts. The answers are counted by the cycles
+  // that really happened, from 2 cycles before the fill start to 1 after.
   function automatic bit plan_cancel(int slice, swap_record swap, bit early);
     int offsets [6] = '{-1, 0, -1, 0, -2, 1};
     int offset = offsets[cancel_variant % 6];
@@ -674,8 +675,8 @@ module swe_tb_snoop
     if (!cycles_free(first, second) || !cycles_free(third, third)) return 0;
     swap.fill_hold = 3;
     plan(first, swap.hit_addr, 1'b1, PLAN_CANCEL_FIRST,
-         early ? "invalidation of an inbound line early in its slot" :
-                 $sformatf("invalidation of an inbound line matched %0d cycles from its fill start", offset), swap);
+         early ? "invalidation of an inbound line early in its slot" : "invalidation of an inbound line near its fill start",
+         swap);
     plan(second, swap.hit_addr, random.percent(50), PLAN_CANCEL_AGAIN, "second snoop of an invalidated inbound line before its fill ends",
          swap);
     plan(third, swap.hit_addr, random.percent(50), PLAN_CANCEL_WINDOW, "snoop of an invalidated inbound line in the window", swap);
