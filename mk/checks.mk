@@ -148,10 +148,11 @@ checks-selftest:
 	  --top-report $(CHECKS_CASES)/flat_timing/top_report.json \
 	  --block-report $(CHECKS_CASES)/flat_timing/block_report.json
 	# Layouts made from the case at test time: one cell moved by a quarter of its width must
-	# fail on its layers below M1, and metal and via changes alone must pass.
+	# fail on its layers below M1, and metal and via changes alone must pass. Tiles of 0.1 um
+	# cut the moved cell's shapes.
 	python3 scripts/checks/layout_xor.py --make-case $(CHECKS_CASES)/layout_xor/case.json $(CHECKS_BUILD)/selftest/layout_xor
 	$(CHECKS_EXPECT_FAILURE) "FAIL layer Active drawing 11/0" "FAIL layer Gate drawing 7/0" "4 layers below M1 differ" -- \
-	  python3 scripts/checks/layout_xor.py $(CHECKS_BUILD)/selftest/layout_xor/reference.gds \
+	  python3 scripts/checks/layout_xor.py --tile-um 0.1 $(CHECKS_BUILD)/selftest/layout_xor/reference.gds \
 	  $(CHECKS_BUILD)/selftest/layout_xor/moved.gds xor_case $(CHECKS_BUILD)/selftest/layout_xor/moved.rpt
 	python3 scripts/checks/layout_xor.py $(CHECKS_BUILD)/selftest/layout_xor/reference.gds \
 	  $(CHECKS_BUILD)/selftest/layout_xor/metal.gds xor_case $(CHECKS_BUILD)/selftest/layout_xor/metal.rpt

@@ -73,42 +73,97 @@ def load(path, top):
     return layout, cell
 
 
-# Flat over the whole hierarchy below the top cell, so that every placed cell and macro
-# counts where it stands.
-def flat_region(layout, cell, info):
-    index = layout.find_layer(info)
-    if index is None:
-        return db.Region(), collections.Counter()
-    region = db.Region(cell.begin_shapes_rec(index))
+# Placements of each cell in the flattened top cell, for flat shape counts without
+# flattening.
+def placements(layout, top):
+    counts = collections.Counter({top.cell_index(): 1})
+    for index in layout.each_cell_top_down():
+        if counts[index] == 0:
+            continue
+        for instance in layout.cell(index).each_inst():
+            counts[instance.cell_index] += counts[index] * instance.size()
+    return counts
+
+
+def flat_count(layout, counts, layer):
+    if layer is None:
+        return 0
+    return sum(layout.cell(index).shapes(layer).size() * number for index, number in counts.items() if number)
+
+
+def flat_texts(cell, layer):
     texts = collections.Counter()
-    for text in db.Texts(cell.begin_shapes_rec(index)).each():
+    if layer is None:
+        return texts
+    shapes = cell.begin_shapes_rec(layer)
+    shapes.shape_flags = db.Shapes.STexts
+    while not shapes.at_end():
+        text = shapes.shape().text.transformed(shapes.trans())
         texts[(text.string, text.x, text.y)] += 1
-    return region, texts
+        shapes.next()
+    return texts
 
 
-def compare(path_a, path_b, top, names, report_path):
+class DifferenceCount(db.TileOutputReceiver):
+    def __init__(self):
+        self.area = 0
+        self.shapes = 0
+
+    def put(self, ix, iy, tile, region, dbu, clip):
+        self.area += region.area()
+        self.shapes += region.count()
+
+
+# The whole hierarchy below the top cell is compared flat, so that every placed cell and
+# macro counts where it stands. Tiles keep the memory to one tile's shapes, and a
+# difference that crosses a tile edge counts once in each tile.
+def compare(path_a, path_b, top, names, report_path, tile_um, threads):
     start = time.monotonic()
     layout_a, cell_a = load(path_a, top)
     layout_b, cell_b = load(path_b, top)
     if abs(layout_a.dbu - layout_b.dbu) > 1e-12:
         fail(f"database units differ: {layout_a.dbu} and {layout_b.dbu} um")
     unit_area = layout_a.dbu * layout_a.dbu
+    counts_a = placements(layout_a, cell_a)
+    counts_b = placements(layout_b, cell_b)
     loaded = time.monotonic() - start
 
-    infos = {(info.layer, info.datatype) for layout in (layout_a, layout_b) for info in layout.layer_infos()}
+    infos = sorted({(info.layer, info.datatype) for layout in (layout_a, layout_b) for info in layout.layer_infos()})
+    tiling = db.TilingProcessor()
+    tiling.tile_size(tile_um, tile_um)
+    tiling.dbu = layout_a.dbu
+    tiling.threads = threads
+    receivers = []
+    for number, numbers in enumerate(infos):
+        info = db.LayerInfo(*numbers)
+        for side, layout, cell in (("a", layout_a, cell_a), ("b", layout_b, cell_b)):
+            layer = layout.find_layer(info)
+            if layer is None:
+                tiling.input(f"{side}{number}", db.Region())
+            else:
+                tiling.input(f"{side}{number}", cell.begin_shapes_rec(layer))
+        receivers.append(DifferenceCount())
+        tiling.output(f"x{number}", receivers[-1])
+        tiling.queue(f"_output(x{number}, _tile ? (a{number} ^ b{number}) & _tile : a{number} ^ b{number}, false)")
+    tiling.execute("layout XOR")
+
     rows = []
     failures = []
-    for numbers in sorted(infos):
+    for number, numbers in enumerate(infos):
         info = db.LayerInfo(*numbers)
-        region_a, texts_a = flat_region(layout_a, cell_a, info)
-        region_b, texts_b = flat_region(layout_b, cell_b, info)
-        difference = region_a ^ region_b
+        layer_a = layout_a.find_layer(info)
+        layer_b = layout_b.find_layer(info)
+        texts_a = flat_texts(cell_a, layer_a)
+        texts_b = flat_texts(cell_b, layer_b)
         moved_texts = sum(((texts_a - texts_b) + (texts_b - texts_a)).values())
         name, purpose = names.get(numbers, ("unmapped", "-"))
         allowed = bool(METAL.match(name))
-        differs = not difference.is_empty() or moved_texts > 0
-        rows.append((name, purpose, numbers, region_a.count(), region_b.count(), difference.count(),
-                     difference.area() * unit_area, moved_texts, differs, allowed))
+        difference = receivers[number]
+        differs = difference.shapes > 0 or moved_texts > 0
+        shapes_a = flat_count(layout_a, counts_a, layer_a) - sum(texts_a.values())
+        shapes_b = flat_count(layout_b, counts_b, layer_b) - sum(texts_b.values())
+        rows.append((name, purpose, numbers, shapes_a, shapes_b, difference.shapes, difference.area * unit_area,
+                     moved_texts, differs, allowed))
         if differs and not allowed:
             failures.append(f"{name} {purpose} {numbers[0]}/{numbers[1]}")
 
@@ -175,6 +230,8 @@ def main():
     parser.add_argument("top", nargs="?")
     parser.add_argument("report", nargs="?")
     parser.add_argument("--layermap")
+    parser.add_argument("--tile-um", type=float, default=25.0)
+    parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--make-case", nargs=2, metavar=("CASE", "DIRECTORY"))
     args = parser.parse_args()
 
@@ -184,7 +241,10 @@ def main():
         return
     if not all((args.gds_a, args.gds_b, args.top, args.report)):
         fail("needs GDS A, GDS B, top cell and report")
-    compare(args.gds_a, args.gds_b, args.top, names, args.report)
+    try:
+        compare(args.gds_a, args.gds_b, args.top, names, args.report, args.tile_um, args.threads)
+    except RuntimeError as error:
+        fail(f"stopped: {error}")
 
 
 if __name__ == "__main__":
