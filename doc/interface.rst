@@ -382,10 +382,17 @@ and snoops arriving one per cycle of which at most one in four hits an open
 swap and none is a held invalidation, every slice takes one swap every two
 cycles and the snoop port takes one snoop every cycle.
 
-The dual-ownership table has one port. A swap writes it once and a snoop hit
-reads it once, and reads go first, with up to four writes queued behind them.
-Snoop hits on one slice more often than every other cycle during full-rate
-swaps therefore slow that slice's swaps. The Cyclades-SWE specification lists this as an open item.
+The dual-ownership table has one port. A swap writes its row once, when it
+takes its slot, and a snoop that answers from a slot or a filled line reads
+one row. The slice keeps its eight newest records in flops as well. A read of
+one of their rows takes no cycle of the macro, and each record is written to
+the macro in a cycle that no read needs. Reads go first, and a swap waits in
+intake while the eighth newest record is still unwritten. Snoops that read
+older rows in a fraction h of the cycles therefore leave at most
+1,000 x (1 - h) writes per kcycle, so a slice keeps one swap every two cycles
+only while h stays at or below 1/2, and a burst of such reads longer than the
+eight records cover costs swaps even then. The Cyclades-SWE specification
+lists this as an open item.
 
 Ordering and collisions
 -----------------------

@@ -58,7 +58,8 @@ memory                 macro                        ports   accesses at full rat
 swap tracker           1 x ``fakeram_32x46``        1RW     one write and one read per swap, on
                                                             alternate cycles
 dual-ownership table   1 x ``fakeram7_64x28``       1RW     one write per swap (both records in one
-                                                            row), snoop reads in the other cycle
+                                                            row), snoop reads of rows older than
+                                                            the eight newest in the other cycle
 outbound staging       5 x ``fakeregfile_64x64``    1R1W    at most one beat written and one read
                                                             per cycle
 inbound staging        5 x ``fakeregfile_64x64``    1R1W    every returned beat written, at most
@@ -68,7 +69,9 @@ inbound staging        5 x ``fakeregfile_64x64``    1R1W    every returned beat 
 A staging bank is 64 rows of 320 bits, addressed by slot and beat, so 32
 lines each way cover the largest ``SLOTS``. The stacked-die location travels
 in the spare bits of the first outbound row, and command issue reads no
-tracker. A pending table write is forwarded to a read of the same row.
+tracker. The table's eight newest records are held in flops as well. They
+serve reads of their rows without the macro, and each waits there until a
+cycle without a read writes it.
 
 Top
 ~~~
@@ -998,8 +1001,24 @@ Open items
 - Snoop hits against full-rate swaps (DR-14). The dual-ownership table is one
   single-port macro. A swap writes it once and a hit reads it once, so a slice
   with a hitting snoop in every cycle needs 1.5 accesses a cycle. Reads go
-  first, and that slice's swaps fall to 114 per kcycle in the bench. The
-  requirements fix the macro, so the item stays open.
+  first, and that slice's swaps fell to 114 per kcycle in the bench. The
+  eight newest records are now also held in flops, which answer reads of
+  their rows, and each record is written in a cycle without a read. In the
+  hit-rate run, whose snoops hit a line of slice 0 that is still on its way
+  to or from the stacked die, the slice keeps 1,000 snoops and 494 swaps per
+  kcycle (slice-bench-r2). Reads of older rows still go first, so a run of
+  them delays writes, and a snoop in every cycle on older rows would starve
+  the swaps.
+
+  A write ahead of any read once enough records wait keeps 500 swaps per
+  kcycle whatever the snoops do (slice-bench-r2). A slice then has half the
+  macro's cycles for reads, so with a fraction h of its snoops reading the
+  macro it takes min(1,000, 500/h) snoops per kcycle: 1,000 up to h = 1/2,
+  667 at 3/4 and 500 with every snoop reading. That rule was not kept,
+  because the refused read delays the answer of a snoop with nothing ahead
+  of it past p+11, which the interface does not allow and nothing at the
+  ports announces. It needs the latency rule to exempt such snoops, and the
+  bench to follow, before it can be built.
 - The cut at the TSV field's east edge (DR-17). About 2,000 wires from the
   eastern slices and their channels cross it. With the eastern channel
   registers in the channel beside their slice, their runs unbuffered, and

@@ -64,3 +64,5 @@ top-grt-r25,swe_top,c027eeb (working tree),global route (11 of 30 rounds),-401.6
 top-route-r24,swe_top,c027eeb,detailed route (13 passes),not timed,not timed,not timed,n/a,"31,374 after pass 0; 2,450 after pass 3; 932 after pass 9; 414 after pass 12 (M7 182; M6 79; M5 72)",n/a,n/a,global route of top-grt-r24; 2 h 37 min with 12 threads; markers along the TSV field's north and south edges at x 225-325 um
 top-grt-r26,swe_top,79b3766 (working tree),global route (30 rounds),-744.0,-309757.0,-334.8 (SS); -279.1 (FF),0,not run,n/a,n/a,repeaters on the eastern TSV runs at the channel mouths and the field's east edge (1962 BUFx12f in four clusters): 24% more wire and detours everywhere; not kept
 top-signoff-r1,swe_top,c027eeb,whole sign-off of top-route-r24,-594.3,see slack check,-350.9 (FF),n/a,"routing 96 shorts; drc 141 markers in 9 rules; lvs 66 shorts",7449 (top cells),n/a,19 checks pass; fail: structure and crossings (now listed; pass alone) slack electrical clocks ir (25.1% VDD; 20.1% VSS) routing lvs drc levels; 1 h 54 min with -j 8
+slice-bench-r2,swe_top,8248a69,bench and function sign-off (--only lock design bench coverage mutants),n/a,n/a,n/a,n/a,n/a,n/a,n/a,"DR-12: held_window_misses 58 of 79 -> 0; bench 14 of 14, coverage 99.67% lines and 98.94% branches, mutants 30/30 and 18/20 (-j 3, 27 min); pipeline model 199,210 states, no error"
+slice-bench-r2,swe_top,8248a69 (working tree),bench: tb-hit-rate on five ownership table variants,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"DR-14: hit_load swaps/snoops per kcycle 114/1000 frozen; write-first variants 500/528 and 500/857 fail the p+11 check; 8-record buffer with reads first 494/1000 kept, all regular runs pass"

@@ -1,4 +1,4 @@
-// Dual-ownership table in one 64x28 macro with registered pins and a write queue.
+// Dual-ownership table in one 64x28 macro with registered pins and a buffer of the newest records.
 module swe_ram_owner (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,14 +14,25 @@ module swe_ram_owner (
   output logic [27:0] read_data
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 8;
 
-  logic [DEPTH-1:0] pending_valid;
-  logic [5:0]       pending_row  [DEPTH];
-  logic [27:0]      pending_data [DEPTH];
-  logic [1:0]       head;
-  logic [1:0]       tail;
+  logic             incoming_valid;
+  logic [5:0]       incoming_row;
+  logic [27:0]      incoming_data;
+
+  logic [DEPTH-1:0] entry_valid;
+  logic [DEPTH-1:0] entry_pending;   // not yet written to the macro
+  logic [5:0]       entry_row  [DEPTH];
+  logic [27:0]      entry_data [DEPTH];
+  logic [2:0]       oldest;          // next entry to take a record
+  logic [2:0]       unwritten;       // oldest pending entry
+  logic             port_read;
   logic             do_write;
+
+  logic             buffer_hit;
+  logic [27:0]      buffer_data;
+  logic [1:0]       buffer_q;
+  logic [27:0]      buffer_data_q [2];
 
   logic             pin_ce;
   logic             pin_we;
@@ -29,28 +40,83 @@ module swe_ram_owner (
   logic [27:0]      pin_wdata;
   logic [27:0]      macro_rdata;
 
-  logic             forward_hit;
-  logic [27:0]      forward_data;
-  logic [1:0]       forward_q;
-  logic [27:0]      forward_data_q [2];
+  // INCOMING RECORD
+  // The request arrives late, so the record loads every cycle and only its valid bit waits
+  // for it. A record reaches the buffer in the cycle after its request, before any snoop
+  // can read its row.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      incoming_valid <= 1'b0;
+    end else begin
+      incoming_valid <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    incoming_row  <= write_row;
+    incoming_data <= write_data;
+  end
+
+  // RECORD BUFFER
+  // The newest DEPTH records stay here after they are written to the macro, so a read of
+  // one of their rows takes no macro cycle. The newest match wins.
+  always_comb begin
+    buffer_hit  = 1'b0;
+    buffer_data = entry_data[oldest];
+    for (int age = 0; age < DEPTH; age++) begin
+      if (entry_valid[oldest + 3'(age)] && entry_row[oldest + 3'(age)] == read_row) begin
+        buffer_hit  = 1'b1;
+        buffer_data = entry_data[oldest + 3'(age)];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid   <= '0;
+      entry_pending <= '0;
+      oldest        <= '0;
+      unwritten     <= '0;
+    end else begin
+      if (do_write) begin
+        entry_pending[unwritten] <= 1'b0;
+        unwritten                <= unwritten + 3'd1;
+      end
+      if (incoming_valid) begin
+        entry_valid[oldest]   <= 1'b1;
+        entry_pending[oldest] <= 1'b1;
+        oldest                <= oldest + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (incoming_valid) begin
+      entry_row[oldest]  <= incoming_row;
+      entry_data[oldest] <= incoming_data;
+    end
+  end
 
   // PIN REGISTERS
-  // Snoop reads have the port, and a queued write goes out in a cycle without one.
-  assign do_write = !read_valid && pending_valid[head];
+  // Reads that miss the buffer have the port, and a pending record is written in a cycle
+  // without one. A new record needs the oldest entry written.
+  assign write_ready = !entry_pending[oldest] && !incoming_valid;
+  assign port_read   = read_valid && !buffer_hit;
+  assign do_write    = entry_pending[unwritten] && !port_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pin_ce <= 1'b0;
       pin_we <= 1'b0;
     end else begin
-      pin_ce <= read_valid || do_write;
+      pin_ce <= port_read || do_write;
       pin_we <= do_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    pin_addr  <= read_valid ? read_row : pending_row[head];
-    pin_wdata <= pending_data[head];
+    pin_addr  <= do_write ? entry_row[unwritten] : read_row;
+    pin_wdata <= entry_data[unwritten];
   end
 
   fakeram7_64x28 u_macro (
@@ -62,60 +128,20 @@ module swe_ram_owner (
     .ce_in   (pin_ce)
   );
 
-  // WRITE QUEUE
+  // READ DATA
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending_valid <= '0;
-      head          <= '0;
-      tail          <= '0;
+      buffer_q <= 2'b00;
     end else begin
-      if (do_write) begin
-        pending_valid[head] <= 1'b0;
-        head                <= head + 2'd1;
-      end
-      if (write_valid) begin
-        pending_valid[tail] <= 1'b1;
-        tail                <= tail + 2'd1;
-      end
-    end
-  end
-
-  // A free tail entry loads every cycle, so only its valid bit waits for the request.
-  always_ff @(posedge clk) begin
-    if (!pending_valid[tail]) begin
-      pending_row[tail]  <= write_row;
-      pending_data[tail] <= write_data;
-    end
-  end
-
-  assign write_ready = !pending_valid[tail];
-
-  // FORWARDING
-  // The youngest queued write to the row wins, so the search runs from head to tail.
-  always_comb begin
-    forward_hit  = 1'b0;
-    forward_data = pending_data[head];
-    for (int age = 0; age < DEPTH; age++) begin
-      if (pending_valid[head + 2'(age)] && pending_row[head + 2'(age)] == read_row) begin
-        forward_hit  = 1'b1;
-        forward_data = pending_data[head + 2'(age)];
-      end
+      buffer_q <= {buffer_q[0], read_valid && buffer_hit};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      forward_q <= 2'b00;
-    end else begin
-      forward_q <= {forward_q[0], read_valid && forward_hit};
-    end
+    buffer_data_q[0] <= buffer_data;
+    buffer_data_q[1] <= buffer_data_q[0];
   end
 
-  always_ff @(posedge clk) begin
-    forward_data_q[0] <= forward_data;
-    forward_data_q[1] <= forward_data_q[0];
-  end
-
-  assign read_data = forward_q[1] ? forward_data_q[1] : macro_rdata;
+  assign read_data = buffer_q[1] ? buffer_data_q[1] : macro_rdata;
 
 endmodule
