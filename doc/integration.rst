@@ -67,13 +67,21 @@ Layout XOR
 the whole flattened hierarchy, so that every placed cell is included. M1 to
 M9 and the vias V1 to V9 may differ. A difference on any other layer (the
 front-end layers, LIG, LISD, V0 and the marker layers) fails the check. The
-layer names come from the kit's layer map, and each level's report is
-``build/handoff/xor_<level>.rpt``.
+layer names come from the kit's layer map. The comparison runs in tiles of
+25 um, so a difference that crosses a tile edge counts once in each tile, and
+each level's report is ``build/handoff/xor_<level>.rpt``.
 
-On the A0 slice against a copy with one inverter moved by 54 nm, the check
-failed on 14 layers, from the well to V0, SDT and BOUNDARY, and reported M1
-as an allowed difference. It took 258 s and 1 GB on one thread (run
-xor-r1). The XOR of B0 against A0 has not been run.
+The check was tried on A0 against copies with one inverter moved by 54 nm
+(run xor-r1). The XOR of B0 against A0 has not been run.
+
+=========  =================  ======  =======  ==========================================
+level      threads            time    memory   layers below M1 that differ
+=========  =================  ======  =======  ==========================================
+slice      1                  249 s   0.4 GB   14, from the well to V0, SDT and BOUNDARY
+top        2                  39 min  1.8 GB   15, the slice's 14 and SLVT
+=========  =================  ======  =======  ==========================================
+
+Both reported M1 as an allowed difference.
 
 Pins
 ----

@@ -74,5 +74,5 @@ handoff-xor-slice: $(if $(HANDOFF_B0_SLICE_DB),handoff-slice-B0)
 handoff-xor-top: $(if $(HANDOFF_B0_TOP_DB),handoff-top-B0)
 
 handoff-xor-slice handoff-xor-top: handoff-xor-%:
-	python3 $(REPO_ROOT)/scripts/checks/layout_xor.py $(HANDOFF_BUILD)/A0/swe_$*.gds $(HANDOFF_BUILD)/B0/swe_$*.gds \
+	python3 $(REPO_ROOT)/scripts/checks/layout_xor.py --threads $(HANDOFF_THREADS) $(HANDOFF_BUILD)/A0/swe_$*.gds $(HANDOFF_BUILD)/B0/swe_$*.gds \
 	  swe_$* $(HANDOFF_BUILD)/xor_swe_$*.rpt
