@@ -15,9 +15,9 @@ Views
 ``make handoff`` writes one set of views for each stepping, into
 ``build/handoff/A0`` and ``build/handoff/B0``. Each set comes from that
 stepping's final databases, which are only read: for A0 the slice after its
-timing ECO and the routed top, for B0 the databases of the flow variant
-``b0`` once they exist. The top's work folder is given by
-``HANDOFF_TOP_WORK``. No view is committed.
+timing ECO and the routed top, for B0 the results of each level's metal-only
+ECO once they exist. The top's work folder is given by ``HANDOFF_TOP_WORK``.
+No view is committed.
 
 ==========  ==================================  =======================================================
 view        files                               made by
@@ -72,7 +72,11 @@ layer names come from the kit's layer map. The comparison runs in tiles of
 each level's report is ``build/handoff/xor_<level>.rpt``.
 
 The check was tried on A0 against copies with one inverter moved by 54 nm
-(run xor-r1). The XOR of B0 against A0 has not been run.
+(run xor-r1). It then compared the first B0 slice of the ECO flow
+(slice-b0-r1) with A0's slice and passed in 274 s: no layer below M1
+differs, and M1 to M5 and V1 to V4 differ in 21 to 366 shapes each (run
+xor-r2). The XOR of the B0 top has not been run, because no B0 top exists
+yet.
 
 =========  =================  ======  =======  ==========================================
 level      threads            time    memory   layers below M1 that differ

@@ -1,19 +1,20 @@
 # HAND-OFF VIEWS
 # Each revision's views come from its final databases, which are only read. A0 takes each
-# level's timing ECO where it exists, and B0 the databases of its own flow variant. The top's
+# level's timing ECO where it exists, and B0 the results of its metal-only ECO. The top's
 # work folder is a variable, so that a copy of a finished top run can serve.
 HANDOFF_BUILD = $(REPO_ROOT)/build/handoff
 HANDOFF_SLICE_WORK ?= $(REPO_ROOT)/build/flow/swe_slice
 HANDOFF_TOP_WORK ?= $(REPO_ROOT)/build/flow/swe_top
-HANDOFF_B0_VARIANT ?= b0
+HANDOFF_B0_SLICE_RESULTS ?= $(B0_SLICE_RESULTS)
+HANDOFF_B0_TOP_RESULTS ?= $(B0_TOP_RESULTS)
 HANDOFF_THREADS ?= 1
 
 HANDOFF_SLICE_RESULTS = $(HANDOFF_SLICE_WORK)/results/asap7/swe_slice
 HANDOFF_TOP_RESULTS = $(HANDOFF_TOP_WORK)/results/asap7/swe_top
 HANDOFF_A0_SLICE_DB = $(abspath $(lastword $(wildcard $(HANDOFF_SLICE_RESULTS)/base/6_final.odb $(HANDOFF_SLICE_RESULTS)/eco/6_final.odb)))
 HANDOFF_A0_TOP_DB = $(abspath $(lastword $(wildcard $(HANDOFF_TOP_RESULTS)/base/6_final.odb $(HANDOFF_TOP_RESULTS)/eco/6_final.odb)))
-HANDOFF_B0_SLICE_DB = $(abspath $(wildcard $(HANDOFF_SLICE_RESULTS)/$(HANDOFF_B0_VARIANT)/6_final.odb))
-HANDOFF_B0_TOP_DB = $(abspath $(wildcard $(HANDOFF_TOP_RESULTS)/$(HANDOFF_B0_VARIANT)/6_final.odb))
+HANDOFF_B0_SLICE_DB = $(if $(HANDOFF_B0_SLICE_RESULTS),$(abspath $(wildcard $(HANDOFF_B0_SLICE_RESULTS)/6_final.odb)))
+HANDOFF_B0_TOP_DB = $(if $(HANDOFF_B0_TOP_RESULTS),$(abspath $(wildcard $(HANDOFF_B0_TOP_RESULTS)/6_final.odb)))
 
 HANDOFF_MACRO_LIBS = $(foreach macro,fakeregfile_64x64 fakeram_32x46 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 HANDOFF_CORNERS = SS TT FF
