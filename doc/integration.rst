@@ -50,7 +50,9 @@ SDC         ``<level>_func.sdc``,               the committed constraints of eac
 
 The A0 set was made by run handoff-r1 from the slice of slice-eco-r7 and the
 top of top-route-r24, in 18 minutes on one thread (5 for the slice, 13 for
-the top). The B0 set has not been made, because no B0 database exists yet.
+the top). The B0 slice's views were made the same way from the first B0
+slice of the ECO flow (slice-b0-r1) in 5 minutes (run handoff-r2). No B0 top
+exists yet, so its views have not been made.
 
 These figures are estimates:
 
