@@ -1008,7 +1008,10 @@ Open items
   to or from the stacked die, the slice keeps 1,000 snoops and 494 swaps per
   kcycle (slice-bench-r2). Reads of older rows still go first, so a run of
   them delays writes, and a snoop in every cycle on older rows would starve
-  the swaps.
+  the swaps. Serving a read of a row that the macro read one or two cycles
+  before from that read's data gave 499 swaps per kcycle and was not kept,
+  since it still misses and costs about 75 flops and a third source on the
+  read data path.
 
   A write ahead of any read once enough records wait keeps 500 swaps per
   kcycle whatever the snoops do (slice-bench-r2). A slice then has half the

@@ -66,3 +66,5 @@ top-grt-r26,swe_top,79b3766 (working tree),global route (30 rounds),-744.0,-3097
 top-signoff-r1,swe_top,c027eeb,whole sign-off of top-route-r24,-594.3,see slack check,-350.9 (FF),n/a,"routing 96 shorts; drc 141 markers in 9 rules; lvs 66 shorts",7449 (top cells),n/a,19 checks pass; fail: structure and crossings (now listed; pass alone) slack electrical clocks ir (25.1% VDD; 20.1% VSS) routing lvs drc levels; 1 h 54 min with -j 8
 slice-bench-r2,swe_top,8248a69,bench and function sign-off (--only lock design bench coverage mutants),n/a,n/a,n/a,n/a,n/a,n/a,n/a,"DR-12: held_window_misses 58 of 79 -> 0; bench 14 of 14, coverage 99.67% lines and 98.94% branches, mutants 30/30 and 18/20 (-j 3, 27 min); pipeline model 199,210 states, no error"
 slice-bench-r2,swe_top,8248a69 (working tree),bench: tb-hit-rate on five ownership table variants,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"DR-14: hit_load swaps/snoops per kcycle 114/1000 frozen; write-first variants 500/528 and 500/857 fail the p+11 check; 8-record buffer with reads first 494/1000 kept, all regular runs pass"
+slice-bench-r2,swe_top,4df5606 (working tree),bench: tb-hit-rate with reads of a row read one or two cycles before served from that read,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"DR-14 second attempt: 499/1000 swaps/snoops per kcycle, regular runs pass; not kept (still below 500, about 75 flops)"
+slice-bench-r2,swe_top,4df5606,function sign-off (--only lock design bench coverage mutants),n/a,n/a,n/a,n/a,n/a,n/a,n/a,"DR-14 buffer kept: bench 14 of 14, coverage 99.68% lines and 98.95% branches, mutants 29/30 (new survivor in the buffer search) and 18/20"

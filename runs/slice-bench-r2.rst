@@ -127,7 +127,29 @@ snoop_latency_cycles                        11           11
 table wrapper flops (estimate)              about 140    about 330
 ==========================================  ===========  ===========
 
-The item stays listed at 494. Not run for variant 5: the function sign-off
-(coverage and mutants), a synthesis and timing of the slice. The buffer's
-8-way row compare lies on the path from the snoop decision to the macro's
-pin registers, which the next slice synthesis must time.
+A second attempt on top of variant 5 let a read of a row that the macro
+read one or two cycles before take that read's data, so that hits on both
+lines of one swap, or twice on one line, cost one macro cycle::
+
+    FIGURE hit_load_swaps_per_kcycle 499
+    FIGURE hit_load_snoops_per_kcycle 1000
+    BENCH FAIL hit_load_swaps_per_kcycle 499 is below 500
+
+Every regular run passed with it as well. It was not kept: it still misses,
+and it costs about 75 flops and a third source on the read data path.
+
+The item stays listed at 494. The function sign-off of 4df5606, which
+carries variant 5, passes with lines 99.68% (927 of 930), branches 98.95%
+(375 of 379) and mutants 29 of 30 and 18 of 20::
+
+    PASS  mutants      2 of 2 items passed, 1173 s
+            note: survivor 8 (all): rtl/mem/swe_ram_owner.sv:67: bit 0 of 'oldest + 3'(age)' stuck at 1, in the logic of u_slice3.u_owner.buffer_data (Yosys's $add, pin Y, bit 0 of 3)
+
+The new survivor reads a record from the wrong buffer entry. It shows only
+when a snoop reads a row whose record is still unwritten, which the sign-off
+runs seldom reach because their reads leave the port free. It needs a bench
+case: hits on the newest swaps while reads of older rows keep the port busy.
+
+The buffer's 8-way row compare lies on the path from the snoop decision to
+the macro's pin registers, which the next slice synthesis must time; no
+synthesis or timing was run here.
