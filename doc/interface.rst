@@ -426,8 +426,9 @@ lines, and a filled line keeps its bit through the window. An invalidation
 that is answered *outbound*, *inbound* or *filled*, or held under the A0 rule
 below, sets the bit of the line that answered in its match cycle. From the
 next match cycle on, that line no longer matches any snoop, so a second snoop
-is answered by the next holder in the order above, or *miss*. The bits are cleared when a swap takes a slot, except that a swap
-keeps the bits it gained while it waited in intake.
+is answered by the next holder in the order above, or *miss*. The bits are
+cleared when a swap takes a slot, except that a swap keeps the bits it gained
+while it waited in intake.
 
 An invalidated victim must not survive in the stacked die, where L3 would
 find it on a later miss. An invalidation answered *outbound* therefore also
