@@ -68,3 +68,4 @@ slice-bench-r2,swe_top,8248a69,bench and function sign-off (--only lock design b
 slice-bench-r2,swe_top,8248a69 (working tree),bench: tb-hit-rate on five ownership table variants,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"DR-14: hit_load swaps/snoops per kcycle 114/1000 frozen; write-first variants 500/528 and 500/857 fail the p+11 check; 8-record buffer with reads first 494/1000 kept, all regular runs pass"
 slice-bench-r2,swe_top,4df5606 (working tree),bench: tb-hit-rate with reads of a row read one or two cycles before served from that read,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"DR-14 second attempt: 499/1000 swaps/snoops per kcycle, regular runs pass; not kept (still below 500, about 75 flops)"
 slice-bench-r2,swe_top,4df5606,function sign-off (--only lock design bench coverage mutants),n/a,n/a,n/a,n/a,n/a,n/a,n/a,"DR-14 buffer kept: bench 14 of 14, coverage 99.68% lines and 98.95% branches, mutants 29/30 (new survivor in the buffer search) and 18/20"
+slice-bench-r2,swe_slice,ac67672,function sign-off (--only lock design bench coverage mutants),n/a,n/a,n/a,n/a,n/a,n/a,n/a,"slice through its own runs: bench 5 of 5, coverage 99.52% lines and 98.08% branches, mutants 28/30 (new survivor in the response queue row write) and 20/20"

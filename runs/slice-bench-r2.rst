@@ -150,6 +150,14 @@ when a snoop reads a row whose record is still unwritten, which the sign-off
 runs seldom reach because their reads leave the port free. It needs a bench
 case: hits on the newest swaps while reads of older rows keep the port busy.
 
+The slice's own function sign-off of ac67672 (``signoff run
+signoff/swe_slice.toml -j 3 --only lock,design,bench,coverage,mutants``)
+passes with lines 99.52%, branches 98.08% and mutants 28 of 30 and 20 of 20.
+Its new survivor inverts bit 3 of the response queue's write address for the
+table row that a held answer waits on. It needs a bench case with a held
+answer in one of the queue's upper four entries while a swap on a row of
+the lower four closes.
+
 The buffer's 8-way row compare lies on the path from the snoop decision to
 the macro's pin registers, which the next slice synthesis must time; no
 synthesis or timing was run here.
