@@ -237,3 +237,173 @@ fault of the floorplan rather than of the logic.
        registers need more room than the channel gives.
      - top-grt-r11, top-grt-r12, top-place-r9, top-grt-r14, top-grt-r18,
        top-route-r19, top-grt-r20, top-grt-r21, top-route-r22, top-grt-r23
+
+Review of the functional batch
+------------------------------
+
+Three later changes were reviewed against the requirements in the same way,
+from the interface and the specification alone:
+
+- Snoops behind a held invalidation are matched in their own match cycles,
+  and only the held answer waits, in a response queue of 12 (DR-12).
+- Beat 1 of a swap that finds every slot open is taken at once.
+- The eight newest ownership records are kept in flops, and the macro is
+  written in cycles without a read (DR-14).
+
+The cases below were worked through cycle by cycle from those rules. DR-18
+is a fault of coherence, and DR-25 leaves both changes without a model
+check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 30 17
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-18
+     - Slice 0 holds an invalidation whose fill is 30 cycles away and has used
+       its 12 credits. The router has taken the next snoop, for slice 0, and
+       the one after it, for slice 5, into its port and skid registers. Line Y
+       of slice 5 fills in cycle f and leaves its window in f+4, and L3's
+       lookup for the second snoop came before the fill. That snoop reaches
+       slice 5 only after the release and is answered *miss* there and in L3.
+       An invalidation then leaves a valid copy in L3, and a probe sends the
+       requester to memory for what can be the only dirty copy. A closed
+       swap's victim that leaves its window the same way stays in the stacked
+       die, as in DR-11. The residue that the interface keeps as open is
+       therefore a coherence error, and it reaches every slice, not only the
+       held one.
+     - high
+     - Not acceptable as an open item. The router must take no snoop that it
+       cannot route: ``snp_req_ready`` is low whenever any slice has fewer
+       free credits, or the order FIFO fewer free entries, than the snoops
+       the router can hold unrouted plus the one that the registered ready
+       still lets in. So that one slice still takes a snoop every cycle, the
+       credits and the slice's response queue grow by that reserve (14 at a
+       reserve of two, 48 flops a slice) unless the credit loop is shown to
+       leave it spare. Every snoop is then matched in p+4.
+     - not covered. It needs a ``+test=held_window`` case whose late snoops
+       wait in the port and skid registers, one for the held slice and one
+       for another, on lines that fill and leave their window meanwhile.
+       Neither Murphi model holds the router.
+   * - DR-19
+     - An invalidation is matched in m while beat 0 of its fill is first
+       offered in m+1 and taken, so the fill ends in f = m+2. That can be
+       before the held answer is written to the response queue, and a
+       release that passes before its entry exists leaves the entry waiting
+       forever, with every later response of the block behind it. A held
+       answer on the swap in the intake header carries a mark instead of a
+       row. Nothing states how that mark becomes the row of the slot which
+       the swap takes, before the next swap enters intake two cycles later.
+     - medium
+     - State both rules in the A0 rule: a release that comes between the
+       match cycle and the entry's write is caught, and an intake-marked
+       entry takes the row in the cycle its swap takes a slot. The earliest
+       answer is then *filled* in f+8 = m+10 at the port.
+     - not covered. ``+test=held`` holds one cycle after allocation. Add an
+       invalidation one cycle before its fill's beat 0 is offered, and one
+       on a swap that waits in intake for a free slot.
+   * - DR-20
+     - An invalidation is held in slice 0, and a probe for slice 3, where
+       nothing is held, is taken in the next cycle. The interface gives it
+       m+7 because no answer ahead of it in its own slice is held, but the
+       merge keeps order across all slices, so it leaves after slice 0's
+       answer, in f+9 at the earliest. Later answers leave "later", and the
+       held one "in f+8 at the earliest", which gives the bench no cycle to
+       check. With a snoop taken every cycle the merge never catches up:
+       up to 32 answers stand in it at the release, and one leaves and one
+       enters per cycle, so every later snoop waits about 32 cycles until the
+       fabric leaves gaps.
+     - medium
+     - State one rule: a response leaves the top's port in the later of its
+       own cycle (m+7, or f+8 for a held answer) and the cycle after the
+       response taken before it, from whichever slice. State under
+       Latencies that the backlog drains only in cycles in which the port
+       takes no snoop. The backlog is contention caused by the A0 rule,
+       which the requirements keep, so the 12-cycle target is not missed.
+     - ``+test=held`` and ``+test=held_window`` once they check every
+       response cycle by the rule. ``+test=workload`` measures latency only
+       without held answers.
+   * - DR-21
+     - Swap B waits in intake because its hit line is the victim of swap A,
+       taken two cycles before. An invalidation of B's hit line in B's first
+       open cycle is held until B's fill, a full lifetime after A's, that is
+       2 x (D + 9) - 3 cycles, 57 at 16 slots with the die at its budget. The
+       specification bounds the wait by 2 x ``SLOTS`` (32), counted from
+       allocation, and the interface bounds it by 2 x ``SLOTS`` fills. A swap
+       waiting for a free slot gives the same case.
+     - low
+     - Give the bound once, in the A0 rule, from the match cycle and with the
+       intake wait: 4 x ``SLOTS`` - 7 cycles plus every cycle with
+       ``l3_fill_ready`` low, with the die within its budget. Nothing is sized
+       by it, since the credits and order entries bound the queue.
+     - not covered. No run holds an invalidation against a swap in intake.
+   * - DR-22
+     - One slice with a snoop hit in every cycle during full-rate swaps keeps
+       1,000 snoops but 494 swaps per kcycle (slice-bench-r2), against the
+       500 of the requirements, which set no limit on the hit rate. The port
+       gives 1,000 accesses per kcycle against 500 + 1,000 x h, so no
+       schedule keeps both rates once more than half the cycles read a row
+       outside the flops. The one-in-four condition of the interface's
+       throughput figure is the specification's own. The specification says
+       such reads would starve the swaps, but they only slow them: with
+       intake stalled no record ages out of the flops, and the older swaps
+       close, because fills need no table access.
+     - high
+     - The target stands, and the miss stays listed with its figure. The
+       record buffer took the slice from 114 to 494 swaps per kcycle. A
+       deeper buffer lowers h for the same snoops, at about 34 flops a
+       record, and is the candidate for the last 6. Above h = 1/2 the single
+       64x28 macro of the requirements cannot serve both rates, so that case
+       goes back to the requirements. The open item should say slow, not
+       starve.
+     - ``make tb-hit-rate``, a listed miss
+   * - DR-23
+     - The interface promises one swap every two cycles while at most one
+       snoop in four hits an open swap, and in the same paragraph says that a
+       burst of older-row reads longer than the eight records cover costs
+       swaps even at h at or below 1/2. A generator that keeps one in four
+       on average can still put more than about 16 such reads in a row, so a
+       pass of ``+test=workload`` does not show the figure.
+     - medium
+     - State the condition as a bound over every window, which the bench's
+       generator obeys: in any W consecutive cycles at most W/2 + 7 carry a
+       read of a row outside the flops, with the constant taken from the
+       pipeline.
+     - ``+test=workload``, once its generator follows the bound
+   * - DR-24
+     - A swap that finds every slot open has both beats taken, but the
+       staging is addressed by slot and beat and the swap has no slot. With
+       32 slots every staging line belongs to a slot, so the two beats need
+       registers of their own, and the specification counts none.
+     - low
+     - State where the beats of a swap waiting in intake are kept (a spare
+       line exists only below 32 slots, otherwise 288 flops for beat 1
+       beside the intake register), and count them in the slice's area.
+     - not covered. ``+test=full_table`` runs at the 16 slots of the trial
+       synthesis.
+   * - DR-25
+     - The specification's Models section still gives the pipeline model the
+       DR-1 schedule, in which table reads yield to the pending write. The
+       slice now serves reads first and keeps the eight newest records in
+       flops, and the model has neither the record buffer nor the
+       invalidated bits, so a second invalidation of a held line is held
+       there and answered *filled*, where the interface answers *miss*. Its
+       order check passes a snoop matched up to two cycles after its own
+       match cycle. A line filled in f and snooped with match cycle f+3 but
+       matched in f+5 is answered *miss*, although L3's lookup can come
+       before f+4, so the check passes the very loss that DR-12 is about.
+     - high
+     - The pipeline model follows the slice as now specified, with reads
+       first, the record buffer and its intake stall, the invalidated bits
+       and the response queue waiting on a table row or the intake mark. It
+       requires every snoop to be matched in its own match cycle. If it then
+       runs past five minutes, the specification says what is cut.
+     - the slice pipeline model, once updated. Until then the DR-12 and
+       DR-14 changes are covered by the bench alone.
+
+The B0 snoop rule was not read against the response queue, so its gate
+estimate of DR-7 is not confirmed by this review.
