@@ -69,6 +69,9 @@ proc finish_reroute {source_sdc} {
   if {![design_is_routed]} {
     utl::error FLW 972 "nets left unrouted after the ECO"
   }
+  # A copy for diagnosis is kept ahead of the checks. Only a database that passes them
+  # becomes the variant's 6_1_fill.odb.
+  orfs_write_db $::env(RESULTS_DIR)/6_b0_routed.odb
   set routed_violations 0
   if {[info exists ::env(B0_ROUTED_DRC)] && [file exists $::env(B0_ROUTED_DRC)]} {
     set file [open $::env(B0_ROUTED_DRC)]

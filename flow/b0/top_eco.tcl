@@ -61,11 +61,14 @@ for {set slice 0} {$slice < 8} {incr slice} {
     set inv [take_spare flag INVx1 $point]
     [$inv findITerm A] connect $flag
     set flag_n [output_net $inv b0_flag_${slice}_n]
+    set half_nets [list [net_of $count_gate A] [net_of $count_gate B]]
     foreach iterm $halves {
       set gate [$iterm getInst]
-      if {[llength [lmap pin [$gate getITerms] {expr {[$pin getNet] in [list [net_of $count_gate A] [net_of $count_gate B]] ? $pin : [continue]}}]] != 2} {
+      if {[llength [lmap pin [$gate getITerms] {expr {[$pin getNet] in $half_nets ? $pin : [continue]}}]] != 2} {
         utl::error FLW 1004 "[$gate getName] reads one half of slice $slice's count term"
       }
+    }
+    foreach iterm $halves {
       wire $iterm $flag_n
     }
   }
