@@ -402,8 +402,9 @@ check.
        and the response queue waiting on a table row or the intake mark. It
        requires every snoop to be matched in its own match cycle. If it then
        runs past five minutes, the specification says what is cut.
-     - the slice pipeline model, once updated. Until then the DR-12 and
-       DR-14 changes are covered by the bench alone.
+     - the slice pipeline model, which now has the record buffer, the
+       invalidated bits and the response queue, and fails when a snoop is
+       not matched in its own match cycle (slice-bench-r3)
 
 The B0 snoop rule was not read against the response queue, so its gate
 estimate of DR-7 is not confirmed by this review.

@@ -924,12 +924,27 @@ collide:
   table and staging, and only the stalls and bypasses stated here
 
 They check ownership, data, order and deadlock. Each counterexample becomes a
-testbench run. The pipeline model holds snoops behind a held invalidation as
-the slice does, and fails when a snoop is matched more than two cycles after
-its own match cycle. Its table reads yield to the pending write for one
-cycle, and it leaves out the invalidated bits, so a second invalidation of a
-held line is held as well there and is answered *filled* with it. A reference model in Python, written from the interface,
-predicts the fills, responses and counts of a sequence of transfers.
+testbench run.
+
+The pipeline model follows the slice as built. A swap waits in the intake
+header on a collision, on a full slot table, or while the oldest buffered
+record is unwritten. Table reads go ahead of the pending write, and the
+newest records stay in flops and answer reads of their rows. Every swap, and
+every closed swap in its window, carries the invalidated bits of its two
+lines. A held answer waits in the response queue on its swap's table row, or
+on the intake mark until that swap takes a slot. The model fails when a
+snoop is not matched in the cycle after it reaches the slice, and when a last
+fill beat leaves a held answer waiting. It runs with 2 slots, 3 line
+addresses, 2 credits and a record buffer of one, half the slot count as in
+the slice. It leaves out:
+
+- the router, so snoops reach the slice within its credits and in their own
+  match cycles, and how the router keeps to that is covered by the testbench
+  alone
+- the tracker and staging contents, ECC and the die's errors
+
+A reference model in Python, written from the interface, predicts the fills,
+responses and counts of a sequence of transfers.
 
 Testbench
 ~~~~~~~~~

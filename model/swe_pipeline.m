@@ -1,25 +1,27 @@
 const
   SLOTS: 2;
-  QUEUE: 2;                        -- router credits to the slice
-  WINDOW: 4;                       -- cycles a filled line stays matchable
-  IDS: 5;                          -- open swaps plus filled lines in the window
+  ROWS: 4;                         -- two table rows a slot, chosen by the slot's generation
+  CREDITS: 2;                      -- router credits to the slice, also the response queue
+  BUFFER: 1;                       -- newest records in flops, half the slots as in the slice
+  WINDOW: 4;                       -- cycles a closed swap's lines stay matchable
+  IDS: 5;                          -- header, slots and closed swaps in the window
   QUIET_LIMIT: 24;
-  CLOSED_CYCLES: 4;                -- contract: f < m <= f + 4
 
 type
   Address: scalarset(3);
   Slot: 0..SLOTS-1;
   SlotRef: 0..SLOTS;               -- SLOTS stands for none
+  Row: 0..ROWS-1;
   Id: scalarset(IDS);
   Rank: 0..SLOTS;
-  QueueIndex: 0..QUEUE-1;
-  QueueCount: 0..QUEUE;
+  QueueIndex: 0..CREDITS-1;
+  QueueCount: 0..CREDITS;
+  BufferIndex: 0..BUFFER-1;
   Age: 0..WINDOW-1;
-  ClosedAge: 0..CLOSED_CYCLES-1;
   SnoopChoice: enum { NO_SNOOP, PROBE, INVALIDATE };
   Answer: enum { MISS, OUTBOUND, INBOUND, FILLED };
-  Source: enum { NOWHERE, ROW, HEADER, WINDOW_ENTRY };
-  Phase: enum { WAIT, ISSUE, DIE, RECEIVE, READY, FILL0, FILL1 };
+  Source: enum { NOWHERE, HEADER, SLOT, WINDOW_ENTRY };
+  Phase: enum { ISSUE, DIE, RECEIVE, READY, FILL0, FILL1 };
 
   SlotEntry: record
     valid: boolean;
@@ -29,6 +31,8 @@ type
     id: Id;                        -- tracker: L3 ID, also the line records
     held: boolean;
     beat1: boolean;                -- second victim beat staged
+    hitInvalid: boolean;
+    victimInvalid: boolean;
   end;
 
   Header: record
@@ -36,49 +40,62 @@ type
     hit: Address;
     victim: Address;
     id: Id;
-    slot: SlotRef;
     held: boolean;
+    beat1: boolean;
+    hitInvalid: boolean;
+    victimInvalid: boolean;
+  end;
+
+  WindowEntry: record
+    valid: boolean;
+    hit: Address;
+    victim: Address;
+    row: Row;
+    id: Id;
+    hitInvalid: boolean;
+    victimInvalid: boolean;
   end;
 
   Snoop: record
     address: Address;
     invalidate: boolean;
-    late: 0..2;                    -- checker: cycles past its own match cycle
   end;
 
+  -- A held answer waits on the table row of its swap, or on the intake mark while that
+  -- swap has no slot yet.
   Response: record
-    held: boolean;                 -- waits for the fill of swap id
+    valid: boolean;
+    held: boolean;
+    intake: boolean;
+    row: Row;
+    fromTable: boolean;
     answer: Answer;
     id: Id;                        -- checker: expected record
+  end;
+
+  TableRecord: record
+    valid: boolean;
+    pending: boolean;              -- not yet written to the macro
+    row: Row;
+    id: Id;
   end;
 
   Result: record
     answer: Answer;
     source: Source;
     slot: Slot;
+    age: Age;
     id: Id;
     started: boolean;
-  end;
-
-  ReadStage: record
-    valid: boolean;
-    held: boolean;
-    row: Slot;
-    fromRow: boolean;
-    answer: Answer;
-    id: Id;                        -- checker: expected record
-  end;
-
-  PendingWrite: record
-    valid: boolean;
-    row: Slot;
-    id: Id;
   end;
 
   Closed: record
     valid: boolean;
     hit: Address;
+    victim: Address;
     id: Id;
+    hitInvalid: boolean;
+    victimInvalid: boolean;
   end;
 
   Swap: record
@@ -87,24 +104,28 @@ type
     victim: Address;
     rank: Rank;
     started: boolean;
+    hitInvalid: boolean;
+    victimInvalid: boolean;
     blockers: array[Id] of boolean;
   end;
 
 var
   -- SLICE
   slots: array[Slot] of SlotEntry;
+  generation: array[Slot] of 0..1;
   header: Header;
   beatSlot: SlotRef;
   expectBeat1: boolean;
   requestReady: boolean;
   queue: array[QueueIndex] of Snoop;
   queueCount: QueueCount;
+  read: Response;
   responses: array[QueueIndex] of Response;
   responseCount: QueueCount;
-  read: ReadStage;
-  pending: PendingWrite;
-  ownerTable: array[Slot] of Id;
-  window: array[Age] of Closed;
+  incoming: TableRecord;
+  buffer: array[BufferIndex] of TableRecord;   -- 0 is the oldest
+  ownerTable: array[Row] of Id;
+  window: array[Age] of WindowEntry;
   readyOrder: array[Slot] of Slot;
   readyCount: 0..SLOTS;
 
@@ -121,7 +142,7 @@ var
   -- CHECKER
   swaps: array[Id] of Swap;
   openCount: 0..SLOTS+1;
-  filledLines: array[ClosedAge] of Closed;
+  filledLines: array[Age] of Closed;
 
 -- MATCH
 
@@ -130,47 +151,50 @@ begin
   return h1 = h2 | h1 = v2 | v1 = h2 | v1 = v2;
 end;
 
-function MatchSlots(a: Address; waiting: boolean): Result;
+function RowOf(s: Slot): Row;
+begin
+  return s + SLOTS * generation[s];
+end;
+
+function NoMatch(): Result;
 var r: Result;
 begin
-  r.answer := MISS; r.source := NOWHERE; r.slot := 0; undefine r.id; r.started := false;
+  r.answer := MISS; r.source := NOWHERE; r.slot := 0; r.age := 0; undefine r.id;
+  r.started := false;
+  return r;
+end;
+
+-- The newest holder of the line answers: the header, then a slot, then a closed swap, whose
+-- victim answers ahead of a hit line. An invalidated line matches nothing.
+function MatchSnoop(a: Address): Result;
+var r: Result;
+begin
+  r := NoMatch();
+  if header.valid then
+    if header.victim = a & !header.victimInvalid then
+      r.answer := OUTBOUND; r.source := HEADER; r.id := header.id;
+    elsif header.hit = a & !header.hitInvalid then
+      r.answer := INBOUND; r.source := HEADER; r.id := header.id;
+    end;
+  end;
   for s: Slot do
-    if r.answer = MISS & slots[s].valid & (slots[s].phase = WAIT) = waiting then
-      if slots[s].victim = a then
-        r.answer := OUTBOUND; r.source := ROW; r.slot := s; r.id := slots[s].id;
-      elsif slots[s].hit = a then
-        r.answer := INBOUND; r.source := ROW; r.slot := s; r.id := slots[s].id;
+    if r.answer = MISS & slots[s].valid then
+      if slots[s].victim = a & !slots[s].victimInvalid then
+        r.answer := OUTBOUND; r.source := SLOT; r.slot := s; r.id := slots[s].id;
+      elsif slots[s].hit = a & !slots[s].hitInvalid then
+        r.answer := INBOUND; r.source := SLOT; r.slot := s; r.id := slots[s].id;
         r.started := slots[s].phase = FILL0 | slots[s].phase = FILL1;
       end;
     end;
   end;
-  return r;
-end;
-
--- The newest swap that holds the line answers, because its record is L3's latest view.
--- The header is newer than every slot, and a swap waiting on a collision newer than the rest.
-function MatchSnoop(a: Address): Result;
-var r: Result;
-begin
-  r.answer := MISS; r.source := NOWHERE; r.slot := 0; undefine r.id; r.started := false;
-  if header.valid then
-    if header.victim = a then
-      r.answer := OUTBOUND; r.source := HEADER; r.id := header.id;
-    elsif header.hit = a then
-      r.answer := INBOUND; r.source := HEADER; r.id := header.id;
+  for age: Age do
+    if r.answer = MISS & window[age].valid & window[age].victim = a & !window[age].victimInvalid then
+      r.answer := OUTBOUND; r.source := WINDOW_ENTRY; r.age := age; r.id := window[age].id;
     end;
   end;
-  if r.answer = MISS then
-    r := MatchSlots(a, true);
-  end;
-  if r.answer = MISS then
-    r := MatchSlots(a, false);
-  end;
-  if r.answer = MISS then
-    for age: Age do
-      if r.answer = MISS & window[age].valid & window[age].hit = a then
-        r.answer := FILLED; r.source := WINDOW_ENTRY; r.id := window[age].id;
-      end;
+  for age: Age do
+    if r.answer = MISS & window[age].valid & window[age].hit = a & !window[age].hitInvalid then
+      r.answer := FILLED; r.source := WINDOW_ENTRY; r.age := age; r.id := window[age].id;
     end;
   end;
   return r;
@@ -191,22 +215,28 @@ end;
 function Expected(a: Address): Result;
 var r: Result; best: Rank;
 begin
-  r.answer := MISS; r.source := NOWHERE; r.slot := 0; undefine r.id; r.started := false;
+  r := NoMatch();
   best := 0;
   for id: Id do
-    if swaps[id].open & (swaps[id].hit = a | swaps[id].victim = a)
-       & (r.answer = MISS | swaps[id].rank > best) then
-      best := swaps[id].rank;
-      r.id := id;
-      if swaps[id].victim = a then r.answer := OUTBOUND; else r.answer := INBOUND; end;
-      r.started := swaps[id].started | FillOffered(id);
+    if swaps[id].open & (r.answer = MISS | swaps[id].rank > best) then
+      if swaps[id].victim = a & !swaps[id].victimInvalid then
+        best := swaps[id].rank; r.id := id; r.answer := OUTBOUND; r.source := SLOT;
+      elsif swaps[id].hit = a & !swaps[id].hitInvalid then
+        best := swaps[id].rank; r.id := id; r.answer := INBOUND; r.source := SLOT;
+        r.started := swaps[id].started | FillOffered(id);
+      end;
     end;
   end;
-  if r.answer = MISS then
-    for age: ClosedAge do
-      if r.answer = MISS & filledLines[age].valid & filledLines[age].hit = a then
-        r.answer := FILLED; r.id := filledLines[age].id;
-      end;
+  for age: Age do
+    if r.answer = MISS & filledLines[age].valid & filledLines[age].victim = a
+       & !filledLines[age].victimInvalid then
+      r.answer := OUTBOUND; r.source := WINDOW_ENTRY; r.age := age; r.id := filledLines[age].id;
+    end;
+  end;
+  for age: Age do
+    if r.answer = MISS & filledLines[age].valid & filledLines[age].hit = a
+       & !filledLines[age].hitInvalid then
+      r.answer := FILLED; r.source := WINDOW_ENTRY; r.age := age; r.id := filledLines[age].id;
     end;
   end;
   return r;
@@ -217,17 +247,6 @@ end;
 function NeedsHold(r: Result; invalidate: boolean): boolean;
 begin
   return invalidate & r.answer = INBOUND & !r.started;
-end;
-
-function Collides(s: Slot): boolean;
-begin
-  for o: Slot do
-    if o != s & slots[o].valid & slots[o].phase != WAIT
-       & Overlap(slots[o].hit, slots[o].victim, slots[s].hit, slots[s].victim) then
-      return true;
-    end;
-  end;
-  return false;
 end;
 
 function HeaderCollides(): boolean;
@@ -243,7 +262,7 @@ end;
 function FreeSlot(): SlotRef;
 begin
   for s: Slot do
-    if !slots[s].valid & !(header.valid & header.slot = s) then
+    if !slots[s].valid then
       return s;
     end;
   end;
@@ -255,9 +274,22 @@ begin
   return exists s: Slot do slots[s].valid & (slots[s].phase = FILL0 | slots[s].phase = FILL1) end;
 end;
 
+function WriteReady(): boolean;
+begin
+  return !buffer[0].pending & !incoming.valid;
+end;
+
+function RowLive(r: Row): boolean;
+begin
+  return (exists s: Slot do slots[s].valid & RowOf(s) = r end)
+    | (exists age: Age do window[age].valid & window[age].row = r end)
+    | (read.valid & read.fromTable & read.row = r);
+end;
+
 function Idle(): boolean;
 begin
   return queueCount = 0 & responseCount = 0 & !read.valid & !header.valid & !offerValid & !expectBeat1
+    & !incoming.valid & (forall b: BufferIndex do !buffer[b].pending end)
     & forall s: Slot do !slots[s].valid end;
 end;
 
@@ -288,6 +320,8 @@ begin
   undefine slots[s].id;
   slots[s].held := false;
   slots[s].beat1 := false;
+  slots[s].hitInvalid := false;
+  slots[s].victimInvalid := false;
 end;
 
 procedure ClearHeader();
@@ -296,42 +330,53 @@ begin
   undefine header.hit;
   undefine header.victim;
   undefine header.id;
-  header.slot := SLOTS;
   header.held := false;
+  header.beat1 := false;
+  header.hitInvalid := false;
+  header.victimInvalid := false;
 end;
 
-procedure ClearRead();
+procedure ClearResponse(var r: Response);
 begin
-  read.valid := false;
-  read.held := false;
-  undefine read.row;
-  read.fromRow := false;
-  undefine read.answer;
-  undefine read.id;
+  r.valid := false;
+  r.held := false;
+  r.intake := false;
+  undefine r.row;
+  r.fromTable := false;
+  undefine r.answer;
+  undefine r.id;
+end;
+
+procedure ClearRecord(var r: TableRecord);
+begin
+  r.valid := false;
+  r.pending := false;
+  undefine r.row;
+  undefine r.id;
+end;
+
+procedure ClearWindow(var w: WindowEntry);
+begin
+  w.valid := false;
+  undefine w.hit; undefine w.victim; undefine w.row; undefine w.id;
+  w.hitInvalid := false; w.victimInvalid := false;
+end;
+
+procedure ClearClosed(var c: Closed);
+begin
+  c.valid := false;
+  undefine c.hit; undefine c.victim; undefine c.id;
+  c.hitInvalid := false; c.victimInvalid := false;
 end;
 
 procedure ShiftWindows();
 begin
   for age := WINDOW-1 to 1 by -1 do
-    window[age].valid := window[age-1].valid;
-    if window[age-1].valid then
-      window[age] := window[age-1];
-    else
-      undefine window[age].hit; undefine window[age].id;
-    end;
+    window[age] := window[age-1];
+    filledLines[age] := filledLines[age-1];
   end;
-  for age := CLOSED_CYCLES-1 to 1 by -1 do
-    filledLines[age].valid := filledLines[age-1].valid;
-    if filledLines[age-1].valid then
-      filledLines[age] := filledLines[age-1];
-    else
-      undefine filledLines[age].hit; undefine filledLines[age].id;
-    end;
-  end;
-  window[0].valid := false;
-  undefine window[0].hit; undefine window[0].id;
-  filledLines[0].valid := false;
-  undefine filledLines[0].hit; undefine filledLines[0].id;
+  ClearWindow(window[0]);
+  ClearClosed(filledLines[0]);
 end;
 
 procedure CloseSwap(id: Id);
@@ -348,6 +393,8 @@ begin
   undefine swaps[id].victim;
   undefine swaps[id].rank;
   swaps[id].started := false;
+  swaps[id].hitInvalid := false;
+  swaps[id].victimInvalid := false;
   openCount := openCount - 1;
 end;
 
@@ -355,7 +402,7 @@ function NewId(): Id;
 begin
   for id: Id do
     if !swaps[id].open
-       & !(exists age: ClosedAge do filledLines[age].valid & filledLines[age].id = id end) then
+       & !(exists age: Age do filledLines[age].valid & filledLines[age].id = id end) then
       return id;
     end;
   end;
@@ -369,11 +416,35 @@ begin
   swaps[id].victim := victim;
   swaps[id].rank := openCount;
   swaps[id].started := false;
+  swaps[id].hitInvalid := false;
+  swaps[id].victimInvalid := false;
   for other: Id do
     swaps[id].blockers[other] := other != id & swaps[other].open
       & Overlap(swaps[other].hit, swaps[other].victim, hit, victim);
   end;
   openCount := openCount + 1;
+end;
+
+-- The checker's invalidated bit for the line that answered.
+procedure MarkExpected(e: Result);
+begin
+  if e.source = SLOT then
+    if e.answer = OUTBOUND then swaps[e.id].victimInvalid := true; else swaps[e.id].hitInvalid := true; end;
+  elsif e.source = WINDOW_ENTRY then
+    if e.answer = OUTBOUND then filledLines[e.age].victimInvalid := true; else filledLines[e.age].hitInvalid := true; end;
+  end;
+end;
+
+-- The slice's invalidated bit for the line that answered.
+procedure MarkMatch(m: Result);
+begin
+  if m.source = HEADER then
+    if m.answer = OUTBOUND then header.victimInvalid := true; else header.hitInvalid := true; end;
+  elsif m.source = SLOT then
+    if m.answer = OUTBOUND then slots[m.slot].victimInvalid := true; else slots[m.slot].hitInvalid := true; end;
+  elsif m.source = WINDOW_ENTRY then
+    if m.answer = OUTBOUND then window[m.age].victimInvalid := true; else window[m.age].hitInvalid := true; end;
+  end;
 end;
 
 -- CYCLE
@@ -382,123 +453,143 @@ end;
 -- stacked die answers its oldest command, so the slice must drain within QUIET_LIMIT cycles.
 procedure Cycle(newOffer: boolean; snoop: SnoopChoice; fillReady: boolean; returnSlot: SlotRef);
 var
-  presented: boolean;
   taken: boolean;
   takenBeat0: boolean;
   takenBeat1: boolean;
+  allocate: boolean;
+  allocSlot: SlotRef;
   match: Result;
   expect: Result;
-  portBusy: boolean;
+  hold: boolean;
+  bufferHit: boolean;
+  portRead: boolean;
+  written: boolean;
   freed: SlotRef;
   freedId: Id;
-  freedHit: Address;
+  freedRow: Row;
   releaseHeld: boolean;
   released: boolean;
   queued: QueueCount;
-  collided: boolean;
-  allocatedSlot: Slot;
-  target: SlotRef;
   snoopIn: Snoop;
   newId: Id;
-  nextRead: ReadStage;
+  nextRead: Response;
 begin
   -- L3 request port
   if newOffer then
     offerValid := true;
   end;
-  presented := offerValid;
-  taken := presented & requestReady;
+  taken := offerValid & requestReady;
   takenBeat0 := taken & !expectBeat1;
   takenBeat1 := taken & expectBeat1;
 
-  -- snoop read stage and table port
-  portBusy := read.valid & read.fromRow;
-  if read.valid then
-    if read.fromRow then
-      if pending.valid & pending.row = read.row then
-        assert pending.id = read.id "forwarded record belongs to another swap";
-      else
-        assert ownerTable[read.row] = read.id "table row holds another swap's record";
+  -- The allocation is decided from registers: a slot freed or a collision ended by a last
+  -- fill beat in this cycle is seen in the next.
+  allocSlot := FreeSlot();
+  allocate := header.valid & allocSlot != SLOTS & !HeaderCollides() & WriteReady();
+
+  -- table read of the snoop matched last cycle
+  -- The newest buffered record of the row answers. A read that misses the buffer takes the
+  -- macro's port, and the pending write waits.
+  portRead := false;
+  if read.valid & read.fromTable then
+    bufferHit := false;
+    for b: BufferIndex do
+      if buffer[b].valid & buffer[b].row = read.row then
+        bufferHit := true;
+        assert buffer[b].id = read.id | (exists n: BufferIndex do n > b & buffer[n].valid & buffer[n].row = read.row end)
+          "buffered record belongs to another swap";
       end;
     end;
+    if !bufferHit then
+      portRead := true;
+      assert ownerTable[read.row] = read.id "table row holds another swap's record";
+    end;
+  end;
+
+  -- table write in a cycle without a read
+  written := false;
+  for b: BufferIndex do
+    if !written & !portRead & buffer[b].pending then
+      ownerTable[buffer[b].row] := buffer[b].id;
+      buffer[b].pending := false;
+      written := true;
+    end;
+  end;
+
+  -- a record enters the buffer in the cycle after its allocation
+  if incoming.valid then
+    assert !buffer[0].pending "record left the buffer before its write";
+    for b: BufferIndex do
+      if b < BUFFER-1 then buffer[b] := buffer[b+1]; end;
+    end;
+    buffer[BUFFER-1] := incoming;
+    buffer[BUFFER-1].pending := true;
+    ClearRecord(incoming);
   end;
 
   -- responses leave in order, and a held answer keeps its place
   queued := responseCount;
   if responseCount > 0 & !responses[0].held then
-    for q := 0 to QUEUE-2 do
-      if q + 1 < responseCount then responses[q] := responses[q+1]; else undefine responses[q]; end;
+    for q := 0 to CREDITS-2 do
+      responses[q] := responses[q+1];
     end;
-    undefine responses[QUEUE-1];
+    ClearResponse(responses[CREDITS-1]);
     responseCount := responseCount - 1;
     inflight := inflight - 1;
   end;
   if read.valid then
     if read.held | queued > 0 then
-      assert responseCount < QUEUE "response queue overflow";
-      responses[responseCount].held := read.held;
-      responses[responseCount].answer := read.answer;
-      if read.answer = MISS then
-        undefine responses[responseCount].id;
-      else
-        responses[responseCount].id := read.id;
-      end;
+      assert responseCount < CREDITS "response queue overflow";
+      responses[responseCount] := read;
       responseCount := responseCount + 1;
     else
       inflight := inflight - 1;
     end;
   end;
-  ClearRead();
-  nextRead := read;
-  if !portBusy & pending.valid then
-    ownerTable[pending.row] := pending.id;
-    pending.valid := false;
-    undefine pending.row; undefine pending.id;
-  end;
+  ClearResponse(read);
+  ClearResponse(nextRead);
 
   -- match stage
-  -- Every snoop is matched in its own cycle, also behind a held invalidation. A held one
-  -- reads its record now and waits in the response order for its fill.
   if queueCount > 0 then
     match := MatchSnoop(queue[0].address);
-    -- A snoop that needs a table read yields one cycle when the pending write could not drain,
-    -- so that the next swap's write never finds it full.
-    if !(match.source = ROW & pending.valid & portBusy) then
-      expect := Expected(queue[0].address);
-      assert match.answer = expect.answer "snoop answer differs from the rule for its match cycle";
-      assert match.answer = MISS | match.id = expect.id "snoop answer names another swap";
-      assert NeedsHold(match, queue[0].invalidate) = NeedsHold(expect, queue[0].invalidate)
-        "hold decision differs from the fill-start rule";
-      if NeedsHold(match, queue[0].invalidate) then
-        if match.source = ROW then
-          slots[match.slot].held := true;
-        else
-          header.held := true;
-        end;
-      end;
-      nextRead.valid := true;
-      nextRead.held := NeedsHold(match, queue[0].invalidate);
-      nextRead.fromRow := match.source = ROW;
-      if match.source = ROW then nextRead.row := match.slot; end;
-      nextRead.answer := match.answer;
-      if match.answer != MISS then nextRead.id := expect.id; end;
-      for q := 0 to QUEUE-2 do
-        if q + 1 < queueCount then queue[q] := queue[q+1]; else undefine queue[q]; end;
-      end;
-      undefine queue[QUEUE-1];
-      queueCount := queueCount - 1;
+    expect := Expected(queue[0].address);
+    assert match.answer = expect.answer "snoop answer differs from the rule for its match cycle";
+    assert match.answer = MISS | match.id = expect.id "snoop answer names another swap";
+    hold := NeedsHold(match, queue[0].invalidate);
+    assert hold = NeedsHold(expect, queue[0].invalidate) "hold decision differs from the fill-start rule";
+    if queue[0].invalidate & match.answer != MISS then
+      MarkMatch(match);
+      MarkExpected(expect);
     end;
+    if hold then
+      if match.source = SLOT then
+        slots[match.slot].held := true;
+      else
+        header.held := true;
+      end;
+    end;
+    nextRead.valid := true;
+    nextRead.held := hold;
+    nextRead.intake := hold & match.source = HEADER;
+    nextRead.fromTable := match.source = SLOT | match.source = WINDOW_ENTRY;
+    if match.source = SLOT then
+      nextRead.row := RowOf(match.slot);
+    elsif match.source = WINDOW_ENTRY then
+      nextRead.row := window[match.age].row;
+    end;
+    nextRead.answer := match.answer;
+    if match.answer != MISS then nextRead.id := match.id; end;
+    for q := 0 to CREDITS-2 do
+      queue[q] := queue[q+1];
+    end;
+    undefine queue[CREDITS-1];
+    queueCount := queueCount - 1;
   end;
   read := nextRead;
 
-  -- A snoop matched late can miss a line that filled after L3's own lookup for it, so only
-  -- the yields to the table write may delay a match, by at most two cycles.
-  for q: QueueIndex do
-    if q < queueCount then
-      assert queue[q].late < 2 "snoop matched more than two cycles after its own match cycle";
-      queue[q].late := queue[q].late + 1;
-    end;
-  end;
+  -- A snoop matched after its own match cycle can miss a line that filled and left its
+  -- window after L3's lookup for it.
+  assert queueCount = 0 "snoop not matched in its own match cycle";
 
   -- fill port
   freed := SLOTS;
@@ -517,36 +608,52 @@ begin
       end;
     end;
   end;
+  ShiftWindows();
   if freed != SLOTS then
     freedId := slots[freed].id;
-    freedHit := slots[freed].hit;
-    assert swaps[freedId].hit = freedHit "fill address is not the swap's hit line";
+    freedRow := RowOf(freed);
+    assert swaps[freedId].hit = slots[freed].hit "fill address is not the swap's hit line";
     releaseHeld := slots[freed].held;
+    window[0].valid := true;
+    window[0].hit := slots[freed].hit;
+    window[0].victim := slots[freed].victim;
+    window[0].row := freedRow;
+    window[0].id := freedId;
+    window[0].hitInvalid := slots[freed].hitInvalid;
+    window[0].victimInvalid := slots[freed].victimInvalid;
+    filledLines[0].valid := true;
+    filledLines[0].hit := swaps[freedId].hit;
+    filledLines[0].victim := swaps[freedId].victim;
+    filledLines[0].id := freedId;
+    filledLines[0].hitInvalid := swaps[freedId].hitInvalid;
+    filledLines[0].victimInvalid := swaps[freedId].victimInvalid;
     CloseSwap(freedId);
     ClearSlot(freed);
   end;
-  ShiftWindows();
+
+  -- The released answer becomes filled with the record that it read, whether it stands in
+  -- the queue or still in the read stage.
   if freed != SLOTS then
-    window[0].valid := true; window[0].hit := freedHit; window[0].id := freedId;
-    filledLines[0].valid := true; filledLines[0].hit := freedHit; filledLines[0].id := freedId;
-  end;
-  -- The released invalidation takes its answer from the line just filled, not from a new
-  -- match, because a colliding swap on the same line may already be open.
-  if releaseHeld then
-    assert window[0].valid & window[0].id = freedId "released snoop finds no filled line";
     released := false;
     for q: QueueIndex do
       if q < responseCount then
-        if responses[q].held then
-          if responses[q].id = freedId then
-            responses[q].held := false;
-            responses[q].answer := FILLED;
-            released := true;
-          end;
+        if responses[q].held & !responses[q].intake & responses[q].row = freedRow then
+          assert releaseHeld "answer waits on a swap whose held bit is clear";
+          assert responses[q].id = freedId "release meant for another swap";
+          responses[q].held := false;
+          responses[q].answer := FILLED;
+          released := true;
         end;
       end;
     end;
-    assert released "held bit without a held snoop";
+    if read.valid & read.held & !read.intake & read.row = freedRow then
+      assert releaseHeld "answer waits on a swap whose held bit is clear";
+      assert read.id = freedId "release meant for another swap";
+      read.held := false;
+      read.answer := FILLED;
+      released := true;
+    end;
+    assert released = releaseHeld "held bit without a held answer";
   end;
 
   -- returned lines
@@ -581,44 +688,51 @@ begin
     end;
   end;
 
-  -- intake header register
-  if header.valid then
-    if header.slot != SLOTS then
-      allocatedSlot := header.slot;
-      collided := HeaderCollides();
-      slots[allocatedSlot].valid := true;
-      slots[allocatedSlot].hit := header.hit;
-      slots[allocatedSlot].victim := header.victim;
-      slots[allocatedSlot].id := header.id;
-      slots[allocatedSlot].held := header.held;
-      if collided then
-        slots[allocatedSlot].phase := WAIT;
-      else
-        slots[allocatedSlot].phase := ISSUE;
+  -- allocation from the intake header
+  -- Held answers on the intake mark take the new row, and the swap keeps the invalidated
+  -- bits that it gained in intake.
+  if allocate then
+    assert !slots[allocSlot].valid "slot allocated twice";
+    generation[allocSlot] := 1 - generation[allocSlot];
+    slots[allocSlot].valid := true;
+    slots[allocSlot].phase := ISSUE;
+    slots[allocSlot].hit := header.hit;
+    slots[allocSlot].victim := header.victim;
+    slots[allocSlot].id := header.id;
+    slots[allocSlot].held := header.held;
+    slots[allocSlot].beat1 := header.beat1;
+    slots[allocSlot].hitInvalid := header.hitInvalid;
+    slots[allocSlot].victimInvalid := header.victimInvalid;
+    incoming.valid := true;
+    incoming.pending := true;
+    incoming.row := RowOf(allocSlot);
+    incoming.id := header.id;
+    for q: QueueIndex do
+      if q < responseCount then
+        if responses[q].intake then
+          responses[q].intake := false;
+          responses[q].row := RowOf(allocSlot);
+        end;
       end;
-      assert !pending.valid "table write while the pending write is full";
-      pending.valid := true;
-      pending.row := allocatedSlot;
-      pending.id := header.id;
-      beatSlot := allocatedSlot;
-      ClearHeader();
-    elsif freed != SLOTS then
-      header.slot := freed;
     end;
-  end;
-
-  -- collision release
-  for s: Slot do
-    if slots[s].valid & slots[s].phase = WAIT & !Collides(s) then
-      slots[s].phase := ISSUE;
+    if read.valid & read.intake then
+      read.intake := false;
+      read.row := RowOf(allocSlot);
     end;
+    if expectBeat1 & !header.beat1 then
+      beatSlot := allocSlot;
+    end;
+    ClearHeader();
   end;
 
   -- beats taken
   if takenBeat1 then
-    if header.valid then target := header.slot; else target := beatSlot; end;
-    assert target != SLOTS "second beat taken without a staging row";
-    slots[target].beat1 := true;
+    if header.valid then
+      header.beat1 := true;
+    else
+      assert beatSlot != SLOTS "second beat taken without a staging row";
+      slots[beatSlot].beat1 := true;
+    end;
     expectBeat1 := false;
     beatSlot := SLOTS;
   end;
@@ -630,15 +744,14 @@ begin
     header.victim := offerVictim;
     header.id := newId;
     header.held := false;
-    header.slot := FreeSlot();
+    header.beat1 := false;
+    header.hitInvalid := false;
+    header.victimInvalid := false;
     expectBeat1 := true;
   end;
   if taken then
     offerValid := false;
     undefine offerHit; undefine offerVictim;
-  end;
-  if !expectBeat1 then
-    beatSlot := SLOTS;
   end;
 
   -- snoop from the router
@@ -646,29 +759,26 @@ begin
     snoopIn.address := snoopAddress;
     undefine snoopAddress;
     snoopIn.invalidate := snoop = INVALIDATE;
-    snoopIn.late := 0;
-    assert queueCount < QUEUE "snoop queue overflow";
+    assert queueCount < CREDITS "snoop queue overflow";
     queue[queueCount] := snoopIn;
     queueCount := queueCount + 1;
     inflight := inflight + 1;
   end;
 
-  -- unused table rows
-  for s: Slot do
-    if !slots[s].valid
-       & !(read.valid & read.fromRow & read.row = s) then
-      undefine ownerTable[s];
+  -- unused table rows and records
+  for r: Row do
+    if !RowLive(r) then
+      undefine ownerTable[r];
+    end;
+  end;
+  for b: BufferIndex do
+    if buffer[b].valid & !buffer[b].pending & !RowLive(buffer[b].row) then
+      ClearRecord(buffer[b]);
     end;
   end;
 
   -- registered ready
-  if expectBeat1 then
-    requestReady := (header.valid & header.slot != SLOTS) | (!header.valid & beatSlot != SLOTS);
-  else
-    requestReady := !header.valid
-      & !(exists s: Slot do slots[s].valid & slots[s].phase = WAIT end)
-      & (FreeSlot() != SLOTS | exists s: Slot do slots[s].valid & slots[s].phase = FILL1 end);
-  end;
+  requestReady := takenBeat0 | expectBeat1 | !header.valid;
 
   -- drain bound
   if quiet & !Idle() then
@@ -724,7 +834,7 @@ ruleset fillReady: boolean; returnSlot: SlotRef do
 
   ruleset address: Address; snoop: SnoopChoice do
     rule "cycle with snoop"
-      !quiet & Allowed(fillReady, returnSlot) & snoop != NO_SNOOP & inflight < QUEUE
+      !quiet & Allowed(fillReady, returnSlot) & snoop != NO_SNOOP & inflight < CREDITS
     ==>
     begin
       snoopAddress := address;
@@ -732,7 +842,7 @@ ruleset fillReady: boolean; returnSlot: SlotRef do
     end;
 
     rule "cycle with second beat and snoop"
-      !quiet & Allowed(fillReady, returnSlot) & snoop != NO_SNOOP & inflight < QUEUE
+      !quiet & Allowed(fillReady, returnSlot) & snoop != NO_SNOOP & inflight < CREDITS
       & expectBeat1 & !offerValid
     ==>
     begin
@@ -742,7 +852,7 @@ ruleset fillReady: boolean; returnSlot: SlotRef do
 
     ruleset hit: Address; victim: Address do
       rule "cycle with new swap and snoop"
-        !quiet & Allowed(fillReady, returnSlot) & snoop != NO_SNOOP & inflight < QUEUE
+        !quiet & Allowed(fillReady, returnSlot) & snoop != NO_SNOOP & inflight < CREDITS
         & !expectBeat1 & !offerValid & hit != victim
       ==>
       begin
@@ -761,8 +871,11 @@ startstate
 begin
   for s: Slot do
     ClearSlot(s);
-    undefine ownerTable[s];
+    generation[s] := 0;
     undefine readyOrder[s];
+  end;
+  for r: Row do
+    undefine ownerTable[r];
   end;
   ClearHeader();
   beatSlot := SLOTS;
@@ -770,17 +883,14 @@ begin
   requestReady := true;
   for q: QueueIndex do undefine queue[q]; end;
   queueCount := 0;
-  for q: QueueIndex do undefine responses[q]; end;
+  for q: QueueIndex do ClearResponse(responses[q]); end;
   responseCount := 0;
-  ClearRead();
-  pending.valid := false;
-  undefine pending.row;
-  undefine pending.id;
+  ClearResponse(read);
+  ClearRecord(incoming);
+  for b: BufferIndex do ClearRecord(buffer[b]); end;
   for age: Age do
-    window[age].valid := false; undefine window[age].hit; undefine window[age].id;
-  end;
-  for age: ClosedAge do
-    filledLines[age].valid := false; undefine filledLines[age].hit; undefine filledLines[age].id;
+    ClearWindow(window[age]);
+    ClearClosed(filledLines[age]);
   end;
   readyCount := 0;
   offerValid := false;
@@ -797,6 +907,8 @@ begin
     undefine swaps[id].victim;
     undefine swaps[id].rank;
     swaps[id].started := false;
+    swaps[id].hitInvalid := false;
+    swaps[id].victimInvalid := false;
     for other: Id do swaps[id].blockers[other] := false; end;
   end;
   openCount := 0;
@@ -806,13 +918,8 @@ end;
 
 invariant "open slots never share a line"
   forall s: Slot do forall o: Slot do
-    (s != o & slots[s].valid & slots[o].valid & slots[s].phase != WAIT & slots[o].phase != WAIT)
+    (s != o & slots[s].valid & slots[o].valid)
     -> !Overlap(slots[s].hit, slots[s].victim, slots[o].hit, slots[o].victim)
-  end end;
-
-invariant "at most one swap waits on a collision"
-  forall s: Slot do forall o: Slot do
-    (s != o & slots[s].valid & slots[o].valid) -> !(slots[s].phase = WAIT & slots[o].phase = WAIT)
   end end;
 
 invariant "every open swap is in the header or a slot"

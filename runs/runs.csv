@@ -76,3 +76,4 @@ xor-r1,swe_slice,33851a6,layout XOR trial,n/a,n/a,n/a,n/a,n/a,n/a,n/a,A0 slice a
 xor-r2,swe_top,33851a6,layout XOR trial,n/a,n/a,n/a,n/a,n/a,n/a,n/a,A0 top against a copy with one cell moved: fails on 15 layers (39 min on two threads; 1.8 GB)
 slice-b0-r1,swe_slice,13e89b1 (working tree),B0 ECO on slice-eco-r7 to GDS,-217.9,-433.5,+5.8 (FF),n/a,2 (as A0),7879 (with SRAMs),49,"snoop rule with the filling slot's held bit ORed at the status port: 9 spare cells, 20 nets rerouted; l3_fill_status misses its output budget; replaced by slice-b0-r2"
 slice-b0-r2,swe_slice,4328fb5,B0 ECO on slice-eco-r7 to GDS,+5.9,0,+5.8 (FF),n/a,2 (as A0),7879 (with SRAMs),49,"snoop rule: 6 spare cells (1 INVx1, 1 TIELOx1, 4 OR2x2), the held bit ORed into the status register; 16 nets rerouted; 53 min of detailed routing on 3 threads; no cell added, moved or resized"
+slice-bench-r3,swe_slice,59339ec (working tree),pipeline model (make model-swe_pipeline),n/a,n/a,n/a,n/a,n/a,n/a,n/a,"DR-25: model with record buffer, invalidated bits, row-waiting response queue and a match-in-own-cycle check: 919,216 states, no error, 243 s on 3 threads; the old blocking slice fails the check after 570 states"
