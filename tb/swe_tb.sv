@@ -503,6 +503,7 @@ module swe_tb;
   // At one snoop a cycle a hold leaves a backlog that never drains, so no invalidation is sent.
   task automatic test_collision();
     int waited = 0;
+    string ages;
     settings.reuse_percent = 45;
     settings.die_latency_low = 16;
     settings.die_latency_high = 44;
@@ -533,22 +534,29 @@ module swe_tb;
     if (waited < 20) fail($sformatf("only %0d requests met an open swap", waited));
     if (u_snoop.answers[SNOOP_FILLED] < 20) fail($sformatf("only %0d snoops answered filled", u_snoop.answers[SNOOP_FILLED]));
 
-    // every snoop to one slice, so that table reads hold back the record writes of new swaps
+    // every snoop to one slice and hitting, so that table reads hold back the record writes of
+    // new swaps
     settings.reuse_percent = 0;
     settings.fill_ready_percent = 100;
     settings.die_latency_low = 16;
     settings.die_latency_high = 30;
     settings.snoop_mode = SNOOP_PRESSURE;
+    settings.pressure_hit_percent = 100;
     l3_traffic <= 1'b1;
     snoop_traffic <= 1'b1;
     for (int i = 0; i < SLICES; i++) begin
       settings.pressure_slice = i;
-      repeat (150) @(posedge clk);
+      repeat (300) @(posedge clk);
     end
     drain(3000);
     $display("%0d snoops taken while one slice had them all, %0d checked at their first match cycle",
              u_snoop.pressure_taken, u_snoop.strict_answers);
     if (u_snoop.pressure_taken < 900) fail($sformatf("only %0d snoops in the single-slice bursts", u_snoop.pressure_taken));
+    ages = "";
+    foreach (u_snoop.young_reads[k]) ages = {ages, $sformatf(" %0d", u_snoop.young_reads[k])};
+    $display("snoops of the newest open swaps by age from 1:%s", ages);
+    foreach (u_snoop.young_reads[k])
+      if (u_snoop.young_reads[k] < 40) fail($sformatf("only %0d snoops of the swap with %0d newer swaps taken", u_snoop.young_reads[k], k));
   endtask
 
   function automatic int previous_slots();

@@ -56,6 +56,9 @@ module swe_tb_snoop
   int queue_rounds = 0;
   int queue_invalidations = 0;    // invalidations behind a held one, on lines not yet returned
   int pressure_taken = 0;
+  localparam int YOUNG_RECORDS = 10;
+  int pressure_turn = 0;
+  int young_reads [YOUNG_RECORDS];  // pressure snoops of the k-th newest swap taken, while it was open
   longint slice_clear [SLICES];   // latest final match of an answered snoop, at most its response less 7
 
   // DIRECTED STATE
@@ -114,6 +117,7 @@ module swe_tb_snoop
     void'($value$plusargs("seed=%d", seed));
     random = new(seed * 1000 + 555);
     foreach (answers[k]) answers[k] = 0;
+    foreach (young_reads[k]) young_reads[k] = 0;
     foreach (after_fill[k]) after_fill[k] = 0;
     foreach (after_taking[k]) after_taking[k] = 0;
     foreach (around_fill_start[k]) around_fill_start[k] = 0;
@@ -230,31 +234,43 @@ module swe_tb_snoop
     return place_in_slice({1'b1, 39'(random.next())}, slice);
   endfunction
 
-  // Open swaps of one slice, and the swaps that L3 offers next, so that the table is read in
-  // every cycle and some snoops read a record whose write still waits for the port.
+  // Open swaps of one slice. Some hits go to the newest swaps in turn, the one that L3 offers
+  // next and then each of the last ten taken, and the rest to older open swaps, whose table
+  // reads go first. So each of the newest records is read while its write may still wait
+  // behind those reads.
   function automatic bit pick_pressure(output address_t address, output bit invalidate);
     int slice = settings.pressure_slice;
     slice_board board = boards[slice];
+    int taken = board.history.size();
+    int first = taken > 24 ? taken - 24 : 0;
     swap_record open[$];
-    swap_record newest[$];
-    swap_record target;
-    int first = board.history.size() > 24 ? board.history.size() - 24 : 0;
+    swap_record older[$];
+    swap_record target = null;
+    int age;
 
     invalidate = 0;
-    for (int k = first; k < board.history.size(); k++)
-      if (board.history[k].filled == NEVER || board.history[k].filled + FILLED_WINDOW >= cycle)
+    for (int k = first; k < taken; k++)
+      if (board.history[k].filled == NEVER || board.history[k].filled + FILLED_WINDOW >= cycle) begin
         open.push_back(board.history[k]);
-    for (int k = open.size() - 3; k < open.size(); k++)
-      if (k >= 0 && open[k].taken + 6 >= cycle) newest.push_back(open[k]);
-    if (board.offered != null) newest.push_back(board.offered);
-    if (board.upcoming.size() > 0) newest.push_back(board.upcoming[0]);
+        if (k < taken - YOUNG_RECORDS) older.push_back(board.history[k]);
+      end
 
     if (open.size() == 0 || !random.percent(settings.pressure_hit_percent)) begin
       address = miss_address(slice);
       return 1;
     end
-    if (newest.size() > 0 && random.percent(50)) target = newest[random.below(newest.size())];
-    else target = open[random.below(open.size())];
+
+    if (random.percent(30)) begin
+      age = pressure_turn % (YOUNG_RECORDS + 1);
+      pressure_turn++;
+      if (age == 0) target = board.offered != null ? board.offered : board.upcoming.size() > 0 ? board.upcoming[0] : null;
+      else if (age <= taken && board.history[taken - age].filled == NEVER) begin
+        target = board.history[taken - age];
+        young_reads[age - 1]++;
+      end
+    end
+    if (target == null && older.size() > 0) target = older[random.below(older.size())];
+    if (target == null) target = open[random.below(open.size())];
     address = random.percent(50) ? target.victim_addr : target.hit_addr;
     return 1;
   endfunction
