@@ -285,10 +285,13 @@ check.
        credits and the slice's response queue grow by that reserve (14 at a
        reserve of two, 48 flops a slice) unless the credit loop is shown to
        leave it spare. Every snoop is then matched in p+4.
-     - not covered. It needs a ``+test=held_window`` case whose late snoops
-       wait in the port and skid registers, one for the held slice and one
-       for another, on lines that fill and leave their window meanwhile.
-       Neither Murphi model holds the router.
+     - fixed: the router's ready keeps two credits of every slice and two
+       order entries free, the skid register is gone, and the credits stay
+       at 12 (slice-bench-r3, ``make tb`` and ``make tb-hit-rate``). The
+       bench does not yet check the ready rule of the interface's Snoop port
+       section, nor a ``+test=held_window`` case with snoops to the held
+       slice and another taken as ready falls, on lines that fill and leave
+       their window meanwhile. Neither Murphi model holds the router.
    * - DR-19
      - An invalidation is matched in m while beat 0 of its fill is first
        offered in m+1 and taken, so the fill ends in f = m+2. That can be

@@ -232,7 +232,17 @@ snp_rsp_meta           out    14        the line's ownership record, 0 on a miss
 =====================  =====  ========  ===================================================
 
 Responses leave in the order in which the snoops were taken, across all
-slices. Response states:
+slices.
+
+``snp_req_ready`` is registered, and the router takes no snoop that it cannot
+route in the next cycle. A snoop taken in cycle p holds one of its slice's 12
+credits and one of the merge's 32 order entries from p+1 until two cycles
+before its response leaves. ``snp_req_ready`` is high in cycle c exactly
+when, among the snoops taken up to c-2 whose responses leave in c+1 or later,
+at most 10 go to any one slice and at most 30 in all (and the flush has
+ended). The two left free are for the snoop in the router's input register
+and the one that ready, decided a cycle earlier, still lets in. Every snoop taken in p is therefore matched in
+p+4 (see Ordering and collisions). Response states:
 
 ======  ==========  ==============================================================
 code    name        meaning
@@ -398,11 +408,9 @@ Ordering and collisions
 -----------------------
 
 Match cycle. A snoop taken at the top in cycle p is compared with the slice's
-swaps in its match cycle m. The slice matches every snoop in the cycle after
-it arrives, so m = p+4 unless the router waited for a credit of the slice or
-an order entry (see the A0 rule below), and m is then later. The response
-leaves in m+7 unless an answer ahead of it in the same slice is held, and
-later otherwise. The response reflects the swaps as they stand in cycle m:
+swaps in its match cycle m = p+4, held invalidations ahead of it or not.
+The response leaves in m+7 unless an answer ahead of it in the same slice is
+held, and later otherwise. The response reflects the swaps as they stand in cycle m:
 
 - a swap is *open* in cycle m when its beat 0 was taken on ``l3_req`` in a
   cycle before m and its last fill beat was not taken before m;
@@ -457,16 +465,12 @@ answered *miss*, or by a newer swap that holds it.
 
 The snoops behind a held invalidation in the same slice are matched in their
 own match cycles, and their responses follow the held one in order. Snoops
-to other slices go on until the router runs out of credits for the held
-slice or out of order entries (32 snoops in flight, plus the two that the
-port's skid buffer holds); ``snp_req_ready`` then falls. The wait is bounded
-by the fill's own back-pressure from L3: at most ``2*SLOTS`` fills plus the
-cycles that ``l3_fill_ready`` is low. A snoop that the router has taken but
-holds for lack of a credit or an order entry (at most two, in the port and
-skid registers) is matched only when it reaches the slice. If its line filled
-meanwhile and left the 4-cycle window, it is answered *miss* although L3's
-lookup for it can have come before the fill. The Cyclades-SWE specification
-lists this as an open item.
+to other slices are taken until the held slice's credits or the order
+entries reach the router's reserve (see Snoop port), and ``snp_req_ready``
+then stays low until responses leave again. No snoop waits inside the
+router, so none is matched after its match cycle. The wait is bounded by the
+fill's own back-pressure from L3: at most ``2*SLOTS`` fills plus the cycles
+that ``l3_fill_ready`` is low.
 
 An invalidation that finds the fill started is answered *inbound* at once;
 the fill completes and L3 owns the line.

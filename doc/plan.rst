@@ -81,10 +81,12 @@ Top
   registers of slices 3 and 7, the eastern column, stand in the 6 um channel
   on the slice's west side, spread over the slice's height, and their wires
   reach the field over the slice beside them (DR-17).
-- Snoop router. A skid buffer and input register at the west edge, a route
-  register that picks the slice by the line-address hash, one spine
-  retiming stage to every slice, per-slice response queues and an in-order
-  merge whose order FIFO holds 32 snoops in flight.
+- Snoop router. An input register at the west edge, a route register that
+  picks the slice by the line-address hash, one spine retiming stage to every
+  slice, per-slice response queues and an in-order merge whose order FIFO
+  holds 32 snoops in flight. Its registered ready keeps two credits of every
+  slice and two order entries free, so a snoop is routed in the cycle after
+  it is taken.
 - Register block on ``pclk``. Control, per-slice counts, status and the
   interrupt. Counts made on ``clk`` cross as Gray codes.
 - Reset and flush. Each reset is synchronized in its own domain. The core
@@ -213,11 +215,20 @@ behind a held one before their match, so the slice has about 180 flops fewer.
 A held answer waits on a table row rather than a slot, because the slot can
 be taken again before the delayed release reaches the queue.
 
-Snoops to other slices go on until the router runs out of credits for the
-held slice (12 in flight) or out of order entries (32 in flight).
-``snp_req_ready`` then falls. Up to two snoops that the router has taken
-wait in its port and skid registers, and they are matched only when they
-reach their slice. That residue of DR-12 is an open item below.
+Snoops to other slices are taken until the held slice's credits or the
+merge's order entries come down to the router's reserve of two, and
+``snp_req_ready`` then falls. Ready is registered, so the reserve covers the
+snoop in the router's input register and the one that ready still lets in.
+The router therefore never holds a snoop back, and every snoop is matched in
+p+4 (DR-18). Before, up to two snoops waited in the port and skid registers
+and were matched late, so a line that filled and left its window meanwhile
+was answered *miss*.
+
+The reserve costs no throughput. A credit is held from the route register
+in p+1 until the merge takes the response in p+9, so a slice that takes a
+snoop every cycle has 8 of its 12 credits in use after each cycle, and all
+eight slices together as many order entries. The credits and the slice's
+response queue therefore stay at 12.
 
 With the die within its latency budget, the held line's fill ends at most
 D + 9 <= 2 x ``SLOTS`` - 2 cycles after allocation, because fills keep pace
@@ -1005,14 +1016,6 @@ CI reports it as a listed miss: ``make tb-hit-rate``.
 Open items
 ~~~~~~~~~~
 
-- Snoops behind a held invalidation (DR-12). The slice now matches them in
-  their own match cycles and holds only their responses, and the bench's 79
-  probes behind a held invalidation, 58 of which were answered *miss* before,
-  are all answered from their own match cycle (``held_window``). Up to two
-  snoops that the router has taken while the held slice has no credit or no
-  order entry is free still wait in the router's port and skid registers
-  and are matched late. Closing that needs the router to take no snoop that
-  it cannot route, and no bench run covers it yet.
 - Snoop hits against full-rate swaps (DR-14). The dual-ownership table is one
   single-port macro. A swap writes it once and a hit reads it once, so a slice
   with a hitting snoop in every cycle needs 1.5 accesses a cycle. Reads go
@@ -1067,9 +1070,9 @@ The RTL is frozen at commit c7464da, the last change to ``rtl/`` and
 ``macros/``: the first full pass of both levels to GDS and sign-off was run
 on it. After the freeze an RTL change needs a reason from a report, a review
 finding or a failing test, and the record of the run that first carries it
-names that reason. The open items above are such reasons: closing DR-12
-would change the slice's snoop path, and each of them has its listed-miss
-run.
+names that reason. The open items above are such reasons, and so are the
+findings of the design review. The router's reserve (DR-18) is one, first
+carried by slice-bench-r3.
 
 Project checks
 ~~~~~~~~~~~~~~

@@ -11,6 +11,9 @@ CLOSED_WINDOW = 4
 SNOOP_TO_MATCH = 4
 MATCH_TO_RESPONSE = 7
 INVALIDATE_DELAY = 2
+CREDITS = 12
+ORDER_DEPTH = 32
+RESERVE = 2
 COUNT_MODULO = 1 << 16
 
 CLEAN, CORRECTED, POISONED, WAY_INVALID = 0, 1, 2, 3
@@ -222,17 +225,19 @@ class Top:
     def __init__(self, slots=24):
         self.slices = [Slice(slots) for _ in range(8)]
         self.order = []
+        self.taken = {}
         self.answers = {}
 
     def slice_for(self, address):
         return self.slices[slice_of(address)]
 
-    def snoop(self, taken, address, invalidate, tag, match_cycle=None):
-        """Snoop taken on snp_req in cycle taken. Returns the answer or HELD."""
-        cycle = taken + SNOOP_TO_MATCH if match_cycle is None else match_cycle
-        if cycle < taken + SNOOP_TO_MATCH:
-            raise ValueError("match cycle earlier than the port allows")
+    def snoop(self, taken, address, invalidate, tag):
+        """Snoop taken on snp_req in cycle taken and matched in taken + 4. Returns the answer or HELD."""
+        if not self.ready(taken):
+            raise ValueError(f"snoop taken in cycle {taken} while snp_req_ready is low")
+        cycle = taken + SNOOP_TO_MATCH
         self.order.append(tag)
+        self.taken[tag] = (taken, slice_of(address))
         answer = self.slice_for(address).match(cycle, address, invalidate)
         if answer != HELD:
             self.answers[tag] = (answer, cycle + MATCH_TO_RESPONSE)
@@ -241,6 +246,18 @@ class Top:
     def release(self, tag, answer, cycle):
         """Last fill beat of the held swap taken in cycle; answered as a match in cycle + 1."""
         self.answers[tag] = (answer, cycle + 1 + MATCH_TO_RESPONSE)
+
+    def ready(self, cycle):
+        """snp_req_ready in cycle: a snoop taken in p holds a credit of its slice and an order
+        entry from p + 1 until two cycles before its response leaves. Ready is decided in
+        cycle - 1 from the credits held then and the snoop routed then, without the credits
+        returned then, and needs RESERVE credits of every slice and RESERVE order entries free."""
+        left = {tag: leaves for tag, _, _, leaves in self.responses()}
+        held = [0] * len(self.slices)
+        for tag, (taken, index) in self.taken.items():
+            if taken <= cycle - 2 and left.get(tag, cycle + 1) >= cycle + 1:
+                held[index] += 1
+        return max(held) <= CREDITS - RESERVE and sum(held) <= ORDER_DEPTH - RESERVE
 
     def responses(self):
         """Responses in port order; stops at the first unanswered snoop."""
@@ -306,7 +323,7 @@ def self_test():
     expect(unit.may_send(second), False, "request against request waits")
     expect(unit.match(13, b, False), Answer(INBOUND, 0x303), "newest swap answers")
 
-    expect(top.snoop(27, a, True, tag=1, match_cycle=31), HELD, "invalidation before the fill starts")
+    expect(top.snoop(27, a, True, tag=1), HELD, "invalidation before the fill starts")
     unit.offer_fill(40, first)
     status, _, released = unit.finish_fill(41, first, line)
     expect((status, released), (CLEAN, Answer(FILLED, 0x101)), "held invalidation released as filled")
@@ -372,6 +389,42 @@ def self_test():
     top.release(3, released, 261)
     expect([(r[0], r[1], r[3]) for r in top.responses()[2:]],
            [(3, FILLED, 269), (4, INBOUND, 270), (5, MISS, 271)], "held answer first, then the rest in order")
+
+    # A fill that starts in the cycle after the held match and ends one cycle later releases
+    # the answer before it is queued; it still leaves as a match in f + 1 would.
+    s, t = 0x06C, 0x077
+    expect([slice_of(x) for x in (s, t)], [0, 0], "addresses of the early release in slice 0")
+    quick = unit.take(280, hit=s, victim=t, hit_meta=0x555, victim_meta=0x666)
+    expect(top.snoop(290, s, True, tag=6), HELD, "invalidation one cycle before its fill is offered")
+    unit.offer_fill(295, quick)
+    _, _, released = unit.finish_fill(296, quick, line)
+    top.release(6, released, 296)
+    expect(top.responses()[-1][1:], (FILLED, 0x555, 304), "early release answered in f + 8 = m + 10")
+
+    # The router holds no snoop back: while an answer of slice 0 is held, ready falls once
+    # slice 0 would have fewer than two credits free, so every taken snoop reaches its slice.
+    u, v = 0x07E, 0x082
+    expect([slice_of(x) for x in (u, v)], [0, 0], "addresses of the credit case in slice 0")
+    waiting = unit.take(298, hit=u, victim=v, hit_meta=0x777, victim_meta=0x888)
+    expect(top.snoop(300, u, True, tag=7), HELD, "invalidation held for the credit case")
+    for cycle in range(301, 312):
+        expect(top.ready(cycle), True, f"ready in cycle {cycle} with credits to spare")
+        top.snoop(cycle, k, False, tag=100 + cycle)
+    expect(top.ready(312), False, "ready low with every credit of slice 0 taken or reserved")
+    expect(sum(1 for taken, index in top.taken.values() if index == 0 and taken >= 300), CREDITS,
+           "exactly the credits of slice 0 in flight")
+    try:
+        top.snoop(312, k, False, tag=412)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a snoop was taken while ready was low")
+    unit.offer_fill(330, waiting)
+    _, _, released = unit.finish_fill(331, waiting, line)
+    top.release(7, released, 331)
+    expect(top.responses()[-12][1:], (FILLED, 0x777, 339), "held answer of the credit case")
+    expect(top.ready(339), False, "credits returned in the cycle before count only a cycle later")
+    expect(top.ready(340), True, "ready again in the cycle after the held answer leaves")
 
     try:
         expect(unit.match(120, g, False), Answer(FILLED, 0x707), "deliberately wrong expectation")

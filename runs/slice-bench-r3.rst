@@ -59,3 +59,45 @@ Two more copies, one without the intake stall on an unwritten record and one
 that never moves an intake mark in the response queue to the new row, had
 not failed after 450,000 states when the 300 s limit stopped them, because
 their faults need deeper traces.
+
+The router's reserve (DR-18)
+----------------------------
+
+The router took a snoop whenever its port and skid registers had room, and
+routed it only while its slice had a credit and the merge an order entry.
+With slice 0 holding an invalidation and all 12 of its credits in use, the
+next snoop for slice 0 stopped in the port register, and the one behind it,
+for any slice, in the skid register. Both were matched only after the
+release, so a line that filled and left its window meanwhile was answered
+*miss* while L3's own lookup had come before the fill.
+
+The router now has no skid register. Its registered ``snp_req_ready`` is
+high only while every slice has two credits free and the merge two order
+entries, counting the snoop routed in the deciding cycle but not the credits
+returned in it, which keeps the merge's decision off the ready flop. The two
+cover the snoop in the input register and the one that ready still lets in,
+so every taken snoop is routed in the next cycle and matched in p+4. A slice
+that takes a snoop every cycle has 8 credits in use after each cycle (route
+in p+1, merge in p+9), so the credits and the slice's response queue stay
+at 12.
+
+All figures are from the bench of 8239f36 built with ``TB_BUILD=build/tb-rtl2``
+from a clean export (the working tree held another change to ``tb/``).
+
+==============================  ==================  ==================
+figure                          before (8239f36)    router reserve
+==============================  ==================  ==================
+regular runs (``make tb``)      13 of 13 pass       13 of 13 pass
+workload swaps / snoops         500 / 1,000         500 / 1,000
+workload snoop latency          11 cycles           11 cycles
+hit_load swaps / snoops         494 / 1,000         494 / 1,000
+held: snoops in flight, most    34                  32
+held: ``snp_req_ready`` low     613 cycles          653 cycles
+slice: ``snp_req_ready`` low    368 cycles          558 cycles
+==============================  ==================  ==================
+
+Ready now falls two snoops earlier behind a held answer, and that is the
+only change in the figures. No bench run checks the ready rule or sends
+snoops past a held slice's last credits on lines that fill and leave their
+window, so the fix is shown by construction (``route_go`` is the port
+register's valid bit) and by the reference model's self-test of the rule.

@@ -27,6 +27,7 @@ module swe_snoop_router (
   localparam int SLICES      = 8;
   localparam int CREDITS     = 12;
   localparam int ORDER_DEPTH = 32;
+  localparam int RESERVE     = 2;        // the port register and the snoop that ready lets in
 
   // PORT STAGE
   logic        active;
@@ -34,13 +35,8 @@ module swe_snoop_router (
   logic [39:0] port_addr;
   logic        port_op;
   logic [7:0]  port_tag;
-  logic        skid_valid;
-  logic [39:0] skid_addr;
-  logic        skid_op;
-  logic [7:0]  skid_tag;
   logic        accept;
-  logic        port_free;
-  logic        skid_valid_next;
+  logic        room;                     // every slice and the order queue keep RESERVE free
 
   // ROUTE STAGE
   logic [2:0]        port_slice;
@@ -52,7 +48,7 @@ module swe_snoop_router (
 
   // CREDITS
   logic [3:0]        credit_used [SLICES];
-  logic [SLICES-1:0] credit_free;
+  logic [SLICES-1:0] credit_room;
   logic [SLICES-1:0] credit_take;
   logic [SLICES-1:0] credit_return;
 
@@ -64,7 +60,6 @@ module swe_snoop_router (
   logic [4:0]        order_behind_ptr;   // read pointer plus one
   logic [5:0]        order_count;
   logic [5:0]        order_count_next;
-  logic              order_space;        // fewer than ORDER_DEPTH entries
   logic              head_from_queue;
   logic              head_from_port;
   logic [SLICES-1:0] head_select;        // one-hot slice of the oldest snoop, zero when empty
@@ -91,48 +86,37 @@ module swe_snoop_router (
     end
   end
 
-  // PORT AND SKID REGISTERS
-  assign accept          = snp_req_valid & snp_req_ready;
-  assign port_free       = ~port_valid | route_go;
-  assign skid_valid_next = ~port_free & (skid_valid | accept);
+  // PORT REGISTER AND READY
+  // Ready is registered, so after it falls one more snoop can be taken while another waits
+  // in the port register. Ready therefore stays high only while every slice has RESERVE
+  // credits free and the order queue RESERVE entries, and a taken snoop is routed in the
+  // next cycle without exception. A snoop held back in the router would be matched after
+  // its match cycle and could miss a line that filled and left its window meanwhile.
+  // The room counts this cycle's route but not this cycle's returns, which keeps the merge
+  // off the ready flop's input.
+  assign accept = snp_req_valid & snp_req_ready;
+  assign room   = &credit_room & (order_count + 6'(route_go) <= 6'(ORDER_DEPTH - RESERVE));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       port_valid    <= 1'b0;
-      skid_valid    <= 1'b0;
       snp_req_ready <= 1'b0;
     end else begin
-      if (port_free) begin
-        port_valid <= skid_valid | accept;
-      end
-      skid_valid    <= skid_valid_next;
-      snp_req_ready <= active & ~skid_valid_next;
+      port_valid    <= accept;
+      snp_req_ready <= active & room;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (port_free) begin
-      if (skid_valid) begin
-        port_addr <= skid_addr;
-        port_op   <= skid_op;
-        port_tag  <= skid_tag;
-      end else begin
-        port_addr <= snp_req_addr;
-        port_op   <= snp_req_op;
-        port_tag  <= snp_req_tag;
-      end
-    end
-    if (snp_req_ready) begin
-      skid_addr <= snp_req_addr;
-      skid_op   <= snp_req_op;
-      skid_tag  <= snp_req_tag;
-    end
+    port_addr <= snp_req_addr;
+    port_op   <= snp_req_op;
+    port_tag  <= snp_req_tag;
   end
 
   // ROUTE
   assign port_slice  = port_addr[2:0] ^ port_addr[5:3] ^ port_addr[8:6];
   assign port_select = SLICES'(1) << port_slice;
-  assign route_go    = port_valid & credit_free[port_slice] & order_space;
+  assign route_go    = port_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -167,20 +151,21 @@ module swe_snoop_router (
   // A credit is held from the route stage until the merge takes the response.
   assign credit_take = route_go ? port_select : '0;
 
+  for (genvar s = 0; s < SLICES; s++) begin : g_credit_room
+    assign credit_room[s] = credit_used[s] + 4'(credit_take[s]) <= 4'(CREDITS - RESERVE);
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int s = 0; s < SLICES; s++) begin
         credit_used[s] <= '0;
       end
-      credit_free <= '1;
     end else begin
       for (int s = 0; s < SLICES; s++) begin
         if (credit_take[s] & ~credit_return[s]) begin
           credit_used[s] <= credit_used[s] + 1'b1;
-          credit_free[s] <= (credit_used[s] != 4'(CREDITS - 1));
         end else if (credit_return[s] & ~credit_take[s]) begin
           credit_used[s] <= credit_used[s] - 1'b1;
-          credit_free[s] <= 1'b1;
         end
       end
     end
@@ -202,7 +187,6 @@ module swe_snoop_router (
       order_read_ptr   <= '0;
       order_behind_ptr <= 5'd1;
       order_count      <= '0;
-      order_space      <= 1'b1;
     end else begin
       if (route_go) begin
         order_write_ptr <= order_write_ptr + 1'b1;
@@ -212,18 +196,15 @@ module swe_snoop_router (
         order_behind_ptr <= order_behind_ptr + 1'b1;
       end
       order_count <= order_count_next;
-      // Derived from the old count, so that the late merge decision only gates it.
-      order_space <= merge_take | (order_space & ~(route_go & (order_count == 6'(ORDER_DEPTH - 1))));
     end
   end
 
-  // The free entry at the write pointer is written in every cycle that the queue
-  // has space, to keep the route decision off the write enables.
+  // The entry at the write pointer is written in every cycle, to keep the route decision
+  // off the write enables. With the queue full the write pointer is on the head's entry,
+  // which the head registers already hold.
   always_ff @(posedge clk) begin
-    if (order_space) begin
-      order_slice[order_write_ptr] <= port_slice;
-      order_tag[order_write_ptr]   <= port_tag;
-    end
+    order_slice[order_write_ptr] <= port_slice;
+    order_tag[order_write_ptr]   <= port_tag;
   end
 
   // ORDER HEAD
