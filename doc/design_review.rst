@@ -306,9 +306,11 @@ check.
        match cycle and the entry's write is caught, and an intake-marked
        entry takes the row in the cycle its swap takes a slot. The earliest
        answer is then *filled* in f+8 = m+10 at the port.
-     - not covered. ``+test=held`` holds one cycle after allocation. Add an
-       invalidation one cycle before its fill's beat 0 is offered, and one
-       on a swap that waits in intake for a free slot.
+     - rules stated in the interface's A0 rule, no RTL change. The pipeline
+       model covers both (slice-bench-r3). Bench: ``+test=held`` holds one
+       cycle after allocation, and still needs an invalidation one cycle
+       before its fill's beat 0 is offered, and one on a swap that waits in
+       intake for a free slot.
    * - DR-20
      - An invalidation is held in slice 0, and a probe for slice 3, where
        nothing is held, is taken in the next cycle. The interface gives it
@@ -327,7 +329,8 @@ check.
        Latencies that the backlog drains only in cycles in which the port
        takes no snoop. The backlog is contention caused by the A0 rule,
        which the requirements keep, so the 12-cycle target is not missed.
-     - ``+test=held`` and ``+test=held_window`` once they check every
+     - rule stated under Match cycle and Latencies in the interface.
+       ``+test=held`` and ``+test=held_window`` once they check every
        response cycle by the rule. ``+test=workload`` measures latency only
        without held answers.
    * - DR-21
@@ -343,7 +346,8 @@ check.
        intake wait: 4 x ``SLOTS`` - 7 cycles plus every cycle with
        ``l3_fill_ready`` low, with the die within its budget. Nothing is sized
        by it, since the credits and order entries bound the queue.
-     - not covered. No run holds an invalidation against a swap in intake.
+     - bound stated once, in the interface's A0 rule. No run holds an
+       invalidation against a swap in intake; the pipeline model does.
    * - DR-22
      - One slice with a snoop hit in every cycle during full-rate swaps keeps
        1,000 snoops but 494 swaps per kcycle (slice-bench-r2), against the
@@ -376,7 +380,8 @@ check.
        generator obeys: in any W consecutive cycles at most W/2 + 7 carry a
        read of a row outside the flops, with the constant taken from the
        pipeline.
-     - ``+test=workload``, once its generator follows the bound
+     - bound stated in the interface's Throughput section.
+       ``+test=workload``, once its generator follows it
    * - DR-24
      - A swap that finds every slot open has both beats taken, but the
        staging is addressed by slot and beat and the swap has no slot. With
@@ -386,8 +391,9 @@ check.
      - State where the beats of a swap waiting in intake are kept (a spare
        line exists only below 32 slots, otherwise 288 flops for beat 1
        beside the intake register), and count them in the slice's area.
-     - not covered. ``+test=full_table`` runs at the 16 slots of the trial
-       synthesis.
+     - stated in the interface: both beats wait in the intake's two beat
+       registers, which exist at every ``SLOTS``, so no flop is added.
+       ``+test=full_table`` runs at the 16 slots of the trial synthesis.
    * - DR-25
      - The specification's Models section still gives the pipeline model the
        DR-1 schedule, in which table reads yield to the pending write. The

@@ -381,36 +381,47 @@ fixed share of a slot's lifetime.
   the same cycle, and the slice sustains one swap every two cycles for any
   ``D <= 2*SLOTS - 1 - F``.
 - Snoop. A snoop taken on ``snp_req`` in cycle p is answered on ``snp_rsp`` in
-  cycle p+11 when nothing contends.
+  cycle p+11 when nothing contends. Behind a held answer the responses leave
+  one per cycle, so a backlog of them drains only by the cycles in which the
+  port takes no snoop. That wait is contention under the A0 rule.
 
 Throughput
 ----------
 
 With L3 always offering, ``l3_fill_ready`` always high, the stacked die at a
 latency of at most ``2*SLOTS - 1 - F`` and returning credits within 8 cycles,
-and snoops arriving one per cycle of which at most one in four hits an open
-swap and none is a held invalidation, every slice takes one swap every two
-cycles and the snoop port takes one snoop every cycle.
+and snoops arriving one per cycle of which none is a held invalidation and
+which read few enough old records (below), every slice takes one swap every
+two cycles and the snoop port takes one snoop every cycle.
 
 The dual-ownership table has one port. A swap writes its row once, when it
 takes its slot, and a snoop that answers from a slot or a filled line reads
 one row. The slice keeps its eight newest records in flops as well. A read of
 one of their rows takes no cycle of the macro, and each record is written to
 the macro in a cycle that no read needs. Reads go first, and a swap waits in
-intake while the eighth newest record is still unwritten. Snoops that read
-older rows in a fraction h of the cycles therefore leave at most
-1,000 x (1 - h) writes per kcycle, so a slice keeps one swap every two cycles
-only while h stays at or below 1/2, and a burst of such reads longer than the
-eight records cover costs swaps even then. The Cyclades-SWE specification
-lists this as an open item.
+intake while the eighth newest record is still unwritten.
+
+An old-record read is a snoop answered from a slot or a filled line whose
+swap is not among the eight newest of its slice to take a slot. A slice keeps
+one swap every two cycles as long as, in every W consecutive match cycles, at
+most W/2 + 7 carry an old-record read (W/2 rounded down). The swaps of W
+cycles need W/2 writes, and seven records can wait unwritten without
+stalling intake. Snoops that read old rows in a fraction h of the cycles
+leave at most 1,000 x (1 - h) writes per kcycle, so no schedule keeps both
+rates above h = 1/2. There, reads still go first, and swaps slow down without
+stopping: with intake stalled no record leaves the flops, and the open swaps
+close, since fills need no table access. The Cyclades-SWE specification lists
+the load above h = 1/2 as an open item.
 
 Ordering and collisions
 -----------------------
 
 Match cycle. A snoop taken at the top in cycle p is compared with the slice's
-swaps in its match cycle m = p+4, held invalidations ahead of it or not.
-The response leaves in m+7 unless an answer ahead of it in the same slice is
-held, and later otherwise. The response reflects the swaps as they stand in cycle m:
+swaps in its match cycle m = p+4, held invalidations ahead of it or not. Its
+own response cycle is m+7, or f+8 for a held answer (below). The response
+leaves the top's port in the later of its own response cycle and the cycle
+after the response of the snoop taken before it, from whichever slice. The
+response reflects the swaps as they stand in cycle m:
 
 - a swap is *open* in cycle m when its beat 0 was taken on ``l3_req`` in a
   cycle before m and its last fill beat was not taken before m;
@@ -458,19 +469,33 @@ Snoop against fill (the A0 rule). An invalidation that gets *inbound* is held
 if the swap's fill has not started, that is, if beat 0 of its fill was not
 offered on the slice's ``l3_fill`` in a cycle before or at m. Only its answer
 is held. When that swap's last fill beat is taken in cycle f, the held
-invalidation is answered *filled* with the hit line's record, and its
-response leaves the top's port in f+8 at the earliest, as for a match in
-f+1. Its invalidated bit is set in m, so a later snoop of the line is
-answered *miss*, or by a newer swap that holds it.
+invalidation is answered *filled* with the hit line's record, and its own
+response cycle is f+8, as for a match in f+1. Its invalidated bit is set in
+m, so a later snoop of the line is answered *miss*, or by a newer swap that
+holds it. Two cases need care:
+
+- The fill can end as early as f = m+2 (beat 0 offered in m+1 and taken,
+  beat 1 taken in m+2), before the held answer has entered the slice's
+  response queue. The release still reaches it, and the answer leaves in
+  m+10 at the earliest.
+- An invalidation of the hit line of a swap that waits in intake (on a
+  collision or for a free slot) is held too. Its answer waits on the intake
+  header until that swap takes a slot, then on the swap's table row, and is
+  released by the swap's own fill.
+
+With the die within its latency budget, a held answer waits at most
+``4*SLOTS - 7`` cycles from m (57 at 16 slots), plus every cycle in which
+``l3_fill_ready`` is low. The longest case is a swap that waits in intake on
+a collision with the swap taken two cycles before it, and then has a full
+lifetime of its own. Nothing is sized by this bound, because the credits and
+order entries limit what stands behind the held answer.
 
 The snoops behind a held invalidation in the same slice are matched in their
 own match cycles, and their responses follow the held one in order. Snoops
 to other slices are taken until the held slice's credits or the order
 entries reach the router's reserve (see Snoop port), and ``snp_req_ready``
 then stays low until responses leave again. No snoop waits inside the
-router, so none is matched after its match cycle. The wait is bounded by the
-fill's own back-pressure from L3: at most ``2*SLOTS`` fills plus the cycles
-that ``l3_fill_ready`` is low.
+router, so none is matched after its match cycle.
 
 An invalidation that finds the fill started is answered *inbound* at once;
 the fill completes and L3 owns the line.
@@ -488,9 +513,10 @@ blocking swap's last fill beat.
 
 Request against a full slot table. When every slot is open, beat 0 of a new
 swap can still be taken. The swap then waits in the intake header register
-until a slot frees. As on a collision, its beat 1 is still taken, and
-``l3_req_ready`` stays low for the next swap's beat 0 until the waiting swap
-has a slot. It takes a slot freed by a last fill beat in cycle f in f+1 at
+until a slot frees, and both its beats wait in the intake's two beat
+registers, since the staging is addressed by slot. As on a collision, its
+beat 1 is still taken, and ``l3_req_ready`` stays low for the next swap's
+beat 0 until the waiting swap has a slot. It takes a slot freed by a last fill beat in cycle f in f+1 at
 the earliest, and the next beat 0 can be taken from the cycle after that.
 Requests of one slice are otherwise independent, and their fills may leave in
 any order; each fill follows the order in which its line came back on

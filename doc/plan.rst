@@ -49,6 +49,10 @@ Responses leave in the order in which the snoops arrived.
 Staging is bypassed whenever the next stage is free. A victim beat goes
 straight to TX when a credit is held, and a corrected beat goes straight to
 L3 when ``l3_fill_ready`` is high. Staging only absorbs credit and L3 stalls.
+A swap that waits in intake, on a collision or for a free slot, keeps both
+beats in the intake's two beat registers, which every swap passes through
+anyway. The wait therefore needs no staging line and no flop at any
+``SLOTS``, and the trial synthesis counts those registers (DR-24).
 
 Memories and their load at full rate (one swap every two cycles):
 
@@ -230,10 +234,10 @@ snoop every cycle has 8 of its 12 credits in use after each cycle, and all
 eight slices together as many order entries. The credits and the slice's
 response queue therefore stay at 12.
 
-With the die within its latency budget, the held line's fill ends at most
-D + 9 <= 2 x ``SLOTS`` - 2 cycles after allocation, because fills keep pace
-with returned beats. The wait is therefore at most 2 x ``SLOTS`` cycles (32 at
-16 slots) plus every cycle in which L3 holds ``l3_fill_ready`` low.
+The longest hold is on a swap that waits in intake on a collision with the
+swap taken two cycles before it, and then lives D + 9 cycles itself: two
+lifetimes less three cycles from the match. The interface's A0 rule gives
+that bound at the die latency budget.
 
 Clocks and modes
 ----------------
@@ -1025,8 +1029,11 @@ Open items
   hit-rate run, whose snoops hit a line of slice 0 that is still on its way
   to or from the stacked die, the slice keeps 1,000 snoops and 494 swaps per
   kcycle (slice-bench-r2). Reads of older rows still go first, so a run of
-  them delays writes, and a snoop in every cycle on older rows would starve
-  the swaps. Serving a read of a row that the macro read one or two cycles
+  them delays writes. With such reads in a fraction h of the cycles, the
+  swaps slow to 1,000 x (1 - h) per kcycle, so above h = 1/2 no schedule of
+  the single macro keeps both rates. The swaps do not stop, since with
+  intake stalled no record leaves the flops and fills need no table access.
+  The requirements set no limit on h. Serving a read of a row that the macro read one or two cycles
   before from that read's data gave 499 swaps per kcycle and was not kept,
   since it still misses and costs about 75 flops and a third source on the
   read data path.
