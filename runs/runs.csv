@@ -78,3 +78,4 @@ slice-b0-r1,swe_slice,13e89b1 (working tree),B0 ECO on slice-eco-r7 to GDS,-217.
 slice-b0-r2,swe_slice,4328fb5,B0 ECO on slice-eco-r7 to GDS,+5.9,0,+5.8 (FF),n/a,2 (as A0),7879 (with SRAMs),49,"snoop rule: 6 spare cells (1 INVx1, 1 TIELOx1, 4 OR2x2), the held bit ORed into the status register; 16 nets rerouted; 53 min of detailed routing on 3 threads; no cell added, moved or resized"
 slice-bench-r3,swe_slice,59339ec (working tree),pipeline model (make model-swe_pipeline),n/a,n/a,n/a,n/a,n/a,n/a,n/a,"DR-25: model with record buffer, invalidated bits, row-waiting response queue and a match-in-own-cycle check: 919,216 states, no error, 243 s on 3 threads; the old blocking slice fails the check after 570 states"
 slice-bench-r3,swe_top,8239f36 (working tree),bench: make tb and make tb-hit-rate with the router reserve,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"DR-18: no skid register, ready keeps 2 credits a slice and 2 order entries free; 13 of 13 regular runs pass, workload 500/1000 at 11 cycles, hit_load 494/1000, held run 32 snoops in flight at most (was 34)"
+slice-bench-r3,swe_top,76a2351,function sign-off (--only lock design bench coverage mutants),n/a,n/a,n/a,n/a,n/a,n/a,n/a,"DR-18 router reserve: bench 14 of 14, coverage 99.67% lines and 98.64% branches, mutants 30/30 and 18/20 (the two merge survivors of slice-bench-r2); -j 3, 35 min"

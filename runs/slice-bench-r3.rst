@@ -101,3 +101,19 @@ only change in the figures. No bench run checks the ready rule or sends
 snoops past a held slice's last credits on lines that fill and leave their
 window, so the fix is shown by construction (``route_go`` is the port
 register's valid bit) and by the reference model's self-test of the rule.
+
+The function sign-off of 76a2351, from a clean export of that commit
+(``signoff run signoff/swe_top.toml -j 3 --only
+lock,design,bench,coverage,mutants --out build/signoff/function-rtl2``)::
+
+    PASS  bench        14 of 14 items passed, 435 s
+    PASS  coverage     3 of 3 items passed, 443 s
+    PASS  mutants      2 of 2 items passed, 1208 s
+            note: survivor 92 (control): rtl/top/swe_snoop_router.sv:301: u_snoop_router.merge_valid stuck at 1 ...
+            note: survivor 106 (control): rtl/top/swe_snoop_router.sv:225: u_snoop_router.merge_take stuck at 0 ...
+
+Lines 99.67% (908 of 911), branches 98.64%, mutants 30 of 30 (one more
+proved equivalent) and 18 of 20. The two survivors are the merge's, as in
+slice-bench-r2, and need bench cases: a response field compared in a cycle
+after an idle one, and the order head cleared when its last response leaves.
+The router's new ready logic drew no survivor in this draw.
