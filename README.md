@@ -26,56 +26,56 @@ clock buffers yellow, logic green.*
 
 ## Status
 
-The RTL, testbench, models and own checks are in place, and the RTL is
-frozen at commit c7464da (the specification's RTL freeze section says what
-an RTL change needs from now on). `swe_slice` was built again from
-synthesis, which now maps the scheduler's order queue to registers before
-Yosys's memory passes, so that its registers keep the RTL's names. It is
-routed to GDS (slice-route-r4) and closed by its timing ECO, with setup
-+5.7 ps at SS and hold +5.8 ps at FF in the flow (slice-eco-r7). A whole
-sign-off run on that database passes 25 checks, with setup +5.7 ps and
-hold +5.8 ps (slice-signoff-r3). The rtl check now pairs every register
-with the RTL and failed only on its stale pending row, which is removed.
-Routing fails on two M4 spacing markers where one staging read data net
-drops into the 0.08 um gap between two stacked macros; the ECO keeps them,
-and they stand in `signoff/pending`.
+The design is **not signed off**. The RTL was frozen at c7464da and has
+since taken one batch of functional fixes, each made for a failing run:
+snoops behind a held invalidation are matched in their own cycle (DR-12,
+`make tb-held-window`, now a regular bench run), the interface now takes
+beat 1 of a swap that waits for a free slot at once (`make tb-full-table`,
+a regular run), and the ownership table keeps its eight newest records in
+flops, which raises the swap rate under a snoop hit every cycle from 114 to
+494 per kcycle against 500 (slice-bench-r2, a listed miss). An independent
+review of that batch (DR-18 to DR-25 in `doc/design_review.rst`) found that
+snoops held in the router can still be matched late, and that the pipeline
+model lags the RTL; both are open.
 
-`swe_top` is routed to GDS from committed scripts for the first time
-(top-route-r24: 13 passes of detailed routing in 2 h 37 min, 414 markers
-left along the TSV field's edges), and a whole `signoff` run has been made
-on it (top-signoff-r1, record in `runs/top-signoff-r1.rst`). It is far from
-signed off: setup misses by 594 ps and hold by 195 ps at SS, the eastern
-TSV runs and a pclk feed break the slew limit, static IR drop is 25% on
-VDD and 20% on VSS (against 1%) where rows beside the field and the slices
-are fed only along their rails, and routing and LVS fail on the markers
-that the route left. Since that database was made, the register regions'
-delay chains stand along their feeds as repeaters: at global route hold
-went from -430 to -31 ps at FF (top-grt-r25), and that global route is
-being routed in detail. Repeaters on the eastern TSV runs at two shared
-points made the global route detour everything and were taken out again
-(top-grt-r26). Flat timing across both levels gives -618 ps setup at SS
-and -351 ps hold at FF in the functional mode (top-signoff-r1). The design is
-**not signed off**. Open items of the specification: DR-12, DR-14 and beat
-1 against a full slot table (listed misses in `signoff/pending`), and
-DR-17. Each figure names the run behind it, and `runs/runs.csv` gives the
-commit of each run.
+`swe_slice` is routed and closed by its timing ECO except for two M4
+markers in the gaps between stacked staging macros (slice-signoff-r3, 25
+checks pass). The floorplan now blocks those gaps and places the pins from a
+committed table, and the slice is being rebuilt from synthesis with the
+batch.
+
+`swe_top` was routed once and signed off with many misses (top-signoff-r1).
+Since then its floorplan and grid have been reworked (top-grt-r27): the die
+is 6 um wider, within the 197,000 um2 goal, for a 12 um channel that holds
+one repeater on each eastern TSV run; every rail beside a slice now joins the
+grid, and a wide M6 pair lies along the middle of the slice pins, which
+brings the estimated drop at the slice pins from 141 mV to 14.4 mV (2.1%);
+the register block stands in the spine's west end, so its pclk feeds are
+61 um at most instead of 408 um; spare flops stay off the edge channels; the
+top's scan outputs have port buffers. That database has not yet been routed
+in detail, so sign-off's figures below are still those of top-signoff-r1.
+Each figure names the run behind it, and `runs/runs.csv` gives the commit
+of each run. Every remaining miss stands in `signoff/pending` with its
+figure and cause.
 
 | target (requirements) | required | measured | run |
 |---|---|---|---|
 | clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice after its ECO: +5.7 ps setup at SS, +5.8 ps hold at FF (whole sign-off); top -594 ps setup at SS, -351 ps hold at FF (whole sign-off of the first routed top); at global route since then -402 ps setup, -31 ps hold at FF | slice-signoff-r3, top-signoff-r1, top-grt-r25 |
 | setup / hold uncertainty | 28 / 8 ps | in every SDC | signoff early |
 | port budgets L3 / TSV / snoop / APB | 375 / 330 / 515 / 5,000 ps | in the top's SDC, slice budgets derived in the plan | signoff early |
-| swaps per slice | 1 every 2 cycles (500 per kcycle) | 500 (lowest slice); 114 under a snoop hit every cycle on one slice, open | bench workload, `make tb-hit-rate` |
+| swaps per slice | 1 every 2 cycles (500 per kcycle) | 500 (lowest slice); 494 under a snoop hit every cycle on one slice, open (DR-14) | bench workload, slice-bench-r2 |
 | snoops | 1 per cycle (1,000 per kcycle) | 1,000 | bench workload |
 | snoop response, uncontended | at most 12 cycles | 11 | bench workload |
 | snoop lookup | one cycle | held by a bench assertion | bench |
 | partition utilization | 52% | 48.8% routed (own layout check) | slice-eco-r7 |
 | SLVT share | at most 35% | slice 17.0%, top 16.3% (own layout check) | slice-eco-r7, top-cts-r24 |
 | top channels | at most 12 um | 11.9 um at most; keep-out 10.0% of the die, centred at 0.333 of its width, no cells and no M1-M5 (own layout check) | top-cts-r24 |
-| static IR drop | 3% per rail (2% slice, 1% top) | slice passes sign-off's drop check; top 25.1% on VDD, 20.1% on VSS | slice-signoff-r3, top-signoff-r1 |
+| static IR drop | 3% per rail (2% slice, 1% top) | slice passes sign-off's drop check; top 25.1% on VDD, 20.1% on VSS by sign-off; reworked grid: 14.4 mV (2.1%) at the slice pins, estimated from the floorplan with the slices' power only | slice-signoff-r3, top-signoff-r1, top-grt-r27 |
 | spare cells | 2% of area, 20 um | slice 2.34%, 13.5 um farthest (own layout check); top 5.50%, 15.8 um farthest by the own layout check after its tree | slice-eco-r7, top-cts-r24 |
-| mutants | 26 of 30, 14 of 20 | pass at both levels in their whole sign-off runs | top-signoff-r1, slice-signoff-r3 |
+| mutants | 26 of 30, 14 of 20 | top 30 of 30 and 18 of 20, slice 28 of 30 and 20 of 20, on the RTL with the functional batch | function sign-off at 17b0c35, slice-bench-r2 |
 | coverage | 90% lines and branches | passes at both levels in their whole sign-off runs | top-signoff-r1, slice-signoff-r3 |
+| die area (top) | at most 197,000 um2 | 195,047 um2 as drawn (666.6 x 292.6 um); sign-off measured 193,292 um2 on the earlier outline | top-grt-r27, top-signoff-r1 |
+| cells, as placed | about 215,000 in all | slice 35,323 placed (25,908 logic cells); top 52,250 placed (27,698 logic cells); all levels 334,834 placed, 234,962 logic cells (eight slices and the top) | slice-signoff-r3, top-signoff-r1 |
 
 ## Building and testing
 
@@ -88,13 +88,17 @@ Python 3. `make model` also needs the Debian package `rumur`.
 |---|---|
 | `make test` | the CI run, in two lanes: lock, design, bench, coverage and mutants through `signoff`, the reference model's self-test, the open items' runs as listed misses, the four-state reset simulation and the own checks' failure cases; and the slice through global placement with its checks, the slice's abstract, the top's synthesis and `signoff --early` on both levels |
 | `make tb` | builds the testbench with Verilator and runs its ten runs |
-| `make tb-held-window`, `make tb-hit-rate` | the runs that show the specification's open items; both fail while the items stand |
+| `make tb-hit-rate` | the run that shows the specification's open item DR-14; it fails while the item stands (`make tb-held-window` and `make tb-full-table` are regular runs now) |
+| `make tb-b0` | the bench's B0 runs on the patched RTL (`make b0-rtl`) |
 | `make model` | the two Murphi models (outside CI) |
 | `make slice-place`, `make slice-timing` | the slice flow through global placement, and detailed placement with a timing report |
 | `make slice-cts`, `make slice-grt`, `make slice-route`, `make slice-final` | the slice's clock tree, global and detailed routing, and GDS |
 | `make slice-eco` | the timing ECO on the routed slice, in a variant of its own (`eco`), with its GDS: the slice that sign-off and the top take. Only the nets that it touches are routed again (slice-eco-r5) |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top flow from the slice's abstract, each stage from the database that the one before saved; `make top-resize` redoes the placement from its global placement |
 | `make top-eco` | the timing ECO on the routed top, in a variant of its own (`eco`): the register regions' clock chains rebalanced with the route's parasitics, then slew, setup and hold repair and a route of the touched nets. Not yet run on a routed top |
+| `make top-grid-estimate` | the static drop of the top's grid alone from its floorplan, with each slice at its sign-off power |
+| `make b0-rtl`, `make slice-b0`, `make top-b0` | B0: the RTL patches of `eco/` applied to a copy, and the metal-only ECO on each level's final A0 database, in a variant of its own |
+| `make handoff` | the hand-off views of A0, and of B0 where its databases exist, into `build/handoff` |
 | `make checks` | the own checks: reset simulation, scan shift, layout, flat timing |
 | `make signoff` | outside CI: both levels from a clean checkout to GDS, a whole `signoff` run on each, and the own checks; it fails if any part fails. Its parts have run one by one (top-route-r24, top-signoff-r1), not yet as one command from a clean checkout |
 
