@@ -367,7 +367,10 @@ check.
        64x28 macro of the requirements cannot serve both rates, so that case
        goes back to the requirements. The open item should say slow, not
        starve.
-     - ``make tb-hit-rate``, a listed miss
+     - fixed with 16 records in flops, searched in parallel: ``make
+       tb-hit-rate`` passes at 500 swaps and 1,000 snoops per kcycle
+       (slice-bench-r3), and its listed miss is gone. The open item now
+       says that swaps slow above h = 1/2.
    * - DR-23
      - The interface promises one swap every two cycles while at most one
        snoop in four hits an open swap, and in the same paragraph says that a

@@ -396,22 +396,22 @@ two cycles and the snoop port takes one snoop every cycle.
 
 The dual-ownership table has one port. A swap writes its row once, when it
 takes its slot, and a snoop that answers from a slot or a filled line reads
-one row. The slice keeps its eight newest records in flops as well. A read of
+one row. The slice keeps its 16 newest records in flops as well. A read of
 one of their rows takes no cycle of the macro, and each record is written to
 the macro in a cycle that no read needs. Reads go first, and a swap waits in
-intake while the eighth newest record is still unwritten.
+intake while the sixteenth newest record is still unwritten.
 
 An old-record read is a snoop answered from a slot or a filled line whose
-swap is not among the eight newest of its slice to take a slot. A slice keeps
+swap is not among the 16 newest of its slice to take a slot. A slice keeps
 one swap every two cycles as long as, in every W consecutive match cycles, at
-most W/2 + 7 carry an old-record read (W/2 rounded down). The swaps of W
-cycles need W/2 writes, and seven records can wait unwritten without
+most W/2 + 15 carry an old-record read (W/2 rounded down). The swaps of W
+cycles need W/2 writes, and fifteen records can wait unwritten without
 stalling intake. Snoops that read old rows in a fraction h of the cycles
-leave at most 1,000 x (1 - h) writes per kcycle, so no schedule keeps both
-rates above h = 1/2. There, reads still go first, and swaps slow down without
-stopping: with intake stalled no record leaves the flops, and the open swaps
-close, since fills need no table access. The Cyclades-SWE specification lists
-the load above h = 1/2 as an open item.
+leave at most 1,000 x (1 - h) writes per kcycle, so no schedule keeps
+both rates above h = 1/2. There, reads still go first, and swaps slow down
+without stopping: with intake stalled no record leaves the flops, and the
+open swaps close, since fills need no table access. The Cyclades-SWE
+specification lists the load above h = 1/2 as an open item.
 
 Ordering and collisions
 -----------------------

@@ -63,7 +63,7 @@ swap tracker           1 x ``fakeram_32x46``        1RW     one write and one re
                                                             alternate cycles
 dual-ownership table   1 x ``fakeram7_64x28``       1RW     one write per swap (both records in one
                                                             row), snoop reads of rows older than
-                                                            the eight newest in the other cycle
+                                                            the 16 newest in the other cycle
 outbound staging       5 x ``fakeregfile_64x64``    1R1W    at most one beat written and one read
                                                             per cycle
 inbound staging        5 x ``fakeregfile_64x64``    1R1W    every returned beat written, at most
@@ -73,9 +73,10 @@ inbound staging        5 x ``fakeregfile_64x64``    1R1W    every returned beat 
 A staging bank is 64 rows of 320 bits, addressed by slot and beat, so 32
 lines each way cover the largest ``SLOTS``. The stacked-die location travels
 in the spare bits of the first outbound row, and command issue reads no
-tracker. The table's eight newest records are held in flops as well. They
+tracker. The table's 16 newest records are held in flops as well. They
 serve reads of their rows without the macro, and each waits there until a
-cycle without a read writes it.
+cycle without a read writes it. Their search compares the read row with
+every entry at once, and the newest match is picked in the next cycle.
 
 Top
 ~~~
@@ -950,8 +951,8 @@ lines. A held answer waits in the response queue on its swap's table row, or
 on the intake mark until that swap takes a slot. The model fails when a
 snoop is not matched in the cycle after it reaches the slice, and when a last
 fill beat leaves a held answer waiting. It runs with 2 slots, 3 line
-addresses, 2 credits and a record buffer of one, half the slot count as in
-the slice. It leaves out:
+addresses, 2 credits and a record buffer of two, one record a slot as in the
+slice. It leaves out:
 
 - the router, so snoops reach the slice within its credits and in their own
   match cycles, and how the router keeps to that is covered by the testbench
@@ -1014,29 +1015,26 @@ run                 content
                     each phase fails if it did not reach its behaviour
 ==================  =========================================================
 
-One more run shows an open item below. It fails while the item stands, and
-CI reports it as a listed miss: ``make tb-hit-rate``.
+``make tb-hit-rate`` sends a snoop in every cycle, each on an open line of
+slice 0, with swaps at full rate. It prints ``FIGURE
+hit_load_swaps_per_kcycle`` (at least 500) and ``FIGURE
+hit_load_snoops_per_kcycle`` (at least 1,000), and runs beside the list
+above.
 
 Open items
 ~~~~~~~~~~
 
-- Snoop hits against full-rate swaps (DR-14). The dual-ownership table is one
-  single-port macro. A swap writes it once and a hit reads it once, so a slice
-  with a hitting snoop in every cycle needs 1.5 accesses a cycle. Reads go
-  first, and that slice's swaps fell to 114 per kcycle in the bench. The
-  eight newest records are now also held in flops, which answer reads of
-  their rows, and each record is written in a cycle without a read. In the
-  hit-rate run, whose snoops hit a line of slice 0 that is still on its way
-  to or from the stacked die, the slice keeps 1,000 snoops and 494 swaps per
-  kcycle (slice-bench-r2). Reads of older rows still go first, so a run of
-  them delays writes. With such reads in a fraction h of the cycles, the
-  swaps slow to 1,000 x (1 - h) per kcycle, so above h = 1/2 no schedule of
-  the single macro keeps both rates. The swaps do not stop, since with
-  intake stalled no record leaves the flops and fills need no table access.
-  The requirements set no limit on h. Serving a read of a row that the macro read one or two cycles
-  before from that read's data gave 499 swaps per kcycle and was not kept,
-  since it still misses and costs about 75 flops and a third source on the
-  read data path.
+- Snoop hits against full-rate swaps (DR-14, DR-22). The dual-ownership
+  table is one single-port macro. A swap writes it once and a hit reads it
+  once, so a slice with a hitting snoop in every cycle needs 1.5 accesses a
+  cycle. Reads go first. The hit-rate run went from 114 swaps per kcycle to
+  494 with the eight newest records in flops (slice-bench-r2), and to 500
+  with sixteen (slice-bench-r3), at 1,000 snoops per kcycle. What stays open
+  is a load that the requirements do not limit: with reads of rows outside
+  the flops in a fraction h of the cycles, the swaps slow to
+  1,000 x (1 - h) per kcycle, so above h = 1/2 no schedule of the single
+  macro keeps both rates. The swaps do not stop, since with intake stalled no
+  record leaves the flops and fills need no table access.
 
   A write ahead of any read once enough records wait keeps 500 swaps per
   kcycle whatever the snoops do (slice-bench-r2). A slice then has half the

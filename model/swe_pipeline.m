@@ -2,7 +2,7 @@ const
   SLOTS: 2;
   ROWS: 4;                         -- two table rows a slot, chosen by the slot's generation
   CREDITS: 2;                      -- router credits to the slice, also the response queue
-  BUFFER: 1;                       -- newest records in flops, half the slots as in the slice
+  BUFFER: 2;                       -- newest records in flops, one a slot as in the slice
   WINDOW: 4;                       -- cycles a closed swap's lines stay matchable
   IDS: 5;                          -- header, slots and closed swaps in the window
   QUIET_LIMIT: 24;
@@ -488,15 +488,17 @@ begin
   allocate := header.valid & allocSlot != SLOTS & !HeaderCollides() & WriteReady();
 
   -- table read of the snoop matched last cycle
-  -- The newest buffered record of the row answers. A read that misses the buffer takes the
-  -- macro's port, and the pending write waits.
+  -- The newest buffered record of the row answers, but not the one that a new record
+  -- replaces in this cycle. A read that misses the buffer takes the macro's port, and the
+  -- pending write waits.
   portRead := false;
   if read.valid & read.fromTable then
     bufferHit := false;
     for b: BufferIndex do
-      if buffer[b].valid & buffer[b].row = read.row then
+      if buffer[b].valid & buffer[b].row = read.row & !(incoming.valid & b = 0) then
         bufferHit := true;
-        assert buffer[b].id = read.id | (exists n: BufferIndex do n > b & buffer[n].valid & buffer[n].row = read.row end)
+        assert buffer[b].id = read.id
+          | (exists n: BufferIndex do n > b & buffer[n].valid & buffer[n].row = read.row end)
           "buffered record belongs to another swap";
       end;
     end;

@@ -113,7 +113,50 @@ lock,design,bench,coverage,mutants --out build/signoff/function-rtl2``)::
             note: survivor 106 (control): rtl/top/swe_snoop_router.sv:225: u_snoop_router.merge_take stuck at 0 ...
 
 Lines 99.67% (908 of 911), branches 98.64%, mutants 30 of 30 (one more
-proved equivalent) and 18 of 20. The two survivors are the merge's, as in
-slice-bench-r2, and need bench cases: a response field compared in a cycle
-after an idle one, and the order head cleared when its last response leaves.
-The router's new ready logic drew no survivor in this draw.
+proved equivalent) and 18 of 20. The two survivors are the merge's, the
+same two as in slice-bench-r2, outside this change. The first needs a bench
+check that the response fields hold their last value while
+``snp_rsp_valid`` is low. The router's new ready logic drew no survivor in
+this draw.
+
+Sixteen records in flops (DR-22)
+--------------------------------
+
+``make tb-hit-rate`` sends a snoop in every cycle to an open line of
+slice 0 with swaps at full rate. With the eight newest records in flops it
+kept 1,000 snoops but 494 swaps per kcycle (slice-bench-r2), because about
+4 hits in 10 fell on rows older than the eight, and bursts of those reads
+left the eighth record unwritten so that intake stalled.
+
+The buffer now holds the 16 newest records. A plain deepening of the
+rotating search made its path from the late read row 14 cell levels deep
+against 10, so the search was rebuilt: the read row is compared with every
+entry at once and only an OR decides the macro read, while the newest match
+is picked in the next cycle from registered match bits, which the read data
+does not need before then. The entry that a new record replaces in the read
+cycle is left out of the match, so that read goes to the macro, which holds
+that record already. The pipeline model follows this and now has a buffer of
+two, one record a slot as in the slice::
+
+    model swe_pipeline: 882004 states, 7384460 rules fired in 198s.
+
+==================================  =============  =============
+figure                              8 records      16 records
+==================================  =============  =============
+hit_load swaps / snoops per kcycle  494 / 1,000    500 / 1,000
+regular runs (``make tb``)          13 of 13 pass  13 of 13 pass
+workload swaps / snoops, latency    500 / 1,000    500 / 1,000
+                                    11 cycles      11 cycles
+read row to a flop, unbuffered      1,767 ps       958 ps
+buffer flops, about                 350            630
+==================================  =============  =============
+
+The path figure is from the table wrapper alone, mapped by Yosys and ABC to
+the RVT cells at SS and timed by OpenSTA with no buffering, so it compares
+the two searches and is no timing result. The slice flow has not yet run on
+any RTL after c7464da. The flop counts are estimates from the RTL (36 bits
+an entry, plus 16 match bits and one data register).
+
+The run no longer fails, so its row in signoff/pending is gone. The load
+that stays open is the one the requirements do not limit: reads of rows
+outside the flops in more than half the cycles.

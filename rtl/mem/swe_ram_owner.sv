@@ -14,7 +14,8 @@ module swe_ram_owner (
   output logic [27:0] read_data
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 16;
+  localparam int INDEX = $clog2(DEPTH);
 
   logic             incoming_valid;
   logic [5:0]       incoming_row;
@@ -24,15 +25,19 @@ module swe_ram_owner (
   logic [DEPTH-1:0] entry_pending;   // not yet written to the macro
   logic [5:0]       entry_row  [DEPTH];
   logic [27:0]      entry_data [DEPTH];
-  logic [2:0]       oldest;          // next entry to take a record
-  logic [2:0]       unwritten;       // oldest pending entry
+  logic [INDEX-1:0] oldest;          // next entry to take a record
+  logic [INDEX-1:0] unwritten;       // oldest pending entry
   logic             port_read;
   logic             do_write;
 
+  logic [DEPTH-1:0] row_match;
+  logic [DEPTH-1:0] evicted;
+  logic [DEPTH-1:0] buffer_match;
+  logic [DEPTH-1:0] buffer_match_q;
   logic             buffer_hit;
   logic [27:0]      buffer_data;
   logic [1:0]       buffer_q;
-  logic [27:0]      buffer_data_q [2];
+  logic [27:0]      buffer_data_q;
 
   logic             pin_ce;
   logic             pin_we;
@@ -59,14 +64,27 @@ module swe_ram_owner (
 
   // RECORD BUFFER
   // The newest DEPTH records stay here after they are written to the macro, so a read of
-  // one of their rows takes no macro cycle. The newest match wins.
+  // one of their rows takes no macro cycle. The late read row only meets a compare per
+  // entry and an OR. The entry that a new record replaces in the read cycle is left out, so
+  // that read goes to the macro, which already holds that record.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_match
+    assign row_match[entry] = entry_valid[entry] && entry_row[entry] == read_row;
+    assign evicted[entry]   = incoming_valid && oldest == INDEX'(entry);
+  end
+
+  assign buffer_match = row_match & ~evicted;
+  assign buffer_hit   = |buffer_match;
+
+  // The newest match is picked in the next cycle from registered matches. No matched
+  // entry has changed since, and the age order is the same from either oldest pointer.
+  always_ff @(posedge clk)
+    buffer_match_q <= buffer_match;
+
   always_comb begin
-    buffer_hit  = 1'b0;
     buffer_data = entry_data[oldest];
     for (int age = 0; age < DEPTH; age++) begin
-      if (entry_valid[oldest + 3'(age)] && entry_row[oldest + 3'(age)] == read_row) begin
-        buffer_hit  = 1'b1;
-        buffer_data = entry_data[oldest + 3'(age)];
+      if (buffer_match_q[oldest + INDEX'(age)]) begin
+        buffer_data = entry_data[oldest + INDEX'(age)];
       end
     end
   end
@@ -80,12 +98,12 @@ module swe_ram_owner (
     end else begin
       if (do_write) begin
         entry_pending[unwritten] <= 1'b0;
-        unwritten                <= unwritten + 3'd1;
+        unwritten                <= unwritten + 1'b1;
       end
       if (incoming_valid) begin
         entry_valid[oldest]   <= 1'b1;
         entry_pending[oldest] <= 1'b1;
-        oldest                <= oldest + 3'd1;
+        oldest                <= oldest + 1'b1;
       end
     end
   end
@@ -137,11 +155,9 @@ module swe_ram_owner (
     end
   end
 
-  always_ff @(posedge clk) begin
-    buffer_data_q[0] <= buffer_data;
-    buffer_data_q[1] <= buffer_data_q[0];
-  end
+  always_ff @(posedge clk)
+    buffer_data_q <= buffer_data;
 
-  assign read_data = buffer_q[1] ? buffer_data_q[1] : macro_rdata;
+  assign read_data = buffer_q[1] ? buffer_data_q : macro_rdata;
 
 endmodule
