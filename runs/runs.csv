@@ -81,3 +81,4 @@ slice-bench-r3,swe_top,8239f36 (working tree),bench: make tb and make tb-hit-rat
 slice-bench-r3,swe_top,76a2351,function sign-off (--only lock design bench coverage mutants),n/a,n/a,n/a,n/a,n/a,n/a,n/a,"DR-18 router reserve: bench 14 of 14, coverage 99.67% lines and 98.64% branches, mutants 30/30 and 18/20 (the two merge survivors of slice-bench-r2); -j 3, 35 min"
 top-grt-r28,swe_top,67117e8,global route (stopped in round 5),not timed,not timed,-3.7 (FF after the tree),"12,705 gcells after 5 rounds",not run,n/a,n/a,register block spread into the strips displaced the western TSV port buffers; not kept
 slice-bench-r3,swe_slice,5f9dffd (working tree),bench: make tb-hit-rate and make tb with 16 records in flops,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"DR-22: hit_load swaps/snoops per kcycle 494/1000 -> 500/1000; 13 of 13 regular runs pass; parallel search, read row to flop 958 ps unbuffered against 1,767 for the 8-record rotating search (wrapper alone); about 280 flops more a slice; pipeline model with 2 records: 882,004 states, no error, 198 s on 3 threads"
+slice-bench-r3,swe_top,7f88a28,function sign-off (--only lock design bench coverage mutants),n/a,n/a,n/a,n/a,n/a,n/a,n/a,"DR-22 16-record buffer with the DR-18 router: bench 14 of 14, coverage 99.67% lines and 98.65% branches, mutants 30/30 and 18/20 (the merge survivors); lock passed from the work tree"

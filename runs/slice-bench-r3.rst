@@ -45,8 +45,7 @@ Copies of the model with one fault each, one thread:
 =====================================================  ==========================================================  ========
 copy                                                   first failure                                               states
 =====================================================  ==========================================================  ========
-no match while an answer is held (the slice before     snoop not matched in its own match cycle                    570
-DR-12)
+no match while an answer is held (before DR-12)        snoop not matched in its own match cycle                    570
 invalidated bits never set                             snoop answer differs from the rule for its match cycle      570
 reads never served by the record buffer                read of an undefined table row                              2,331
 =====================================================  ==========================================================  ========
@@ -160,3 +159,15 @@ an entry, plus 16 match bits and one data register).
 The run no longer fails, so its row in signoff/pending is gone. The load
 that stays open is the one the requirements do not limit: reads of rows
 outside the flops in more than half the cycles.
+
+The function sign-off of 7f88a28, from a clean export, to the same folder::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  bench        14 of 14 items passed, 232 s
+    PASS  coverage     3 of 3 items passed, 232 s
+    PASS  mutants      2 of 2 items passed, 1047 s
+
+Lines 99.67% (907 of 910), branches 98.65% (364 of 369), mutants 30 of 30
+(one more proved equivalent) and 18 of 20, with the same two survivors in
+the merge. The export has no lock folder beside it, so ``--only lock`` was
+run from the work tree on the same limits files and passed (2 of 2).
