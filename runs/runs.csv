@@ -82,3 +82,4 @@ slice-bench-r3,swe_top,76a2351,function sign-off (--only lock design bench cover
 top-grt-r28,swe_top,67117e8,global route (stopped in round 5),not timed,not timed,-3.7 (FF after the tree),"12,705 gcells after 5 rounds",not run,n/a,n/a,register block spread into the strips displaced the western TSV port buffers; not kept
 slice-bench-r3,swe_slice,5f9dffd (working tree),bench: make tb-hit-rate and make tb with 16 records in flops,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"DR-22: hit_load swaps/snoops per kcycle 494/1000 -> 500/1000; 13 of 13 regular runs pass; parallel search, read row to flop 958 ps unbuffered against 1,767 for the 8-record rotating search (wrapper alone); about 280 flops more a slice; pipeline model with 2 records: 882,004 states, no error, 198 s on 3 threads"
 slice-bench-r3,swe_top,7f88a28,function sign-off (--only lock design bench coverage mutants),n/a,n/a,n/a,n/a,n/a,n/a,n/a,"DR-22 16-record buffer with the DR-18 router: bench 14 of 14, coverage 99.67% lines and 98.65% branches, mutants 30/30 and 18/20 (the merge survivors); lock passed from the work tree"
+slice-route-r5,swe_slice,21a85de,"detailed route (pass 2 of at most 64 when recorded; not ended)",-37.5 (GRT),-391.9 (GRT),+13.2 (FF; GRT),0,"14,390 after pass 0; 2,948 after pass 1 (2,575 in slice-route-r4); end not reached",8155 (with SRAMs),50,"gaps between stacked staging macros blocked on M1-M4; all 1,521 pins from the A0 table and equal to the abstract; hold margin 16 ps (4,270 hold cells against 1,378); worst setup l3_fill_ready to the inbound skid clock gates; A0 netlist; four threads"
