@@ -22,16 +22,36 @@ proc groups_near {point radius} {
   return [lsort -unique -integer $groups]
 }
 
+# Free cells of a base within reach of a point, before the part takes its own.
+proc free_near {base point radius test} {
+  global spare_cells spares_taken
+  lassign $point x y
+  set count 0
+  foreach inst $spare_cells {
+    if {![string match ${base}_* [[$inst getMaster] getName]] || [dict exists $spares_taken [$inst getName]]
+        || ![spare_free $inst] || ($test ne "" && ![{*}$test $inst])} {
+      continue
+    }
+    lassign [center $inst] sx sy
+    if {hypot($sx - $x, $sy - $y) <= $radius} {
+      incr count
+    }
+  }
+  return $count
+}
+
 set report [open $::env(B0_REACH_REPORT) w]
 puts $report [format "reach %.1f um, %s" $spare_reach $::env(B0_REACH_DB)]
-puts $report [format "%-8s %-8s %-14s %6s  %-44s %s" change part point groups needed short]
+puts $report [format "%-8s %-8s %-14s %6s  %-44s %-40s %s" change part point groups needed "free in reach" short]
 set short_total 0
 foreach part $change_parts {
   lassign $part change name point mix
   set short {}
   set farthest 0.0
+  set offered {}
   dict for {base count} $mix {
     set test [expr {$base eq "SDFHx1" && [llength [info procs on_pclk]] ? "on_pclk" : ""}]
+    lappend offered "[free_near $base $point $spare_reach $test] $base"
     for {set k 0} {$k < $count} {incr k} {
       lassign [take_spare $change/$name $base $point $test] inst distance
       if {$inst eq "NULL"} {
@@ -43,9 +63,9 @@ foreach part $change_parts {
   }
   incr short_total [llength $short]
   set needed [join [lmap {base count} $mix {string cat $count " " $base}] ", "]
-  puts $report [format "%-8s %-8s %-14s %6d  %-44s %s" $change $name \
+  puts $report [format "%-8s %-8s %-14s %6d  %-44s %-40s %s" $change $name \
     [format "%.1f,%.1f" {*}$point] [llength [groups_near $point $spare_reach]] \
-    "$needed ([format %.1f $farthest] um)" [expr {[llength $short] ? [join $short ", "] : "-"}]]
+    "$needed ([format %.1f $farthest] um)" [join $offered ", "] [expr {[llength $short] ? [join $short ", "] : "-"}]]
 }
 puts $report "cells short: $short_total"
 close $report
