@@ -915,6 +915,21 @@ The top's share is taken against about 4,500 um2 of cells. Groups in the
 register block take their flop from the ``pclk`` tree, the others from
 ``clk``. The edge channels have no clock leaf, so their groups have no flop.
 
+As built on the A0 databases, the snoop rule takes 6 spare cells (an
+``INVx1``, a ``TIELOx1`` and four ``OR2x2``), since the held bit goes into the
+status register and a cancelled fill then skips both ECC counts without
+masking (slice-b0-r2). The flag takes 29: eight ``SDFHx1`` on ``pclk``,
+eight ``AOI21xp5``, eight ``OAI21xp5``, two ``NAND2xp5`` and three ``INVx1``
+(top-b0-r1). The four beyond the table serve two shared decode terms of
+``CLEAR_i`` and slice 0's count term, which the read path uses in two halves.
+Every cell of both changes is within 20 um of its logic on both A0 databases
+(b0-reach-r1), but the margins are thin: slice 7's flag takes the last
+``pclk`` flop in reach, at 19.4 um, and the snoop rule's four ``OR2x2`` come
+from four groups, since the extra groups stand in the match logic and not in
+the responder and fill logic where the change lands. The next A0 build
+therefore gives the register block's groups a second ``SDFHx1`` and puts
+groups with two ``OR2x2`` in the responder and fill logic.
+
 Metal-only rule
 ~~~~~~~~~~~~~~~
 
