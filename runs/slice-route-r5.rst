@@ -82,13 +82,15 @@ Detailed route
 --------------
 
 The detailed route ran on four threads and had not ended when this record
-was written. Pin access took 12 minutes, and the first two passes 41 and
-68 minutes, about twice slice-route-r4's on eight threads. After those
+was written. Pin access took 12 minutes, and the first three passes 41, 68
+and 37 minutes, about twice slice-route-r4's on eight threads. After those
 passes it stood close to slice-route-r4, a little higher with the added
 hold cells::
 
     [INFO DRT-0199]   Number of violations = 14390.      (pass 0; 13,879 in slice-route-r4)
     [INFO DRT-0199]   Number of violations = 2948.       (pass 1; 2,575)
+    [INFO DRT-0199]   Number of violations = 2287.       (pass 2; 2,091)
+    (pass 1 by layer)
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
     Metal Spacing        6     51      0    257      0    113      0      5
     Short                0    169     10    150      0    177      0      0
@@ -109,6 +111,7 @@ design area (GRT)          7,878 um2        8,155 um2
 wire (GRT)                 359,247 um       385,902 um
 pins placed by             pin placer       A0's table
 DRT markers after pass 1   2,575            2,948
+DRT markers after pass 2   2,091            2,287
 markers at the end         2 (M4 spacing)   not reached
 =========================  ===============  ===============
 
