@@ -966,12 +966,17 @@ lines. A held answer waits in the response queue on its swap's table row, or
 on the intake mark until that swap takes a slot. The model fails when a
 snoop is not matched in the cycle after it reaches the slice, and when a last
 fill beat leaves a held answer waiting. It runs with 2 slots, 3 line
-addresses, 2 credits and a record buffer of two, one record a slot as in the
-slice. It leaves out:
+addresses, 2 credits and a record buffer of one. Any two swaps on 3
+addresses share a line, so at most one slot is open at a time and a second
+swap waits in the intake header on the collision. It leaves out:
 
 - the router, so snoops reach the slice within its credits and in their own
   match cycles, and how the router keeps to that is covered by the testbench
   alone
+- two open slots at once, so a full slot table and the intake stall on an
+  unwritten record are not reached there. With 4 addresses, where they are,
+  the model runs far past five minutes, so those cases rest on the
+  ``full_table`` and hit-rate runs
 - the tracker and staging contents, ECC and the die's errors
 
 A reference model in Python, written from the interface, predicts the fills,

@@ -2,7 +2,7 @@ const
   SLOTS: 2;
   ROWS: 4;                         -- two table rows a slot, chosen by the slot's generation
   CREDITS: 2;                      -- router credits to the slice, also the response queue
-  BUFFER: 2;                       -- newest records in flops, one a slot as in the slice
+  BUFFER: 1;                       -- newest records in flops, 16 in the slice
   WINDOW: 4;                       -- cycles a closed swap's lines stay matchable
   IDS: 5;                          -- header, slots and closed swaps in the window
   QUIET_LIMIT: 24;

@@ -85,3 +85,4 @@ slice-bench-r3,swe_top,7f88a28,function sign-off (--only lock design bench cover
 slice-route-r5,swe_slice,21a85de,"detailed route (pass 2 of at most 64 when recorded; not ended)",-37.5 (GRT),-391.9 (GRT),+13.2 (FF; GRT),0,"14,390 after pass 0; 2,948 after pass 1 (2,575 in slice-route-r4); end not reached",8155 (with SRAMs),50,"gaps between stacked staging macros blocked on M1-M4; all 1,521 pins from the A0 table and equal to the abstract; hold margin 16 ps (4,270 hold cells against 1,378); worst setup l3_fill_ready to the inbound skid clock gates; A0 netlist; four threads"
 top-b0-r1,swe_top,eab2653,B0 ECO on top-route-r24 (detailed route pass 0 of 8; stopped),not timed,not timed,not timed,0 (touched nets),"2,192 after pass 0 (A0: 414)",n/a,n/a,"uncorrectable flag: 29 spare cells (8 SDFHx1 on pclk, 8 AOI21xp5, 8 OAI21xp5, 2 NAND2xp5, 3 INVx1); 57 nets rerouted, 7,708 um at global route; pin access 19 min and pass 0 61 min on 3 threads; no B0 top database"
 b0-reach-r1,both,eab2653 (working tree),spare reach check,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"every B0 cell within 20 um of its logic on slice-eco-r7 and top-route-r24; farthest the slice 7 flag's pclk flop at 19.4 um; fails at 5 um as it must"
+slice-bench-r3,swe_slice,7f88a28 (working tree),pipeline model (make model-swe_pipeline),n/a,n/a,n/a,n/a,n/a,n/a,n/a,"record buffer of one with the DR-22 eviction rule: 919,216 states, no error, 175 s on 3 threads; at 3 addresses at most one slot is open, so the full table and intake stall are not reached (a copy without the stall passes); 4 addresses: 5.6 million states, no error, stopped at 600 s"

@@ -34,11 +34,10 @@ in the cycle after it reaches the slice.
     model swe_pipeline: 919216 states, 8638586 rules fired in 243s.
 
 With a record buffer of two the model had 882,004 states and ran in 181 s.
-We kept a buffer of one, half the model's two slots as 8 is half of 16 in
-the slice, because then reads of the other slot's row go to the macro and
-the intake stall is reached in a few cycles. The time stays within the
-300 s limit of ``make model``, so no size was cut. The run before this
-change had 199,210 states in 156 s on one thread.
+The time stays within the 300 s limit of ``make model``, so no size was
+cut. The run before this change had 199,210 states in 156 s on one thread.
+What the model's size leaves out was found later and is given under DR-22
+below.
 
 Copies of the model with one fault each, one thread:
 
@@ -56,8 +55,9 @@ intake header, and a probe follows in the next cycle.
 
 Two more copies, one without the intake stall on an unwritten record and one
 that never moves an intake mark in the response queue to the new row, had
-not failed after 450,000 states when the 300 s limit stopped them, because
-their faults need deeper traces.
+not failed after 450,000 states on one thread when the 300 s limit stopped
+them. Run to the end on 3 threads, the second fails and the first passes,
+for the reason given under DR-22 below.
 
 The router's reserve (DR-18)
 ----------------------------
@@ -134,10 +134,23 @@ entry at once and only an OR decides the macro read, while the newest match
 is picked in the next cycle from registered match bits, which the read data
 does not need before then. The entry that a new record replaces in the read
 cycle is left out of the match, so that read goes to the macro, which holds
-that record already. The pipeline model follows this and now has a buffer of
-two, one record a slot as in the slice::
+that record already. The pipeline model follows this::
 
-    model swe_pipeline: 882004 states, 7384460 rules fired in 198s.
+    model swe_pipeline: 919216 states, 8638586 rules fired in 175s.
+
+A copy without the intake stall on an unwritten record passed with the
+same count, with a buffer of one record or two. Any two swaps on the
+model's 3 addresses share a line, so at most one slot is open at a time,
+a second swap waits in the intake header, and two records never wait for
+the macro together. The full slot table and the stall are therefore
+outside the model, as the specification's Models section now says, and rest
+on ``full_table`` and the hit-rate run. With 4 addresses the model had
+explored more than 5.6 million states without error when it was stopped
+after 600 s on 3 threads, with more than two million still queued.
+
+A copy that never moves an intake mark in the response queue to its new
+row fails after 446,891 states ("held bit without a held answer"), so the
+model does reach held answers on swaps that wait in intake (DR-19).
 
 ==================================  =============  =============
 figure                              8 records      16 records
