@@ -416,7 +416,9 @@ check.
        runs past five minutes, the specification says what is cut.
      - the slice pipeline model, which now has the record buffer, the
        invalidated bits and the response queue, and fails when a snoop is
-       not matched in its own match cycle (slice-bench-r3)
+       not matched in its own match cycle (slice-bench-r3). At its 3
+       addresses at most one slot is open, so the full slot table and the
+       intake stall rest on the bench.
 
 The B0 snoop rule was not read against the response queue, so its gate
 estimate of DR-7 is not confirmed by this review.
