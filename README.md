@@ -31,12 +31,17 @@ since taken one batch of functional fixes, each made for a failing run:
 snoops behind a held invalidation are matched in their own cycle (DR-12,
 `make tb-held-window`, now a regular bench run), the interface now takes
 beat 1 of a swap that waits for a free slot at once (`make tb-full-table`,
-a regular run), and the ownership table keeps its eight newest records in
-flops, which raises the swap rate under a snoop hit every cycle from 114 to
-494 per kcycle against 500 (slice-bench-r2, a listed miss). An independent
-review of that batch (DR-18 to DR-25 in `doc/design_review.rst`) found that
-snoops held in the router can still be matched late, and that the pipeline
-model lags the RTL; both are open.
+a regular run), and the ownership table keeps its newest records in flops,
+which raises the swap rate under a snoop hit every cycle from 114 to 494 per
+kcycle with eight (slice-bench-r2) and to 500 with sixteen (slice-bench-r3).
+An independent review of that batch (DR-18 to DR-25 in
+`doc/design_review.rst`) found that snoops held in the router could still be
+matched late and that the pipeline model lagged the RTL. The router now
+takes no snoop that it cannot route, the model follows the slice, and the
+review's other findings are stated as rules in the specification
+(slice-bench-r3); several of them have no bench run of their own yet. None
+of the RTL after c7464da has been through the top flow, and the slice's
+rebuild with it had reached global route when this was written.
 
 `swe_slice` is routed and closed by its timing ECO except for two M4
 markers in the gaps between stacked staging macros (slice-signoff-r3, 25
@@ -63,7 +68,7 @@ figure and cause.
 | clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice after its ECO: +5.7 ps setup at SS, +5.8 ps hold at FF (whole sign-off); top -594 ps setup at SS, -351 ps hold at FF (whole sign-off of the first routed top); at global route since then -402 ps setup, -31 ps hold at FF | slice-signoff-r3, top-signoff-r1, top-grt-r25 |
 | setup / hold uncertainty | 28 / 8 ps | in every SDC | signoff early |
 | port budgets L3 / TSV / snoop / APB | 375 / 330 / 515 / 5,000 ps | in the top's SDC, slice budgets derived in the plan | signoff early |
-| swaps per slice | 1 every 2 cycles (500 per kcycle) | 500 (lowest slice); 494 under a snoop hit every cycle on one slice, open (DR-14) | bench workload, slice-bench-r2 |
+| swaps per slice | 1 every 2 cycles (500 per kcycle) | 500 (lowest slice); 500 under a snoop hit every cycle on one slice (DR-14, with 16 records in flops) | bench workload, slice-bench-r3 |
 | snoops | 1 per cycle (1,000 per kcycle) | 1,000 | bench workload |
 | snoop response, uncontended | at most 12 cycles | 11 | bench workload |
 | snoop lookup | one cycle | held by a bench assertion | bench |
@@ -72,7 +77,7 @@ figure and cause.
 | top channels | at most 12 um | 11.9 um at most; keep-out 10.0% of the die, centred at 0.333 of its width, no cells and no M1-M5 (own layout check) | top-cts-r24 |
 | static IR drop | 3% per rail (2% slice, 1% top) | slice passes sign-off's drop check; top 25.1% on VDD, 20.1% on VSS by sign-off; reworked grid: 14.4 mV (2.1%) at the slice pins, estimated from the floorplan with the slices' power only | slice-signoff-r3, top-signoff-r1, top-grt-r27 |
 | spare cells | 2% of area, 20 um | slice 2.34%, 13.5 um farthest (own layout check); top 5.50%, 15.8 um farthest by the own layout check after its tree | slice-eco-r7, top-cts-r24 |
-| mutants | 26 of 30, 14 of 20 | top 30 of 30 and 18 of 20, slice 28 of 30 and 20 of 20, on the RTL with the functional batch | function sign-off at 17b0c35, slice-bench-r2 |
+| mutants | 26 of 30, 14 of 20 | top 30 of 30 and 18 of 20 on the RTL of 7f88a28; slice 28 of 30 and 20 of 20 on that of ac67672 | slice-bench-r3, slice-bench-r2 |
 | coverage | 90% lines and branches | passes at both levels in their whole sign-off runs | top-signoff-r1, slice-signoff-r3 |
 | die area (top) | at most 197,000 um2 | 195,047 um2 as drawn (666.6 x 292.6 um); sign-off measured 193,292 um2 on the earlier outline | top-grt-r27, top-signoff-r1 |
 | cells, as placed | about 215,000 in all | slice 35,323 placed (25,908 logic cells); top 52,250 placed (27,698 logic cells); all levels 334,834 placed, 234,962 logic cells (eight slices and the top) | slice-signoff-r3, top-signoff-r1 |
@@ -88,7 +93,7 @@ Python 3. `make model` also needs the Debian package `rumur`.
 |---|---|
 | `make test` | the CI run, in two lanes: lock, design, bench, coverage and mutants through `signoff`, the reference model's self-test, the open items' runs as listed misses, the four-state reset simulation and the own checks' failure cases; and the slice through global placement with its checks, the slice's abstract, the top's synthesis and `signoff --early` on both levels |
 | `make tb` | builds the testbench with Verilator and runs its ten runs |
-| `make tb-hit-rate` | the run that shows the specification's open item DR-14; it fails while the item stands (`make tb-held-window` and `make tb-full-table` are regular runs now) |
+| `make tb-held-window`, `make tb-full-table`, `make tb-hit-rate` | the runs that showed the specification's open items DR-12, the full slot table and DR-14; all three pass now, and the first two are regular bench runs |
 | `make tb-b0` | the bench's B0 runs on the patched RTL (`make b0-rtl`) |
 | `make model` | the two Murphi models (outside CI) |
 | `make slice-place`, `make slice-timing` | the slice flow through global placement, and detailed placement with a timing report |
