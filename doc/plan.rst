@@ -1084,9 +1084,12 @@ Open items
   setup by 500 ps and more at global route, because they have no
   repeaters and the route detours them round the 6 um channels where their
   1,230 registers and about 1,200 inverters stand (top-grt-r22,
-  top-grt-r23).
-  The next placement gives those registers more room. The top has no
-  routed database yet.
+  top-grt-r23). With those registers in an 11.9 um channel the global
+  route cleared its overflow (top-grt-r24), and the top was routed to 414
+  markers at the field's edges (top-route-r24). Each of those runs now has
+  one repeater in the 12 um channel west of slice 2 or 6 (see Eastern TSV
+  runs); no eastern run was among the worst paths after the tree
+  (top-grt-r27), and the route of that placement has not been timed.
 
 RTL freeze
 ~~~~~~~~~~
