@@ -86,3 +86,6 @@ slice-route-r5,swe_slice,21a85de,"detailed route (pass 2 of at most 64 when reco
 top-b0-r1,swe_top,eab2653,B0 ECO on top-route-r24 (detailed route pass 0 of 8; stopped),not timed,not timed,not timed,0 (touched nets),"2,192 after pass 0 (A0: 414)",n/a,n/a,"uncorrectable flag: 29 spare cells (8 SDFHx1 on pclk, 8 AOI21xp5, 8 OAI21xp5, 2 NAND2xp5, 3 INVx1); 57 nets rerouted, 7,708 um at global route; pin access 19 min and pass 0 61 min on 3 threads; no B0 top database"
 b0-reach-r1,both,eab2653 (working tree),spare reach check,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"every B0 cell within 20 um of its logic on slice-eco-r7 and top-route-r24; farthest the slice 7 flag's pclk flop at 19.4 um; fails at 5 um as it must"
 slice-bench-r3,swe_slice,7f88a28 (working tree),pipeline model (make model-swe_pipeline),n/a,n/a,n/a,n/a,n/a,n/a,n/a,"record buffer of one with the DR-22 eviction rule: 919,216 states, no error, 175 s on 3 threads; at 3 addresses at most one slot is open, so the full table and intake stall are not reached (a copy without the stall passes); 4 addresses: 5.6 million states, no error, stopped at 600 s"
+slice-route-r6,swe_slice,7ab202d,detailed placement,+10.9 (ideal clocks),0,-12.0 (ideal clocks),n/a,not run,7418 (with SRAMs),46,"RTL with DR-12 and DR-14: 29,936 synthesized cells (28,179 before); spares 2.62%; record buffer to the table's pin registers +103.9 ps, its read data +54.9 ps; worst the inbound ECC path into l3_fill_beat"
+slice-route-r6,swe_slice,7ab202d,clock tree,+0.6,0,+12.5 (FF),n/a,not run,7806 (with SRAMs),48,"hold repair 2372 s on 4881 endpoints, RSZ-0064 short of the 16 ps margin; 5051 HB cells (2106 in slice-route-r4); record buffer to the table's pin registers +88.6 ps, its read data +33.3 ps"
+slice-route-r6,swe_slice,7ab202d,global route (stopped in setup repair),-21.0 (-71.0 before repair),-1610.4 (-10811.8 before repair),not measured,0 (after 6 extra rounds),not run,n/a,n/a,"worst before repair the response queue row u_snoop/entry_row from the intake's allocation (mended in 30 rounds); then u_fill/l3_fill_beat through the inbound ECC check and correction at -21.0 ps from round 30 to 1040; stopped after 62 min of repair, no database; detailed route, ECO and sign-off not run"
