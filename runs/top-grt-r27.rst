@@ -66,6 +66,22 @@ link (-62 ps) lead. But the west end, 33 x 74 um with the router's front end
 and every west-edge port, cannot route the block packed there: after ten
 rounds 439 of the 548 overflowing gcells lie in it.
 
-The global route was stopped in its eleventh round, since it would not
-leave a database worth routing. Next (top-grt-r28): the block is drawn into
-the west end and the first 40 um of the strips beside the keep-out.
+The global route was first stopped in its eleventh round, and the block was
+drawn into the west end and the first 40 um of the strips beside the keep-out
+(top-grt-r28). That was worse, so the script went back to this placement,
+and its global route was run again from the tree's database. It clears the
+west end slowly:
+
+=====================================  ======  ======  ======
+after round                            5       10      15
+=====================================  ======  ======  ======
+gcells overflowing                     1,223   548     313
+of them in the west end (x 0 to 50)    \       439     269
+total overflow (tracks)                \       940     397
+=====================================  ======  ======  ======
+
+The session ended before the route did, so this placement has no timing at
+global route and no routed database. Packed at this density the west end
+takes more rounds than the whole top did before (top-grt-r25: none left
+after 11). The next attempt needs more room there or a block split between
+the west end and its sync stage beside the counters.
