@@ -69,7 +69,7 @@ slice-bench-r2,swe_top,8248a69 (working tree),bench: tb-hit-rate on five ownersh
 slice-bench-r2,swe_top,4df5606 (working tree),bench: tb-hit-rate with reads of a row read one or two cycles before served from that read,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"DR-14 second attempt: 499/1000 swaps/snoops per kcycle, regular runs pass; not kept (still below 500, about 75 flops)"
 slice-bench-r2,swe_top,4df5606,function sign-off (--only lock design bench coverage mutants),n/a,n/a,n/a,n/a,n/a,n/a,n/a,"DR-14 buffer kept: bench 14 of 14, coverage 99.68% lines and 98.95% branches, mutants 29/30 (new survivor in the buffer search) and 18/20"
 slice-bench-r2,swe_slice,ac67672,function sign-off (--only lock design bench coverage mutants),n/a,n/a,n/a,n/a,n/a,n/a,n/a,"slice through its own runs: bench 5 of 5, coverage 99.52% lines and 98.08% branches, mutants 28/30 (new survivor in the response queue row write) and 20/20"
-top-grt-r27,swe_top,b80f4b6,global route (stopped in round 15 of its second run),not timed,not timed,-5.0 (FF after the tree),"1,223 / 548 / 313 gcells after rounds 5 / 10 / 15 (269 in the west end)",not run,n/a,n/a,"grid without slice halo and a middle M6 pair (estimate 14.4 mV at the slice pins); 1208 run repeaters in a 12 um channel; register block drawn into the west end (pclk feeds 61 um at most); after the tree -62.5 ps setup, -5.0 ps hold at FF"
+top-grt-r27,swe_top,3def87a,global route (stopped in round 15 of its second run),not timed,not timed,-5.0 (FF after the tree),"1,223 / 548 / 313 gcells after rounds 5 / 10 / 15 (269 in the west end)",not run,n/a,n/a,"grid without slice halo and a middle M6 pair (estimate 14.4 mV at the slice pins); 1208 run repeaters in a 12 um channel; register block drawn into the west end (pclk feeds 61 um at most); after the tree -62.5 ps setup, -5.0 ps hold at FF"
 handoff-r1,both,8a4213d,hand-off views (A0),n/a,n/a,n/a,n/a,n/a,n/a,n/a,"GDS, LEF, Liberty at SS/TT/FF one corner a session, netlists, SPEF, SDC of both levels from slice-eco-r7 and top-route-r24; 1,097 s on one thread"
 handoff-r2,swe_slice,721d3d5,hand-off views (B0 slice),n/a,n/a,n/a,n/a,n/a,n/a,n/a,B0 slice views from slice-b0-r1 in 270 s; no B0 top
 xor-r1,swe_slice,33851a6,layout XOR trial,n/a,n/a,n/a,n/a,n/a,n/a,n/a,A0 slice against a copy with one inverter moved: fails on 14 front-end layers (249 s); B0 slice against A0 passes (274 s)
