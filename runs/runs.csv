@@ -89,3 +89,4 @@ slice-bench-r3,swe_slice,7f88a28 (working tree),pipeline model (make model-swe_p
 slice-route-r6,swe_slice,7ab202d,detailed placement,+10.9 (ideal clocks),0,-12.0 (ideal clocks),n/a,not run,7418 (with SRAMs),46,"RTL with DR-12 and DR-14: 29,936 synthesized cells (28,179 before); spares 2.62%; record buffer to the table's pin registers +103.9 ps, its read data +54.9 ps; worst the inbound ECC path into l3_fill_beat"
 slice-route-r6,swe_slice,7ab202d,clock tree,+0.6,0,+12.5 (FF),n/a,not run,7806 (with SRAMs),48,"hold repair 2372 s on 4881 endpoints, RSZ-0064 short of the 16 ps margin; 5051 HB cells (2106 in slice-route-r4); record buffer to the table's pin registers +88.6 ps, its read data +33.3 ps"
 slice-route-r6,swe_slice,7ab202d,global route (stopped in setup repair),-21.0 (-71.0 before repair),-1610.4 (-10811.8 before repair),not measured,0 (after 6 extra rounds),not run,n/a,n/a,"worst before repair the response queue row u_snoop/entry_row from the intake's allocation (mended in 30 rounds); then u_fill/l3_fill_beat through the inbound ECC check and correction at -21.0 ps from round 30 to 1040; stopped after 62 min of repair, no database; detailed route, ECO and sign-off not run"
+slice-route-r6,swe_slice,7ab202d,global route measured without repair (own session on the tree database),-71.0,-10814.1,-32.7 (FF),0,not run,n/a,n/a,"same routes as the stopped stage (386007 um); worst hold a spare flop's scan input, then inbound staging write data; record buffer to the table's pin registers +42.6 ps, its read data register -17.1 ps"

@@ -102,7 +102,23 @@ state for the rest of the hour::
 The stage was stopped at round 1,040 after 62 min of repair, since it was
 not converging and detailed routing (1 h 34 min on eight threads in
 slice-route-r4) could not have finished in the time left. No global route
-database was written, so hold at FF after global route was not measured.
+database was written.
+
+Hold was then measured in a session of its own, which read the tree
+database, routed it with the slice's layer settings and timed it on the
+global routes without any repair. It found the same routes (386,007 um,
+no overflow) and the same setup (-71.0 ps, TNS -10,814.1 ps)::
+
+    fast hold: worst slack -32.7, total negative slack -194.7
+    spare_25_sdfhx1_0/SI                          -32.72 (VIOLATED)
+    u_staging_in/g_bank[1].u_macro/wdata_in[39]   -13.41 (VIOLATED)
+    u_owner/pin_addr[0]$_DFF_P_/D                  42.63 (MET)      (SS setup)
+    u_owner/buffer_data_q[0][1]$_DFF_P_/D         -17.14 (VIOLATED) (SS setup)
+
+These figures are before the stage's own repair, which would have taken
+hold after setup. On the global routes the record buffer's read data
+register misses setup by 17.1 ps, while its path to the macro's pin
+registers keeps 42.6 ps.
 
 Figures
 -------
@@ -122,7 +138,7 @@ overflow, global route         0                   0
 wire, global route             359,247 um          386,007 um
 setup WNS at SS, global route  +1.0 ps             -21.0 ps (stopped)
 setup TNS at SS, global route  0                   -1,610.4 ps (stopped)
-hold WNS at FF, global route   -2.9 ps             not measured
+hold WNS at FF, global route   -2.9 ps             -32.7 ps (no repair)
 design area, global route      7,878 um2 (49%)     no database
 DR markers                     2 (64 rounds)       not run
 after ECO (slice-eco-r7)       +5.7 / +5.8 ps      not run
@@ -142,9 +158,10 @@ Not run
   signoff/swe_slice.toml outside the repository whose ``[files]`` paths
   point at build/flow-slice-r6, with the checks unchanged. No check ran,
   because there is no routed database.
-- Hold at FF on the global routes, and the record buffer's path on them.
+- Hold at FF on the global routes after the stage's repair.
 
 The worst setup path that stopped the repair is not in the new RTL. The
 new logic's own paths are either positive after the tree (the record
 buffer, +33.3 ps at its read data) or mended by the repair (the response
-queue's row).
+queue's row). The record buffer's read data register is the one that
+needs watching, at -17.1 ps on the global routes before repair.
