@@ -1,5 +1,5 @@
 slice-route-r6: the slice on the DR-12 and DR-14 RTL, stopped in global route
-============================================================================
+=============================================================================
 
 ``swe_slice`` built again from synthesis with the RTL of 7ab202d, which holds
 the response queue of DR-12 (8248a69) and the ownership table's record
@@ -48,20 +48,20 @@ and the eight row compares, and ends on ``u_owner/pin_addr[0]``. Its
 slack was taken at both stages with the stage's own database, placement
 parasitics and the slow corner:
 
-=========================================  ===============  ===============
-endpoint                                   placed (ideal)   clock tree
-=========================================  ===============  ===============
-``u_owner/pin_addr[0]`` (worst of 6)       +103.9 ps        +88.6 ps
-``u_owner/pin_we``                         +148.5 ps        +137.2 ps
-``u_owner/pin_ce``                         +178.9 ps        +142.3 ps
-``u_owner/buffer_data_q[0]`` (worst of 28) +54.9 ps         +33.3 ps
-=========================================  ===============  ===============
+============================================  ===============  ===============
+endpoint                                      placed (ideal)   clock tree
+============================================  ===============  ===============
+``u_owner/pin_addr[0]`` (worst of 6)          +103.9 ps        +88.6 ps
+``u_owner/pin_we``                            +148.5 ps        +137.2 ps
+``u_owner/pin_ce``                            +178.9 ps        +142.3 ps
+``u_owner/buffer_data_q[0]`` (worst of 28)    +54.9 ps         +33.3 ps
+============================================  ===============  ===============
 
 Clock tree
 ----------
 
-The tree's hold repair took 2,372 s (243 s with the 10 ps margin of slice-route-r4) and did not
-reach its margin::
+The tree's hold repair took 2,372 s (243 s with the 10 ps margin of
+slice-route-r4) and did not reach its margin::
 
     [INFO RSZ-0046] Found 4881 endpoints with hold violations.
     [WARNING RSZ-0064] Unable to repair all hold checks within margin.
