@@ -40,14 +40,17 @@ matched late and that the pipeline model lagged the RTL. The router now
 takes no snoop that it cannot route, the model follows the slice, and the
 review's other findings are stated as rules in the specification
 (slice-bench-r3); several of them have no bench run of their own yet. None
-of the RTL after c7464da has been through the top flow, and the slice's
-rebuild with it had reached global route when this was written.
+of the RTL after c7464da has been through the top flow or routed in the
+slice.
 
 `swe_slice` is routed and closed by its timing ECO except for two M4
 markers in the gaps between stacked staging macros (slice-signoff-r3, 25
 checks pass). The floorplan now blocks those gaps and places the pins from a
-committed table, and the slice is being rebuilt from synthesis with the
-batch.
+committed table. Rebuilt from synthesis with the batch, the slice has
+29,936 cells and meets setup and hold after its tree, but the setup repair
+after global route stopped at -21 ps on the inbound ECC path and no routed
+database came of it (slice-route-r6); a route of the new floorplan with the
+old netlist had not converged when it was stopped (slice-route-r5).
 
 `swe_top` was routed once and signed off with many misses (top-signoff-r1).
 Since then its floorplan and grid have been reworked (top-grt-r27): the die
