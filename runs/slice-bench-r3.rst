@@ -175,7 +175,7 @@ outside the flops in more than half the cycles.
 
 The function sign-off of 7f88a28, from a clean export, to the same folder::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no locked limits beside the export, so nothing was compared)
     PASS  bench        14 of 14 items passed, 232 s
     PASS  coverage     3 of 3 items passed, 232 s
     PASS  mutants      2 of 2 items passed, 1047 s
