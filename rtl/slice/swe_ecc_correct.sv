@@ -4,6 +4,7 @@ module swe_ecc_correct (
   input  logic [6:0]  syndrome,
   input  logic        parity_error,
   input  logic        poison,           // the line holds an uncorrectable word
+  input  logic        poison_late,      // the same, decided last: applied after poison
   output logic [71:0] corrected
 );
 
@@ -35,9 +36,22 @@ module swe_ecc_correct (
 
   // A poisoned word keeps its data and gets check bits recomputed from it with c0 and c1
   // inverted. The overall parity follows from e, p and the parity of the syndrome.
-  assign corrected[63:0]  = poison ? word[63:0] : word[63:0] ^ data_flip;
-  assign corrected[70:64] = poison ? word[70:64] ^ syndrome ^ 7'b0000011 : word[70:64] ^ check_flip;
-  assign corrected[71]    = poison ? parity_error ^ word[71] ^ (^syndrome)
-                                   : word[71] ^ (parity_error && syndrome == 7'd0);
+  // Either poison input poisons the word; poison_late is applied last, in the final gate
+  // of each bit, so that its path is one mask and one exclusive or.
+  logic [63:0] data_keep;
+  logic [6:0]  check_poisoned;
+  logic [6:0]  check_early;
+  logic        parity_poisoned;
+  logic        parity_early;
+
+  assign data_keep       = poison ? 64'd0 : data_flip;
+  assign check_poisoned  = word[70:64] ^ syndrome ^ 7'b0000011;
+  assign check_early     = poison ? check_poisoned : word[70:64] ^ check_flip;
+  assign parity_poisoned = parity_error ^ word[71] ^ (^syndrome);
+  assign parity_early    = poison ? parity_poisoned : word[71] ^ (parity_error && syndrome == 7'd0);
+
+  assign corrected[63:0]  = word[63:0] ^ (data_keep & {64{!poison_late}});
+  assign corrected[70:64] = poison_late ? check_poisoned : check_early;
+  assign corrected[71]    = poison_late ? parity_poisoned : parity_early;
 
 endmodule

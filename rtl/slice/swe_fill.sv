@@ -18,6 +18,7 @@ module swe_fill #(
   input  logic                candidate_uncorrectable,
   input  logic                candidate_failed,
   input  logic                candidate_poison,
+  input  logic                candidate_poison_late,
   input  logic [23:0]         candidate_meta,
   output logic                candidate_accept,
 
@@ -83,6 +84,7 @@ module swe_fill #(
       .syndrome     (candidate_syndrome[7*word +: 7]),
       .parity_error (candidate_parity[word]),
       .poison       (candidate_poison),
+      .poison_late  (candidate_poison_late),
       .corrected    (corrected_beat[72*word +: 72])
     );
   end

@@ -45,6 +45,7 @@ module swe_inbound #(
   output logic         candidate_uncorrectable,
   output logic         candidate_failed,
   output logic         candidate_poison,      // send the beat with the poisoned check pattern
+  output logic         candidate_poison_late, // the same, from beat 1 in the port stage
   output logic [23:0]  candidate_meta,        // L3 ID above L3 location
   input  logic         candidate_accept,
   input  logic [SLOTS-1:0] slot_poison
@@ -155,6 +156,7 @@ module swe_inbound #(
   logic         skid_head_poison;
   logic [SLOTS-1:0] check_slot;
   logic         check_poison;
+  logic         port_poison;
   logic         skid_last;
   logic [4:0]   skid_tag;
   logic [23:0]  skid_meta;
@@ -314,9 +316,13 @@ module swe_inbound #(
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++)
       check_slot[slot] = check_tag == 5'(slot);
-    check_poison = |(slot_poison & check_slot) || check_uncorrectable
-                   || (!check_last && port_valid && port_last && |port_uncorrectable);
+    check_poison = |(slot_poison & check_slot) || check_uncorrectable;
   end
+
+  // Beat 1's own check in the port stage settles last, so it leaves on a wire of its own
+  // and the correction applies it after every other poison term.
+  assign port_poison           = !check_last && port_valid && port_last && |port_uncorrectable;
+  assign candidate_poison_late = head_select[0] && port_poison;
 
   always_comb begin
     skid_head_data   = '0;

@@ -384,6 +384,7 @@ module swe_slice #(
   logic         candidate_uncorrectable;
   logic         candidate_failed;
   logic         candidate_poison;
+  logic         candidate_poison_late;
   logic [23:0]  candidate_meta;
   logic         candidate_accept;
 
@@ -422,6 +423,7 @@ module swe_slice #(
     .candidate_uncorrectable (candidate_uncorrectable),
     .candidate_failed        (candidate_failed),
     .candidate_poison        (candidate_poison),
+    .candidate_poison_late   (candidate_poison_late),
     .candidate_meta          (candidate_meta),
     .candidate_accept        (candidate_accept),
     .slot_poison             (slot_poison)
@@ -454,6 +456,7 @@ module swe_slice #(
     .candidate_uncorrectable (candidate_uncorrectable),
     .candidate_failed        (candidate_failed),
     .candidate_poison        (candidate_poison),
+    .candidate_poison_late   (candidate_poison_late),
     .candidate_meta          (candidate_meta),
     .candidate_accept        (candidate_accept),
     .slot_hit_addr           (slot_hit_addr),
