@@ -144,9 +144,18 @@ set covering [llength $sites]
 set sites [cover $dense $sites $dense_reach]
 
 # GROUP CONTENTS
+# Two OR2x2 a group, since the slice's respin rule takes four of them beside its
+# responder and fill logic and found them in four groups with one each (b0-reach-r1).
 set contents {
   NAND2xp5 4 NOR2xp33 4 AOI21xp5 2 OAI21xp5 2 AOI22xp5 1 OAI22xp5 1
-  INVx1 4 OR2x2 1 XOR2xp5 1 BUFx2 2 TIELOx1 1 SDFHx1 1
+  INVx1 4 OR2x2 2 XOR2xp5 1 BUFx2 2 TIELOx1 1 SDFHx1 1
+}
+# Groups added in the dense region hold SPARE_DENSE_FLOPS flops: at the top, the status
+# flag takes a pclk flop for each slice, and slice 7's took the last one in reach, at
+# 19.4 um (b0-reach-r1).
+set dense_contents $contents
+if {[info exists ::env(SPARE_DENSE_FLOPS)]} {
+  dict set dense_contents SDFHx1 $::env(SPARE_DENSE_FLOPS)
 }
 set group_area 0.0
 dict for {base count} $contents {
@@ -185,13 +194,14 @@ set spares {}
 set spare_flops {}
 foreach site $sites {
   lassign $site x y
+  set group_contents [expr {$group >= $covering ? $dense_contents : $contents}]
   set tie_master [dict get $masters TIELOx1]
   set tie [odb::dbInst_create $block $tie_master spare_${group}_tielox1_0]
   set low [odb::dbNet_create $block spare_${group}_low]
   [$tie findITerm L] connect $low
   set members [list $tie]
 
-  dict for {base count} $contents {
+  dict for {base count} $group_contents {
     if {$base eq "TIELOx1"} {
       continue
     }
@@ -379,7 +389,13 @@ foreach point $cells {
   }
   set worst [expr {max($worst, $closest)}]
 }
-set spare_area [expr {$group * $group_area}]
+# The area of the spare cells that stand, dense groups' extra flops in and dropped
+# flops out.
+set spare_area 0.0
+foreach inst $spares {
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
 set report [open $::env(REPORTS_DIR)/3_spares.rpt w]
 puts $report "spare groups: $group ($on_grid on the grid, [expr {$covering - $on_grid}] to cover gaps, [expr {$group - $covering}] in $::env(SPARE_DENSE_CELLS))"
 puts $report "spare cells: [llength $spares] ([llength $spare_flops] SDFHx1)"
