@@ -144,6 +144,42 @@ proc nearest_region {inst column_x spine_axis} {
 set apb_port [[$block findBTerm pclk] getBBox]
 set apb_net [[$block findBTerm pclk] getNet]
 set apb_root [add_buffer clkbuf_apb_root BUFx16f_ASAP7_75t_L [$apb_port xMax] [$apb_port yMin] $apb_net]
+
+# PCLK FEED
+# The register block stands in the spine's east end, about 500 um from the pclk port. One
+# unrepeated feed to its regions read 1.97 ns of slew and hid a 351 ps hold miss
+# (top-signoff-r1), so the feed runs like the trunk: from a split at the spine's axis west
+# of the keep-out into each strip, four rows off the trunk's line, repeated every 100 um,
+# and each region root takes the last repeater west of it.
+set ::apb_split_net [add_buffer clkbuf_apb_split BUFx16f_ASAP7_75t_L $split_x \
+                       [expr {$spine_axis + 3 * $::row_height}] $apb_root]
+set ::apb_feed_y [dict create north [expr {[dict get $trunk_y north] + 4 * $::row_height}] \
+                              south [expr {[dict get $trunk_y south] - 4 * $::row_height}]]
+set ::apb_feed_step [ord::microns_to_dbu 100.0]
+set ::apb_feed_x0 $split_x
+set ::apb_feed [dict create]
+proc apb_feed {side x} {
+  if {![dict exists $::apb_feed $side]} {
+    set net [add_buffer clkbuf_apb_${side}_0 BUFx12_ASAP7_75t_L $::apb_feed_x0 \
+               [dict get $::apb_feed_y $side] $::apb_split_net]
+    dict set ::apb_feed $side [list [list $::apb_feed_x0 $net]]
+  }
+  set chain [dict get $::apb_feed $side]
+  while {$x - [lindex $chain end 0] > $::apb_feed_step} {
+    set next_x [expr {[lindex $chain end 0] + $::apb_feed_step}]
+    set net [add_buffer clkbuf_apb_${side}_[llength $chain] BUFx12_ASAP7_75t_L $next_x \
+               [dict get $::apb_feed_y $side] [lindex $chain end 1]]
+    lappend chain [list $next_x $net]
+  }
+  dict set ::apb_feed $side $chain
+  set feed [lindex $chain 0 1]
+  foreach repeater $chain {
+    if {[lindex $repeater 0] <= $x} {
+      set feed [lindex $repeater 1]
+    }
+  }
+  return $feed
+}
 set ::clock_region_nets {}
 set ::clock_region_members {}
 set ::clock_region_clock {}
@@ -175,7 +211,8 @@ foreach {clock net prefix} [list clk $port_net "" pclk $apb_net apb] {
       regexp {^(\d)(north|south)} $region -> column side
       set feed [$block findNet clkbuf_trunk_registers$column${side}_out]
     } else {
-      set feed $apb_root
+      regexp {(north|south)} $region -> side
+      set feed [apb_feed $side $x]
     }
     set region_net [add_buffer clkbuf_region$region BUFx12_ASAP7_75t_L $x $y $feed]
     foreach iterm $iterms {

@@ -62,6 +62,9 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/port_registers.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/tsv_buffers.tcl
+# Width of the box in the spine's east end that the register block is drawn into
+# (flow/top/register_block.tcl): its 781 um2 of cells at about a third of the box.
+export REGISTER_BLOCK_WIDTH = 40
 export SKIP_REPORT_METRICS = 1
 
 # SPARE CELLS
@@ -71,6 +74,8 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/spares.tcl
 export SPARE_DENSE_CELLS     = u_apb_regs/*
 export SPARE_AREA_PCT        = 3.0
 export SPARE_FLOP_REACH      = 20
+# The register block's groups hold two flops each, for the status flag's eight pclk flops.
+export SPARE_DENSE_FLOPS     = 2
 export SCAN_CHAIN_SPARE_FILE = $(WORK_HOME)/scan_chains_spares.json
 
 # CLOCK TREE

@@ -1,21 +1,20 @@
 # REGISTER BLOCK
 # The register block reads every slice's counts, so global placement spread it along the
-# spine, and its pclk feed ran 825 um from the port (top-signoff-r1). Its cells are drawn
-# into the spine's west end, between the APB pins and the keep-out, keeping their order
-# in x and y, and legalization follows. A placement region for the block made global
-# placement diverge (GPL-0307, top-grt-r27). Spread into the strips beside the keep-out as
-# well, it displaced the western channels' TSV port buffers there, and 12,705 gcells
-# overflowed after five rounds of global routing (top-grt-r28).
+# spine, and its pclk feed ran 825 um from the port (top-signoff-r1). Drawn into the
+# spine's west end, between the APB pins and the keep-out, it took 4,822 cells and the
+# counts' 384 crossing wires from the counters east of the keep-out into 33 x 74 um beside
+# the router's front end, and 439 gcells there still overflowed after ten rounds of global
+# routing (top-grt-r27). A placement region for the block made global placement diverge
+# (GPL-0307, top-grt-r27), and spread into the strips beside the keep-out it displaced the
+# western channels' TSV port buffers (top-grt-r28).
+# Its cells are therefore drawn into the spine's east end, which holds under 2% of cells
+# east of the channel between slices 2 and 3 (top-grt-r27), keeping their order in x and y,
+# and legalization follows. Only the APB port wires and the pclk feed then run the
+# spine's length, and the feed is repeated (flow/top/clock_trunk.tcl).
 set block [ord::get_db_block]
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[[$box getTechLayer] getName] eq "M1"} {
-    set keepout_x0 [$box xMin]
-  }
-}
 set margin [ord::microns_to_dbu 1.0]
-set target_x0 [expr {[[$block getCoreArea] xMin] + $margin}]
-set target_x1 [expr {$keepout_x0 - 2 * $margin}]
+set target_x0 [expr {[[[$block findInst u_slice3] getBBox] xMin] + 2 * $margin}]
+set target_x1 [expr {$target_x0 + [ord::microns_to_dbu $::env(REGISTER_BLOCK_WIDTH)]}]
 set target_y0 [expr {[[[$block findInst u_slice4] getBBox] yMax] + $margin}]
 set target_y1 [expr {[[[$block findInst u_slice0] getBBox] yMin] - 2 * $margin}]
 
@@ -33,4 +32,4 @@ foreach inst $members {
   $inst setLocation [expr {$target_x0 + ($x - $x0) * ($target_x1 - $target_x0) / $x_span}] \
     [expr {$target_y0 + ($y - $y0) * ($target_y1 - $target_y0) / $y_span}]
 }
-utl::info FLW 991 "register block: [llength $members] cells drawn into the spine's west end"
+utl::info FLW 991 "register block: [llength $members] cells drawn into the spine's east end"
