@@ -57,7 +57,8 @@ slice-floorplan: slice-synth
 # stitch, pin and check hooks are tracked from its first step on.
 slice-place: slice-floorplan
 	$(call stage_digest,place,$(SLICE_SETTINGS) $(REPO_ROOT)/flow/common/scan_stitch.tcl \
-	  $(REPO_ROOT)/flow/slice/pins.tcl $(REPO_ROOT)/flow/common/placement_checks.tcl,3_1_place_gp_skip_io.odb)
+	  $(REPO_ROOT)/flow/slice/pins.tcl $(REPO_ROOT)/flow/slice/pin_table.txt \
+	  $(REPO_ROOT)/flow/common/placement_checks.tcl,3_1_place_gp_skip_io.odb)
 	$(SLICE_ORFS) 3_3_place_gp
 
 slice-detail-place: slice-place
@@ -95,7 +96,7 @@ slice-final: slice-route
 # The timing ECO works on a copy of the routed slice in a variant of its own, so that
 # the routed database stays as it is. Only added and resized cells move. Its result is
 # the slice that sign-off and the top take. It is redone when the routed slice or the
-# ECO's scripts change.
+# ECO's scripts change. Hold is repaired with the 6 ps that flat timing takes from a block.
 SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/swe_slice/eco
 .PHONY: slice-eco
 slice-eco: slice-final
@@ -103,6 +104,6 @@ slice-eco: slice-final
 	  $(REPO_ROOT)/flow/common/final_report.tcl $(REPO_ROOT)/flow/common/corner_timing.tcl,../eco/6_final.odb)
 	test -f $(SLICE_ECO_RESULTS)/6_final.odb || { \
 	  $(SLICE_ORFS) NUM_CORES=$(ROUTE_THREADS) run FLOW_VARIANT=eco RUN_SCRIPT=$(REPO_ROOT)/flow/slice/eco_timing.tcl \
-	    RUN_LOG_NAME_STEM=6_eco ECO_SOURCE_DIR=$(SLICE_RESULTS) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
+	    RUN_LOG_NAME_STEM=6_eco ECO_SOURCE_DIR=$(SLICE_RESULTS) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=6 \
 	    ECO_PARASITICS_DIR=$(REPO_ROOT)/build/signoff/swe_slice/parasitics && \
 	  $(SLICE_ORFS) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=eco do-6_report do-gds; }
