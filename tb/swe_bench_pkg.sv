@@ -10,6 +10,12 @@ package swe_bench_pkg;
   localparam int MATCH_DELAY = 4;
   localparam int FILLED_WINDOW = 4;
   localparam int INVALIDATE_DELAY = 2;
+  localparam int HELD_RESPONSE_DELAY = 8;   // own response cycle of a held answer, from its fill's last beat
+  localparam int SNOOP_CREDITS = 12;        // router credits of each slice
+  localparam int ORDER_ENTRIES = 32;        // merge order entries
+  localparam int ROUTER_RESERVE = 2;        // the router's input register and the snoop that ready still lets in
+  localparam int RECORD_FLOPS = 16;         // newest ownership records of a slice kept in flops
+  localparam int OLD_READ_ALLOWANCE = 15;   // old-record reads in any W match cycles of a slice: at most W/2 + 15
   localparam int POOL_LOCATIONS = 128;
   localparam longint NEVER = 64'h0fff_ffff_ffff_ffff;
 
@@ -42,6 +48,10 @@ package swe_bench_pkg;
   localparam int REVIEW_NEIGHBOUR = 7;    // lines in their window behind an invalidation of another holder
   localparam int REVIEW_AFTER_WINDOW = 8; // hit lines probed just after their window
   localparam int REVIEW_CANCEL = 9;       // B0: invalidations of inbound lines around their fill start
+  localparam int REVIEW_CREDIT_WINDOW = 10; // snoops up to the router's reserve behind a hold, lines leaving their window
+  localparam int REVIEW_FILL_EDGE = 11;   // invalidations matched one cycle before the fill's beat 0
+  localparam int REVIEW_SLOT_HELD = 12;   // invalidations of the hit line of a swap waiting for a slot
+  localparam int REVIEW_COLLISION_HELD = 13;  // invalidations of the hit line of a swap waiting on a collision
 
   localparam int PLAN_OPEN_FIRST = 1;
   localparam int PLAN_OPEN_AGAIN = 2;
@@ -70,6 +80,19 @@ package swe_bench_pkg;
   localparam int PLAN_CANCEL_AGAIN = 25;
   localparam int PLAN_CANCEL_WINDOW = 26;
   localparam int PLAN_FIRST_CYCLE = 27;
+  localparam int PLAN_CREDIT_HOLDER = 28;
+  localparam int PLAN_CREDIT_FILL = 29;
+  localparam int PLAN_CREDIT_EDGE = 30;
+  localparam int PLAN_CREDIT_WAIT = 31;
+  localparam int PLAN_EDGE_HELD = 32;
+  localparam int PLAN_EDGE_AGAIN = 33;
+  localparam int PLAN_EDGE_VICTIM = 34;
+  localparam int PLAN_SLOT_HELD = 35;
+  localparam int PLAN_SLOT_AGAIN = 36;
+  localparam int PLAN_SLOT_ALLOCATED = 37;
+  localparam int PLAN_CREDIT_OTHER = 38;
+  localparam int PLAN_COLLISION_HELD = 39;
+  localparam int PLAN_COLLISION_VICTIM = 40;
 
   localparam int CANCEL_UNKNOWN = -1;
   localparam int CANCEL_NONE = 0;
@@ -85,6 +108,13 @@ package swe_bench_pkg;
   // An invalidation that finds an inbound line before its fill starts is answered at once,
   // and the fill leaves with status way invalid. Set by the B0 runs.
   bit b0_rules = 0;
+
+  // MATCH AND RESPONSE RULES
+  // Every snoop is matched exactly four cycles after it is taken, whatever stands ahead of it,
+  // and every response leaves in the later of its own cycle and the cycle after the response
+  // before it. Set by the runs that check them.
+  bit exact_match = 0;
+  bit response_rule = 0;
 
   // ERROR REPORTING
   int error_count = 0;
@@ -330,6 +360,7 @@ package swe_bench_pkg;
     string purpose = "";
     int kind = 0;
     longint matched = NEVER;      // match cycle that the answer fits
+    longint planned_at = NEVER;   // port cycle that its plan asked for
     swap_record source = null;    // swap whose line answered
   endclass
 
@@ -370,6 +401,7 @@ package swe_bench_pkg;
     realtime flag_low = 0;        // B0: last clear of the uncorrectable flag, earliest and latest
     realtime flag_high = 0;
     longint longest_send_wait;
+    longint fill_ready_low[$];    // cycles with l3_fill_ready low
 
     function new();
       foreach (slot_owner[k]) slot_owner[k] = null;
@@ -418,6 +450,7 @@ package swe_bench_pkg;
     function void prune(longint cycle);
       while (history.size() > 0 && history[0].filled != NEVER && history[0].filled + 1000 < cycle)
         history.pop_front();
+      while (fill_ready_low.size() > 0 && fill_ready_low[0] + 1000 < cycle) void'(fill_ready_low.pop_front());
     endfunction
 
     function bit idle();

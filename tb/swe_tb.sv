@@ -446,6 +446,12 @@ module swe_tb;
     $display("FIGURE swaps_per_kcycle %0d", swaps_rate);
     $display("FIGURE snoops_per_kcycle %0d", snoops_rate);
     $display("FIGURE snoop_latency_cycles %0d", u_snoop.window_longest_uncontended);
+    $display("old-record reads %0d, hits dropped by the generator to keep the bound %0d", u_snoop.old_read_count(),
+             u_snoop.old_reads_refused);
+    $display("FIGURE old_read_peak %0d", u_snoop.old_read_peak());
+    if (u_snoop.old_read_peak() > OLD_READ_ALLOWANCE)
+      fail($sformatf("a slice had %0d more old-record reads than half the match cycles of a window, at most %0d allowed",
+                     u_snoop.old_read_peak(), OLD_READ_ALLOWANCE));
     if (swaps_rate < 500) fail($sformatf("swaps_per_kcycle %0d is below 500", swaps_rate));
     if (snoops_rate < 1000) fail($sformatf("snoops_per_kcycle %0d is below 1000", snoops_rate));
     if (u_snoop.window_uncontended == 0) fail("no uncontended snoop in the measured window");
@@ -579,6 +585,8 @@ module swe_tb;
 
   // Invalidations held on inbound lines under full snoop load, with fill back-pressure.
   task automatic test_held();
+    exact_match = 1;
+    response_rule = 1;
     settings.held_every = 97;
     settings.fill_start_percent = 3;
     settings.fill_ready_percent = 85;
@@ -615,6 +623,70 @@ module swe_tb;
     $display("held invalidations in %0d of the %0d queue entries", queue_positions(), SLICES * 12);
     if (queue_positions() < SLICES * 12)
       fail($sformatf("held invalidations in only %0d queue entries", queue_positions()));
+
+    // invalidations matched one cycle before beat 0 of the fill is offered, the fill taken at once
+    default_settings();
+    settings.die_latency_low = 24;
+    settings.die_latency_high = 40;
+    settings.swap_gap_percent = 30;
+    settings.swap_gap_low = 1;
+    settings.swap_gap_high = 8;
+    settings.snoop_mode = SNOOP_SCRIPT;
+    settings.review_case = REVIEW_FILL_EDGE;
+    l3_traffic <= 1'b1;
+    snoop_traffic <= 1'b1;
+    repeat (1200) @(posedge clk);
+    drain(3000);
+    $display("invalidations held one cycle before the fill's beat 0 with the fill ending two cycles after the match %0d, answered in its last beat plus 8 %0d; invalidations behind them answered miss %0d",
+             u_snoop.edge_holds, u_snoop.edge_holds_earliest, u_snoop.edge_again);
+    if (u_snoop.edge_holds < 10 || u_snoop.edge_holds_earliest < 10 || u_snoop.edge_again < 10)
+      fail("too few invalidations matched one cycle before their fill's beat 0");
+
+    // invalidations of the hit line of a swap that waits for a free slot
+    default_settings();
+    settings.die_latency_low = 2 * SLOTS + 20;
+    settings.die_latency_high = 2 * SLOTS + 20;
+    settings.snoop_mode = SNOOP_SCRIPT;
+    settings.review_case = REVIEW_SLOT_HELD;
+    l3_traffic <= 1'b1;
+    snoop_traffic <= 1'b1;
+    repeat (1500) @(posedge clk);
+    drain(3000);
+    $display("invalidations of a swap waiting for a slot held until its fill %0d; later snoops answered miss while it waits %0d, after it took a slot %0d",
+             u_snoop.slot_holds, u_snoop.slot_again, u_snoop.slot_allocated);
+    if (u_snoop.slot_holds < 10 || u_snoop.slot_again < 10 || u_snoop.slot_allocated < 5)
+      fail("too few invalidations of swaps waiting for a slot");
+
+    // invalidations of the hit line of a swap that waits on a collision, the die within its budget
+    default_settings();
+    settings.reuse_percent = 45;
+    settings.die_latency_low = 12;
+    settings.die_latency_high = WORKLOAD_LATENCY;
+    settings.credit_delay_low = 3;
+    settings.credit_delay_high = 8;
+    settings.fill_ready_percent = 90;
+    settings.fill_stall_longest = 3;
+    settings.snoop_mode = SNOOP_SCRIPT;
+    settings.review_case = REVIEW_COLLISION_HELD;
+    l3_traffic <= 1'b1;
+    snoop_traffic <= 1'b1;
+    repeat (1500) @(posedge clk);
+    drain(3000);
+    $display("invalidations of a swap waiting on a collision held until its fill %0d; held answers checked against the wait bound %0d, longest wait %0d of %0d cycles",
+             u_snoop.collision_holds, u_snoop.held_bound_checked, u_snoop.held_longest_wait, 4 * SLOTS - 7);
+    if (u_snoop.collision_holds < 10) fail("too few invalidations of swaps waiting on a collision");
+    rule_coverage();
+  endtask
+
+  // The ready rule must have kept ready low, and the response rule must have met held answers
+  // and responses queued behind them.
+  task automatic rule_coverage();
+    $display("ready rule checked in %0d cycles, low in %0d; response cycles checked %0d, held answers %0d, queued behind the response before %0d",
+             u_snoop.ready_rule_cycles, u_snoop.ready_rule_low, u_snoop.response_rule_checked, u_snoop.response_rule_held,
+             u_snoop.response_rule_queued);
+    if (u_snoop.ready_rule_low < 100) fail($sformatf("the ready rule kept ready low in only %0d cycles", u_snoop.ready_rule_low));
+    if (u_snoop.response_rule_held < 20 || u_snoop.response_rule_queued < 100)
+      fail("too few held answers or queued responses for the response rule");
   endtask
 
   // Single, double and triple bit errors and failed reads, with the counts and the interrupt.
@@ -1600,10 +1672,13 @@ module swe_tb;
                        boards[i].slot_wait_beats));
   endtask
 
-  // Listed miss of the specification: a snoop that waits behind a held invalidation while its
-  // own line fills and leaves the window is answered miss, with the line in L3.
+  // A probe behind a held invalidation whose own line fills and leaves the window during the
+  // hold, then the held slice's snoops up to the router's reserve with probes taken as ready
+  // falls. Each must be answered in its own match cycle, never miss while L3 holds its line.
   task automatic test_held_window();
     int rounds;
+    exact_match = 1;
+    response_rule = 1;
     settings.snoop_mode = SNOOP_SCRIPT;
     settings.review_case = REVIEW_HELD_WINDOW;
     l3_traffic <= 1'b1;
@@ -1612,11 +1687,28 @@ module swe_tb;
     repeat (1000) @(posedge clk);
     drain(3000);
     rounds = u_snoop.plan_count;
-    $display("FIGURE held_window_misses %0d", u_snoop.held_window_misses);
+    $display("probes behind a held invalidation of another line: %0d rounds", rounds);
     if (rounds < SLICES) fail($sformatf("only %0d rounds", rounds));
     if (u_snoop.held_window_misses > 0)
       fail($sformatf("held_window: %0d of %0d probes behind a held invalidation answered miss while L3 held their line, filled after L3's own lookup",
                      u_snoop.held_window_misses, rounds));
+
+    settings.review_case = REVIEW_CREDIT_WINDOW;
+    l3_traffic <= 1'b1;
+    snoop_traffic <= 1'b1;
+    repeat (1500) @(posedge clk);
+    drain(3000);
+    $display("rounds to the router's reserve %0d: snoops of the held slice answered by lines that left their window before the response %0d, taken as ready fell %0d (held slice) and %0d (another slice), offered as it fell and taken after the hold %0d",
+             u_snoop.credit_rounds, u_snoop.credit_fills_left, u_snoop.credit_edges[0], u_snoop.credit_edges[1],
+             u_snoop.credit_waits);
+    $display("FIGURE held_window_misses %0d", u_snoop.held_window_misses);
+    if (u_snoop.credit_rounds < 5 || u_snoop.credit_fills_left < 20 || u_snoop.credit_edges[0] < 5 ||
+        u_snoop.credit_edges[1] < 5 || u_snoop.credit_waits < 5)
+      fail("too few snoops behind a held invalidation up to the router's reserve");
+    if (u_snoop.held_window_misses > 0)
+      fail($sformatf("held_window: %0d snoops answered miss while L3 held their line, filled after L3's own lookup",
+                     u_snoop.held_window_misses));
+    rule_coverage();
   endtask
 
   // Listed miss of the specification: snoop hits on one slice every cycle slow its swaps,
@@ -1692,6 +1784,8 @@ module swe_tb;
     $display("%0d lines filled, %0d snoops taken, answers miss %0d outbound %0d inbound %0d filled %0d", total_fills(),
              u_snoop.taken_count, u_snoop.answers[0], u_snoop.answers[1], u_snoop.answers[2], u_snoop.answers[3]);
     $display("%0d answers checked against the match cycle of a snoop with nothing ahead", u_snoop.strict_answers);
+    $display("%0d cycles checked against the ready rule, %0d of them with ready low by it", u_snoop.ready_rule_cycles,
+             u_snoop.ready_rule_low);
     foreach (boards[i])
       foreach (boards[i].cancels[k])
         fail($sformatf("slice %0d: fill of swap %0d left way invalid in %0d, and no invalidation of its line matched before its fill start",

@@ -442,6 +442,7 @@ module swe_tb_l3
     was_quiet = quiet;
 
     if (checking && !quiet) begin
+      if (!fill_ready) boards[SLICE].fill_ready_low.push_back(cycle);
       check_fill();
       check_invalidate();
       check_cancels();

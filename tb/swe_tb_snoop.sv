@@ -111,6 +111,33 @@ module swe_tb_snoop
   int cancel_window [2];            // the same in the window after the fill
   int first_cycle_cancels = 0;      // invalidations taken beside the first swap after a core reset, answered inbound
   bit first_cycle_offered = 0;
+  longint credit_busy = 0;          // no credit round starts before this cycle
+  int credit_rounds = 0;            // held invalidations of those rounds answered through the hold
+  int credit_fills_left = 0;        // snoops of the held slice answered by lines that left their window before the response
+  int credit_edges [2] = '{0, 0};   // taken as ready falls, held slice and another, answered by such lines
+  int credit_waits = 0;             // offered as ready fell and taken only once responses left again
+  int edge_holds = 0;               // held invalidations matched one cycle before beat 0 of a fill that ended two after
+  int edge_holds_earliest = 0;      // of them, answered in the fill's last beat plus 8
+  int edge_again = 0;               // invalidations behind them, in the fill's first cycle, answered miss
+  swap_record slot_followups[$];    // swaps whose hit line was invalidated while they waited for a slot
+  int slot_holds = 0;               // those invalidations held until the swap's own fill
+  int slot_again = 0;               // second snoops of the line while the swap waits, answered miss
+  int slot_allocated = 0;           // snoops of the line after the swap took its slot, answered miss
+  int collision_holds = 0;          // invalidations of a swap waiting on a collision, held until its own fill
+  int held_bound_checked = 0;       // held answers checked against the bound on their wait
+  longint held_longest_wait = 0;    // of them, longest fill less match cycle, less cycles with l3_fill_ready low
+
+  // RULE CHECKS
+  bit released = 0;                 // out of core reset at the last edge as well
+  int ready_rule_cycles = 0;        // cycles checked against the ready rule
+  int ready_rule_low = 0;           // of them, cycles in which the rule keeps ready low
+  longint last_response = -1;       // cycle of the last response since the last core reset
+  int response_rule_checked = 0;
+  int response_rule_held = 0;       // held answers among them
+  int response_rule_queued = 0;     // responses that left after their own cycle, behind the one before
+  longint old_read_plan [SLICES][$];  // match cycles of generated snoops that may read an old record
+  longint old_read_seen [SLICES][$];  // match cycles of answers that read an old record, or may have
+  int old_reads_refused = 0;        // hits that the generator dropped to keep the bound
 
   initial begin
     longint seed = 1;
@@ -188,7 +215,71 @@ module swe_tb_snoop
       address = target.hit_addr;
       invalidate = settings.invalidate_inbound && random.percent(settings.snoop_invalidate_percent);
     end
+    if (may_read_old(board, target)) begin
+      if (!old_read_room(slice, cycle + 1 + MATCH_DELAY)) begin
+        old_reads_refused++;
+        return 0;
+      end
+      old_read_plan[slice].push_back(cycle + 1 + MATCH_DELAY);
+    end
     return 1;
+  endfunction
+
+  // OLD-RECORD READS
+  // A snoop offered now is matched five cycles later at the earliest, and up to three more swaps
+  // of the slice can be taken by then, so only its 13 newest swaps surely keep their records in
+  // flops for it.
+  function automatic bit may_read_old(slice_board board, swap_record target);
+    int newer = 0;
+    bit found = 0;
+    foreach (board.history[k]) begin
+      if (found) newer++;
+      if (board.history[k] == target) found = 1;
+    end
+    return found && newer + 3 >= RECORD_FLOPS;
+  endfunction
+
+  // Room for one more such read in the match cycle given, with every window that ends there
+  // kept within W/2 + 15
+  function automatic bit old_read_room(int slice, longint match);
+    int count = 1;
+    while (old_read_plan[slice].size() > 0 && old_read_plan[slice][0] + 4096 < match) void'(old_read_plan[slice].pop_front());
+    for (int k = old_read_plan[slice].size() - 1; k >= 0; k--) begin
+      count++;
+      if (count > int'(match - old_read_plan[slice][k] + 1) / 2 + OLD_READ_ALLOWANCE) return 0;
+    end
+    return 1;
+  endfunction
+
+  // An answer from a slot or a filled line reads an old record when 16 or more swaps of the
+  // slice were taken after its own and before the match. One of them may still wait in intake
+  // without a slot, so this counts one case too many, never one too few.
+  function automatic void note_old_read(snoop_record snoop, logic [1:0] state);
+    slice_board board = boards[snoop.slice];
+    longint match = snoop.taken + MATCH_DELAY;
+    int newer = 0;
+    if (state == SNOOP_MISS || snoop.source == null) return;
+    foreach (board.history[k])
+      if (board.history[k].taken > snoop.source.taken && board.history[k].taken < match) newer++;
+    if (newer >= RECORD_FLOPS) old_read_seen[snoop.slice].push_back(match);
+  endfunction
+
+  // Most old-record reads in any window of a slice's match cycles, less half its length
+  function automatic int old_read_peak();
+    int peak = 0;
+    foreach (old_read_seen[i])
+      for (int first = 0; first < old_read_seen[i].size(); first++)
+        for (int last = first; last < old_read_seen[i].size(); last++) begin
+          int excess = last - first + 1 - int'(old_read_seen[i][last] - old_read_seen[i][first] + 1) / 2;
+          if (excess > peak) peak = excess;
+        end
+    return peak;
+  endfunction
+
+  function automatic int old_read_count();
+    int count = 0;
+    foreach (old_read_seen[i]) count += old_read_seen[i].size();
+    return count;
   endfunction
 
   // A run of invalidations on the hit line of a swap two places back in the L3 queue, so
@@ -701,6 +792,147 @@ module swe_tb_snoop
     return 1;
   endfunction
 
+  // An invalidation held until a late fill, then one snoop a cycle on the held slice's lines
+  // until its unanswered snoops reach the router's reserve. The last of them and a probe of
+  // another slice are taken as ready falls, and a third probe waits at the port until responses
+  // leave again. The lines fill and leave their window during the hold, and each answer must
+  // fit its own match cycle.
+  function automatic bit plan_credit_window(int slice);
+    slice_board board = boards[slice];
+    int other = (slice + 1 + plan_count % (SLICES - 1)) % SLICES;
+    int last_fill = SNOOP_CREDITS - ROUTER_RESERVE;
+    longint first = cycle + 2;
+    swap_record holder = null;
+    swap_record lines[$];
+    swap_record edge_line = null;
+    swap_record other_line = null;
+    swap_record wait_line = null;
+
+    if (cycle < credit_busy) return 0;
+    foreach (board.history[k]) begin
+      swap_record swap = board.history[k];
+      if (swap.filled != NEVER || swap.sent == NEVER) continue;
+      if (swap.die_latency == HOLDER_LATENCY && !swap.planned && swap.due >= first + 40) begin
+        if (holder == null) holder = swap;
+      end else if (swap.returned == NEVER && swap.due >= first && swap.due <= first + 30) begin
+        lines.push_back(swap);
+        if (edge_line == null || abs_gap(swap.due, first + last_fill) < abs_gap(edge_line.due, first + last_fill))
+          edge_line = swap;
+      end
+    end
+    if (holder == null) begin
+      bit pending = 0;
+      foreach (board.history[k])
+        if (board.history[k].die_latency == HOLDER_LATENCY && board.history[k].filled == NEVER) pending = 1;
+      foreach (board.upcoming[k]) if (board.upcoming[k].die_latency >= 0) pending = 1;
+      if (!pending && board.upcoming.size() > 0) board.upcoming[0].die_latency = HOLDER_LATENCY;
+      return 0;
+    end
+
+    foreach (boards[other].history[k]) begin
+      swap_record swap = boards[other].history[k];
+      if (swap.filled != NEVER || swap.sent == NEVER || swap.returned != NEVER) continue;
+      if (other_line == null && swap.due >= first + 8 && swap.due <= first + 16) other_line = swap;
+      else if (wait_line == null && swap.due >= first + 4 && swap.due <= first + 30) wait_line = swap;
+    end
+    if (lines.size() < 2 || other_line == null || wait_line == null || !cycles_free(first, first + last_fill + 2)) return 0;
+
+    plan(first, holder.hit_addr, 1'b1, PLAN_CREDIT_HOLDER, "invalidation held until a late fill", holder);
+    for (int k = 1; k < last_fill; k++) begin
+      swap_record line = lines[random.below(lines.size())];
+      bit victim = random.percent(50);
+      plan(first + k, victim ? line.victim_addr : line.hit_addr, victim && random.percent(50), PLAN_CREDIT_FILL,
+           "snoop of the held slice behind the hold", line);
+    end
+    plan(first + last_fill, edge_line.hit_addr, 1'b0, PLAN_CREDIT_EDGE, "probe of the held slice taken as ready falls",
+         edge_line);
+    plan(first + last_fill + 1, other_line.hit_addr, 1'b0, PLAN_CREDIT_OTHER, "probe of another slice taken as ready falls",
+         other_line);
+    plan(first + last_fill + 2, wait_line.hit_addr, 1'b0, PLAN_CREDIT_WAIT, "probe of another slice offered while ready is low",
+         wait_line);
+    slice_busy[slice] = holder.due + 30;
+    slice_busy[other] = holder.due + 30;
+    credit_busy = holder.due + 30;
+    return 1;
+  endfunction
+
+  function automatic longint abs_gap(longint a, longint b);
+    return a > b ? a - b : b - a;
+  endfunction
+
+  // An invalidation matched in the cycle before beat 0 of the fill is offered, with L3 ready
+  // for both beats, so the fill ends two cycles after the match, before the held answer can
+  // have entered the slice's response queue. Behind it come an invalidation of the same line
+  // as its fill starts, which finds the line's bit set, and a snoop of the swap's victim.
+  function automatic bit plan_fill_edge(int slice, swap_record swap);
+    longint first = swap.due - 1;
+    if (!cycles_free(first, first + 2)) return 0;
+    swap.fill_hold = 0;
+    plan(first, swap.hit_addr, 1'b1, PLAN_EDGE_HELD, "invalidation one cycle before its fill is offered", swap);
+    plan(first + 1, swap.hit_addr, 1'b1, PLAN_EDGE_AGAIN, "invalidation of the same line as its fill is offered", swap);
+    plan(first + 2, swap.victim_addr, random.percent(50), PLAN_EDGE_VICTIM, "snoop of the victim as the fill ends", swap);
+    slice_busy[slice] = swap.due + 20;
+    return 1;
+  endfunction
+
+  // With every slot open, the newest swap waits in intake for a slot. An invalidation of its
+  // hit line is held there, then on the slot that the swap takes, until the swap's own fill.
+  // A second snoop while it waits finds the line's bit set, and so does one after the swap has
+  // taken its slot, since a swap keeps the bits that it gained in intake.
+  function automatic bit plan_slot_held(int slice);
+    slice_board board = boards[slice];
+    swap_record newest;
+
+    for (int k = 0; k < slot_followups.size(); k++) begin
+      swap_record swap = slot_followups[k];
+      if (swap.slice != slice || swap.sent == NEVER || swap.sent + 2 > cycle) continue;
+      if (!cycles_free(cycle + 2, cycle + 2)) return 0;
+      slot_followups.delete(k);
+      if (swap.filled != NEVER || swap.due < cycle + 4) return 0;
+      plan(cycle + 2, swap.hit_addr, random.percent(50), PLAN_SLOT_ALLOCATED,
+           "snoop of an invalidated line after its swap took a slot", swap);
+      slice_busy[slice] = cycle + 4;
+      return 1;
+    end
+
+    if (board.history.size() == 0) return 0;
+    newest = board.history[board.history.size() - 1];
+    if (newest.planned || newest.sent != NEVER || newest.slot_holders.size() == 0 || newest.taken + 1 >= cycle) return 0;
+    foreach (newest.slot_holders[k])
+      if (newest.slot_holders[k].filled != NEVER || newest.slot_holders[k].due < cycle + 3) return 0;
+    if (!cycles_free(cycle + 2, cycle + 3)) return 0;
+    plan(cycle + 2, newest.hit_addr, 1'b1, PLAN_SLOT_HELD, "invalidation of the hit line of a swap waiting for a slot",
+         newest);
+    plan(cycle + 3, newest.hit_addr, random.percent(50), PLAN_SLOT_AGAIN, "second snoop of that line while its swap waits",
+         newest);
+    slot_followups.push_back(newest);
+    slice_busy[slice] = cycle + 5;
+    return 1;
+  endfunction
+
+  // A swap that shares an address with an open swap waits in intake until that swap's fill.
+  // An invalidation of its hit line is held until its own fill, a lifetime later, and a snoop
+  // of its victim behind it is answered at once.
+  function automatic bit plan_collision_held(int slice);
+    slice_board board = boards[slice];
+    swap_record newest;
+    bit waits = 0;
+    if (board.history.size() == 0) return 0;
+    newest = board.history[board.history.size() - 1];
+    if (newest.planned || newest.sent != NEVER || newest.taken + 1 >= cycle) return 0;
+    foreach (newest.blockers[k]) begin
+      if (newest.blockers[k].filled != NEVER || newest.blockers[k].due < cycle + 3) return 0;
+      waits = 1;
+    end
+    if (!waits || !cycles_free(cycle + 2, cycle + 3)) return 0;
+    plan(cycle + 2, newest.hit_addr, 1'b1, PLAN_COLLISION_HELD, "invalidation of the hit line of a swap waiting on a collision",
+         newest);
+    plan(cycle + 3, newest.victim_addr, random.percent(50), PLAN_COLLISION_VICTIM, "snoop of that swap's victim behind it",
+         newest);
+    slice_busy[slice] = cycle + 5;
+    return 1;
+  endfunction
+
   function automatic int slots_covered(int slice);
     int count = 0;
     for (int s = 0; s < settings.slots; s++) if (previous_slots[slice][s] > 0) count++;
@@ -712,6 +944,9 @@ module swe_tb_snoop
     if (settings.review_case == REVIEW_HELD_WINDOW) return plan_held_window(slice);
     if (settings.review_case == REVIEW_WAITING) return plan_waiting(slice);
     if (settings.review_case == REVIEW_FULL_TABLE) return plan_full_table(slice);
+    if (settings.review_case == REVIEW_CREDIT_WINDOW) return plan_credit_window(slice);
+    if (settings.review_case == REVIEW_SLOT_HELD) return plan_slot_held(slice);
+    if (settings.review_case == REVIEW_COLLISION_HELD) return plan_collision_held(slice);
     if (settings.review_case == REVIEW_NEIGHBOUR && plan_successor(slice)) return 1;
     foreach (board.history[k]) begin
       swap_record swap = board.history[k];
@@ -726,6 +961,10 @@ module swe_tb_snoop
       end
       if (settings.review_case == REVIEW_AFTER_WINDOW) begin
         if (swap.due >= cycle + 2 && swap.due <= cycle + 8) return plan_after_window(slice, swap);
+        continue;
+      end
+      if (settings.review_case == REVIEW_FILL_EDGE) begin
+        if (swap.due >= cycle + 4 && swap.due <= cycle + 10) return plan_fill_edge(slice, swap);
         continue;
       end
       if (settings.review_case == REVIEW_CANCEL) begin
@@ -855,6 +1094,35 @@ module swe_tb_snoop
       PLAN_FIRST_CYCLE:
         if (state == SNOOP_INBOUND && snoop.source == target && snoop.alone && snoop.taken == target.taken)
           first_cycle_cancels++;
+      PLAN_CREDIT_HOLDER:
+        if (held_gap >= 0 && state == SNOOP_FILLED && snoop.source == target) credit_rounds++;
+      PLAN_CREDIT_FILL:
+        if (state != SNOOP_MISS && snoop.source == target && target.filled + FILLED_WINDOW < response) credit_fills_left++;
+      PLAN_CREDIT_EDGE, PLAN_CREDIT_OTHER:
+        if (state != SNOOP_MISS && snoop.source == target && target.filled + FILLED_WINDOW < response)
+          credit_edges[snoop.kind == PLAN_CREDIT_OTHER]++;
+      PLAN_CREDIT_WAIT:
+        if (snoop.taken > snoop.planned_at + 10) credit_waits++;
+      PLAN_EDGE_HELD:
+        if (held_gap >= 0 && state == SNOOP_FILLED && snoop.source == target &&
+            target.fill_start == snoop.taken + MATCH_DELAY + 1 && target.filled == snoop.taken + MATCH_DELAY + 2) begin
+          edge_holds++;
+          if (response == target.filled + HELD_RESPONSE_DELAY) edge_holds_earliest++;
+        end
+      PLAN_EDGE_AGAIN:
+        if (state == SNOOP_MISS && target.hit_invalidated != NEVER && target.fill_start <= match) edge_again++;
+      PLAN_SLOT_HELD:
+        if (held_gap >= 0 && state == SNOOP_FILLED && snoop.source == target && snoop.taken + MATCH_DELAY <= target.first_free())
+          slot_holds++;
+      PLAN_COLLISION_HELD:
+        if (held_gap >= 0 && state == SNOOP_FILLED && snoop.source == target && target.blockers.size() > 0 &&
+            snoop.taken + MATCH_DELAY <= target.wait_end())
+          collision_holds++;
+      PLAN_SLOT_AGAIN:
+        if (state == SNOOP_MISS && target.hit_invalidated != NEVER && match <= target.first_free()) slot_again++;
+      PLAN_SLOT_ALLOCATED:
+        if (state == SNOOP_MISS && target.hit_invalidated != NEVER && target.sent < match && target.open_in(match))
+          slot_allocated++;
       default: ;
     endcase
   endfunction
@@ -923,12 +1191,20 @@ module swe_tb_snoop
     return int'(state == SNOOP_FILLED && meta == source.hit_meta);
   endfunction
 
-  // A held snoop is matched again after the fill of the swap that held it, and may be held
-  // once more there.
+  // A held snoop is answered filled with the record that it read, released by the fill of the
+  // swap that held it, even where a newer swap has taken the line as its victim by then. Where
+  // snoops are not matched by the exact rule, it may also be matched again after that fill, and
+  // held once more there.
   function automatic bit fits_after(snoop_record snoop, swap_record holder, longint last, logic [1:0] state,
                                     logic [13:0] meta);
     swap_record source;
     swap_record again;
+    if (state == SNOOP_FILLED && meta == holder.hit_meta && holder.filled + 1 <= last) begin
+      snoop.matched = holder.filled + 1;
+      snoop.source = holder;
+      return 1;
+    end
+    if (exact_match) return 0;
     for (longint match = holder.filled + 1; match <= last; match++) begin
       int fit = fits_at(snoop, match, state, meta, source);
       if (fit == 1) begin
@@ -1133,6 +1409,77 @@ module swe_tb_snoop
         around_fill_start[match + 2 - board.history[k].fill_start]++;
   endfunction
 
+  // READY RULE
+  // snp_req_ready is high exactly when, of the snoops taken up to two cycles before whose
+  // responses are still to leave, at most 10 go to any one slice and at most 30 in all.
+  function automatic void check_ready();
+    int count [SLICES] = '{default: 0};
+    int total = 0;
+    bit expected = 1;
+    string counts = "";
+    foreach (outstanding[k])
+      if (outstanding[k].taken + 2 <= cycle) begin
+        count[outstanding[k].slice]++;
+        total++;
+      end
+    if (total > ORDER_ENTRIES - ROUTER_RESERVE) expected = 0;
+    foreach (count[i]) if (count[i] > SNOOP_CREDITS - ROUTER_RESERVE) expected = 0;
+    ready_rule_cycles++;
+    if (!expected) ready_rule_low++;
+    if (req_ready !== expected) begin
+      foreach (count[i]) counts = {counts, $sformatf(" %0d", count[i])};
+      fail($sformatf("%s snp_req_ready %b, the ready rule gives %b with %0d unanswered snoops taken two or more cycles ago (by slice%s)",
+                     where(), req_ready, expected, total, counts));
+    end
+  endfunction
+
+  // RESPONSE CYCLE
+  // A response leaves in the later of its own cycle and the cycle after the response before it.
+  // Its own cycle is its match cycle plus 7, or for a held answer the last fill beat of the swap
+  // that holds it plus 8.
+  function automatic void check_response_cycle(snoop_record snoop);
+    longint match = snoop.taken + MATCH_DELAY;
+    swap_record holder = answerer(snoop, match);
+    longint own = snoop.taken + SNOOP_LATENCY;
+    longint expected;
+    if (waits_on(snoop, holder, match)) begin
+      if (holder.filled == NEVER) begin
+        fail($sformatf("%s snp_rsp of a held invalidation before the fill of swap %0d that holds it: %s", where(),
+                       holder.serial, describe(snoop)));
+        return;
+      end
+      own = holder.filled + HELD_RESPONSE_DELAY;
+      response_rule_held++;
+      check_held_wait(snoop, holder, match);
+    end
+    expected = own;
+    if (last_response >= 0 && last_response + 1 > expected) expected = last_response + 1;
+    if (expected > own) response_rule_queued++;
+    response_rule_checked++;
+    if (cycle != expected)
+      fail($sformatf("%s snp_rsp in cycle %0d, expected in %0d (own cycle %0d, response before it in %0d): %s", where(),
+                     cycle, expected, own, last_response, describe(snoop)));
+  endfunction
+
+  // With the stacked die within its latency budget, a held answer waits at most 4 x SLOTS - 7
+  // cycles from its match cycle to the last fill beat that releases it, plus every cycle with
+  // l3_fill_ready low.
+  function automatic void check_held_wait(snoop_record snoop, swap_record holder, longint match);
+    int budget = 2 * settings.slots - 1 - FIXED_SHARE;
+    int stalled = 0;
+    longint waited;
+    if (holder.slot_holders.size() > 0 || holder.returned - holder.sent > budget || settings.credit_delay_high > 8) return;
+    foreach (holder.blockers[k]) if (holder.blockers[k].returned - holder.blockers[k].sent > budget) return;
+    foreach (boards[snoop.slice].fill_ready_low[k])
+      if (boards[snoop.slice].fill_ready_low[k] >= match && boards[snoop.slice].fill_ready_low[k] <= holder.filled) stalled++;
+    waited = holder.filled - match - stalled;
+    held_bound_checked++;
+    if (waited > held_longest_wait) held_longest_wait = waited;
+    if (waited > 4 * settings.slots - 7)
+      fail($sformatf("%s held answer released by the fill in %0d, %0d cycles after its match cycle %0d with %0d of them stalled by L3, at most %0d expected: %s",
+                     where(), holder.filled, holder.filled - match, match, stalled, 4 * settings.slots - 7, describe(snoop)));
+  endfunction
+
   // RESPONSES
   function automatic void check_response();
     snoop_record snoop;
@@ -1150,7 +1497,7 @@ module swe_tb_snoop
     // Responses leave in order, so every earlier snoop of the slice has been answered, each
     // from a final match at least 7 cycles before its response. The router was far from its
     // limits when this one was taken, so nothing was ahead of it if those matches came early.
-    if (slice_clear[snoop.slice] > snoop.taken + 2) snoop.alone = 0;
+    if (!exact_match && slice_clear[snoop.slice] > snoop.taken + 2) snoop.alone = 0;
     slice_clear[snoop.slice] = cycle - (SNOOP_LATENCY - MATCH_DELAY);
     if (rsp_tag != snoop.tag)
       fail($sformatf("%s snp_rsp tag %0d, expected %0d: %s", where(), rsp_tag, snoop.tag, describe(snoop)));
@@ -1162,7 +1509,10 @@ module swe_tb_snoop
         fail($sformatf("%s snp_rsp state %0d meta %h after %0d cycles fits no match cycle: %s", where(), rsp_state,
                        rsp_meta, latency, describe(snoop)));
     end
+    if (response_rule) check_response_cycle(snoop);
+    last_response = cycle;
     if (fits) begin
+      note_old_read(snoop, rsp_state);
       apply_invalidation(snoop, cycle, rsp_state, held_gap);
       note_review(snoop, rsp_state, held_gap);
     end
@@ -1233,9 +1583,11 @@ module swe_tb_snoop
     end
     if (quiet) begin
       outstanding.delete();
+      last_response = -1;
     end else if (checking) begin
       check_head();
       if (rsp_valid) check_response();
+      if (!resetting && released) check_ready();
       check_pulses();
       if (outstanding.size() > 0 && outstanding[0].taken + SNOOP_LATENCY <= cycle &&
           held_at(outstanding[0], outstanding[0].taken + MATCH_DELAY))
@@ -1245,6 +1597,7 @@ module swe_tb_snoop
         outstanding.delete();
       end
     end
+    released = !resetting;
 
     if (req_valid && req_ready) begin
       snoop = new();
@@ -1253,12 +1606,13 @@ module swe_tb_snoop
       snoop.invalidate = req_op;
       snoop.slice = slice_of(req_addr);
       snoop.taken = cycle;
-      snoop.alone = checking && router_clear();
+      snoop.alone = checking && (exact_match || router_clear());
       snoop.target = offered_target;
       if (offered_plan != null) begin
         snoop.target = offered_plan.target;
         snoop.kind = offered_plan.kind;
         snoop.purpose = offered_plan.purpose;
+        snoop.planned_at = offered_plan.at;
         if (snoop.kind == PLAN_CANCEL_FIRST) cancel_taken++;
       end
       if (settings.review_case == REVIEW_HIT_RATE && snoop.slice == settings.pressure_slice) hit_rate_taken++;
