@@ -813,11 +813,17 @@ leaves the L3 way invalid. It reuses three A0 structures:
 The change keeps the set of the held bit, ties the responder's hold input
 inactive so that the snoop is answered *inbound* at its normal time, and ORs
 the held bit of the slot being filled (which A0 reads to release the held
-snoop) into the way-invalid status. The fill then goes out with status way
-invalid, and the L3 way stays invalid. A0 must therefore set the held bit no
-later than the cycle in which beat 0 of that fill can first be offered. The
-status is carried on beat 1, one cycle later, and then sees it. A cancelled
-fill counts in neither ECC count. The slot closes as after any fill, so a
+snoop) into the way-invalid status as the status register loads beat 1. The
+fill then goes out with status way invalid, and the L3 way stays invalid.
+
+The status must read the held bit's next value, the D input of each held
+flop, and not the bit itself. An invalidation matched in the last cycle
+before the fill starts (m, with beat 0 first offered in m+1) sets the bit in
+m+1, and beat 1 can be loaded in that same cycle. One matched in m+1 finds the
+fill started and is answered *inbound* without a cancel. Applying the bit
+behind the status register instead would put the tag's decode into the
+port's output budget (slice-b0-r1). A cancelled fill counts in neither ECC
+count. The slot closes as after any fill, so a
 snoop in the 4-cycle window that follows would be answered *filled*. The
 answer at once sets the hit line's invalidated bit, which A0 sets for every
 invalidation it answers, so a second snoop of the cancelled line, before or
@@ -826,12 +832,12 @@ after the fill, no longer matches it and is answered *miss*.
 ====================  =====  ==============================================
 cell                  count  use
 ====================  =====  ==============================================
-``TIELOx1``           1      responder's hold input held inactive
+``TIELOx1``           1      constant for the hold's inverter
+``INVx1``             1      responder's hold input held inactive
+``OR2x2``             2      held bit of the filling slot from the three
+                             terms of ``release_held``
 ``OR2x2``             2      held bit into both status bits
-``NOR2xp33``          2      ECC pulses masked on a cancelled fill
-``INVx1``             2      polarity
-``BUFx2``             4      repair of the rewired nets
-total                 11
+total                 6
 ====================  =====  ==============================================
 
 Uncorrectable flag
@@ -846,12 +852,19 @@ the interrupt. It reuses:
   ``IRQ_STATUS`` bit i in A0
 - the read path of ``IRQ_STATUS``
 - the interrupt's OR over ``IRQ_STATUS``
+- the hold term of each uncorrectable reference, which is low while the
+  reference is loaded (APB reset, the count's clear, or the core reset's
+  marker)
 
 The flag flop sits between the change detection and the ``IRQ_STATUS`` bit,
 so the bit reads the flag and the interrupt follows it. The flag is set when
-the count is non-zero and stays set through a clear of the count and through
-a core reset. Writing 1 to bit 3 of ``CLEAR_i``, through the existing
-``CLEAR_i`` write decode, or an APB reset clears it. The flop is a spare
+the count is non-zero in a cycle in which its reference holds, and stays set
+through a clear of the count and through a core reset. The hold term keeps
+the compare out of the first cycle of the marker, in which the synchronized
+count is already zero while the reference still holds the count it was last
+cleared at. Writing 1 to bit 3 of ``CLEAR_i``, through the existing
+``CLEAR_i`` write decode, or an APB reset clears the flag. Where the count is
+not zero, a write of bit 3 alone leaves the flag set. The flop is a spare
 ``SDFHx1`` on a ``pclk`` leaf. It stores the inverted flag because the cell
 has only ``QN``.
 
@@ -859,10 +872,15 @@ has only ``QN``.
 cell                  count  use
 ====================  =====  ==============================================
 ``SDFHx1``            8      the flags, spare flops on ``pclk`` leaves
-``OAI21xp5``          8      set and hold
+``AOI22xp5``          8      hold, and set by the count while its
+                             reference holds
 ``AOI21xp5``          8      clear by ``CLEAR_i`` bit 3 or APB reset
-``INVx1``             1      active-high APB reset, shared
-total                 25
+``NAND2xp5``          2      bit 3 with the two shared decode terms of
+                             ``CLEAR_i``
+``INVx1``             2      polarity of those terms
+``INVx1``             1      slice 0's count term, which the read path
+                             takes in two halves
+total                 29
 ====================  =====  ==============================================
 
 Spare cells
@@ -918,10 +936,16 @@ register block take their flop from the ``pclk`` tree, the others from
 As built on the A0 databases, the snoop rule takes 6 spare cells (an
 ``INVx1``, a ``TIELOx1`` and four ``OR2x2``), since the held bit goes into the
 status register and a cancelled fill then skips both ECC counts without
-masking (slice-b0-r2). The flag takes 29: eight ``SDFHx1`` on ``pclk``,
-eight ``AOI21xp5``, eight ``OAI21xp5``, two ``NAND2xp5`` and three ``INVx1``
-(top-b0-r1). The four beyond the table serve two shared decode terms of
-``CLEAR_i`` and slice 0's count term, which the read path uses in two halves.
+masking (slice-b0-r2). That database reads the held bits themselves, which
+is one cycle late for an invalidation in the last cycle before the fill
+starts (tb-b0-r1). The fix keeps the cells and moves the 16 slot leaves of
+``release_held`` from the held flops' outputs to their D inputs. The flag
+took 29 cells on top-b0-r1, with an ``OAI21xp5`` in place of each
+``AOI22xp5`` and no hold term, so a core reset set the flag of every slice
+whose count had been cleared (tb-b0-r1). The fixed flag keeps the count at
+29. Neither fix is built on a database yet. Each group holds one
+``AOI22xp5``, so the flag's eight come from eight groups, which the reach
+check has not confirmed.
 Every cell of both changes is within 20 um of its logic on both A0 databases
 (b0-reach-r1), but the margins are thin: slice 7's flag takes the last
 ``pclk`` flop in reach, at 19.4 um, and the snoop rule's four ``OR2x2`` come
