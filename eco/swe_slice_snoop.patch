@@ -37,11 +37,13 @@
          l3_fill_status <= WAY_INVALID;
        else if (line_poison)
          l3_fill_status <= POISONED;
-@@ -166,7 +170,8 @@
+@@ -166,7 +170,10 @@
    assign close_tag    = fill_tag;
    assign close_gen    = |(slot_gen & fill_slot);
    assign close_addr   = l3_fill_addr;
 -  assign release_held = close_valid && |(slot_held & fill_slot);
++  // The release shares the held term, and a close clears the next value, so it stays low.
++  // No snoop waits for it in B0.
 +  assign filling_held = |(slot_held_next & fill_slot);
 +  assign release_held = close_valid && filling_held;
  
