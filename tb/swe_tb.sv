@@ -1698,12 +1698,12 @@ module swe_tb;
     snoop_traffic <= 1'b1;
     repeat (1500) @(posedge clk);
     drain(3000);
-    $display("rounds to the router's reserve %0d: snoops of the held slice answered by lines that left their window before the response %0d, taken as ready fell %0d (held slice) and %0d (another slice), offered as it fell and taken after the hold %0d",
+    $display("rounds to the router's reserve %0d: snoops of the held slice answered by lines that left their window before the response %0d, taken as ready fell %0d (held slice) and %0d (another slice), offered after it fell and taken after the hold %0d",
              u_snoop.credit_rounds, u_snoop.credit_fills_left, u_snoop.credit_edges[0], u_snoop.credit_edges[1],
              u_snoop.credit_waits);
     $display("FIGURE held_window_misses %0d", u_snoop.held_window_misses);
     if (u_snoop.credit_rounds < 5 || u_snoop.credit_fills_left < 20 || u_snoop.credit_edges[0] < 5 ||
-        u_snoop.credit_edges[1] < 5 || u_snoop.credit_waits < 5)
+        u_snoop.credit_edges[1] < 5 || u_snoop.credit_waits < 20)
       fail("too few snoops behind a held invalidation up to the router's reserve");
     if (u_snoop.held_window_misses > 0)
       fail($sformatf("held_window: %0d snoops answered miss while L3 held their line, filled after L3's own lookup",

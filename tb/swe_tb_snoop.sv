@@ -794,9 +794,10 @@ module swe_tb_snoop
 
   // An invalidation held until a late fill, then one snoop a cycle on the held slice's lines
   // until its unanswered snoops reach the router's reserve. The last of them and a probe of
-  // another slice are taken as ready falls, and a third probe waits at the port until responses
-  // leave again. The lines fill and leave their window during the hold, and each answer must
-  // fit its own match cycle.
+  // another slice are taken as ready falls, and four more probes, three of the held slice and
+  // one of the other, wait at the port until responses leave again. The lines fill and leave
+  // their window during the hold, and each answer must fit its own match cycle. A router that
+  // takes the waiting probes while it cannot route them matches them only after the hold.
   function automatic bit plan_credit_window(int slice);
     slice_board board = boards[slice];
     int other = (slice + 1 + plan_count % (SLICES - 1)) % SLICES;
@@ -835,7 +836,7 @@ module swe_tb_snoop
       if (other_line == null && swap.due >= first + 8 && swap.due <= first + 16) other_line = swap;
       else if (wait_line == null && swap.due >= first + 4 && swap.due <= first + 30) wait_line = swap;
     end
-    if (lines.size() < 2 || other_line == null || wait_line == null || !cycles_free(first, first + last_fill + 2)) return 0;
+    if (lines.size() < 2 || other_line == null || wait_line == null || !cycles_free(first, first + last_fill + 5)) return 0;
 
     plan(first, holder.hit_addr, 1'b1, PLAN_CREDIT_HOLDER, "invalidation held until a late fill", holder);
     for (int k = 1; k < last_fill; k++) begin
@@ -848,8 +849,10 @@ module swe_tb_snoop
          edge_line);
     plan(first + last_fill + 1, other_line.hit_addr, 1'b0, PLAN_CREDIT_OTHER, "probe of another slice taken as ready falls",
          other_line);
-    plan(first + last_fill + 2, wait_line.hit_addr, 1'b0, PLAN_CREDIT_WAIT, "probe of another slice offered while ready is low",
-         wait_line);
+    for (int k = 2; k < 6; k++) begin
+      swap_record line = k == 4 ? wait_line : lines[random.below(lines.size())];
+      plan(first + last_fill + k, line.hit_addr, 1'b0, PLAN_CREDIT_WAIT, "probe offered while ready is low", line);
+    end
     slice_busy[slice] = holder.due + 30;
     slice_busy[other] = holder.due + 30;
     credit_busy = holder.due + 30;
