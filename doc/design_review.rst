@@ -287,11 +287,14 @@ check.
        leave it spare. Every snoop is then matched in p+4.
      - fixed: the router's ready keeps two credits of every slice and two
        order entries free, the skid register is gone, and the credits stay
-       at 12 (slice-bench-r3, ``make tb`` and ``make tb-hit-rate``). The
-       bench does not yet check the ready rule of the interface's Snoop port
-       section, nor a ``+test=held_window`` case with snoops to the held
-       slice and another taken as ready falls, on lines that fill and leave
-       their window meanwhile. Neither Murphi model holds the router.
+       at 12 (slice-bench-r3, ``make tb`` and ``make tb-hit-rate``). Every
+       bench run checks ``snp_req_ready`` against the ready rule of the
+       interface's Snoop port section in every cycle, and
+       ``+test=held_window`` sends the held slice's snoops up to the
+       reserve, with a probe of the held slice and one of another slice
+       taken as ready falls, on lines that fill and leave their window
+       during the hold. Each answer must fit its match cycle p+4
+       (slice-bench-r4). Neither Murphi model holds the router.
    * - DR-19
      - An invalidation is matched in m while beat 0 of its fill is first
        offered in m+1 and taken, so the fill ends in f = m+2. That can be
@@ -307,10 +310,11 @@ check.
        entry takes the row in the cycle its swap takes a slot. The earliest
        answer is then *filled* in f+8 = m+10 at the port.
      - rules stated in the interface's A0 rule, no RTL change. The pipeline
-       model covers both (slice-bench-r3). Bench: ``+test=held`` holds one
-       cycle after allocation, and still needs an invalidation one cycle
-       before its fill's beat 0 is offered, and one on a swap that waits in
-       intake for a free slot.
+       model covers both (slice-bench-r3). ``+test=held`` holds invalidations
+       one cycle after allocation, one cycle before the fill's beat 0 is
+       offered with the fill ending in m+2 and the answer leaving in m+10,
+       and on the hit line of a swap that waits in intake for a free slot
+       (slice-bench-r4).
    * - DR-20
      - An invalidation is held in slice 0, and a probe for slice 3, where
        nothing is held, is taken in the next cycle. The interface gives it
@@ -330,9 +334,9 @@ check.
        takes no snoop. The backlog is contention caused by the A0 rule,
        which the requirements keep, so the 12-cycle target is not missed.
      - rule stated under Match cycle and Latencies in the interface.
-       ``+test=held`` and ``+test=held_window`` once they check every
-       response cycle by the rule. ``+test=workload`` measures latency only
-       without held answers.
+       ``+test=held`` and ``+test=held_window`` check every response cycle
+       by the rule (slice-bench-r4). ``+test=workload`` measures latency
+       only without held answers.
    * - DR-21
      - Swap B waits in intake because its hit line is the victim of swap A,
        taken two cycles before. An invalidation of B's hit line in B's first
@@ -346,8 +350,11 @@ check.
        intake wait: 4 x ``SLOTS`` - 7 cycles plus every cycle with
        ``l3_fill_ready`` low, with the die within its budget. Nothing is sized
        by it, since the credits and order entries bound the queue.
-     - bound stated once, in the interface's A0 rule. No run holds an
-       invalidation against a swap in intake; the pipeline model does.
+     - bound stated once, in the interface's A0 rule. ``+test=held`` holds
+       invalidations against swaps that wait in intake on a collision and for
+       a free slot, and checks every held answer whose die latencies are
+       within the budget against the bound (longest 46 of 57 cycles,
+       slice-bench-r4). The pipeline model holds them too.
    * - DR-22
      - One slice with a snoop hit in every cycle during full-rate swaps keeps
        1,000 snoops but 494 swaps per kcycle (slice-bench-r2), against the
@@ -384,7 +391,9 @@ check.
        read of a row outside the flops, with the constant taken from the
        pipeline.
      - bound stated in the interface's Throughput section.
-       ``+test=workload``, once its generator follows it
+       ``+test=workload``, whose generator keeps every window of a slice
+       within W/2 + 15 old-record reads and whose answers are checked
+       against the bound (slice-bench-r4)
    * - DR-24
      - A swap that finds every slot open has both beats taken, but the
        staging is addressed by slot and beat and the swap has no slot. With
