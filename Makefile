@@ -40,7 +40,8 @@ function-slice: tools
 model-selftest:
 	python3 model/swe_ref.py --self-test
 
-# Bench runs that show an open item of the specification; each is a listed miss.
+# The swap rate under a snoop hit every cycle (DR-14). It was a listed miss until the
+# ownership table kept its newest records in flops, and it runs under its pending key.
 .PHONY: open-items
 open-items: tb-build
 	scripts/own_check.sh hit_load_swaps_per_kcycle --miss "FIGURE hit_load_swaps_per_kcycle" \
