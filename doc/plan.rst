@@ -763,32 +763,30 @@ Counts across the resets
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each count is a 16-bit Gray counter on ``clk``, advanced by the slice's
-``stat_`` pulse. Each bit crosses to ``pclk`` through a two-flop
-synchronizer, and the ``pclk`` side reads the count as the synchronized value
-less its reference. A clear by ``CLEAR_i`` loads the reference from the
-synchronized value, so no clear crosses domains.
+``stat_`` pulse after a register. Each bit crosses to ``pclk``
+through a two-flop synchronizer, and the ``pclk`` side reads the count as the
+synchronized value less its reference. A clear by ``CLEAR_i`` loads the
+reference from the synchronized value, so no clear crosses domains.
 
 A Gray count is safe to sample only while it moves by one bit at a time. A
 clear to zero on ``clk`` moves many bits at once, so we arrange the resets
 around it:
 
-- The ``clk`` counters are cleared only by the APB reset, synchronized into
-  ``clk``. The ``pclk`` side loads its reference in every cycle of its own
-  reset, which lasts at least 8 ``pclk`` cycles, so the jump has settled
-  before the reference is last loaded.
-- A core reset leaves the ``clk`` counters alone. It raises a notice that
-  crosses to ``pclk`` by a four-phase handshake, so a core reset of 8 ``clk``
-  cycles, shorter than one ``pclk`` cycle, is still seen. The ``pclk`` side
-  loads its reference once, in the first cycle in which it sees the notice.
-- That load samples the counter at most about 23 ns after ``rst_n`` falls.
-  The first fill after a core reset completes at least 20 + D cycles after
-  ``rst_n`` falls, so no new event is lost for any die latency of 5 cycles or
-  more.
-- Two core resets closer together than the handshake (about 50 ns) clear the
-  counts once.
-
-The synchronizer flops carry no reset, so they follow the counter through an
-APB reset.
+- An APB reset leaves the ``clk`` counters running. The ``pclk`` side loads
+  every reference from the synchronized count in each cycle of its own
+  reset, so the counts read 0 after it and no event is lost. The
+  synchronizer flops carry no reset, so they follow the counter through an
+  APB reset.
+- The core reset clears the ``clk`` counters to zero. On the same edge it
+  raises a marker, which stays high through the reset and for 32 ``clk``
+  cycles after it ends, so that a core reset of 8 ``clk`` cycles, shorter
+  than one ``pclk`` cycle, still spans three ``pclk`` edges. The marker
+  crosses by a two-flop synchronizer like the counts.
+- While the ``pclk`` side sees the marker, it holds every reference at zero,
+  ahead of its own reset and of any clear. The counts restart from zero on
+  ``clk`` and the references stay at zero after the marker falls, so no event
+  after a core reset is lost, whatever the die latency. Each core reset
+  clears the counts, however close it follows the one before.
 
 B0 changes
 ----------
