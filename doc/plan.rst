@@ -884,7 +884,7 @@ total                 29
 Spare cells
 ~~~~~~~~~~~
 
-Spares are placed in groups after global placement. Each group has inputs
+Spares are placed in groups after detailed placement. Each group has inputs
 tied low by its tie cell and is marked dont_touch, except for the flop, which
 is left free so that the tree builder puts it on the nearest existing clock
 leaf. Its scan input and enable join the nearest chain.
@@ -899,13 +899,20 @@ cell           count  area (um2)
 ``AOI22xp5``   1      0.087
 ``OAI22xp5``   1      0.087
 ``INVx1``      4      0.175
-``OR2x2``      1      0.087
+``OR2x2``      2      0.175
 ``XOR2xp5``    1      0.131
 ``BUFx2``      2      0.146
 ``TIELOx1``    1      0.044
 ``SDFHx1``     1      0.365
-group          24     1.88
+group          25     1.97
 =============  =====  ===========
+
+Every group holds two ``OR2x2``, because the snoop rule takes four beside the
+responder and fill logic and found only one in each group there
+(b0-reach-r1). The slice's groups all hold one flop. At the top, the groups
+added in the register block hold a second ``SDFHx1`` (26 cells, 2.33 um2)
+for the flag's ``pclk`` flops, and a group with no scan flop within 20 um of
+it keeps no flop (24 cells, 1.60 um2), since no clock leaf is near.
 
 Every cell must be within 20 um of a group, and spares must reach 2% of the
 cell area at each level. A square grid of 24 um pitch keeps every point
@@ -917,19 +924,33 @@ level and region                spacing                         groups  area (um
 slice, area between the banks   4 x 4 grid                      16      \
 slice, bank channels            4 in each, 21 um apart          8       \
 slice, match logic region       added between grid points       24      \
-slice total                     \                               48      90 (2.3%)
+slice total                     \                               48      94 (2.4%)
 top, west end                   2 x 3 grid, 12 more in the      18      \
                                 register block
 top, strips                     9 in each, 32 um apart          18      \
 top, east end                   10 x 3 grid                     30      \
 top, edge channels              18 in each, 32 um apart,        36      \
                                 without the flop
-top total                       \                               102     179 (4.0%)
+top total                       \                               102     192 (4.3%)
 ==============================  ==============================  ======  ==========
 
-The top's share is taken against about 4,500 um2 of cells. Groups in the
-register block take their flop from the ``pclk`` tree, the others from
-``clk``. The edge channels have no clock leaf, so their groups have no flop.
+The areas in this table are estimates from the group contents above, taken
+against about 4,000 um2 of cells in the slice and 4,500 um2 at the top.
+Groups in the register block take their flop from the ``pclk`` tree, the
+others from ``clk``. The edge channels have no clock leaf, so their groups
+have no flop.
+
+The spare script counts the area of the spare cells that stand once placed,
+so a group that lost its flop counts without it and a register block group
+counts both of its flops. It adds groups in the dense region (the match
+logic, or the register block at the top) until that area reaches 2.6% of the
+cells in the slice and 3.0% at the top, because the tree and the repair add
+cells after it. Before the present contents, each group held one ``OR2x2``
+and one flop, and the script counted every group in full. The slice then
+reported 129.8 um2, 2.62% of its cells (slice-route-r6), where no flop had
+been dropped. The top reported 5.05% with 196 groups (top-grt-r27), which also
+counted the flops of the 67 groups that kept none. No placement has been
+run with the present groups yet.
 
 As built on the A0 databases, the snoop rule takes 6 spare cells (an
 ``INVx1``, a ``TIELOx1`` and four ``OR2x2``), since the held bit goes into the
@@ -949,8 +970,8 @@ Every cell of both changes is within 20 um of its logic on both A0 databases
 ``pclk`` flop in reach, at 19.4 um, and the snoop rule's four ``OR2x2`` come
 from four groups, since the extra groups stand in the match logic and not in
 the responder and fill logic where the change lands. The next A0 build
-therefore gives the register block's groups a second ``SDFHx1`` and puts
-groups with two ``OR2x2`` in the responder and fill logic.
+therefore places groups with two ``OR2x2`` everywhere and a second
+``SDFHx1`` in the register block's groups, as in the tables above.
 
 Metal-only rule
 ~~~~~~~~~~~~~~~
