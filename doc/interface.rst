@@ -551,3 +551,53 @@ poisoned, and the slice pulses ``stat_ecc_uncorrectable`` in the cycle after
 the last fill beat is taken. A line that the stacked die returned with
 ``tsv_rx_error`` is filled with status way invalid and counts in neither ECC
 count.
+
+Revision B0
+-----------
+
+B0 has the ports and registers of A0 and behaves as this note describes,
+except in the two points below.
+
+Snoop against fill. An invalidation that gets *inbound* is answered at once,
+in its own response cycle m+7, and no answer is held. Its invalidated bit is
+set in m, as in A0. If the fill has not started in m (beat 0 of the fill was
+not offered on the slice's ``l3_fill`` in a cycle before or at m), the fill is
+cancelled. It still goes out with both beats, and beat 1 carries status way
+invalid, so L3 leaves the way invalid. Otherwise the fill completes with its
+own status, as in A0.
+
+- Beat 1's status reads the slot's held bit as it is being set, not the bit
+  itself. An invalidation matched in m therefore cancels a fill whose beat 0
+  is first offered in m+1, even when L3 takes beat 1 in m+2.
+- An invalidation of the hit line of a swap that waits in intake cancels that
+  swap's fill in the same way.
+- A cancelled fill counts in ``SWAPS_i`` and in neither ECC count, whatever
+  the stacked die returned.
+- A later snoop of the cancelled line, before its fill or in the window
+  after it, is answered *miss*, or by a newer swap that holds the line.
+
+Uncorrectable flag. Each slice has a sticky flag in the register block, and
+bit i of ``IRQ_STATUS`` reads the flag of slice i. ``apb_irq`` follows the
+flags by the same formula as in A0.
+
+======================  =====  ===================================================
+register                type   B0 fields
+======================  =====  ===================================================
+``IRQ_STATUS``          RO     [7:0] uncorrectable flag of slice i
+``CLEAR_i``             WO     [3] clears the uncorrectable flag of slice i, as
+                               well as bits [2:0] of A0
+======================  =====  ===================================================
+
+- The flag is set in a ``pclk`` cycle in which ``UNCORRECTABLE_i`` differs
+  from its reference while that reference holds. The reference is loaded,
+  and does not hold, in every cycle of an APB reset, in the cycle of a clear
+  of that count, and while the core reset's marker is seen. The first cycle
+  of the marker, in which the count has reached zero and its reference not
+  yet, therefore does not set the flag.
+- An event sets the flag in time for a read whose setup cycle starts at least
+  5 ``pclk`` cycles after it.
+- The flag stays set through a clear of its count and through a core reset.
+  Writing 1 to bit 3 of ``CLEAR_i`` or an APB reset clears it, and the clear
+  shows in a read that starts after the clearing write ends.
+- A write of bits 2 and 3 together clears both the count and the flag. A
+  write of bit 3 alone while the count is not zero leaves the flag set.
