@@ -1711,8 +1711,8 @@ module swe_tb;
     rule_coverage();
   endtask
 
-  // Listed miss of the specification: snoop hits on one slice every cycle slow its swaps,
-  // because the table has one port.
+  // Snoop hits on one slice in every cycle. The table has one port, so these reads compete
+  // with the swaps' record writes.
   task automatic test_hit_rate();
     int swaps_rate;
     int snoops_rate;

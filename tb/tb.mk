@@ -40,8 +40,8 @@ tb: $(TB_BINARY)
 	done; \
 	exit $$status
 
-# One run alone with its figures. The hit-rate run is a listed miss of the specification and
-# fails while the miss stands.
+# One run alone with its figures. The hit-rate run is not among the regular runs, and it
+# fails when either rate falls short.
 tb-held-window tb-hit-rate tb-full-table: tb-%: $(TB_BINARY)
 	@run=$$(echo $* | tr - _); log=$(TB_BUILD)/$$run.log; \
 	$(TB_BINARY) +test=$$run $(TB_PLUSARGS) +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
