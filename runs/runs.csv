@@ -90,3 +90,6 @@ slice-route-r6,swe_slice,7ab202d,detailed placement,+10.9 (ideal clocks),0,-12.0
 slice-route-r6,swe_slice,7ab202d,clock tree,+0.6,0,+12.5 (FF),n/a,not run,7806 (with SRAMs),48,"hold repair 2372 s on 4881 endpoints, RSZ-0064 short of the 16 ps margin; 5051 HB cells (2106 in slice-route-r4); record buffer to the table's pin registers +88.6 ps, its read data +33.3 ps"
 slice-route-r6,swe_slice,7ab202d,global route (stopped in setup repair),-21.0 (-71.0 before repair),-1610.4 (-10811.8 before repair),not measured,0 (after 6 extra rounds),not run,n/a,n/a,"worst before repair the response queue row u_snoop/entry_row from the intake's allocation (mended in 30 rounds); then u_fill/l3_fill_beat through the inbound ECC check and correction at -21.0 ps from round 30 to 1040; stopped after 62 min of repair, no database; detailed route, ECO and sign-off not run"
 slice-route-r6,swe_slice,7ab202d,global route measured without repair (own session on the tree database),-71.0,-10814.1,-32.7 (FF),0,not run,n/a,n/a,"same routes as the stopped stage (386007 um); worst hold a spare flop's scan input, then inbound staging write data; record buffer to the table's pin registers +42.6 ps, its read data register -17.1 ps"
+tb-b0-r1,swe_top,8b6da5c (working tree),bench: make tb-b0 with the B0 patches before aeda635,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"B0 runs 4 of 7: b0_snoop and b0_reset fail (beat 1's status read the held bit a cycle late), b0_flag fails (a core reset set every cleared flag); RTL of bddf00a"
+tb-b0-r1,swe_top,8b6da5c,bench: make tb-b0 with the fixed B0 patches and make tb,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"B0 runs 7 of 7 (status reads the held bits' next values; the flag set by its count only while the reference holds), 373 fills cancelled in b0_snoop; A0 13 of 13; no ECO database, synthesis or sign-off of the fixes"
+slice-bench-r4,swe_top,a0240be,bench: make tb with the checks of DR-18 to DR-23,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"13 of 13 regular runs pass on the RTL of bddf00a; old_read_peak 1, held_window_misses 0, longest held wait 46 of 57 cycles; each new check fails on a broken copy; function sign-off not run"

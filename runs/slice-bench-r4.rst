@@ -189,4 +189,4 @@ Not covered
   but not pressed.
 - Neither Murphi model holds the router.
 - The function sign-off (bench, coverage, mutants) was not run on this
-  bench, and the runs table has no row for this record.
+  bench.
