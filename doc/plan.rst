@@ -324,9 +324,22 @@ one, and a top balanced to it misses hold.
 APB clock
 ~~~~~~~~~
 
-``pclk`` enters on the west edge and has its own small tree in the register
-block at the west end of the spine. Only the register block's ``pclk`` side
-uses it.
+``pclk`` enters on the west edge beside the APB pins, and only the register
+block's ``pclk`` side uses it. The block stands at the spine's east end, so
+its clock is carried there like the core trunk:
+
+- A buffer at the port drives a split at the spine's axis west of the
+  keep-out, at the x of the core trunk's split.
+- From the split, a feed runs along each strip, four rows further from the
+  keep-out than the core trunk, with a repeater every 100 um.
+- The ``pclk`` registers are grouped into regions of the same shape as the
+  core's (the nearest slice column, north or south of the spine's axis).
+  Each region has a root buffer at the centre of its registers and a tree of
+  its own, and the root takes the last repeater of its strip's feed west of
+  it. A feed is repeated only as far east as its last region.
+
+The feed without repeaters, from one buffer at the port, had 1.97 ns of
+slew at region apb2north (top-signoff-r1).
 
 Scan
 ~~~~
@@ -514,12 +527,24 @@ centred at one third of the width and on the spine's axis. It spans x 47 to
 above and below it hold top cells and M1 to M5 routing. The top routes over
 the keep-out and over the slices on M6 and M7.
 
-- West end (x 0 to 47): snoop router front end and merge, register block,
+- West end (x 0 to 47): snoop router front end and merge, the APB pins, and
   clock and reset entry.
 - Strips: retiming for slices 0 and 1 (north) and 4 and 5 (south), and the
   port buffers of the TSV pins.
-- East end (x 337 to 576): retiming for slices 2 and 6. As built, the
-  retiming for slices 3 and 7 stands in the channel west of those slices.
+- East end (x 337 to 576): retiming for slices 2 and 6, and the register
+  block. As built, the retiming for slices 3 and 7 stands in the channel
+  west of those slices.
+
+As built, the register block is drawn after global placement into a box
+``REGISTER_BLOCK_WIDTH`` (40 um) wide, from 2 um east of the channel between
+slices 2 and 3 and across the spine's height (x 507.9 to 547.9 um and
+y 110.3 to 181.3 um on the as-built die), keeping its cells' order in x and
+y before legalization. Only the APB port wires and the ``pclk`` feed then
+run the spine's length. Drawn into the west end instead, the block's 4,822
+cells shared 33 x 74 um with the router's front end and every west-edge
+port, and 439 gcells there still overflowed after ten rounds of global
+routing (top-grt-r27). No placement has been run with the block at the east
+end yet, so its routing and timing there are unmeasured.
 
 As built, the router's port and skid registers are fixed at the west edge
 beside their pins, and its request registers at the centre of the slice
@@ -925,10 +950,10 @@ slice, area between the banks   4 x 4 grid                      16      \
 slice, bank channels            4 in each, 21 um apart          8       \
 slice, match logic region       added between grid points       24      \
 slice total                     \                               48      94 (2.4%)
-top, west end                   2 x 3 grid, 12 more in the      18      \
-                                register block
+top, west end                   2 x 3 grid                      6       \
 top, strips                     9 in each, 32 um apart          18      \
-top, east end                   10 x 3 grid                     30      \
+top, east end                   10 x 3 grid, 12 more in the     42      \
+                                register block
 top, edge channels              18 in each, 32 um apart,        36      \
                                 without the flop
 top total                       \                               102     192 (4.3%)
