@@ -158,7 +158,8 @@ last column.
      - None yet. The interface lists it as an open item. Matching queued
        snoops at their own time, with only the responses held in order, is
        the candidate fix.
-     - ``make tb-held-window``, a listed miss
+     - ``make tb-held-window``, one of the regular runs of ``make tb``,
+       passes with ``held_window_misses`` 0 (slice-bench-r4)
    * - DR-13
      - A snoop hit in a slot's last matchable cycle, with the slot reused in
        the next cycle, could read the new swap's record.
@@ -173,7 +174,8 @@ last column.
      - None within the requirements, which give the table as one 64x28 macro,
        single-port in the kit. Reads go first, so the swap rate falls. The
        interface lists it as an open item.
-     - ``make tb-hit-rate``, a listed miss
+     - ``make tb-hit-rate`` keeps 500 swaps per kcycle under a snoop hit
+       every cycle, with sixteen records in flops (slice-bench-r3)
    * - DR-15
      - In B0, an invalidation answered at once left the cancelled line
        matchable, so a second snoop found it still owned.
