@@ -329,6 +329,40 @@ disturbed: swaps, fills and snoops go on. CTRL returns to 0 and the counts
 read 0. No APB transfer may start while ``presetn`` is low; one may start in
 the first ``pclk`` cycle after it rises.
 
+Registers at a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A0 shows false values for about one ``pclk`` cycle when a core reset reaches
+``pclk``, and software must tolerate them. The counters reach zero on the
+``clk`` edge that raises the marker, and both cross by two-flop
+synchronizers, so the ``pclk`` side nominally sees the zero count and the
+marker in the same cycle. The references, however, load their zero on the
+``pclk`` edge that ends that cycle, and ``IRQ_STATUS`` is not registered (bit
+i is the synchronized ``UNCORRECTABLE_i`` count compared with its reference).
+In the first ``pclk`` cycle of the marker:
+
+- ``IRQ_STATUS`` bit i reads 1 for every slice whose uncorrectable reference
+  is not zero, that is, whose count was last cleared by ``CLEAR_i`` or by an
+  APB reset at a non-zero value, with or without a new event.
+- If ``IRQ_EN`` is set and any such bit reads 1, ``apb_irq`` is high in the
+  following ``pclk`` cycle, even where no slice had a new event.
+- A count read whose first access cycle falls in that cycle returns 0 less
+  the count's reference, modulo 2^16, instead of 0. This applies to all
+  three counts.
+
+The count's bits and the marker are resolved by separate synchronizers, so
+either can arrive one ``pclk`` cycle before the other. The false values can
+then last two ``pclk`` cycles, and a count can read a mix of its old bits and
+zero. After the references are zero, every count reads its events since the
+reset and ``IRQ_STATUS`` reads 0 until the next uncorrectable line.
+
+Software must ignore ``IRQ_STATUS``, ``apb_irq`` and the counts from the
+time ``rst_n`` falls until the marker has ended on ``pclk``, which is 32
+``clk`` cycles after the core reset ends and up to 3 ``pclk`` cycles more
+for its synchronizer. An interrupt taken in that time is checked by reading
+``IRQ_STATUS`` again after it. B0 does not change the counts' reads, and its
+flag is kept out of this cycle (see Revision B0).
+
 Partition ``swe_slice``
 -----------------------
 
