@@ -93,3 +93,9 @@ slice-route-r6,swe_slice,7ab202d,global route measured without repair (own sessi
 tb-b0-r1,swe_top,8b6da5c (working tree),bench: make tb-b0 with the B0 patches before aeda635,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"B0 runs 4 of 7: b0_snoop and b0_reset fail (beat 1's status read the held bit a cycle late), b0_flag fails (a core reset set every cleared flag); RTL of bddf00a"
 tb-b0-r1,swe_top,8b6da5c,bench: make tb-b0 with the fixed B0 patches and make tb,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"B0 runs 7 of 7 (status reads the held bits' next values; the flag set by its count only while the reference holds), 373 fills cancelled in b0_snoop; A0 13 of 13; no ECO database, synthesis or sign-off of the fixes"
 slice-bench-r4,swe_top,a0240be,bench: make tb with the checks of DR-18 to DR-23,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"13 of 13 regular runs pass on the RTL of bddf00a; old_read_peak 1, held_window_misses 0, longest held wait 46 of 57 cycles; each new check fails on a broken copy; function sign-off not run"
+slice-route-r8,swe_slice,ed46f9e,detailed placement,n/a,n/a,n/a,n/a,not run,7671 (with SRAMs),47,"RTL of bddf00a (poison split); spares 135.8 um2, 2.61%; slice-route-r7 gave the same figures to global route and was stopped in detailed route, its build folder lost"
+slice-route-r8,swe_slice,ed46f9e,clock tree,-1.1,-1.1,+11.5 (FF),n/a,not run,8074 (with SRAMs),50,worst u_snoop/entry_row
+slice-route-r8,swe_slice,ed46f9e,global route,-6.5,-8.6,+15.2 (FF),0,not run,8627 (with SRAMs),53,"416538 um; worst an ICG enable in u_inbound; the inbound ECC path no longer among the worst"
+slice-route-r8,swe_slice,ed46f9e,detailed route and final,-34.7,-2372.1,-0.5 (FF),n/a,2 (router; M4 at the east pins of staging banks 3 and 4),n/a,n/a,"64 passes, 1 h 55 min on 8 threads"
+slice-route-r8,swe_slice,ed46f9e,timing ECO,-18.5,-549.1,+8.0 (FF),n/a,0 (router),n/a,n/a,"121 cells resized or added, 35 nets rerouted; worst u_snoop/entry_row; 31 max slew misses; sign-off not run"
+top-grt-r30,swe_top,ed46f9e,clock tree,-26.2,-26.2,-2.3 (FF),n/a,not run,n/a,n/a,"register block drawn in the spine's east end (4771 cells); spares 5.68%; one scan link misses setup; global route not ended at the record; top-grt-r29 (same top, older slice views, folder lost) had 395/122/6 overflowing gcells after rounds 5/10/15"

@@ -43,14 +43,16 @@ review's other findings are stated as rules in the specification
 of the RTL after c7464da has been through the top flow or routed in the
 slice.
 
-`swe_slice` is routed and closed by its timing ECO except for two M4
-markers in the gaps between stacked staging macros (slice-signoff-r3, 25
-checks pass). The floorplan now blocks those gaps and places the pins from a
-committed table. Rebuilt from synthesis with the batch, the slice has
-29,936 cells and meets setup and hold after its tree, but the setup repair
-after global route stopped at -21 ps on the inbound ECC path and no routed
-database came of it (slice-route-r6); a route of the new floorplan with the
-old netlist had not converged when it was stopped (slice-route-r5).
+`swe_slice` was last signed off on slice-signoff-r3 (25 checks pass, two
+M4 markers in the gaps between stacked staging macros, now blocked). With
+the batch and beat 1's poison term on a wire of its own (bddf00a, proven
+equal to the RTL before it but for the split signal), the slice was rebuilt
+from synthesis and routed (slice-route-r8). The inbound ECC path no longer
+holds the global route's repair (-6.5 ps, was -21.0 in slice-route-r6), the
+detailed route left two M4 markers at the pins of two staging banks, and the
+timing ECO's route ended with none. After the ECO, hold meets +8.0 ps at FF
+and setup misses by 18.5 ps at SS on the snoop unit's response queue rows.
+Sign-off has not been run on that database.
 
 `swe_top` was routed once and signed off with many misses (top-signoff-r1).
 Since then its floorplan and grid have been reworked (top-grt-r27): the die
@@ -62,13 +64,17 @@ the register block stands in the spine's west end, so its pclk feeds are
 61 um at most instead of 408 um; spare flops stay off the edge channels; the
 top's scan outputs have port buffers. That database has not yet been routed
 in detail, so sign-off's figures below are still those of top-signoff-r1.
+Rebuilt with the register block drawn into the spine's east end, the top
+meets setup after its tree except one scan link (-26.2 ps) and misses hold
+at FF by 2.3 ps, and its global route overflows 3 to 50 times less at each
+round than with the block in the west end (top-grt-r30, top-grt-r29).
 Each figure names the run behind it, and `runs/runs.csv` gives the commit
 of each run. Every remaining miss stands in `signoff/pending` with its
 figure and cause.
 
 | target (requirements) | required | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice after its ECO: +5.7 ps setup at SS, +5.8 ps hold at FF (whole sign-off); top -594 ps setup at SS, -351 ps hold at FF (whole sign-off of the first routed top); at global route since then -402 ps setup, -31 ps hold at FF | slice-signoff-r3, top-signoff-r1, top-grt-r25 |
+| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice after its ECO: +5.7 ps setup at SS, +5.8 ps hold at FF (whole sign-off); top -594 ps setup at SS, -351 ps hold at FF (whole sign-off of the first routed top); at global route since then -402 ps setup, -31 ps hold at FF; the slice on the present RTL after its ECO -18.5 ps setup at SS, +8.0 ps hold at FF (flow's timing, not sign-off) | slice-signoff-r3, top-signoff-r1, top-grt-r25, slice-route-r8 |
 | setup / hold uncertainty | 28 / 8 ps | in every SDC | signoff early |
 | port budgets L3 / TSV / snoop / APB | 375 / 330 / 515 / 5,000 ps | in the top's SDC, slice budgets derived in the plan | signoff early |
 | swaps per slice | 1 every 2 cycles (500 per kcycle) | 500 (lowest slice); 500 under a snoop hit every cycle on one slice (DR-14, with 16 records in flops) | bench workload, slice-bench-r3 |
