@@ -360,8 +360,8 @@ Software must ignore ``IRQ_STATUS``, ``apb_irq`` and the counts from the
 time ``rst_n`` falls until the marker has ended on ``pclk``, which is 32
 ``clk`` cycles after the core reset ends and up to 3 ``pclk`` cycles more
 for its synchronizer. An interrupt taken in that time is checked by reading
-``IRQ_STATUS`` again after it. B0 does not change the counts' reads, and its
-flag is kept out of this cycle (see Revision B0).
+``IRQ_STATUS`` again after it. B0 does not change the counts' reads. Its
+flag is kept out of this cycle, within the limit given under Revision B0.
 
 Partition ``swe_slice``
 -----------------------
@@ -628,6 +628,13 @@ register                type   B0 fields
   of that count, and while the core reset's marker is seen. The first cycle
   of the marker, in which the count has reached zero and its reference not
   yet, therefore does not set the flag.
+- This holds only while the marker reaches ``pclk`` no later than the
+  count's zero. Both leave ``clk`` on the same edge through separate two-flop
+  synchronizers, so a count bit can resolve one ``pclk`` cycle before the
+  marker. A core reset can then set the flag of a slice whose count was last
+  cleared at a non-zero value, without an uncorrectable line, and the flag
+  stays set until it is cleared. This is an open weakness of B0, and no run
+  has covered it.
 - An event sets the flag in time for a read whose setup cycle starts at least
   5 ``pclk`` cycles after it.
 - The flag stays set through a clear of its count and through a core reset.

@@ -906,6 +906,16 @@ cell                  count  use
 total                 29
 ====================  =====  ==============================================
 
+The hold term relies on the marker reaching ``pclk`` no later than the
+count's zero. Both leave ``clk`` on the same edge but cross by separate
+two-flop synchronizers, so a count bit can resolve one ``pclk`` cycle before
+the marker. In that cycle the count of a slice last cleared at a non-zero
+value differs from its reference, which still holds, so the flag is set
+without an uncorrectable line and stays set until it is cleared. This is an
+open weakness of the change. No run has covered it (tb-b0-r1 lists it
+as not run), and closing it would take a further ``pclk`` flop for each
+slice, delaying the count.
+
 Spare cells
 ~~~~~~~~~~~
 
