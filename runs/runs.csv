@@ -98,4 +98,5 @@ slice-route-r8,swe_slice,ed46f9e,clock tree,-1.1,-1.1,+11.5 (FF),n/a,not run,807
 slice-route-r8,swe_slice,ed46f9e,global route,-6.5,-8.6,+15.2 (FF),0,not run,8627 (with SRAMs),53,"416538 um; worst an ICG enable in u_inbound; the inbound ECC path no longer among the worst"
 slice-route-r8,swe_slice,ed46f9e,detailed route and final,-34.7,-2372.1,-0.5 (FF),n/a,2 (router; M4 at the east pins of staging banks 3 and 4),n/a,n/a,"64 passes, 1 h 55 min on 8 threads"
 slice-route-r8,swe_slice,ed46f9e,timing ECO,-18.5,-549.1,+8.0 (FF),n/a,0 (router),n/a,n/a,"121 cells resized or added, 35 nets rerouted; worst u_snoop/entry_row; 31 max slew misses; sign-off not run"
-top-grt-r30,swe_top,ed46f9e,clock tree,-26.2,-26.2,-2.3 (FF),n/a,not run,n/a,n/a,"register block drawn in the spine's east end (4771 cells); spares 5.68%; one scan link misses setup; global route not ended at the record; top-grt-r29 (same top, older slice views, folder lost) had 395/122/6 overflowing gcells after rounds 5/10/15"
+top-grt-r30,swe_top,ed46f9e,clock tree,-26.2,-26.2,-2.3 (FF),n/a,not run,n/a,n/a,"register block drawn in the spine's east end (4771 cells); spares 5.68%; one scan link misses setup; top-grt-r29 (same top, older slice views, folder lost) had 395/122/6 overflowing gcells after rounds 5/10/15"
+top-grt-r30,swe_top,ed46f9e,global route (no repair),-505.4,-14183.4,-52.2 (FF),0 (after 20 extra rounds),not run,n/a,n/a,"1651446 um; worst setup TSV output ports (tsv_tx_beat[2069]); worst hold spare flops scan enables and u_channel5/slice_rx_beat"

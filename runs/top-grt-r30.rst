@@ -16,8 +16,8 @@ An earlier run of the same top (top-grt-r29, views from an older routed
 slice) reached the end of its global route iterations and was stopped by
 the end of its session before any timing was reported; its build folder
 was lost with its machine. Its congestion figures, read from its log
-during that session, are quoted below. This run's global route had not
-ended when this record was written, so its figures stop at the tree.
+during that session, are quoted below. This run's global route ended
+with no overflow after 20 extra rounds.
 
 .. image:: img/top_cts_r30.png
 
@@ -51,7 +51,7 @@ figure                                 top-grt-r27      top-grt-r29     top-grt-
 =====================================  ===============  ==============  ==============
 register block                         west end         east end        east end
 tree: SS setup / FF hold               not recorded     -60.8 / -0.9    -26.2 / -2.3
-overflowing gcells after 5 / 10 / 15   1,223/548/313    395/122/6       not ended
+overflowing gcells after 5 / 10 / 15   1,223/548/313    395/122/6       see below
 =====================================  ===============  ==============  ==============
 
 Moving the register block out of the west end cut the global route's
@@ -59,8 +59,33 @@ overflow by a factor of 3 to 50 at each round. In top-grt-r29 the last
 hot spots lay in the south strip at x 300 to 500 um, where channel 7's
 runs pass over slice 6.
 
+Global route
+------------
+
+The route took 1 h 8 min on six threads and ends with no overflow::
+
+    M6             3155811        783423           24.82%             0 /  0 /  0
+    M7             4780574        469238            9.82%             0 /  0 /  0
+    Total         12912077       2613157           20.24%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1651446 um
+
+The stage repairs nothing after global route at the top, so its timing is
+that of the tree on the global routes::
+
+    slow setup: worst slack -505.4, total negative slack -14183.4
+    fast hold: worst slack -52.2, total negative slack -6826.8
+    tsv_tx_beat[2069] (output)                 -505.44 (VIOLATED)
+    tsv_tx_beat[2050] (output)                 -387.97 (VIOLATED)
+    spare_186_sdfhx1_0/SE                       -52.09 (VIOLATED)
+    u_channel5/slice_rx_beat[125]$_DFF_P_/D     -51.73 (VIOLATED)
+
+The worst setup endpoints are TSV output ports, so the eastern runs still
+miss their 330 ps budget on the global routes with one repeater each; the
+path of each port was not read in this session. Hold misses by 52 ps at FF
+on spare flops' scan enables and channel 5's inbound beat registers.
+
 Not run
 -------
 
-Global route's timing and repair, detailed routing and sign-off of the
+The paths of the TSV output misses, detailed routing and sign-off of the
 top; the top has not been routed since top-route-r24.

@@ -67,7 +67,9 @@ in detail, so sign-off's figures below are still those of top-signoff-r1.
 Rebuilt with the register block drawn into the spine's east end, the top
 meets setup after its tree except one scan link (-26.2 ps) and misses hold
 at FF by 2.3 ps, and its global route overflows 3 to 50 times less at each
-round than with the block in the west end (top-grt-r30, top-grt-r29).
+round than with the block in the west end and ends with none. On those
+global routes, before any repair, the TSV output ports still miss setup by
+up to 505 ps at SS and hold misses by 52 ps at FF (top-grt-r30, top-grt-r29).
 Each figure names the run behind it, and `runs/runs.csv` gives the commit
 of each run. Every remaining miss stands in `signoff/pending` with its
 figure and cause.
