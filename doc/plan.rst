@@ -543,11 +543,11 @@ y before legalization. Only the APB port wires and the ``pclk`` feed then
 run the spine's length. Drawn into the west end instead, the block's 4,822
 cells shared 33 x 74 um with the router's front end and every west-edge
 port, and 439 gcells there still overflowed after ten rounds of global
-routing (top-grt-r27). At the east end, the pclk feeds to the block's
-regions are 27 to 32 um, and after the tree setup misses only on one scan
-link (top-grt-r30). Global routing overflowed in 395, 122 and 6 gcells after
-5, 10 and 15 rounds, against 1,223, 548 and 313 with the block in the west
-end (top-grt-r29). Neither run has timing after global route.
+routing (top-grt-r27). At the east end, global routing overflowed in 395,
+122 and 6 gcells after 5, 10 and 15 rounds, against 1,223, 548 and 313 with
+the block in the west end (top-grt-r29), and the next global route ended
+with none, with the pclk feeds to the block's regions 27 to 32 um long
+(top-grt-r30).
 
 As built, the router's port and skid registers are fixed at the west edge
 beside their pins, and its request registers at the centre of the slice
