@@ -84,6 +84,93 @@ proc unbuffered {net} {
   }
 }
 
+proc sequential {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]}]
+}
+
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Combinational cells in the backward cone of a net, by name.
+proc backward_gates {net} {
+  set gates [dict create]
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    set source [driver $net]
+    if {$source eq "NULL" || [sequential [$source getInst]] || [dict exists $gates [[$source getInst] getName]]} {
+      continue
+    }
+    dict set gates [[$source getInst] getName] [$source getInst]
+    foreach iterm [[$source getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return $gates
+}
+
+# Combinational cells in the forward cone of some nets, by name.
+proc forward_gates {nets} {
+  set gates [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [sequential $inst] || [dict exists $gates [$inst getName]]} {
+        continue
+      }
+      dict set gates [$inst getName] $inst
+      if {[output_of $inst] ne "NULL"} {
+        lappend nets [output_of $inst]
+      }
+    }
+  }
+  return $gates
+}
+
+# Nets that carry a flop's stored value through buffers and inverters, by id, each with
+# its count of inversions modulo 2. QN counts as one.
+proc value_nets {flop} {
+  set found [dict create]
+  set nets {}
+  foreach iterm [$flop getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [list [$iterm getNet] [expr {[[$iterm getMTerm] getName] eq "QN"}]]
+    }
+  }
+  while {[llength $nets]} {
+    lassign [lindex $nets end] net parity
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL" || [dict exists $found [$net getId]]} {
+      continue
+    }
+    dict set found [$net getId] $parity
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[regexp {^(BUF|HB)} $master]} {
+        lappend nets [list [output_of [$iterm getInst]] $parity]
+      } elseif {[regexp {^INV} $master]} {
+        lappend nets [list [output_of [$iterm getInst]] [expr {$parity ^ 1}]]
+      }
+    }
+  }
+  return $found
+}
+
 # SPARE CELLS
 # A spare is free while every input is still on its group's tie net. The flop's scan
 # input and enable belong to the chain and never count.
@@ -107,6 +194,19 @@ foreach inst [$block getInsts] {
   }
 }
 set spares_taken [dict create]
+
+# An inverter that makes a constant 1 takes its input from its own group's tie cell, which
+# must still be free. The tie goes with it to the same change.
+proc group_tie {inst} {
+  regexp {^(spare_[0-9]+)_} [$inst getName] -> group
+  return ${group}_tielox1_0
+}
+
+proc tie_free {inst} {
+  global spares_taken
+  set tie [group_tie $inst]
+  return [expr {[[ord::get_db_block] findInst $tie] ne "NULL" && ![dict exists $spares_taken $tie]}]
+}
 
 # The nearest free spare of a base cell (NAND2xp5), optionally one that passes a test.
 # spare_reach bounds the distance, and with spare_dry set the spare is only marked as
@@ -139,6 +239,9 @@ proc take_spare {change base point {test ""}} {
     utl::error FLW 983 [format "no free spare %s within %.0f um for %s" $base $spare_reach $change]
   }
   dict set spares_taken [$best getName] $change
+  if {$test eq "tie_free"} {
+    dict set spares_taken [group_tie $best] $change
+  }
   if {$spare_dry} {
     return [list $best $distance]
   }
@@ -185,7 +288,10 @@ proc output_net {inst name} {
 proc forward_sinks {nets {limit 20000}} {
   set seen [dict create]
   set sinks [dict create]
-  while {[llength $nets] && [dict size $seen] < $limit} {
+  while {[llength $nets]} {
+    if {[dict size $seen] >= $limit} {
+      utl::error FLW 1011 "forward cone of more than $limit nets"
+    }
     set net [lindex $nets end]
     set nets [lrange $nets 0 end-1]
     if {[dict exists $seen [$net getId]]} {
@@ -200,8 +306,7 @@ proc forward_sinks {nets {limit 20000}} {
         continue
       }
       set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]} {
+      if {[sequential $inst]} {
         dict set sinks [$inst getName] 1
         continue
       }

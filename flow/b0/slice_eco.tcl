@@ -12,49 +12,53 @@ source [file join [file dirname [info script]] reroute.tcl]
 source [file join [file dirname [info script]] slice_logic.tcl]
 start_reroute $::env(PRE_GLOBAL_ROUTE_TCL)
 
-# SNOOP RULE, HOLD TIED OFF
-set one_cell [take_spare snoop INVx1 $hold_point]
-set group [regsub {_invx1_[0-9]+$} [$one_cell getName] {}]
-set group_tie [find_net ${group}_low]
-dict set spares_taken ${group}_tielox1_0 snoop
-[$one_cell findITerm A] connect $group_tie
+# SNOOP RULE, CONSTANTS
+set one_cell [take_spare snoop INVx1 $constant_point tie_free]
+set zero [find_net [regsub {_tielox1_0$} [group_tie $one_cell] {_low}]]
+$zero setDoNotTouch 0
+[$one_cell findITerm A] connect $zero
 set one [output_net $one_cell b0_snoop_one]
-foreach iterm [concat $other_loads $final_pins] {
-  wire $iterm $one
+
+# SNOOP RULE, HOLD TIED OFF
+foreach iterm $other_loads {
+  wire $iterm $zero
 }
-utl::info FLW 994 "snoop: [llength $other_loads] hold loads and [llength $final_pins] final decision pins tied, [llength $set_loads] held-bit set kept"
+utl::info FLW 976 "snoop: [llength $other_loads] hold loads tied low, [llength $set_loads] held-bit set kept"
+
+# The fresh terms of the decision must now reach the held bits alone.
+set stray [lmap sink [forward_sinks $fresh] {expr {[string match {u_slot_table/held*} [plain $sink]] ? [continue] : $sink}}]
+if {[llength $stray]} {
+  utl::error FLW 977 "decision_fresh still reaches [lrange $stray 0 5]"
+}
 
 # SNOOP RULE, CANCELLED FILL
-# Each spare group holds one OR2, so the four come from the groups nearest the fill.
-set held_pair [new_net b0_held_pair]
-set held [new_net b0_held]
-set or_cell [take_spare snoop OR2x2 $fill_point]
-[$or_cell findITerm A] connect [net_of $release A1]
-[$or_cell findITerm B] connect [net_of $release A2]
-[$or_cell findITerm Y] connect $held_pair
-set or_cell [take_spare snoop OR2x2 $fill_point]
-[$or_cell findITerm A] connect $held_pair
-[$or_cell findITerm B] connect [net_of $release A3]
-[$or_cell findITerm Y] connect $held
+foreach {iterm net} $leaf_moves {
+  wire $iterm $net
+}
+foreach iterm $close_pins {
+  wire $iterm $one
+}
+set filling [new_net b0_filling_held]
+wire [output_pin $release] $filling
+set nand [take_spare snoop NAND2xp5 $release_point]
+[$nand findITerm A] connect $filling
+[$nand findITerm B] connect $close_net
+set inv [take_spare snoop INVx1 $release_point]
+[$inv findITerm A] connect [output_net $nand b0_release_held_n]
+wire [$inv findITerm Y] $release_net
 foreach bit {0 1} {
-  set or_cell [take_spare snoop OR2x2 $fill_point]
+  set or_cell [take_spare snoop OR2x2 $status_point]
   [$or_cell findITerm A] connect $new_status($bit)
-  [$or_cell findITerm B] connect $held
+  [$or_cell findITerm B] connect $filling
   wire [$status_gate($bit) findITerm B] [output_net $or_cell b0_status_$bit]
 }
-$group_tie setDoNotTouch 1
+$zero setDoNotTouch 1
+utl::info FLW 979 "snoop: [expr {[llength $leaf_moves] / 2}] held leaves of release_held on D nets, [llength $close_pins] close_valid pins at 1"
 
 # CHECKS
-# The fresh terms of the decision must now reach the held bits alone.
-set fresh [lmap net [$block getNets] {expr {[string match {decision_fresh*} [$net getName]] ? $net : [continue]}}]
-set reached [forward_sinks $fresh]
-set stray [lmap sink $reached {expr {[string match {u_slot_table/held*} $sink] ? [continue] : $sink}}]
-if {[llength $stray]} {
-  utl::error FLW 997 "decision_fresh still reaches [lrange $stray 0 5]"
-}
 set snoop_spares [report_spares snoop]
 if {$snoop_spares >= 30} {
-  utl::error FLW 998 "the snoop rule takes $snoop_spares spare cells"
+  utl::error FLW 978 "the snoop rule takes $snoop_spares spare cells"
 }
 
 finish_reroute $source_dir/$source_sdc

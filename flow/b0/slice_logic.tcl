@@ -1,77 +1,175 @@
 # SNOOP RULE, HOLD TIED OFF
-# kill is the responder's hold, and its driver inverts the hold's complement. That
-# complement keeps only the load that sets the held bits. Every other load, kill's
-# driver among them, reads a constant 1, so that kill is 0 and no decision is held.
-set kill [find_net kill]
-set kill_driver [[driver $kill] getInst]
-if {![string match INV* [[$kill_driver getMaster] getName]]} {
-  utl::error FLW 990 "kill is driven by [[$kill_driver getMaster] getName], an inverter expected"
+# The hold is found by structure and not by name, because the patch turns it into the
+# cancel term. It is the D net of the first response stage's held flag, the one responder
+# flop that the fresh terms of the decision reach. Its loads that set the held bits keep
+# it, and every other load reads 0, so that no answer waits.
+set fresh [lmap net [$block getNets] {expr {[string match {decision_fresh*} [$net getName]] ? $net : [continue]}}]
+if {![llength $fresh]} {
+  utl::error FLW 989 "no decision_fresh nets"
 }
-set not_hold [net_of $kill_driver A]
-set hold_logic [[driver $not_hold] getInst]
+set response_flops [lmap sink [forward_sinks $fresh] {
+  expr {[string match {u_snoop/response_held*} [plain $sink]] ? $sink : [continue]}
+}]
+if {[llength $response_flops] != 1} {
+  utl::error FLW 990 "decision_fresh reaches [llength $response_flops] response_held flops, one expected"
+}
+set response_flop [$block findInst [lindex $response_flops 0]]
+set hold [net_of $response_flop D]
+set hold_gate [[driver $hold] getInst]
+set decision_valid [find_net decision_valid]
+set decision_op [find_net decision_op]
+set decision_pins [lmap pin [$hold_gate getITerms] {
+  expr {[$pin isInputSignal] && [unbuffered [$pin getNet]] in [list $decision_valid $decision_op] ? $pin : [continue]}
+}]
+if {![string match AND* [[$hold_gate getMaster] getName]] || [llength $decision_pins] != 2} {
+  utl::error FLW 991 "[$hold getName] is driven by [[$hold_gate getMaster] getName], an AND of decision_valid and decision_op expected"
+}
+
 set set_loads {}
 set other_loads {}
-foreach iterm [$not_hold getITerms] {
+foreach iterm [$hold getITerms] {
   if {![$iterm isInputSignal]} {
     continue
   }
-  set sinks [forward_sinks [list [[lindex [lmap out [[$iterm getInst] getITerms] {expr {[$out isOutputSignal] ? $out : [continue]}}] 0] getNet]]]
-  set held [lmap sink $sinks {expr {[string match {u_slot_table/held*} $sink] ? $sink : [continue]}}]
-  if {[$iterm getInst] ne $kill_driver && [llength $held]} {
-    if {[llength $held] != [llength $sinks]} {
-      utl::error FLW 991 "[[$iterm getInst] getName] feeds the held bits and other flops"
-    }
+  set inst [$iterm getInst]
+  set held {}
+  set sinks {}
+  if {![sequential $inst]} {
+    set sinks [forward_sinks [list [output_of $inst]]]
+    set held [lmap sink $sinks {expr {[string match {u_slot_table/held*} [plain $sink]] ? $sink : [continue]}}]
+  }
+  if {![llength $held]} {
+    lappend other_loads $iterm
+  } elseif {[llength $held] == [llength $sinks]} {
     lappend set_loads $iterm
   } else {
-    lappend other_loads $iterm
+    utl::error FLW 992 "[$inst getName] feeds the held bits and other flops"
   }
 }
 if {![llength $set_loads]} {
-  utl::error FLW 992 "no load of [$not_hold getName] sets the held bits"
-}
-
-# The final decision is decision_valid and not held. Where a gate takes decision_valid
-# beside the hold's own term (the one on the hold gate's B pin), that term reads 1.
-set hold_term [net_of $hold_logic B]
-set decision_valid [find_net decision_valid]
-set final_pins {}
-foreach iterm [$hold_term getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && $inst ne $hold_logic
-      && [llength [lmap pin [$inst getITerms] {expr {[$pin getNet] eq $decision_valid ? $pin : [continue]}}]]} {
-    lappend final_pins $iterm
-  }
-}
-if {![llength $final_pins]} {
-  utl::error FLW 993 "no gate forms the final decision from decision_valid and [$hold_term getName]"
+  utl::error FLW 993 "no load of [$hold getName] sets the held bits"
 }
 
 # SNOOP RULE, CANCELLED FILL
-# The held bit of the slot in the fill register is the OR term of release_held, whose
-# other term is the close. Each status flop loads (old or accept) and new and not reset,
-# where new is 1 while accept is low, so an OR of the held bit into new makes the status
-# way invalid exactly when a beat is accepted. Beat 1 is accepted while beat 0 is in the
-# fill register, so the held bit is that of its own slot.
-set release [[driver [find_net release_held]] getInst]
-if {![string match OA31* [[$release getMaster] getName]]} {
-  utl::error FLW 995 "release_held is driven by [[$release getMaster] getName], OA31 expected"
+# release_held is close_valid and the held bit of the slot in the fill register. The
+# tree that forms it moves its slot leaves from the held flops' outputs to their D nets,
+# so that it reads the held bits' next values. With 1 on its close_valid pins the tree
+# is the filling slot's next held bit alone, which the status takes, and close_valid comes
+# back in one AND behind it for release_held.
+set release_net [find_net release_held]
+set release [[driver $release_net] getInst]
+set close_valid [find_net close_valid]
+
+set held_flops [lmap inst [$block getInsts] {
+  expr {[regexp {^u_slot_table/held\[[0-9]+\]} [plain [$inst getName]]] ? $inst : [continue]}
+}]
+if {![llength $held_flops]} {
+  utl::error FLW 994 "no held flops in u_slot_table"
 }
+set held_value [dict create]
+set held_outputs {}
+foreach flop $held_flops {
+  dict for {id parity} [value_nets $flop] {
+    dict set held_value $id [list $flop $parity]
+  }
+  lappend held_outputs [output_of $flop]
+}
+
+# The tree is grown from release_held's driver by every cell of its cone whose loads all
+# lie in the tree. What enters it from outside must be a held bit, close_valid or a term
+# that reads neither.
+set behind [backward_gates $release_net]
+set ahead [forward_gates $held_outputs]
+set tree [dict create [$release getName] $release]
+set grown 1
+while {$grown} {
+  set grown 0
+  dict for {name inst} $behind {
+    if {[dict exists $tree $name]} {
+      continue
+    }
+    set outside [lmap iterm [[output_of $inst] getITerms] {
+      expr {[$iterm isInputSignal] && ![dict exists $tree [[$iterm getInst] getName]] ? $iterm : [continue]}
+    }]
+    if {![llength $outside] && ![llength [[output_of $inst] getBTerms]]} {
+      dict set tree $name $inst
+      set grown 1
+    }
+  }
+}
+
+set leaf_moves {}
+set close_pins {}
+set leaf_flops [dict create]
+set sides [dict create]
+dict for {name inst} $tree {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set source [driver $net]
+    if {$source ne "NULL" && [dict exists $tree [[$source getInst] getName]]} {
+      continue
+    }
+    if {[dict exists $held_value [$net getId]]} {
+      lassign [dict get $held_value [$net getId]] flop parity
+      if {$parity} {
+        utl::error FLW 996 "[$net getName] is the inverse of [$flop getName], so its D net cannot stand in"
+      }
+      lappend leaf_moves $iterm [net_of $flop D]
+      dict set leaf_flops [$flop getName] 1
+    } elseif {[unbuffered $net] eq $close_valid} {
+      lappend close_pins $iterm
+    } elseif {$source ne "NULL" && [dict exists $ahead [[$source getInst] getName]]} {
+      utl::error FLW 995 "[[$source getInst] getName] takes the held bits both into release_held and elsewhere"
+    } else {
+      dict set sides [$net getId] $net
+    }
+  }
+}
+if {[dict size $leaf_flops] != [llength $held_flops]} {
+  utl::error FLW 997 "release_held reads [dict size $leaf_flops] of [llength $held_flops] held bits"
+}
+if {![llength $close_pins]} {
+  utl::error FLW 998 "release_held does not read close_valid"
+}
+set close_driver [[driver $close_valid] getInst]
+foreach net [dict values $sides] {
+  if {[dict exists [backward_gates $net] [$close_driver getName]]} {
+    utl::error FLW 999 "release_held reads close_valid through [$net getName]"
+  }
+}
+set close_net [[lindex $close_pins 0] getNet]
+
+# Each status flop loads (old or accept) and new and not reset, where new is 1 while
+# accept is low. An OR of the held bit into new makes the status way invalid (both bits
+# set) exactly when a beat is accepted, as long as the port shows the flop's stored value.
 set accept [find_net candidate_accept]
+set reset_port [[$block findBTerm rst_n] getNet]
 foreach bit {0 1} {
   set status_flop($bit) [find_inst "u_fill/l3_fill_status\\\[$bit\\\]*"]
   set status_gate($bit) [[driver [net_of $status_flop($bit) D]] getInst]
   if {![string match OA211* [[$status_gate($bit) getMaster] getName]]
-      || [unbuffered [net_of $status_gate($bit) A2]] ne $accept} {
-    utl::error FLW 996 "l3_fill_status\[$bit\] does not load through an OA211 enabled by candidate_accept"
+      || [unbuffered [net_of $status_gate($bit) A2]] ne $accept
+      || [unbuffered [net_of $status_gate($bit) C]] ne $reset_port} {
+    utl::error FLW 1007 "l3_fill_status\[$bit\] does not load through an OA211 enabled by candidate_accept and reset by rst_n"
+  }
+  set port [[$block findBTerm "l3_fill_status\[$bit\]"] getNet]
+  set values [value_nets $status_flop($bit)]
+  if {![dict exists $values [$port getId]] || [dict get $values [$port getId]]} {
+    utl::error FLW 1008 "the port l3_fill_status\[$bit\] is not its flop's stored value"
   }
   set new_status($bit) [net_of $status_gate($bit) B]
 }
 
-set hold_point [centroid [lmap iterm [concat $other_loads $final_pins] {$iterm getInst}]]
-set fill_point [centroid [list $release $status_gate(0) $status_gate(1)]]
+# Both constants come from one group, its tie cell's 0 for the hold and an inverter's 1
+# for close_valid's pins, so the group is taken between the responder and the fill.
+set constant_point [centroid [lmap iterm [concat $other_loads $close_pins] {$iterm getInst}]]
+set release_point [centroid [concat [list $release] [lmap iterm [$release_net getITerms] {$iterm getInst}]]]
+set status_point [centroid [list $status_gate(0) $status_gate(1)]]
 
-# Cells of each part and where they join the logic. The hold's inverter takes its own
-# group's tie cell as input.
 set change_parts [list \
-  [list snoop hold $hold_point {INVx1 1}] \
-  [list snoop fill $fill_point {OR2x2 4}]]
+  [list snoop constant $constant_point {INVx1 1} {INVx1 tie_free}] \
+  [list snoop release $release_point {NAND2xp5 1 INVx1 1} {}] \
+  [list snoop status $status_point {OR2x2 2} {}]]

@@ -45,12 +45,12 @@ puts $report [format "reach %.1f um, %s" $spare_reach $::env(B0_REACH_DB)]
 puts $report [format "%-8s %-8s %-14s %6s  %-44s %-40s %s" change part point groups needed "free in reach" short]
 set short_total 0
 foreach part $change_parts {
-  lassign $part change name point mix
+  lassign $part change name point mix tests
   set short {}
   set farthest 0.0
   set offered {}
   dict for {base count} $mix {
-    set test [expr {$base eq "SDFHx1" && [llength [info procs on_pclk]] ? "on_pclk" : ""}]
+    set test [expr {[dict exists $tests $base] ? [dict get $tests $base] : ""}]
     lappend offered "[free_near $base $point $spare_reach $test] $base"
     for {set k 0} {$k < $count} {incr k} {
       lassign [take_spare $change/$name $base $point $test] inst distance
@@ -68,8 +68,30 @@ foreach part $change_parts {
     "$needed ([format %.1f $farthest] um)" [join $offered ", "] [expr {[llength $short] ? [join $short ", "] : "-"}]]
 }
 puts $report "cells short: $short_total"
+
+# CELLS PER CHANGE
+# The count takes in the tie cells that go with their inverters.
+set totals [dict create]
+set kinds [dict create]
+dict for {name owner} $spares_taken {
+  set change [lindex [split $owner /] 0]
+  regexp {^spare_[0-9]+_(.*)_[0-9]+$} $name -> base
+  dict incr totals $change
+  dict incr kinds $change,$base
+}
+set over {}
+dict for {change total} $totals {
+  set mix [lmap key [lsort [dict keys $kinds $change,*]] {string cat [dict get $kinds $key] " " [lindex [split $key ,] 1]}]
+  puts $report "$change: $total spare cells ([join $mix ", "])"
+  if {$total >= 30} {
+    lappend over $change
+  }
+}
 close $report
 puts [exec cat $::env(B0_REACH_REPORT)]
 if {$short_total} {
   utl::error FLW 1010 "$short_total spare cells are out of reach of their logic"
+}
+if {[llength $over]} {
+  utl::error FLW 1013 "[join [lmap change $over {string cat $change " (" [dict get $totals $change] ")"}] ", "] at 30 spare cells or more"
 }

@@ -13,14 +13,14 @@ start_reroute [file join [file dirname [info script]] .. top routing_layers.tcl]
 
 # UNCORRECTABLE FLAG, CELLS
 # The flop stores the flag inverted, so its QN is the flag, which takes every load of the
-# count term. D = not ((flag or count) and not clear). Where the count term is the NAND
-# of two halves that the read path also takes, those loads get the inverted flag.
+# compare's "not equal". D = not ((flag and not clear) or (count and hold)), where the
+# reference's hold keeps the count out of the cycle in which a core reset's marker
+# arrives.
 set data3 [[$block findBTerm "apb_pwdata\[3\]"] getNet]
 if {$data3 eq "NULL"} {
   set data3 [new_net apb_pwdata_3]
   [$block findBTerm "apb_pwdata\[3\]"] connect $data3
 }
-set reset [find_net apb_reset]
 
 foreach slice [lsort -integer [dict keys $terms]] {
   set id [$shared($slice) getId]
@@ -36,53 +36,44 @@ foreach slice [lsort -integer [dict keys $terms]] {
 }
 
 for {set slice 0} {$slice < 8} {incr slice} {
-  set count $count_net($slice)
-  set count_gate [[driver $count] getInst]
-  set point [center $count_gate]
+  set point $compare_point($slice)
   set flop [take_spare flag SDFHx1 $point on_pclk]
   set flag [net_of $flop QN]
-  set loads [lmap iterm [$count getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  foreach iterm $loads {
+  foreach iterm $flag_pins($slice) {
     wire $iterm $flag
   }
-
-  set halves {}
-  if {[string match NAND2* [[$count_gate getMaster] getName]]} {
-    foreach pin {A B} {
-      set half [net_of $count_gate $pin]
-      foreach iterm [$half getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getInst] ne $count_gate} {
-          lappend halves $iterm
-        }
-      }
-    }
-  }
-  if {[llength $halves]} {
+  if {[llength $flag_n_pins($slice)]} {
     set inv [take_spare flag INVx1 $point]
     [$inv findITerm A] connect $flag
     set flag_n [output_net $inv b0_flag_${slice}_n]
-    set half_nets [list [net_of $count_gate A] [net_of $count_gate B]]
-    foreach iterm $halves {
-      set gate [$iterm getInst]
-      if {[llength [lmap pin [$gate getITerms] {expr {[$pin getNet] in $half_nets ? $pin : [continue]}}]] != 2} {
-        utl::error FLW 1004 "[$gate getName] reads one half of slice $slice's count term"
-      }
-    }
-    foreach iterm $halves {
+    foreach iterm $flag_n_pins($slice) {
       wire $iterm $flag_n
     }
+  }
+
+  set count $count_net($slice)
+  if {[llength $count_cell($slice)]} {
+    set inputs [lassign $count_cell($slice) base]
+    set cell [take_spare flag $base $point]
+    foreach pin {A B} net $inputs {
+      if {$net ne ""} {
+        [$cell findITerm $pin] connect $net
+      }
+    }
+    set count [output_net $cell b0_flag_${slice}_count]
   }
 
   set clear [take_spare flag AOI21xp5 $point]
   [$clear findITerm A1] connect $own($slice)
   [$clear findITerm A2] connect $bit3([$shared($slice) getId])
   [$clear findITerm B] connect $reset
-  set keep [take_spare flag OAI21xp5 $point]
-  [$keep findITerm A1] connect $flag
-  [$keep findITerm A2] connect $count
-  [$keep findITerm B] connect [output_net $clear b0_flag_${slice}_keep]
-  wire [$flop findITerm D] [output_net $keep b0_flag_${slice}_next]
-  utl::info FLW 1005 "slice $slice: count term [$count getName] ([llength $loads] loads, [llength $halves] half loads) on [$flop getName]"
+  set next [take_spare flag AOI22xp5 $point]
+  [$next findITerm A1] connect $flag
+  [$next findITerm A2] connect [output_net $clear b0_flag_${slice}_keep]
+  [$next findITerm B1] connect $count
+  [$next findITerm B2] connect $hold_net($slice)
+  wire [$flop findITerm D] [output_net $next b0_flag_${slice}_next]
+  utl::info FLW 1005 "slice $slice: [llength $flag_pins($slice)] loads on the flag, [llength $flag_n_pins($slice)] on its inverse, count [$count getName], hold [$hold_net($slice) getName], on [$flop getName]"
 }
 
 # CHECKS
