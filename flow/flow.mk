@@ -47,10 +47,17 @@ define stage_digest
 	fi
 endef
 
+# Synthesis and the floorplan are tracked by digest like the later stages, so that a
+# changed RTL file or hook redoes them whatever the files' dates.
 slice-synth:
+	$(call stage_digest,synth,$(SLICE_SETTINGS) $(REPO_ROOT)/constraints/swe_slice.sdc \
+	  $(REPO_ROOT)/flow/slice/synth_memories.tcl $(REPO_ROOT)/rtl/common/swe_clock_gate.sv \
+	  $(sort $(wildcard $(REPO_ROOT)/rtl/mem/*.sv)) $(sort $(wildcard $(REPO_ROOT)/rtl/slice/*.sv)),1_1_yosys_canonicalize.rtlil)
 	$(SLICE_ORFS) synth
 
 slice-floorplan: slice-synth
+	$(call stage_digest,floorplan,$(SLICE_SETTINGS) $(REPO_ROOT)/flow/slice/macros.tcl \
+	  $(REPO_ROOT)/flow/slice/pdn.tcl $(REPO_ROOT)/flow/common/scan_swap.tcl,2_1_floorplan.odb)
 	$(SLICE_ORFS) floorplan
 
 # Global placement ends in the CI checks of flow/common/placement_checks.tcl. The scan
@@ -101,7 +108,10 @@ slice-final: slice-route
 # the routed parasitics: in slice-route-r8 a single round reached +5.3 ps on its own
 # estimate of the nets that it changed and read -18.5 ps once they were routed, a loss of
 # 24 ps. The second (variant eco) starts from the first round's routed and extracted
-# result, where few paths are left for it to change, and repairs to a margin of 10 ps.
+# result, where few paths are left for it to change. It too repairs to 30 ps: at 10 ps
+# its first resize took the estimate from -9.4 to +10.9 ps and it stopped there, while the
+# routed result read -10.2 ps (slice-route-r9), since a net that the repair changes is
+# estimated about 20 ps optimistic against its extraction.
 SLICE_ECO1_RESULTS = $(SLICE_WORK)/results/asap7/swe_slice/eco1
 SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/swe_slice/eco
 SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/swe_slice
@@ -120,4 +130,4 @@ slice-eco: slice-final
 	  $(call slice_eco_round,eco1,$(SLICE_RESULTS),$(SLICE_REPORTS)/base/5_route_drc.rpt,30); }
 	test $(SLICE_ECO_RESULTS)/6_final.odb -nt $(SLICE_ECO1_RESULTS)/6_final.odb || { \
 	  rm -f $(SLICE_ECO_RESULTS)/6_final.odb; \
-	  $(call slice_eco_round,eco,$(SLICE_ECO1_RESULTS),$(SLICE_REPORTS)/eco1/6_eco_route_drc.rpt,10); }
+	  $(call slice_eco_round,eco,$(SLICE_ECO1_RESULTS),$(SLICE_REPORTS)/eco1/6_eco_route_drc.rpt,30); }

@@ -19,8 +19,28 @@ if {$view ne "lef"} {
 read_db $database
 
 # LEF
+# The global router halves the M6 tracks over every block that has an obstruction on M5,
+# because VIA67's M6 enclosure is fat against the M6 pitch, and it saw 4 tracks per gcell
+# over the slices where there are 9 (top-grt-r31). The abstract's M5 obstruction therefore
+# keeps only two bands along the pin edges, and the top's floorplan blocks the rest of the
+# slice on M5 with obstructions of its own, which the router does not halve over.
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/swe_slice.lef
+  set lef_file $::env(ABSTRACT_DIR)/swe_slice.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+  set band 1.2
+  set in [open $lef_file]
+  set text [read $in]
+  close $in
+  set pattern {\n    LAYER M5 ;\n     RECT +(\S+) +(\S+) +(\S+) +(\S+) ;\n}
+  if {[regexp -all $pattern $text] != 1} {
+    utl::error FLW 955 "expected one M5 obstruction in the abstract"
+  }
+  regexp $pattern $text -> x1 y1 x2 y2
+  set bands [format "\n    LAYER M5 ;\n     RECT  %s %s %s %.3f ;\n     RECT  %s %.3f %s %s ;\n" \
+    $x1 $y1 $x2 [expr {$y1 + $band}] $x1 [expr {$y2 - $band}] $x2 $y2]
+  set out [open $lef_file w]
+  puts -nonewline $out [regsub $pattern $text $bands]
+  close $out
   exit
 }
 

@@ -19,8 +19,9 @@ foreach entry $::macro_clock_pins {
   lassign $entry iterm root_name
   dict lappend macros [list [[$iterm getInst] getName] $root_name] $iterm
 }
-dict for {key iterms} $macros {
-  lassign $key name root_name
+# The nets of a tree that feed its registers, reached from its root through the tree's
+# buffers; a clock gate ends the search, so these are the leaves of the ungated tree.
+proc tree_leaves {block root_name} {
   set leaves {}
   set nets [list [$block findNet $root_name]]
   while {[llength $nets]} {
@@ -45,8 +46,11 @@ dict for {key iterms} $macros {
       lappend leaves $net
     }
   }
+  return $leaves
+}
 
-  lassign [middle [lindex $iterms 0]] x y
+# The leaf driver nearest to a point, as {instance distance}
+proc nearest_leaf_driver {leaves x y} {
   set nearest "NULL"
   set distance 1e12
   foreach leaf $leaves {
@@ -61,6 +65,15 @@ dict for {key iterms} $macros {
       }
     }
   }
+  return [list $nearest $distance]
+}
+
+dict for {key iterms} $macros {
+  lassign $key name root_name
+  set leaves [tree_leaves $block $root_name]
+
+  lassign [middle [lindex $iterms 0]] x y
+  lassign [nearest_leaf_driver $leaves $x $y] nearest distance
 
   if {$nearest eq "NULL"} {
     set feed [$block findNet $root_name]
@@ -79,6 +92,78 @@ dict for {key iterms} $macros {
   }
   utl::info FLW 951 "$name clocked from [$feed getName] by [$clock_net getName]"
 }
+
+# SPARE FLOP CLOCK PINS
+# The tree builder clusters its sinks by place, and spare flops, which stand apart from
+# the logic around them, can end up on a leaf of their own across a macro: spare_22's
+# leaf ran 16 um over staging bank 4 to it, and its clock pin saw 68 ps of slew at TT
+# against 60 (slice-signoff-r4). Each spare flop's clock pin moves to the nearest leaf
+# of its clock's ungated tree that clocks flops when that leaf's driver is nearer than
+# its own. The hold repair below sees the spare flops' scan links with their new clocks. A spare
+# flop's clock is the root of that tree already (flow/common/spares.tcl).
+set spare_leaves {}
+set moved 0
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {![string match spare_* [$inst getName]] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set own_net [$clock_pin getNet]
+  set own_driver "NULL"
+  foreach iterm [$own_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set own_driver $iterm
+    }
+  }
+  if {$own_driver eq "NULL" || ![is_clock_buffer [$own_driver getInst]]} {
+    continue
+  }
+  # The root: up through the tree's buffers to the net that a port drives
+  set root $own_net
+  while {![llength [$root getBTerms]]} {
+    set up "NULL"
+    foreach iterm [$root getITerms] {
+      if {[$iterm isOutputSignal] && [is_clock_buffer [$iterm getInst]]} {
+        set up [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    if {$up eq "NULL"} {
+      break
+    }
+    set root $up
+  }
+  if {![llength [$root getBTerms]]} {
+    continue
+  }
+  if {![dict exists $spare_leaves [$root getName]]} {
+    set leaves {}
+    # Leaves that clock flops; not the feeds of clock gates, nor a macro's own buffer
+    foreach leaf [tree_leaves $block [$root getName]] {
+      set flops 0
+      foreach iterm [$leaf getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+          incr flops
+        }
+      }
+      if {$flops > 0} {
+        lappend leaves $leaf
+      }
+    }
+    dict set spare_leaves [$root getName] $leaves
+  }
+  lassign [middle $clock_pin] x y
+  lassign [middle $own_driver] ox oy
+  lassign [nearest_leaf_driver [dict get $spare_leaves [$root getName]] $x $y] nearest distance
+  if {$nearest ne "NULL" && $distance < hypot($ox - $x, $oy - $y)} {
+    set leaf [[$nearest findITerm Y] getNet]
+    $clock_pin connect $leaf
+    incr moved
+    utl::info FLW 952 [format "%s clocked from %s, %.1f um away, in place of %s, %.1f um away" \
+      [$inst getName] [$leaf getName] [expr {$distance / [$block getDbUnitsPerMicron]}] [$own_net getName] \
+      [expr {hypot($ox - $x, $oy - $y) / [$block getDbUnitsPerMicron]}]]
+  }
+}
+utl::info FLW 953 "$moved spare flops moved to a nearer leaf"
 
 # CONSTRAINTS WITH THE TREE
 # Port delays now count from the registers' mean clock arrival, which the committed

@@ -73,6 +73,7 @@ foreach net [$block getNets] {
 }
 set signoff_dir [expr {[info exists ::env(ECO_PARASITICS_DIR)] ? $::env(ECO_PARASITICS_DIR) : ""}]
 set signoff_parasitics [expr {$signoff_dir ne ""}]
+set spef_files {}
 foreach {corner file} {slow SS fast FF} {
   set spef $signoff_dir/$file.spef
   if {!$signoff_parasitics || ![file exists $spef] || [file mtime $spef] < [file mtime $routed_dir/6_final.odb]
@@ -82,6 +83,7 @@ foreach {corner file} {slow SS fast FF} {
   }
   signoff_spef $spef $::env(RESULTS_DIR)/signoff_$file.spef $block
   read_spef -corner $corner $::env(RESULTS_DIR)/signoff_$file.spef
+  lappend spef_files $corner $::env(RESULTS_DIR)/signoff_$file.spef
 }
 if {$signoff_parasitics} {
   sta::redirect_string_begin
@@ -95,10 +97,24 @@ if {$signoff_parasitics} {
 } else {
   utl::warn FLW 963 "no sign-off parasitics of this database, extracted again"
   exec {*}$::env(OPENROAD_CMD) $::env(COMMON_FLOW_DIR)/eco_extract.tcl >@ stdout 2>@ stderr
+  set spef_files {}
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_routed.spef
+    lappend spef_files $corner $::env(RESULTS_DIR)/6_eco_routed.spef
   }
 }
+
+# Endpoints within 30 ps of failing as routed, for the estimate's calibration below
+set near_ends {}
+set extracted_slacks {}
+foreach pin [all_registers -data_pins] {
+  set slack [get_property $pin slack_max]
+  if {$slack ne "INF" && $slack < 30} {
+    lappend near_ends [get_full_name $pin]
+    lappend extracted_slacks $slack
+  }
+}
+
 report_corner_timing $::env(REPORTS_DIR)/6_eco_before.rpt
 utl::info FLW 964 "[report_slew $::env(REPORTS_DIR)/6_eco_before_slew.rpt] max slew misses as routed"
 
@@ -147,6 +163,63 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+
+# ESTIMATE AGAINST EXTRACTION
+# The repair estimates each net that it changes from its global route with the platform's
+# layer resistances. On the routed slice that estimate read 31 ps optimistic on average
+# over the endpoints within 30 ps of failing, and each round stopped while the routed
+# slack still missed (slice-route-r9). Every layer's and via's resistance is scaled here
+# until the estimate of this database meets its extraction on those endpoints, within
+# 2 ps on average, and the extracted parasitics are then read again for the nets that the
+# repair leaves alone.
+set platform_rc {}
+set rc_file [open $::env(SET_RC_TCL)]
+foreach line [split [read $rc_file] \n] {
+  if {[regexp {set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+    lappend platform_rc -layer $layer $resistance $capacitance
+  } elseif {[regexp {set_layer_rc -via (\S+) -resistance (\S+)} $line -> via resistance]} {
+    lappend platform_rc -via $via $resistance {}
+  }
+}
+close $rc_file
+proc scale_resistance {platform_rc scale} {
+  foreach {kind name resistance capacitance} $platform_rc {
+    if {$kind eq "-layer"} {
+      set_layer_rc -layer $name -resistance [expr {$resistance * $scale}] -capacitance $capacitance
+    } else {
+      set_layer_rc -via $name -resistance [expr {$resistance * $scale}]
+    }
+  }
+}
+proc estimate_shift {platform_rc scale ends slacks} {
+  scale_resistance $platform_rc $scale
+  estimate_parasitics -global_routing
+  set shift 0.0
+  foreach pin $ends slack $slacks {
+    set shift [expr {$shift + [get_property [get_pins $pin] slack_max] - $slack}]
+  }
+  return [expr {$shift / [llength $ends]}]
+}
+set scale 1.0
+if {[llength $near_ends] > 0 && [llength $platform_rc] > 0} {
+  set low 1.0
+  set high 2.0
+  set shift [estimate_shift $platform_rc $low $near_ends $extracted_slacks]
+  for {set step 0} {$step < 12 && abs($shift) > 2.0} {incr step} {
+    set scale [expr {($low + $high) / 2}]
+    set shift [estimate_shift $platform_rc $scale $near_ends $extracted_slacks]
+    if {$shift > 0} {
+      set low $scale
+    } else {
+      set high $scale
+    }
+  }
+  utl::info FLW 973 [format "resistance scaled by %.3f: the estimate meets the extraction within %.1f ps on %d endpoints" \
+    $scale $shift [llength $near_ends]]
+  foreach {corner spef} $spef_files {
+    read_spef -corner $corner $spef
+  }
+}
 # A resized cell's net whose guides miss one of its pins stops the setup repair with
 # RSZ-0074 (slice-route-r9, at a 30 ps margin). The sizes chosen up to then stand, and the
 # repair goes on with the placement's estimate for the nets that it changes.

@@ -55,7 +55,16 @@ if {[llength $outbound] != 5 || [llength $inbound] != 5} {
 }
 
 set column_bottom [on_grid [expr {$core_middle - 1.5 * $regfile_pitch}] $core_bottom $row_height]
-set pair_bottom [on_grid [expr {$core_middle - $regfile_pitch}] $core_bottom $row_height]
+# The facing pairs stand ten rows apart. Their read data pins face the pin channel, but
+# most of their loads lie on the far side: in slice-route-r9, 81 of the inbound pair's 128
+# read data nets and 16 of the outbound pair's had a load beyond the pair. With the pair
+# stacked 0.08 um apart, a wall of 56 um that only M5 crosses, and M5 runs north-south,
+# those nets went round the wall's ends through the pin channel, and the detailed route
+# left an M4 short inside bank 4's obstruction after 64 passes (in_read_data[263]). The
+# gap gives them a way across on M2 and M4 in the middle of the wall; the rows' halo
+# keeps the cells out of most of it.
+set pair_gap [expr {10 * $row_height}]
+set pair_bottom [on_grid [expr {$core_middle - $regfile_pitch - $pair_gap / 2}] $core_bottom $row_height]
 set west_pair [on_grid [expr {$core_left + $regfile_width + $channel}] $core_left $site_width]
 set east_column [expr {$core_left + floor(($core_right - $regfile_width - $core_left) / $site_width) * $site_width}]
 set east_pair [on_grid [expr {$east_column - $channel - $regfile_width}] $core_left $site_width]
@@ -68,7 +77,7 @@ foreach i {0 1 2} {
   place [lindex $inbound $i] $east_column $y R0 $row_height
 }
 foreach i {3 4} {
-  set y [expr {$pair_bottom + ($i - 3) * $regfile_pitch}]
+  set y [expr {$pair_bottom + ($i - 3) * ($regfile_pitch + $pair_gap)}]
   place [lindex $outbound $i] $west_pair $y R0 $row_height
   place [lindex $inbound $i] $east_pair $y MY $row_height
 }
