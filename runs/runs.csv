@@ -106,3 +106,5 @@ slice-route-r9,swe_slice,981ce1e,timing ECO round 2 (10 ps),-10.2,-64.1,+8.0 (FF
 top-grt-r31,swe_top,dde7770,global route (no repair),-505.4,-14183.4,-52.2 (FF),0 (after 20 extra rounds),not run,n/a,n/a,"top-grt-r30 rebuilt, same figures; worst TSV run's first segment 120 fF on its guides (30 fF placed), 465 um of M7 detour"
 top-grt-r32,swe_top,981ce1e,repair on the global routes and a second whole route,-663.3,-25748.8,-127.2 (SS) / -107.1 (FF),0 (after 22 extra rounds),not run,n/a,n/a,"slew repair on the first route's parasitics took setup to -89.7 ps (767 buffers, TSV runs freed); incremental routes stop with GRT-0183, so the whole top was routed again, and other TSV runs took the detours"
 top-grt-r33,swe_top,981ce1e,global route with the TSV runs first (critical nets 5%),-771.4,-28516.6,-107.0 (FF),0 (after 25 extra rounds),not run,n/a,n/a,"1679930 um; the TSV ports' budgets 600 ps tighter for the route alone; other runs detoured, including an inbound run into channel 7"
+top-grt-r34,swe_top,b078ff5,global route (no repair),-37.1,-488.4,-98.1 (SS) / -82.3 (FF),0 (after 5 extra rounds),not run,n/a,n/a,"M6 over the slices no longer halved by the router (5030900 M6 resources, 3155811 before); 1431816 um in 1 min 40 s; TSV ports meet setup; worst setup inside the snoop router; hold misses at channel 3's rx registers, whose region clock arrives 208 ps after the ports' reference"
+tb-b0-r2,swe_top,b078ff5,bench: make tb-b0 and make tb,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"B0 runs 7 of 7 on the patched RTL, A0 13 of 13; the B0 tests fail on A0 as they should; patches unchanged since aeda635; no ECO database of them"
