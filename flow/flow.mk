@@ -104,15 +104,9 @@ slice-final: slice-route
 # the routed database stays as it is. Only added and resized cells move. Its result is
 # the slice that sign-off and the top take. It is redone when the routed slice or the
 # ECO's scripts change. Hold is repaired with the 6 ps that flat timing takes from a block.
-# It runs in two rounds. The first (variant eco1) repairs setup to a margin of 30 ps on
-# the routed parasitics: in slice-route-r8 a single round reached +5.3 ps on its own
-# estimate of the nets that it changed and read -18.5 ps once they were routed, a loss of
-# 24 ps. The second (variant eco) starts from the first round's routed and extracted
-# result, where few paths are left for it to change. It too repairs to 30 ps: at 10 ps
-# its first resize took the estimate from -9.4 to +10.9 ps and it stopped there, while the
-# routed result read -10.2 ps (slice-route-r9), since a net that the repair changes is
-# estimated about 20 ps optimistic against its extraction.
-SLICE_ECO1_RESULTS = $(SLICE_WORK)/results/asap7/swe_slice/eco1
+# It runs in one round, which repairs setup to a margin of 30 ps by threshold voltage
+# alone, so no wire moves for it (flow/slice/eco_timing.tcl). Two rounds with sizing left
+# -10.2 ps (slice-route-r9), since every resized cell had its nets routed again.
 SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/swe_slice/eco
 SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/swe_slice
 # $(call slice_eco_round,VARIANT,SOURCE DIRECTORY,SOURCE ROUTE REPORT,SETUP MARGIN)
@@ -125,9 +119,6 @@ slice_eco_round = \
 .PHONY: slice-eco
 slice-eco: slice-final
 	$(call stage_digest,eco,$(SLICE_SETTINGS) $(SLICE_RESULTS)/6_final.odb $(REPO_ROOT)/flow/slice/eco_timing.tcl $(REPO_ROOT)/flow/common/eco_extract.tcl \
-	  $(REPO_ROOT)/flow/common/final_report.tcl $(REPO_ROOT)/flow/common/corner_timing.tcl $(REPO_ROOT)/flow/flow.mk,../eco1/6_final.odb)
-	test -f $(SLICE_ECO1_RESULTS)/6_final.odb || { \
-	  $(call slice_eco_round,eco1,$(SLICE_RESULTS),$(SLICE_REPORTS)/base/5_route_drc.rpt,30); }
-	test $(SLICE_ECO_RESULTS)/6_final.odb -nt $(SLICE_ECO1_RESULTS)/6_final.odb || { \
-	  rm -f $(SLICE_ECO_RESULTS)/6_final.odb; \
-	  $(call slice_eco_round,eco,$(SLICE_ECO1_RESULTS),$(SLICE_REPORTS)/eco1/6_eco_route_drc.rpt,30); }
+	  $(REPO_ROOT)/flow/common/final_report.tcl $(REPO_ROOT)/flow/common/corner_timing.tcl $(REPO_ROOT)/flow/flow.mk,../eco/6_final.odb)
+	test -f $(SLICE_ECO_RESULTS)/6_final.odb || { \
+	  $(call slice_eco_round,eco,$(SLICE_RESULTS),$(SLICE_REPORTS)/base/5_route_drc.rpt,30); }

@@ -108,3 +108,4 @@ top-grt-r32,swe_top,981ce1e,repair on the global routes and a second whole route
 top-grt-r33,swe_top,981ce1e,global route with the TSV runs first (critical nets 5%),-771.4,-28516.6,-107.0 (FF),0 (after 25 extra rounds),not run,n/a,n/a,"1679930 um; the TSV ports' budgets 600 ps tighter for the route alone; other runs detoured, including an inbound run into channel 7"
 top-grt-r34,swe_top,b078ff5,global route (no repair),-37.1,-488.4,-98.1 (SS) / -82.3 (FF),0 (after 5 extra rounds),not run,n/a,n/a,"M6 over the slices no longer halved by the router (5030900 M6 resources, 3155811 before); 1431816 um in 1 min 40 s; TSV ports meet setup; worst setup inside the snoop router; hold misses at channel 3's rx registers, whose region clock arrives 208 ps after the ports' reference"
 tb-b0-r2,swe_top,b078ff5,bench: make tb-b0 and make tb,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"B0 runs 7 of 7 on the patched RTL, A0 13 of 13; the B0 tests fail on A0 as they should; patches unchanged since aeda635; no ECO database of them"
+top-route-r34,swe_top,e9117fd,detailed route (stopped in pass 5),not reached,not reached,not reached,n/a,"23,412 markers after pass 4 (42,270 after pass 0), nine tenths on M2-M5",n/a,n/a,"not converging; stopped after 1 h 35 min on eight threads; top-route-r24 reached 324 markers in 12 passes"

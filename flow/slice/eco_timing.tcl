@@ -118,19 +118,42 @@ foreach pin [all_registers -data_pins] {
 report_corner_timing $::env(REPORTS_DIR)/6_eco_before.rpt
 utl::info FLW 964 "[report_slew $::env(REPORTS_DIR)/6_eco_before_slew.rpt] max slew misses as routed"
 
-# Loads that miss the slew limit as routed, by net
+# Loads that miss the slew limit as routed, by net, and each net's worst miss
 set slow_loads {}
+set slew_miss {}
 set report [open $::env(REPORTS_DIR)/6_eco_before_slew.rpt]
 foreach line [split [read $report] \n] {
-  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-([0-9.]+) \(VIOLATED\)} $line -> pin_name miss]} {
     set pin [get_pins $pin_name]
     if {[get_property $pin direction] eq "input"} {
-      dict lappend slow_loads [get_full_name [get_nets -of_objects $pin]] \
-        [get_full_name [get_cells -of_objects $pin]]
+      set net_name [get_full_name [get_nets -of_objects $pin]]
+      dict lappend slow_loads $net_name [get_full_name [get_cells -of_objects $pin]]
+      if {![dict exists $slew_miss $net_name] || [dict get $slew_miss $net_name] < $miss} {
+        dict set slew_miss $net_name $miss
+      }
     }
   }
 }
 close $report
+
+proc same_pins {old new} {
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    return 0
+  }
+  foreach mterm [$old getMTerms] {
+    set other [$new findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return 0
+    }
+    foreach box [$mterm getBBox] other_box [$other getBBox] {
+      if {[$box xMin] != [$other_box xMin] || [$box yMin] != [$other_box yMin]
+          || [$box xMax] != [$other_box xMax] || [$box yMax] != [$other_box yMax]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
 
 # LOCK THE ROUTED CELLS
 # Only the cells that the repair adds or resizes may move, so that the rest of the
@@ -223,11 +246,32 @@ if {[llength $near_ends] > 0 && [llength $platform_rc] > 0} {
 # A resized cell's net whose guides miss one of its pins stops the setup repair with
 # RSZ-0074 (slice-route-r9, at a 30 ps margin). The sizes chosen up to then stand, and the
 # repair goes on with the placement's estimate for the nets that it changes.
-if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffering -verbose} message]} {
+# SETUP BY THRESHOLD VOLTAGE
+# A cell that takes another size moves, every net on it is routed again, and the detailed
+# route reroutes nets around it too. On this slice those routes came out slower than the
+# ones they replaced: one match address load went from 26 to 126 ps of wire and from 110
+# to 384 ps of slew, and a round whose estimate read +30.5 ps read -70.6 ps as routed
+# (slice-route-r10). Setup is therefore repaired by threshold voltage alone, which keeps
+# every pin and so every wire, and the routed parasitics stand.
+if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -skip_gate_cloning \
+              -skip_buffering -skip_pin_swap -skip_buffer_removal -verbose} message]} {
   utl::warn FLW 971 "setup repair on the global routes stopped: $message"
   est::set_parasitics_src placement
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffering -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -skip_gate_cloning \
+    -skip_buffering -skip_pin_swap -skip_buffer_removal -verbose
 }
+
+# WIDE NETS
+# Nets with more than 12 loads are held for the hold, design and slew repairs, which
+# would otherwise put buffers on them and have them routed again.
+set wide_nets {}
+foreach net [get_nets -hierarchical *] {
+  if {[llength [get_pins -quiet -of_objects $net]] > 13} {
+    lappend wide_nets $net
+  }
+}
+set_dont_touch $wide_nets
+utl::info FLW 980 "[llength $wide_nets] nets with more than 12 loads held for the repair"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 est::set_parasitics_src placement
 repair_design -verbose
@@ -256,7 +300,24 @@ set slew_buffer [lindex [get_lib_cells */BUFx6f_ASAP7_75t_R] 0]
 set split 0
 # The setup repair may have swapped a load's pins since, so the loads are found again by
 # their cells on the net.
+set swapped 0
 dict for {net_name cell_names} $slow_loads {
+  # A load split off its net has the whole net routed again. A miss of up to 40 ps takes
+  # the driver's fastest threshold voltage instead, which keeps its pins and so the net's
+  # wires.
+  set driver [get_pins -quiet -of_objects [get_nets -quiet $net_name] -filter "direction==output"]
+  if {[llength $driver] == 1 && [dict get $slew_miss $net_name] <= 40} {
+    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master_name [[$driver_inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_(L|R|SL)$} $master_name {_ASAP7_75t_SL} fast_name] && $fast_name ne $master_name} {
+      set fast [[ord::get_db] findMaster $fast_name]
+      if {$fast ne "NULL" && [same_pins [$driver_inst getMaster] $fast]} {
+        $driver_inst swapMaster $fast
+        incr swapped
+        continue
+      }
+    }
+  }
   set loads {}
   set x 0
   set y 0
@@ -273,14 +334,21 @@ dict for {net_name cell_names} $slow_loads {
   if {[llength $loads] == 0} {
     continue
   }
+  # A held net keeps its loads: split off, they had the net routed again, and the round
+  # read 46.7 ps worse at SS as routed than the same round with them left (slice-route-r10).
+  # Their misses are left for sign-off to report.
   set name eco_slew_$split
-  insert_buffer -buffer_cell $slew_buffer -load_pins $loads -buffer_name $name -net_name ${name}_net
+  if {[catch {insert_buffer -buffer_cell $slew_buffer -load_pins $loads -buffer_name $name -net_name ${name}_net}]} {
+    utl::warn FLW 981 "slow loads of the held net $net_name left on it"
+    continue
+  }
   set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction==output"]
   set buffer [sta::sta_to_db_inst [get_cells -of_objects $driver]]
   $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
   incr split
 }
-utl::info FLW 972 "$split nets' slow loads given a buffer of their own"
+utl::info FLW 972 "$split nets' slow loads given a buffer of their own, $swapped nets' drivers at their fastest threshold voltage"
+unset_dont_touch $wide_nets
 report_corner_timing $::env(REPORTS_DIR)/6_eco_repaired.rpt
 
 # PLACE THE NEW CELLS
@@ -305,24 +373,6 @@ utl::info FLW 961 "[llength $changed] cells added or resized"
 # A net is rerouted when its pins changed, or when one of its cells moved or took a
 # master whose pins lie elsewhere. A threshold voltage swap keeps the layout of the
 # pins, so its nets keep their wires.
-proc same_pins {old new} {
-  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-    return 0
-  }
-  foreach mterm [$old getMTerms] {
-    set other [$new findMTerm [$mterm getName]]
-    if {$other eq "NULL"} {
-      return 0
-    }
-    foreach box [$mterm getBBox] other_box [$other getBBox] {
-      if {[$box xMin] != [$other_box xMin] || [$box yMin] != [$other_box yMin]
-          || [$box xMax] != [$other_box xMax] || [$box yMax] != [$other_box yMax]} {
-        return 0
-      }
-    }
-  }
-  return 1
-}
 
 set touched {}
 dict for {name pins} [net_pins $block] {
@@ -414,6 +464,10 @@ orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $routed_dir/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # TIMING AFTER
+# The extraction reads the layer resistances that the estimate was scaled with, and with
+# them read 22 ps worse at SS than a session of its own (slice-route-r10), so they are
+# put back first.
+scale_resistance $platform_rc 1.0
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_eco.spef

@@ -119,7 +119,7 @@ Python 3. `make model` also needs the Debian package `rumur`.
 | `make model` | the two Murphi models (outside CI) |
 | `make slice-place`, `make slice-timing` | the slice flow through global placement, and detailed placement with a timing report |
 | `make slice-cts`, `make slice-grt`, `make slice-route`, `make slice-final` | the slice's clock tree, global and detailed routing, and GDS |
-| `make slice-eco` | the timing ECO on the routed slice in two rounds, each in a variant of its own (`eco1`, then `eco`), with its GDS: the slice that sign-off and the top take. Only the nets that it touches are routed again (slice-eco-r5, slice-route-r9) |
+| `make slice-eco` | the timing ECO on the routed slice, in a variant of its own (`eco`), with its GDS: the slice that sign-off and the top take. Setup is repaired by threshold voltage alone, so that no wire moves for it; only the few nets of hold and slew buffers are routed again (slice-route-r10) |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top flow from the slice's abstract, each stage from the database that the one before saved; `make top-resize` redoes the placement from its global placement |
 | `make top-eco` | the timing ECO on the routed top, in a variant of its own (`eco`): the register regions' clock chains rebalanced with the route's parasitics, then slew, setup and hold repair and a route of the touched nets. Not yet run on a routed top |
 | `make top-grt-repair`, `make top-grt-critical` | trials on the top's global route, each in a variant of its own: slew repair on the route's parasitics and a second whole route (top-grt-r32), and a route in which the eastern TSV runs come first (top-grt-r33) |
