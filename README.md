@@ -15,13 +15,13 @@ snoop router and an APB4 register block.
 
 ![swe_top routed, run top-route-r24](runs/img/top_route_r24.png)
 
-![swe_slice after its timing ECO, run slice-eco-r7](runs/img/slice_eco_r7.png)
+![swe_slice after its timing ECO, run slice-route-r10](runs/img/slice_route_r10.png)
 
 *`swe_top` after detailed routing (run top-route-r24): the
 eight slice copies blue, north row mirrored, the TSV keep-out pink with its
 pins in black, the top's flops red and logic green, the eastern channel
 registers in the channels west of slices 3 and 7. Below it, `swe_slice`
-routed and after its timing ECO (run slice-eco-r7): SRAMs blue, flops red,
+routed and after its timing ECO (run slice-route-r10): SRAMs blue, flops red,
 clock buffers yellow, logic green.*
 
 ## Status
@@ -39,9 +39,7 @@ An independent review of that batch (DR-18 to DR-25 in
 matched late and that the pipeline model lagged the RTL. The router now
 takes no snoop that it cannot route, the model follows the slice, and the
 review's other findings are stated as rules in the specification
-(slice-bench-r3); several of them have no bench run of their own yet. None
-of the RTL after c7464da has been through the top flow or routed in the
-slice.
+(slice-bench-r3); several of them have no bench run of their own yet.
 
 `swe_slice` was last signed off on slice-signoff-r3 (25 checks pass, two
 M4 markers in the gaps between stacked staging macros, now blocked). With
@@ -79,7 +77,18 @@ M6 rows above the slices sends it hundreds of um round on M7 (top-grt-r31).
 A slew repair on those routes brought setup to -89.7 ps, but the installed
 router cannot route the changed nets alone (GRT-0183), and a second whole
 route detoured other runs (-663 ps, top-grt-r32). Routing with the runs
-first in the negotiation did no better (-771 ps, top-grt-r33).
+first in the negotiation did no better (-771 ps, top-grt-r33). The cause of
+those detours was the global router itself: it halves M6 over every block
+that has an M5 obstruction, and the slice's abstract blocked M5 over its
+whole area. The abstract now blocks M5 only along its pin edges and the top
+blocks the rest, and on its global routes the top has 5.03 M M6 resources
+against 3.16 M, no overflow after 5 rounds and 13% less wire, and the TSV
+ports meet setup; setup misses by 37.1 ps inside the snoop router and hold by
+82.3 ps at FF at channel 3's inbound registers, whose region clock arrives
+late (top-grt-r34). Its detailed route did not converge (23,412 markers
+after 5 passes, nine tenths on M2 to M5) and was stopped; the global route
+shows the register block's low layers full where its drawing packed it into
+a quarter of its box (top-route-r34).
 Each figure names the run behind it, and `runs/runs.csv` gives the commit
 of each run. Every remaining miss stands in `signoff/pending` with its
 figure and cause.
