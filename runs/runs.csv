@@ -109,3 +109,5 @@ top-grt-r33,swe_top,981ce1e,global route with the TSV runs first (critical nets 
 top-grt-r34,swe_top,b078ff5,global route (no repair),-37.1,-488.4,-98.1 (SS) / -82.3 (FF),0 (after 5 extra rounds),not run,n/a,n/a,"M6 over the slices no longer halved by the router (5030900 M6 resources, 3155811 before); 1431816 um in 1 min 40 s; TSV ports meet setup; worst setup inside the snoop router; hold misses at channel 3's rx registers, whose region clock arrives 208 ps after the ports' reference"
 tb-b0-r2,swe_top,b078ff5,bench: make tb-b0 and make tb,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"B0 runs 7 of 7 on the patched RTL, A0 13 of 13; the B0 tests fail on A0 as they should; patches unchanged since aeda635; no ECO database of them"
 top-route-r34,swe_top,e9117fd,detailed route (stopped in pass 5),not reached,not reached,not reached,n/a,"23,412 markers after pass 4 (42,270 after pass 0), nine tenths on M2-M5",n/a,n/a,"not converging; stopped after 1 h 35 min on eight threads; top-route-r24 reached 324 markers in 12 passes"
+slice-route-r10,swe_slice,d779549,detailed route,-47.3,-3548.1,+5.9 (FF),0 (global route),0 (router; 2 before),n/a,55.5,"every register array mapped before the memory passes (35,939 synthesized cells); staging pairs ten rows apart; 17 spare flops clocked from a nearer leaf; global route -0.3 ps"
+slice-route-r10,swe_slice,d779549,timing ECO (VT alone; 30 ps),+19.1,0,+7.6 (FF),n/a,0 (router),6388 (sign-off),55.5,"234 VT swaps, 7 nets rerouted; resistance scaled 1.375 for the estimate; 19 slew misses left on two held match address nets; slice-signoff-r5: SIGNOFF FAIL (electrical; slack, routing, rtl, clocks fail only on their stale pending rows)"

@@ -81,3 +81,35 @@ The 19 slew misses, up to 28 ps over the 320 ps limit at SS, are the far
 loads of two match address nets (``victim_addr`` bits 26 and 29), whose
 drivers are already at their fastest threshold voltage and which the ECO
 holds.
+
+Sign-off (slice-signoff-r5)
+---------------------------
+
+::
+
+    FAIL  electrical  fail slew/func/SS: 17 pins over; worst u_match/_11819_/A 0.3473 ns (at most 0.32)
+    FAIL  slack       fail pending/*: nothing fails under the pending row swe_slice:slack: remove the row
+    FAIL  routing     fail pending/*: nothing fails under the pending row swe_slice:routing: remove the row
+    FAIL  rtl         fail pending/*: nothing fails under the pending row swe_slice:rtl: remove the row
+    FAIL  clocks      fail pending/*: nothing fails under the pending row swe_slice:clocks: remove the row
+    SIGNOFF FAIL swe_slice (not signed off): 22 passed; failed: rtl, routing, slack, clocks, electrical
+
+Setup +19.1 ps at SS and hold +6.8 ps at FF by sign-off; no routing marker;
+every clock pin within the slew limit; the rtl check pairs every register
+and macro input with the RTL. Four of the five failures are only the pending
+rows of slack, routing, clocks and rtl, which nothing fails under any more.
+The one real miss is electrical: the 17 slew pins of the two held match
+address nets. The figures were written to runs/signoff.csv with --record
+(cell area 6,388 um2, 121.45 mW, 352,840 um of wire).
+
+Not kept
+--------
+
+CI's placement check holds the placed slice to the 52% utilization target
+with the growth that routing adds, and rejects this synthesis (49.7% placed,
+about 56.0% once routed); the routed slice is at 55.5%. Mapping every unit's
+arrays to registers is therefore taken out of the flow again, and the
+scheduler's alone stays, so the rtl check's row stays pending until a mapping
+is found that keeps the names without the growth. The cause of the growth
+(4,235 cells) was not examined. The staging gap, the spare flop clocks and
+the ECO stay.

@@ -41,19 +41,21 @@ takes no snoop that it cannot route, the model follows the slice, and the
 review's other findings are stated as rules in the specification
 (slice-bench-r3); several of them have no bench run of their own yet.
 
-`swe_slice` was last signed off on slice-signoff-r3 (25 checks pass, two
-M4 markers in the gaps between stacked staging macros, now blocked). With
-the batch and beat 1's poison term on a wire of its own (bddf00a, proven
-equal to the RTL before it but for the split signal), the slice was rebuilt
-from synthesis and routed (slice-route-r8, rebuilt as slice-route-r9). The
-timing ECO now runs in two rounds and gives the loads that miss the slew
-limit as routed a buffer of their own. Sign-off of that database
-(slice-signoff-r4) is SIGNOFF FAIL: 23 checks pass, electrical among them;
-setup misses by 10.2 ps at SS on 23 endpoints (hold +8.0 ps at FF); one M4
-short is left at the pins of a staging bank; one spare flop's clock slew is
-68 ps against 60 at TT; and the rtl check finds 87 registers whose next
-states differ from the RTL, next to registers that lost their names in
-synthesis, which has not been settled.
+`swe_slice` was rebuilt from synthesis as slice-route-r10 and signed off as
+slice-signoff-r5 (SIGNOFF FAIL, 22 checks pass). Setup is met at SS with
++19.1 ps and hold at FF with +6.8 ps, the route has no marker, every clock
+pin is within its slew limit and the rtl check pairs every register with the
+RTL; those four checks failed only on their stale pending rows. Three changes
+did this: the facing staging pairs stand ten rows apart, so that read data
+nets cross them in the middle instead of round their ends; spare flops take
+the nearest leaf of the tree; and the timing ECO repairs setup by threshold
+voltage alone, so that no wire moves for it. The one real miss is electrical:
+17 pins of two match address nets are up to 27 ps over the 320 ps slew
+limit. That database was synthesized with every register array mapped to
+registers before the memory passes, which keeps the RTL's names but grew the
+slice to 35,939 cells and 55.5% routed utilization against the 52% target,
+and CI's placement check rejects it. The flow maps only the scheduler's
+array again, so the rtl item stays pending.
 
 `swe_top` was routed once and signed off with many misses (top-signoff-r1).
 Since then its floorplan and grid have been reworked (top-grt-r27): the die
@@ -95,14 +97,14 @@ figure and cause.
 
 | target (requirements) | required | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice on the present RTL after its two-round ECO: -10.2 ps setup at SS (23 endpoints), +8.0 ps hold at FF (whole sign-off); top -594 ps setup at SS, -351 ps hold at FF (whole sign-off of the first routed top); top on its global routes since then -505 ps setup, -52 ps hold at FF | slice-signoff-r4, top-signoff-r1, top-grt-r31 |
+| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice +19.1 ps setup at SS, +6.8 ps hold at FF (whole sign-off); top -594 ps setup at SS, -351 ps hold at FF (whole sign-off of the first routed top); top on its global routes since then -37.1 ps setup, -82.3 ps hold at FF | slice-signoff-r5, top-signoff-r1, top-grt-r34 |
 | setup / hold uncertainty | 28 / 8 ps | in every SDC | signoff early |
 | port budgets L3 / TSV / snoop / APB | 375 / 330 / 515 / 5,000 ps | in the top's SDC, slice budgets derived in the plan | signoff early |
 | swaps per slice | 1 every 2 cycles (500 per kcycle) | 500 (lowest slice); 500 under a snoop hit every cycle on one slice (DR-14, with 16 records in flops) | bench workload, slice-bench-r3 |
 | snoops | 1 per cycle (1,000 per kcycle) | 1,000 | bench workload |
 | snoop response, uncontended | at most 12 cycles | 11 | bench workload |
 | snoop lookup | one cycle | held by a bench assertion | bench |
-| partition utilization | 52% | 48.8% routed (own layout check) | slice-eco-r7 |
+| partition utilization | 52% | 55.5% routed with every register array mapped (the synthesis since withdrawn), counted as the layout check counts but not by it; 48.8% routed before (own layout check) | slice-route-r10, slice-eco-r7 |
 | SLVT share | at most 35% | slice 17.0%, top 16.3% (own layout check) | slice-eco-r7, top-cts-r24 |
 | top channels | at most 12 um | 11.9 um at most; keep-out 10.0% of the die, centred at 0.333 of its width, no cells and no M1-M5 (own layout check) | top-cts-r24 |
 | static IR drop | 3% per rail (2% slice, 1% top) | slice passes sign-off's drop check; top 25.1% on VDD, 20.1% on VSS by sign-off; reworked grid: 14.4 mV (2.1%) at the slice pins, estimated from the floorplan with the slices' power only | slice-signoff-r3, top-signoff-r1, top-grt-r27 |
