@@ -486,6 +486,15 @@ markers (slice-route-r4). Abutting the macros instead would need a 28 um
 pitch, which is not whole rows and puts the upper macro's M4 pins 0.016 um
 off their tracks.
 
+The two-macro columns are the exception. Their read data pins face the
+channel, but most of their loads lie on the far side of the column (81 of
+the inbound column's 128 read data nets in slice-route-r9), and a column
+stacked 0.08 um apart is a 56 um wall that only M5 crosses, in the wrong
+direction. Those nets went round its ends, where one M4 short stayed after
+64 passes. The two macros of such a column therefore stand ten rows
+(2.7 um) apart, and the nets cross in the middle on M2 and M4
+(slice-route-r10, no marker left).
+
 Die
 ~~~
 
