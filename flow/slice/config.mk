@@ -15,7 +15,7 @@ export SDC_FILE      = $(REPO_ROOT)/constraints/swe_slice.sdc
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export TIMING_SDC_FILE = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 938
-# The scheduler's order queue is mapped to registers before the memory passes.
+# Every register array is mapped to registers before the memory passes.
 export SYNTH_CANONICALIZE_TCL = $(SLICE_DIR)/synth_memories.tcl
 
 # SRAM MACROS

@@ -25,3 +25,19 @@ foreach pattern $::env(DONT_USE_CELLS) {
 }
 set ::env(DONT_USE_CELLS) $dont_use
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+
+# WIRE RESISTANCE
+# The platform's layer and via resistances read low against the extraction. The timing
+# ECO scaled them by 1.375 to meet the extracted slack (slice-route-r10), and the far
+# loads of two 28-load match address nets, whose slew this stage's repair read under the
+# limit, came out at up to 347 ps against 320 when routed (slice-signoff-r5). The stage's
+# repairs therefore see the same scaling.
+set rc_file [open $::env(SET_RC_TCL)]
+foreach line [split [read $rc_file] \n] {
+  if {[regexp {set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+    set_layer_rc -layer $layer -resistance [expr {$resistance * 1.375}] -capacitance $capacitance
+  } elseif {[regexp {set_layer_rc -via (\S+) -resistance (\S+)} $line -> via resistance]} {
+    set_layer_rc -via $via -resistance [expr {$resistance * 1.375}]
+  }
+}
+close $rc_file
