@@ -287,6 +287,20 @@ construction.
   were routed round the keep-out, partly on M2, and one region's clock came
   783 ps late at FF; with the chains along the feeds, hold at FF at global
   route went from -430 to -31 ps (top-grt-r24, top-grt-r25).
+- The runs from each trunk's middle to its halves, about 170 um, are repeated
+  like the rest of the trunk. Unrepeated, the north strip's east half went
+  112 um on M2 in the global route, and slices 2 and 3 were clocked 65 ps
+  after slices 0 and 1 at SS (top-grt-r34).
+- The channel registers between slices 2 and 3 and between slices 6 and 7
+  form one region a side, fed from a buffer on the east half's net at the
+  channel's mouth, and their roots stay where the trunk puts them while the
+  tree builder runs, since it moves a placed root to its registers' centre.
+  Hung on column 2's register buffer, with the root 54 um up the channel,
+  channel 3's registers were clocked 208 ps after the TSV ports' reference
+  register and missed hold by 82 ps at FF on the global routes
+  (top-grt-r34). With the fix the tree placed the channel regions at 600
+  and 602 ps at SS against a register mean of 615 ps, and hold TNS on the
+  global routes fell from -2,107 to -781 ps at SS (top-grt-r36).
 - Port registers of both levels must stay within 47 ps (5% of the period) of
   the mean clock arrival, and clock pins see at most 60 ps of slew at the
   typical corner.
@@ -744,16 +758,21 @@ The top's share of the drop is 1% of 0.7 V, 7 mV.
   cuts (11.8 ohm each) costs 35 mV. With the M6 straps 21.6 um apart, the
   middle of a pin was up to 11 um from a join, and the pins read 96 to 141 mV
   (14 to 20%, top-signoff-r1).
-- Joins. Every pin is joined where an M6 strap of its net crosses it: five
-  straps a net at the 21.6 um pitch, 145 joins of two cuts, and a pair of
-  1.2 um straps along the middle of the pins, 29 joins a net of 36 cuts, each
-  strap's edge within 0.05 um of the pins' middle. Spread over its pins, a
-  slice's 170 mA then crosses 1,334 cuts a net, 9 milliohm or 1.5 mV. With the
-  current at the middle of each pin, the estimate from the floorplan is
-  14.4 mV (2.1%) on the worst pin (make top-grid-estimate). The rest is the
-  M5 of the pin between its middle and the cuts. Both nets' pins have their
-  middle at the same height, so only one strap a net can lie beside it, and
-  the top's grid alone cannot bring this point under 7 mV.
+- Joins. With each pin one shape, both nets' current lay at the same
+  height, where only one strap can cross, and with a 1.2 um pair along the
+  middle of the pins the estimate from the floorplan read 14.4 mV (2.1%)
+  on the worst pin (top-grt-r27), nearly all of it in the pins' own M5
+  between their middle and the cuts. The slice's abstract therefore gives
+  each pin as abutting pieces of equal length, six for VDD and five for
+  VSS, so that no VDD middle meets a VSS one, and an M6 strap 0.576 um wide
+  crosses every piece of its net at the piece's middle: six VDD straps at
+  a 17.193 um pitch and five VSS straps at a 20.637 um pitch, symmetric
+  about the slice's middle, so they serve the mirrored row as well. The
+  metal of the slice is unchanged, and its current does enter its pins
+  along their length, through the rails that they cross. The estimate is
+  then 3.55 mV (0.51%) on VDD and 4.43 mV (0.63%) on VSS at the worst
+  slice (make top-grid-estimate, top-grt-r37). It leaves out the top's own
+  cells.
 - Rows. Every rail of the top's rows joins an M5 strap of its net every
   10.8 um through a via stack from M2 to M5, the rows beside the slices
   included. The grid generator left out the stacks within the slices' halo,
@@ -762,11 +781,9 @@ The top's share of the drop is 1% of 0.7 V, 7 mV.
   no halo in the grid. The 3 um channel east of slices 3 and 7 has no M5 strap
   and is fed along its rails from the edge channels. Only spare cells stand
   there.
-- Routing. The M6 straps keep their 21.6 um pitch over the slices, about 3% of
-  the layer, because DR-17's eastern runs cross slices 2 and 6 on M6. The
-  middle pair takes 2.5 um of each slice's 105.3 um, 2.4% of the M6 tracks
-  over the slices. A 10.8 um pitch, tried on the floorplan, did not change the
-  drop at the pins' middle.
+- Routing. The eleven M6 straps take 6.3 um of each slice's 105.3 um, 6%
+  of the M6 tracks over the slices, which DR-17's eastern runs cross on M6
+  (5% before, top-grt-r34).
 
 Reset
 -----

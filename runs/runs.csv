@@ -111,3 +111,9 @@ tb-b0-r2,swe_top,b078ff5,bench: make tb-b0 and make tb,n/a,n/a,n/a,n/a,n/a,n/a,n
 top-route-r34,swe_top,e9117fd,detailed route (stopped in pass 5),not reached,not reached,not reached,n/a,"23,412 markers after pass 4 (42,270 after pass 0), nine tenths on M2-M5",n/a,n/a,"not converging; stopped after 1 h 35 min on eight threads; top-route-r24 reached 324 markers in 12 passes"
 slice-route-r10,swe_slice,d779549,detailed route,-47.3,-3548.1,+5.9 (FF),0 (global route),0 (router; 2 before),n/a,55.5,"every register array mapped before the memory passes (35,939 synthesized cells); staging pairs ten rows apart; 17 spare flops clocked from a nearer leaf; global route -0.3 ps"
 slice-route-r10,swe_slice,d779549,timing ECO (VT alone; 30 ps),+19.1,0,+7.6 (FF),n/a,0 (router),6388 (sign-off),55.5,"234 VT swaps, 7 nets rerouted; resistance scaled 1.375 for the estimate; 19 slew misses left on two held match address nets; slice-signoff-r5: SIGNOFF FAIL (electrical; slack, routing, rtl, clocks fail only on their stale pending rows)"
+slice-route-r11,swe_slice,2b915e0,detailed route,-9.6,n/a,+11.0 (FF),0 (global route),0 (router),n/a,n/a,"read ports shared before the arrays are mapped (31,667 synthesized cells); repairs at global route on resistances scaled by 1.375 (8 slew nets, 18 buffers); global route -29.7 ps; 51 min 38 s on eight threads"
+slice-route-r11,swe_slice,2b915e0,timing ECO (VT alone; 30 ps),+10.6,0,+11.3 (FF),n/a,0 (router),6031 (sign-off),n/a,"227 VT swaps, no net rerouted, no slew miss; slice-signoff-r7: SIGNOFF PASS (setup +22.9 ps SS, hold +11.5 ps FF, 120.48 mW)"
+top-grt-r35,swe_top,2b915e0,global route (no repair),-16.8,n/a,-83.5 (SS) / -59.5 (FF),0,not run,n/a,n/a,"register block box 80 um wide, but the block still 20 um wide (linear map from the extremes; 14 cells 200 um west); 1425743 um; detailed pass 0 39,015 markers, stopped"
+top-grt-r36,swe_top,2b915e0,global route (no repair; variant clk),-66.2,-781,-88.5 (SS) / -64.2 (FF),0,not run,n/a,n/a,"half runs repeated, channel regions fed at the channel's mouth: channel regions 602/600 ps against the register mean 615 (658/641 before); worst paths are shift paths"
+top-grt-r37,swe_top,this record's commit,global route (no repair),-31.9,-31.9,-72.4 (SS) / -54.4 (FF),0,not run,n/a,n/a,"slice supply pins in abutting pieces and M6 straps on their pitch (grid estimate 3.55 / 4.43 mV), register block mapped from its 2nd to 98th percentile, clock trunk of top-grt-r36; 1394581 um"
+top-route-r37,swe_top,this record's commit,detailed route to iteration 12,not reached,not reached,not reached,n/a,947 markers after pass 12 (25020 after pass 0),n/a,n/a,"not converged; 1 h 24 min on eight threads; databases not kept"

@@ -4,18 +4,18 @@ swe_slice,bench_old_read_peak,1
 swe_slice,bench_snoop_latency_cycles,11
 swe_slice,bench_snoops_per_kcycle,1000
 swe_slice,bench_swaps_per_kcycle,500
-swe_slice,cell_area_um2,6388.05
+swe_slice,cell_area_um2,6031.32
 swe_slice,core_area_um2,16151.7
 swe_slice,die_area_um2,16603.7
 swe_slice,excepted_endpoints,0
 swe_slice,exceptions,1
-swe_slice,hold_slack_ns,0.006797
+swe_slice,hold_slack_ns,0.011538
 swe_slice,period_ns,0.938
-swe_slice,power_mw,121.446
-swe_slice,setup_slack_ns,0.019142
-swe_slice,synth_cells,35927
-swe_slice,timed_endpoints,29908
-swe_slice,wire_length_um,352840
+swe_slice,power_mw,120.484
+swe_slice,setup_slack_ns,0.022911
+swe_slice,synth_cells,31655
+swe_slice,timed_endpoints,29898
+swe_slice,wire_length_um,321012
 swe_top,bench_cycles,2440
 swe_top,bench_snoop_latency_cycles,11
 swe_top,bench_snoops_per_kcycle,1000

@@ -38,8 +38,34 @@ if {$view eq "lef"} {
   regexp $pattern $text -> x1 y1 x2 y2
   set bands [format "\n    LAYER M5 ;\n     RECT  %s %s %s %.3f ;\n     RECT  %s %.3f %s %s ;\n" \
     $x1 $y1 $x2 [expr {$y1 + $band}] $x1 [expr {$y2 - $band}] $x2 $y2]
+  set text [regsub $pattern $text $bands]
+
+  # SUPPLY PIN PIECES
+  # The drop analysis takes each pin shape's current at the shape's middle. With one shape a
+  # strap, both nets' middles lay at the slice's middle, where only one M6 strap can cross, so
+  # the top was charged for the slice's own M5 between that middle and the other net's strap.
+  # Each strap is therefore written as abutting equal pieces, six for VDD and five for VSS so
+  # that no VDD middle meets a VSS one, and the top crosses every piece at its middle.
+  foreach {net pieces} {VDD 6 VSS 5} {
+    regexp "\n  PIN $net\n.*?\n  END $net\n" $text pin
+    set split_pin ""
+    foreach line [split $pin \n] {
+      if {![regexp {^(\s*)RECT +(\S+) +(\S+) +(\S+) +(\S+) ;$} $line -> indent x1 y1 x2 y2]} {
+        append split_pin $line \n
+        continue
+      }
+      set step [expr {($y2 - $y1) / $pieces}]
+      for {set piece 0} {$piece < $pieces} {incr piece} {
+        set low [expr {$piece == 0 ? $y1 : $y1 + $piece * $step}]
+        set high [expr {$piece == $pieces - 1 ? $y2 : $y1 + ($piece + 1) * $step}]
+        append split_pin [format "%sRECT  %s %.3f %s %.3f ;\n" $indent $x1 $low $x2 $high]
+      }
+    }
+    set text [string map [list $pin [string range $split_pin 0 end-1]] $text]
+  }
+
   set out [open $lef_file w]
-  puts -nonewline $out [regsub $pattern $text $bands]
+  puts -nonewline $out $text
   close $out
   exit
 }

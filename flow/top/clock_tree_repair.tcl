@@ -1,5 +1,13 @@
 set block [ord::get_db_block]
 source /opt/signoff/sdc.tcl
+
+# ROOTS RELEASED
+# The trunk held the region roots FIRM through the tree builder, so that each stays where
+# the trunk put it. They are legalised from here on like the other clock buffers.
+dict for {region names} $::clock_region_members {
+  [$block findInst clkbuf_region$region] setPlacementStatus PLACED
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -58,6 +58,11 @@ if {[llength $column_x] != 4} {
   utl::error FLW 981 "slice clock pins in [llength $column_x] columns, not 4"
 }
 set middle_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2}]
+set ::spine_y0 [[[$block findInst u_slice4] getBBox] yMax]
+set ::spine_y1 [[[$block findInst u_slice0] getBBox] yMin]
+set ::east_channel_x0 [[[$block findInst u_slice2] getBBox] xMax]
+set ::east_channel_x1 [[[$block findInst u_slice3] getBBox] xMin]
+set channel_x [expr {($::east_channel_x0 + $::east_channel_x1) / 2}]
 
 # Port to the split at the spine's axis, halfway between the port and the keep-out
 set port_box [[$block findBTerm clk] getBBox]
@@ -80,12 +85,25 @@ foreach side {north south} {
 
 # Halves, columns and taps
 # The column buffer stands in its strip, about 10 um from its slice's clock pin, and the
-# tap buffer beside the pin.
+# tap buffer beside the pin. The runs from the middle to the halves are repeated by the
+# same 160 um rule. Unrepeated, the north strip's east half (170 um) went 112 um on M2 in
+# the global route and read 90 ps against 38 ps for its west half, so slices 2 and 3 were
+# clocked 65 ps after slices 0 and 1 at the slow corner (top-grt-r34).
 foreach side {north south} {
   set y [dict get $trunk_y $side]
   foreach half {west east} pair [list [lrange $column_x 0 1] [lrange $column_x 2 3]] {
     set half_x [expr {([lindex $pair 0] + [lindex $pair 1]) / 2}]
-    set half_net [add_buffer clkbuf_trunk_${side}_$half BUFx16f_ASAP7_75t_L $half_x $y $middle_net($side)]
+    set net $middle_net($side)
+    set run [expr {$half_x - $middle_x}]
+    set repeats [expr {int(ceil(abs($run) / double([ord::microns_to_dbu 160.0]))) - 1}]
+    for {set step 1} {$step <= $repeats} {incr step} {
+      set x [expr {$middle_x + $step * $run / ($repeats + 1)}]
+      set net [add_buffer clkbuf_trunk_${side}_${half}_$step BUFx16f_ASAP7_75t_L $x $y $net]
+    }
+    set half_net [add_buffer clkbuf_trunk_${side}_$half BUFx16f_ASAP7_75t_L $half_x $y $net]
+    if {$channel_x > [lindex $pair 0] && $channel_x < [lindex $pair 1]} {
+      add_buffer clkbuf_trunk_channel$side BUFx16f_ASAP7_75t_L $channel_x $y $half_net
+    }
     foreach x $pair {
       set column [lsearch $column_x $x]
       set column_net [add_buffer clkbuf_trunk_column$column$side BUFx16f_ASAP7_75t_L $x $y $half_net]
@@ -110,21 +128,20 @@ foreach side {north south} {
 # REGISTER TREES
 # The top's registers hang on the trunks too, from a second buffer at each column of the
 # trunk on their side, in eight regions: the nearest column, north or south of the spine's
-# axis. Each region gets a root buffer at its registers' centre and a tree of its own, and
-# the tree repair delays each root to the slices' register arrival. The APB registers get
-# regions of the same shape. Their feed runs from a buffer at the pclk port to a split and
-# along both strips, with a repeater every 100 um, and each region root hangs on the last
-# repeater west of it. The pclk regions are delayed to their latest one, so that the port
-# registers at the west edge stay near the mean.
-set ::spine_y0 [[[$block findInst u_slice4] getBBox] yMax]
-set ::spine_y1 [[[$block findInst u_slice0] getBBox] yMin]
-set ::east_channel_x0 [[[$block findInst u_slice2] getBBox] xMax]
-set ::east_channel_x1 [[[$block findInst u_slice3] getBBox] xMin]
+# axis, and the eastern channel on each side, fed from a buffer on the east half's net at
+# the channel's mouth. Each region gets a root buffer at its registers' centre and a tree of
+# its own, and the tree repair delays each root to the slices' register arrival. The APB
+# registers get regions of the same shape. Their feed runs from a buffer at the pclk port to
+# a split and along both strips, with a repeater every 100 um, and each region root hangs on
+# the last repeater west of it. The pclk regions are delayed to their latest one, so that
+# the port registers at the west edge stay near the mean.
 # The channel registers of the eastern slices stand between two slices, away from the
 # spine, and get regions of their own, rooted at the channel's mouth in the spine. Cells
 # that the placer puts at the mouths of the other channels stay in the spine's regions:
 # with regions of their own, rooted at the die edge, they were clocked 280 ps late
-# (top-cts-r13).
+# (top-cts-r13). Hung on column 2's register buffer, the channel's feed ran 85 um back east
+# and up the channel through two delay buffers at least, and u_channel3's registers were
+# clocked 208 ps after the TSV ports' reference register (top-grt-r34).
 proc nearest_region {inst column_x spine_axis} {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -137,7 +154,7 @@ proc nearest_region {inst column_x spine_axis} {
   }
   set side [expr {$y > $spine_axis ? "north" : "south"}]
   if {($y > $::spine_y1 || $y < $::spine_y0) && $x > $::east_channel_x0 && $x < $::east_channel_x1} {
-    append side channel
+    return [list ${side}channel $x $y]
   }
   return [list $nearest$side $x $y]
 }
@@ -208,7 +225,9 @@ foreach {clock net prefix} [list clk $port_net "" pclk $apb_net apb] {
     if {[string match *channel $region]} {
       set y [expr {$y > $spine_axis ? $::spine_y1 - 2 * $::row_height : $::spine_y0 + $::row_height}]
     }
-    if {$clock eq "clk"} {
+    if {$clock eq "clk" && [regexp {^(north|south)channel$} $region -> side]} {
+      set feed [$block findNet clkbuf_trunk_channel${side}_out]
+    } elseif {$clock eq "clk"} {
       regexp {^(\d)(north|south)} $region -> column side
       set feed [$block findNet clkbuf_trunk_registers$column${side}_out]
     } else {
@@ -216,6 +235,9 @@ foreach {clock net prefix} [list clk $port_net "" pclk $apb_net apb] {
       set feed [apb_feed $side $x]
     }
     set region_net [add_buffer clkbuf_region$region BUFx12_ASAP7_75t_L $x $y $feed]
+    # The tree builder moves a placed root to its registers' centre, which took the channel
+    # roots 54 um up the channel (top-grt-r34). The roots stay FIRM until the tree repair.
+    [lindex $::clock_trunk_buffers end] setPlacementStatus FIRM
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $region_net

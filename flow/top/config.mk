@@ -63,8 +63,9 @@ export IO_PLACER_V = M5
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/port_registers.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/tsv_buffers.tcl
 # Width of the box in the spine's east end that the register block is drawn into
-# (flow/top/register_block.tcl): its 781 um2 of cells at about a third of the box.
-export REGISTER_BLOCK_WIDTH = 40
+# (flow/top/register_block.tcl): its 817 um2 of cells at about a seventh of the box, for
+# the wires of the slices' counts that end there.
+export REGISTER_BLOCK_WIDTH = 80
 export SKIP_REPORT_METRICS = 1
 
 # SPARE CELLS

@@ -27,12 +27,15 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 # The slices bring their supplies up on M5, where the top's M6 straps cross them. The grid
 # takes no halo around the slices: with one, the top's M5 straps stopped short of the last
 # rail beside each slice, and the row under it was fed along its rails alone (25% drop in
-# top-signoff-r1). Over the slices the M6 straps keep the top's pitch, and a wide pair
-# lies along the middle of the slice pins, where the drop analysis puts each pin's
-# current (Cyclades-SWE specification, Power).
+# top-signoff-r1). Each slice strap is a pin of abutting pieces, six for VDD and five for
+# VSS, and the drop analysis puts each piece's current at its middle (Cyclades-SWE
+# specification, Power). An M6 strap of the piece's net crosses every piece there: the
+# offsets and pitches are the pieces' middles and lengths on pins from 1.071 to 104.229 um
+# (VDD) and 1.057 to 104.243 um (VSS). The pieces are symmetric about the slice's middle, so
+# the same straps serve the mirrored north row.
 define_pdn_grid -macro -cells swe_slice -name slices -voltage_domains CORE -halo "0 0 0 0"
-add_pdn_stripe -grid slices -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 3.0
-add_pdn_stripe -grid slices -layer M6 -width 1.2 -spacing 0.096 -pitch 200 -offset 51.99 -starts_with GROUND
+add_pdn_stripe -grid slices -layer M6 -width 0.576 -pitch 17.193 -offset 9.668 -nets VDD
+add_pdn_stripe -grid slices -layer M6 -width 0.576 -pitch 20.637 -offset 11.376 -nets VSS
 add_pdn_connect -grid slices -layers {M5 M6}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 

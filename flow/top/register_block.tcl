@@ -21,14 +21,22 @@ set target_y1 [expr {[[[$block findInst u_slice0] getBBox] yMin] - 2 * $margin}]
 set members [lmap inst [$block getInsts] {
   expr {[string match u_apb_regs/* [$inst getName]] && ![$inst isFixed] ? $inst : [continue]}
 }]
+# The box spans the 2nd to the 98th percentile of the block's placement, and the cells
+# beyond it go to the box's edges. Spanned from the extremes, 14 cells that global placement
+# had put 200 um west of the rest squeezed the block into a quarter of its box, and the
+# block's low layers were full there at global route (top-route-r34, top-grt-r36).
 set xs [lsort -integer [lmap inst $members {lindex [$inst getLocation] 0}]]
 set ys [lsort -integer [lmap inst $members {lindex [$inst getLocation] 1}]]
-set x0 [lindex $xs 0]
-set y0 [lindex $ys 0]
-set x_span [expr {max(1, [lindex $xs end] - $x0)}]
-set y_span [expr {max(1, [lindex $ys end] - $y0)}]
+set low [expr {[llength $xs] / 50}]
+set high [expr {[llength $xs] - 1 - $low}]
+set x0 [lindex $xs $low]
+set y0 [lindex $ys $low]
+set x_span [expr {max(1, [lindex $xs $high] - $x0)}]
+set y_span [expr {max(1, [lindex $ys $high] - $y0)}]
 foreach inst $members {
   lassign [$inst getLocation] x y
+  set x [expr {min(max($x, $x0), $x0 + $x_span)}]
+  set y [expr {min(max($y, $y0), $y0 + $y_span)}]
   $inst setLocation [expr {$target_x0 + ($x - $x0) * ($target_x1 - $target_x0) / $x_span}] \
     [expr {$target_y0 + ($y - $y0) * ($target_y1 - $target_y0) / $y_span}]
 }
