@@ -55,7 +55,8 @@ early-top: top-synth
 	signoff run signoff/swe_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early-top
 
 # SIGN-OFF, WHOLE
-# Every level from a clean checkout to GDS, the slice's views from its routed database,
+# Every level from a clean checkout to GDS and through its timing ECO, the slice's views
+# from its database after the ECO,
 # a whole signoff run at each level and the own checks. It runs outside CI. Each part runs
 # even when one before it fails, and the target fails if any part failed.
 .PHONY: signoff signoff-slice signoff-top
@@ -67,7 +68,7 @@ signoff-top: tools
 
 signoff: tools
 	@failed=""; \
-	for step in slice-eco signoff-slice top-final signoff-top checks; do \
+	for step in slice-eco signoff-slice top-eco signoff-top checks; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \

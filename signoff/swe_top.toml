@@ -2,15 +2,16 @@ include = "signoff/swe_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# The slice's GDS is the one after its timing ECO; -D slice_variant=base takes the routed
-# slice before it.
+# The signed-off top and the slice it merges are each the one after its timing ECO (variant
+# eco); -D variant=base and -D slice_variant=base take the routed databases before them.
 [vars]
+variant = "eco"
 slice_variant = "eco"
 
 [files]
 synth = "build/flow/swe_top/results/asap7/swe_top/base/1_2_yosys.v"
-odb = "build/flow/swe_top/results/asap7/swe_top/base/6_final.odb"
-gds = "build/flow/swe_top/results/asap7/swe_top/base/6_final.gds"
+odb = "build/flow/swe_top/results/asap7/swe_top/$variant/6_final.odb"
+gds = "build/flow/swe_top/results/asap7/swe_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
