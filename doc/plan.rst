@@ -560,10 +560,13 @@ the keep-out and over the slices on M6 and M7.
   west of those slices.
 
 As built, the register block is drawn after global placement into a box
-``REGISTER_BLOCK_WIDTH`` (40 um) wide, from 2 um east of the channel between
-slices 2 and 3 and across the spine's height (x 507.9 to 547.9 um and
-y 110.3 to 181.3 um on the as-built die), keeping its cells' order in x and
-y before legalization. Only the APB port wires and the ``pclk`` feed then
+``REGISTER_BLOCK_WIDTH`` (80 um) wide, from 2 um east of the channel between
+slices 2 and 3 and across the spine's height, keeping its cells' order in x
+and y before legalization. Each cell takes its rank in x and in y, spread
+evenly over the box, so the box is filled at about one seventh of its area.
+Mapped linearly, the block kept the dense core of its global placement
+(up to 540 cells and 0.73 cell density in a 10 um tile), and every marker of
+the detailed route's fifth pass lay there (top-route-r38). Only the APB port wires and the ``pclk`` feed then
 run the spine's length. Drawn into the west end instead, the block's 4,822
 cells shared 33 x 74 um with the router's front end and every west-edge
 port, and 439 gcells there still overflowed after ten rounds of global
@@ -869,28 +872,44 @@ the held bit of the slot being filled (which A0 reads to release the held
 snoop) into the way-invalid status as the status register loads beat 1. The
 fill then goes out with status way invalid, and the L3 way stays invalid.
 
-The status must read the held bit's next value, the D input of each held
-flop, and not the bit itself. An invalidation matched in the last cycle
-before the fill starts (m, with beat 0 first offered in m+1) sets the bit in
-m+1, and beat 1 can be loaded in that same cycle. One matched in m+1 finds the
-fill started and is answered *inbound* without a cancel. Applying the bit
-behind the status register instead would put the tag's decode into the
-port's output budget (slice-b0-r1). A cancelled fill counts in neither ECC
-count. The slot closes as after any fill, so a
-snoop in the 4-cycle window that follows would be answered *filled*. The
-answer at once sets the hit line's invalidated bit, which A0 sets for every
-invalidation it answers, so a second snoop of the cancelled line, before or
-after the fill, no longer matches it and is answered *miss*.
+An invalidation matched in the last cycle before the fill starts (m, with
+beat 0 first offered in m+1) sets the held bit in m+1, and beat 1 can be
+loaded in that same cycle. The status therefore takes the held bit of the
+filling slot or a set of it in this cycle: the set port's ``held_set_valid``
+with ``held_set_tag`` equal to the fill tag. One matched in m+1 finds the fill
+started and is answered *inbound* without a cancel. Beat 1 loads while beat 0
+of its own line is in the fill register, so neither a close nor an allocation
+of that slot can come in the same cycle, and the term equals the held bit's
+next value there. We do not take the next value from the held flops' D
+inputs, because they also carry the allocation from the match and the
+scheduler and the close from ``l3_fill_ready``. With them, the status missed
+setup by about 200 ps (slice-b0-r3). Applying the bit behind the status
+register instead would put the tag's decode into the port's output budget
+(slice-b0-r1).
+
+A cancelled fill counts in neither ECC count. The slot closes as after any
+fill, so a snoop in the 4-cycle window that follows would be answered
+*filled*. No answer waits for a release in B0, so ``release_held`` is tied
+low. The answer at once sets the hit line's invalidated bit, which A0 sets
+for every invalidation it answers, so a second snoop of the cancelled line,
+before or after the fill, no longer matches it and is answered *miss*.
 
 ====================  =====  ==============================================
 cell                  count  use
 ====================  =====  ==============================================
-``TIELOx1``           1      constant for the hold's inverter
-``INVx1``             1      responder's hold input held inactive
-``OR2x2``             2      held bit of the filling slot from the three
-                             terms of ``release_held``
-``OR2x2``             2      held bit into both status bits
-total                 6
+``TIELOx1``           1      constant 0 for the responder's hold input
+``INVx1``             1      constant 1 for ``close_valid`` in the tree of
+                             ``release_held``, which then gives the filling
+                             slot's held bit
+``XOR2xp5``           5      set tag against fill tag, one per bit
+``NOR2xp33``          2      tag bits 0 to 3 equal, in pairs
+``NAND2xp5``          1      tag bits 0 to 3 differ
+``INVx1``             1      ``held_set_valid`` inverted
+``OR2x2``             1      tag bit 4 differs or no set
+``INVx1``             1      filling slot's held bit inverted
+``OAI21xp5``          1      filling slot held or set in this cycle
+``OR2x2``             2      that term into both status bits
+total                 16
 ====================  =====  ==============================================
 
 Uncorrectable flag
@@ -1017,24 +1036,22 @@ been dropped. The top reported 5.05% with 196 groups (top-grt-r27), which also
 counted the flops of the 67 groups that kept none. No placement has been
 run with the present groups yet.
 
-As built on the A0 databases, the snoop rule takes 6 spare cells (an
-``INVx1``, a ``TIELOx1`` and four ``OR2x2``), since the held bit goes into the
-status register and a cancelled fill then skips both ECC counts without
-masking (slice-b0-r2). That database reads the held bits themselves, which
-is one cycle late for an invalidation in the last cycle before the fill
-starts (tb-b0-r1). The fix keeps the cells and moves the 16 slot leaves of
-``release_held`` from the held flops' outputs to their D inputs. The flag
-took 29 cells on top-b0-r1, with an ``OAI21xp5`` in place of each
-``AOI22xp5`` and no hold term, so a core reset set the flag of every slice
-whose count had been cleared (tb-b0-r1). The fixed flag keeps the count at
-29. Neither fix is built on a database yet. Each group holds one
-``AOI22xp5``, so the flag's eight come from eight groups, which the reach
-check has not confirmed.
-Every cell of both changes is within 20 um of its logic on both A0 databases
-(b0-reach-r1), but the margins are thin: slice 7's flag takes the last
-``pclk`` flop in reach, at 19.4 um, and the snoop rule's four ``OR2x2`` come
-from four groups, since the extra groups stand in the match logic and not in
-the responder and fill logic where the change lands. The next A0 build
+As built on the A0 slice, the snoop rule takes 16 spare cells
+(slice-b0-r3). The first build took 6 and read the held bits themselves,
+which is one cycle late for an invalidation in the last cycle before the fill
+starts (tb-b0-r1), and moving the tree's leaves to the held flops' D inputs
+missed setup (slice-b0-r3). The flag took 29 cells on top-b0-r1, with an
+``OAI21xp5`` in place of each ``AOI22xp5`` and no hold term, so a core reset
+set the flag of every slice whose count had been cleared (tb-b0-r1). The fixed
+flag keeps the count at 29 and is not built on a database yet. Each group
+holds one ``AOI22xp5``, so the flag's eight come from eight groups, which the
+reach check has not confirmed.
+
+Every cell of both changes was within 20 um of its logic on the earlier A0
+databases (b0-reach-r1), but the margins were thin: slice 7's flag took the
+last ``pclk`` flop in reach, at 19.4 um, and the snoop rule's four ``OR2x2``
+then came from four groups, since the extra groups stand in the match logic
+and not in the responder and fill logic where the change lands. The next A0 build
 therefore places groups with two ``OR2x2`` everywhere and a second
 ``SDFHx1`` in the register block's groups, as in the tables above.
 

@@ -117,3 +117,6 @@ top-grt-r35,swe_top,2b915e0,global route (no repair),-16.8,n/a,-83.5 (SS) / -59.
 top-grt-r36,swe_top,2b915e0,global route (no repair; variant clk),-66.2,-781,-88.5 (SS) / -64.2 (FF),0,not run,n/a,n/a,"half runs repeated, channel regions fed at the channel's mouth: channel regions 602/600 ps against the register mean 615 (658/641 before); worst paths are shift paths"
 top-grt-r37,swe_top,this record's commit,global route (no repair),-31.9,-31.9,-72.4 (SS) / -54.4 (FF),0,not run,n/a,n/a,"slice supply pins in abutting pieces and M6 straps on their pitch (grid estimate 3.55 / 4.43 mV), register block mapped from its 2nd to 98th percentile, clock trunk of top-grt-r36; 1394581 um"
 top-route-r37,swe_top,this record's commit,detailed route to iteration 12,not reached,not reached,not reached,n/a,947 markers after pass 12 (25020 after pass 0),n/a,n/a,"not converged; 1 h 24 min on eight threads; databases not kept"
+slice-route-r12,swe_slice,c931a9e,timing ECO (VT alone; 30 ps),+10.6,0,+11.3 (FF),0 (global route),0 (router),6031 (sign-off),n/a,"slice-route-r11's scripts rebuilt from an empty build folder on another machine: every figure equal (227 VT swaps, no net rerouted, no slew miss); slice-signoff-r8: SIGNOFF PASS, 28 checks (setup +22.9 ps SS, hold +11.5 ps FF)"
+top-route-r38,swe_top,c931a9e,detailed route (stopped after pass 6),not reached,not reached,not reached,0 (global route),"1,742 after pass 6; the 2,204 after pass 5 all on the register block's nets",n/a,n/a,"top-grt-r37's scripts again; global route -39.7 ps setup at SS, hold -62.6 (SS) / -53.4 (FF)"
+top-route-r39,swe_top,this record's commit,detailed route,-24.7 (global route),-72.4 (global route),-58.9 (SS) / -45.9 (FF) (global route),0,0 after pass 7,n/a,n/a,"register block drawn by rank over its 80 um box (fullest tile 232 cells at 0.45, from 539 at 0.73); 19 min 46 s on twelve threads; 1309404 um"

@@ -21,23 +21,24 @@ set target_y1 [expr {[[[$block findInst u_slice0] getBBox] yMin] - 2 * $margin}]
 set members [lmap inst [$block getInsts] {
   expr {[string match u_apb_regs/* [$inst getName]] && ![$inst isFixed] ? $inst : [continue]}
 }]
-# The box spans the 2nd to the 98th percentile of the block's placement, and the cells
-# beyond it go to the box's edges. Spanned from the extremes, 14 cells that global placement
-# had put 200 um west of the rest squeezed the block into a quarter of its box, and the
-# block's low layers were full there at global route (top-route-r34, top-grt-r36).
-set xs [lsort -integer [lmap inst $members {lindex [$inst getLocation] 0}]]
-set ys [lsort -integer [lmap inst $members {lindex [$inst getLocation] 1}]]
-set low [expr {[llength $xs] / 50}]
-set high [expr {[llength $xs] - 1 - $low}]
-set x0 [lindex $xs $low]
-set y0 [lindex $ys $low]
-set x_span [expr {max(1, [lindex $xs $high] - $x0)}]
-set y_span [expr {max(1, [lindex $ys $high] - $y0)}]
-foreach inst $members {
-  lassign [$inst getLocation] x y
-  set x [expr {min(max($x, $x0), $x0 + $x_span)}]
-  set y [expr {min(max($y, $y0), $y0 + $y_span)}]
-  $inst setLocation [expr {$target_x0 + ($x - $x0) * ($target_x1 - $target_x0) / $x_span}] \
-    [expr {$target_y0 + ($y - $y0) * ($target_y1 - $target_y0) / $y_span}]
+# Each cell takes its rank in x and in y, spread evenly over the box. Mapped linearly
+# from the 2nd to the 98th percentile, the block kept its global placement's dense core:
+# tiles of 10 um held up to 540 of its cells at 0.73 cell density, and every one of the
+# detailed route's 2,204 markers after its fifth pass lay there (top-route-r38). Mapped
+# from the extremes, 14 outlying cells had squeezed it into a quarter of the box
+# (top-grt-r35).
+set count [llength $members]
+set step_x [expr {($target_x1 - $target_x0) / double(max(1, $count - 1))}]
+set step_y [expr {($target_y1 - $target_y0) / double(max(1, $count - 1))}]
+set rank 0
+foreach item [lsort -integer -index 1 [lmap inst $members {list $inst [lindex [$inst getLocation] 0]}]] {
+  dict set new_x [lindex $item 0] [expr {$target_x0 + int($rank * $step_x)}]
+  incr rank
 }
-utl::info FLW 991 "register block: [llength $members] cells drawn into the spine's east end"
+set rank 0
+foreach item [lsort -integer -index 1 [lmap inst $members {list $inst [lindex [$inst getLocation] 1]}]] {
+  set inst [lindex $item 0]
+  $inst setLocation [dict get $new_x $inst] [expr {$target_y0 + int($rank * $step_y)}]
+  incr rank
+}
+utl::info FLW 991 "register block: $count cells drawn into the spine's east end"
