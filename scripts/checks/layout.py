@@ -179,8 +179,9 @@ def wire_shapes(wire):
     while iterator.getNextPath(path):
         while iterator.getNextShape(shape):
             if shape.shape.isVia():
-                for box in odb.dbShape_getViaBoxes(shape.shape):
-                    yield box.getTechLayer(), box
+                via = shape.shape.getTechVia() or shape.shape.getVia()
+                yield via.getBottomLayer(), shape.shape
+                yield via.getTopLayer(), shape.shape
             else:
                 yield shape.shape.getTechLayer(), shape.shape
 
