@@ -1036,14 +1036,15 @@ been dropped. The top reported 5.05% with 196 groups (top-grt-r27), which also
 counted the flops of the 67 groups that kept none. No placement has been
 run with the present groups yet.
 
-As built on the A0 slice, the snoop rule takes 16 spare cells
-(slice-b0-r3). The first build took 6 and read the held bits themselves,
-which is one cycle late for an invalidation in the last cycle before the fill
-starts (tb-b0-r1), and moving the tree's leaves to the held flops' D inputs
-missed setup (slice-b0-r3). The flag took 29 cells on top-b0-r1, with an
-``OAI21xp5`` in place of each ``AOI22xp5`` and no hold term, so a core reset
-set the flag of every slice whose count had been cleared (tb-b0-r1). The fixed
-flag keeps the count at 29 and is not built on a database yet. Each group
+On the rebuilt A0 slice, the snoop rule takes 16 spare cells, though its
+route has not completed yet (slice-b0-r3). The first build took 6 and read
+the held bits themselves, which is one cycle late for an invalidation in the
+last cycle before the fill starts (tb-b0-r1), and moving the tree's leaves to
+the held flops' D inputs missed setup (slice-b0-r3). The flag took 29 cells
+on top-b0-r1, with an ``OAI21xp5`` in place of each ``AOI22xp5`` and no hold
+term, so a core reset set the flag of every slice whose count had been
+cleared (tb-b0-r1). The fixed flag keeps the count at 29 and is not built on
+a database yet. Each group
 holds one ``AOI22xp5``, so the flag's eight come from eight groups, which the
 reach check has not confirmed.
 

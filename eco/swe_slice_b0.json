@@ -34,7 +34,12 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=slice"
+      "+test=b0_snoop",
+      "+test=b0_flag",
+      "+test=b0_reset",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=apb_reset"
     ],
     "timescale": "1ns/1ps"
   },

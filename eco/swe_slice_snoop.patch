@@ -1,15 +1,15 @@
 --- a/rtl/slice/swe_fill.sv
 +++ b/rtl/slice/swe_fill.sv
-@@ -27,7 +27,7 @@
-   input  logic [SLOTS-1:0]    slot_poison,
-   input  logic [SLOTS-1:0]    slot_corrected,
+@@ -29,6 +29,8 @@
    input  logic [SLOTS-1:0]    slot_failed,
--  input  logic [SLOTS-1:0]    slot_held,
-+  input  logic [SLOTS-1:0]    slot_held_next,
+   input  logic [SLOTS-1:0]    slot_held,
    input  logic [SLOTS-1:0]    slot_gen,
++  input  logic                held_set_valid,    // responder's set of a held bit
++  input  logic [4:0]          held_set_tag,
    output logic                start_valid,
    output logic [4:0]          start_tag,
-@@ -92,6 +92,7 @@
+   output logic                close_valid,
+@@ -92,6 +94,7 @@
    // FILL REGISTER
    // l3_fill_ready reaches the beat and header registers only through their clock gates.
    logic [4:0] fill_tag;
@@ -17,15 +17,13 @@
    logic       fill_taken;
    logic       beat_clk;
    logic       header_clk;
-@@ -127,14 +128,17 @@
+@@ -127,14 +130,15 @@
    end
  
    // Last and status are control outputs, so they are reset and stay known before the
 -  // first fill.
 +  // first fill. A fill cancelled by an invalidation goes out as way invalid, so it counts
-+  // in neither ECC count. Beat 1's status reads the held bit's next value, because an
-+  // invalidation matched in the last cycle before the fill starts sets the bit in the
-+  // cycle in which beat 1 can first be loaded.
++  // in neither ECC count.
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        l3_fill_last   <= 1'b0;
@@ -37,104 +35,33 @@
          l3_fill_status <= WAY_INVALID;
        else if (line_poison)
          l3_fill_status <= POISONED;
-@@ -166,7 +170,10 @@
+@@ -166,7 +170,14 @@
    assign close_tag    = fill_tag;
    assign close_gen    = |(slot_gen & fill_slot);
    assign close_addr   = l3_fill_addr;
 -  assign release_held = close_valid && |(slot_held & fill_slot);
-+  // The release shares the held term, and a close clears the next value, so it stays low.
-+  // No snoop waits for it in B0.
-+  assign filling_held = |(slot_held_next & fill_slot);
-+  assign release_held = close_valid && filling_held;
++  // No answer waits in B0, so nothing is released.
++  assign release_held = 1'b0;
++
++  // An invalidation matched in the last cycle before the fill starts sets the held bit in
++  // the cycle in which beat 1 can first be loaded, so beat 1's status also takes the set
++  // port when its tag is the fill's. The held bits' next values would do the same, but
++  // they carry the allocation and the close, which are too late for the status register.
++  assign filling_held = |(slot_held & fill_slot) || (held_set_valid && held_set_tag == fill_tag);
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
 --- a/rtl/slice/swe_slice.sv
 +++ b/rtl/slice/swe_slice.sv
-@@ -151,6 +151,7 @@
-   logic [SLOTS-1:0]    slot_hit_invalid;
-   logic [SLOTS-1:0]    slot_started;
-   logic [SLOTS-1:0]    slot_held;
-+  logic [SLOTS-1:0]    slot_held_next;
-   logic [SLOTS-1:0]    slot_poison;
-   logic [SLOTS-1:0]    slot_corrected;
-   logic [SLOTS-1:0]    slot_failed;
-@@ -187,6 +188,7 @@
-     .hit_invalid          (slot_hit_invalid),
-     .started              (slot_started),
-     .held                 (slot_held),
-+    .held_next            (slot_held_next),
-     .poison               (slot_poison),
-     .corrected            (slot_corrected),
-     .failed               (slot_failed),
-@@ -463,7 +465,7 @@
-     .slot_poison             (slot_poison),
-     .slot_corrected          (slot_corrected),
+@@ -465,6 +465,8 @@
      .slot_failed             (slot_failed),
--    .slot_held               (slot_held),
-+    .slot_held_next          (slot_held_next),
+     .slot_held               (slot_held),
      .slot_gen                (slot_gen),
++    .held_set_valid          (held_set_valid),
++    .held_set_tag            (held_set_tag),
      .start_valid             (start_valid),
      .start_tag               (start_tag),
---- a/rtl/slice/swe_slot_table.sv
-+++ b/rtl/slice/swe_slot_table.sv
-@@ -45,6 +45,7 @@
-   output logic [SLOTS-1:0]    hit_invalid,
-   output logic [SLOTS-1:0]    started,
-   output logic [SLOTS-1:0]    held,
-+  output logic [SLOTS-1:0]    held_next,
-   output logic [SLOTS-1:0]    poison,
-   output logic [SLOTS-1:0]    corrected,
-   output logic [SLOTS-1:0]    failed,
-@@ -83,11 +84,28 @@
-     assign held_here  = held_set_valid && held_set_tag == 5'(slot);
-     assign close_here = close_valid && close_tag == 5'(slot);
- 
-+    always_comb begin
-+      if (alloc_onehot[slot])
-+        held_next[slot] = alloc_held;
-+      else if (held_here)
-+        held_next[slot] = 1'b1;
-+      else if (close_here)
-+        held_next[slot] = 1'b0;
-+      else
-+        held_next[slot] = held[slot];
-+    end
-+
-+    always_ff @(posedge clk) begin
-+      if (!rst_n)
-+        held[slot] <= 1'b0;
-+      else
-+        held[slot] <= held_next[slot];
-+    end
-+
-     always_ff @(posedge clk) begin
-       if (!rst_n) begin
-         valid[slot]     <= 1'b0;
-         started[slot]   <= 1'b0;
--        held[slot]      <= 1'b0;
-         poison[slot]    <= 1'b0;
-         corrected[slot] <= 1'b0;
-         failed[slot]    <= 1'b0;
-@@ -95,7 +113,6 @@
-       end else if (alloc_onehot[slot]) begin
-         valid[slot]     <= 1'b1;
-         started[slot]   <= 1'b0;
--        held[slot]      <= alloc_held;
-         poison[slot]    <= 1'b0;
-         corrected[slot] <= 1'b0;
-         failed[slot]    <= 1'b0;
-@@ -105,10 +122,6 @@
-           valid[slot] <= 1'b0;
-         if (start_here)
-           started[slot] <= 1'b1;
--        if (held_here)
--          held[slot] <= 1'b1;
--        else if (close_here)
--          held[slot] <= 1'b0;
-         if (flag_here) begin
-           poison[slot]    <= poison[slot] || flag_poison;
-           corrected[slot] <= corrected[slot] || flag_corrected;
+     .close_valid             (close_valid),
 --- a/rtl/slice/swe_snoop.sv
 +++ b/rtl/slice/swe_snoop.sv
 @@ -89,6 +89,7 @@

@@ -10,14 +10,22 @@ B0_PATCHES := $(sort $(wildcard $(B0_REPO)/eco/*.patch))
 B0_THREADS = 3
 B0_ROUTE_PASSES = 20
 
+# The B0 work folders may be set apart from A0's, and the A0 databases that the ECOs
+# start from stay where A0's flow writes them.
 B0_SLICE_WORK ?= $(SLICE_WORK)
 B0_SLICE_RESULTS = $(B0_SLICE_WORK)/results/asap7/swe_slice/b0
 B0_TOP_WORK ?= $(TOP_WORK)
 B0_TOP_RESULTS = $(B0_TOP_WORK)/results/asap7/swe_top/b0
 
+# The A0 slice that B0 starts from is the timing ECO's result.
+B0_SLICE_SOURCE ?= $(SLICE_ECO_RESULTS)
+B0_SLICE_SOURCE_DRC ?= $(subst /results/,/reports/,$(B0_SLICE_SOURCE))/6_eco_route_drc.rpt
+
 # The A0 top that B0 starts from: the timing ECO's result when there is one, else the
-# routed top.
+# routed top. Each names its route report after its own step.
 B0_TOP_SOURCE ?= $(firstword $(wildcard $(TOP_ECO_RESULTS)/6_final.odb) $(TOP_RESULTS)/6_final.odb)
+B0_TOP_SOURCE_DRC ?= $(subst /results/,/reports/,$(dir $(B0_TOP_SOURCE)))$(if \
+	$(filter $(TOP_ECO_RESULTS)/6_final.odb,$(B0_TOP_SOURCE)),6_eco_route_drc.rpt,5_route_drc.rpt)
 
 .PHONY: b0-rtl b0-synth-slice b0-synth-top slice-b0 top-b0 b0-slice-abstract b0-reach b0
 
@@ -65,10 +73,10 @@ b0-synth-top: b0-rtl
 # Each level's ECO reads the final A0 database and writes its own variant (b0), whose
 # report and GDS ORFS then makes as for any final database.
 slice-b0: b0-rtl
-	test -f $(SLICE_ECO_RESULTS)/6_final.odb || $(MAKE) --no-print-directory slice-eco
+	test -f $(B0_SLICE_SOURCE)/6_final.odb || $(MAKE) --no-print-directory slice-eco
 	$(B0_SLICE_ORFS) run FLOW_VARIANT=b0 RUN_SCRIPT=$(B0_REPO)/flow/b0/slice_eco.tcl RUN_LOG_NAME_STEM=6_b0 \
-	  B0_SOURCE_DIR=$(SLICE_ECO_RESULTS) B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) \
-	  B0_ROUTED_DRC=$(SLICE_WORK)/reports/asap7/swe_slice/eco/6_eco_route_drc.rpt
+	  B0_SOURCE_DIR=$(B0_SLICE_SOURCE) B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) \
+	  B0_ROUTED_DRC=$(B0_SLICE_SOURCE_DRC)
 	test -f $(B0_SLICE_RESULTS)/6_1_fill.odb
 	$(B0_SLICE_ORFS) FLOW_VARIANT=b0 do-6_report do-gds
 
@@ -78,7 +86,7 @@ top-b0: b0-rtl
 	test -f $(B0_SLICE_RESULTS)/6_final.gds || $(MAKE) --no-print-directory slice-b0
 	$(B0_TOP_ORFS) run FLOW_VARIANT=b0 RUN_SCRIPT=$(B0_REPO)/flow/b0/top_eco.tcl RUN_LOG_NAME_STEM=6_b0 \
 	  B0_SOURCE_DIR=$(dir $(B0_TOP_SOURCE)) B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) \
-	  B0_ROUTED_DRC=$(subst /results/,/reports/,$(dir $(B0_TOP_SOURCE)))5_route_drc.rpt
+	  B0_ROUTED_DRC=$(B0_TOP_SOURCE_DRC)
 	test -f $(B0_TOP_RESULTS)/6_1_fill.odb
 	$(B0_TOP_ORFS) FLOW_VARIANT=b0 ADDITIONAL_GDS=$(B0_SLICE_RESULTS)/6_final.gds do-6_report do-gds
 
@@ -103,7 +111,7 @@ B0_REACH = openroad -exit -no_init -threads 1 $(B0_REPO)/flow/b0/spare_reach.tcl
 
 b0-reach:
 	mkdir -p $(B0_SLICE_WORK)/reports $(B0_TOP_WORK)/reports
-	B0_LEVEL=slice B0_REACH_DB=$(SLICE_ECO_RESULTS)/6_final.odb B0_REACH_UM=$(B0_REACH_UM) \
+	B0_LEVEL=slice B0_REACH_DB=$(B0_SLICE_SOURCE)/6_final.odb B0_REACH_UM=$(B0_REACH_UM) \
 	  B0_REACH_REPORT=$(B0_SLICE_WORK)/reports/b0_spare_reach.rpt $(B0_REACH); \
 	slice=$$?; \
 	B0_LEVEL=top B0_REACH_DB=$(B0_TOP_SOURCE) B0_REACH_UM=$(B0_REACH_UM) \

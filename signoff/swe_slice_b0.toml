@@ -3,11 +3,15 @@ design = "eco/swe_slice_b0.json"
 patience = 3
 
 # B0 is the A0 slice after its timing ECO, rewired by the B0 ECO. The netlist is compared
-# with a synthesis of the patched RTL.
+# with a synthesis of the patched RTL. Both are in the B0 work folder, A0's unless make
+# was given another (-D b0_work=... for B0_SLICE_WORK=...).
+[vars]
+b0_work = "build/flow/swe_slice"
+
 [files]
-synth = "build/flow/swe_slice/results/asap7/swe_slice/b0/1_2_yosys.v"
-odb = "build/flow/swe_slice/results/asap7/swe_slice/b0/6_final.odb"
-gds = "build/flow/swe_slice/results/asap7/swe_slice/b0/6_final.gds"
+synth = "$b0_work/results/asap7/swe_slice/b0/1_2_yosys.v"
+odb = "$b0_work/results/asap7/swe_slice/b0/6_final.odb"
+gds = "$b0_work/results/asap7/swe_slice/b0/6_final.gds"
 
 [frozen]
 start = "build/flow/swe_slice/results/asap7/swe_slice/eco/6_final.odb"

@@ -25,35 +25,69 @@ foreach iterm $other_loads {
 }
 utl::info FLW 976 "snoop: [llength $other_loads] hold loads tied low, [llength $set_loads] held-bit set kept"
 
-# The fresh terms of the decision must now reach the held bits alone.
-set stray [lmap sink [forward_sinks $fresh] {expr {[string match {u_slot_table/held*} [plain $sink]] ? [continue] : $sink}}]
+# The fresh terms of the decision must now reach the held bits alone, and the status
+# through the held bits' set port.
+set stray [lmap sink [forward_sinks $fresh] {
+  expr {[string match {u_slot_table/held*} [plain $sink]] || [string match {u_fill/l3_fill_status*} [plain $sink]] ? [continue] : $sink}
+}]
 if {[llength $stray]} {
   utl::error FLW 977 "decision_fresh still reaches [lrange $stray 0 5]"
 }
 
-# SNOOP RULE, CANCELLED FILL
-foreach {iterm net} $leaf_moves {
-  wire $iterm $net
-}
+# SNOOP RULE, FILLING SLOT'S HELD BIT
+# No answer waits in B0, so release_held reads 0.
 foreach iterm $close_pins {
   wire $iterm $one
 }
-set filling [new_net b0_filling_held]
-wire [output_pin $release] $filling
-set nand [take_spare snoop NAND2xp5 $release_point]
-[$nand findITerm A] connect $filling
-[$nand findITerm B] connect $close_net
-set inv [take_spare snoop INVx1 $release_point]
-[$inv findITerm A] connect [output_net $nand b0_release_held_n]
-wire [$inv findITerm Y] $release_net
+set slot_held [new_net b0_filling_slot_held]
+wire [output_pin $release] $slot_held
+foreach iterm [$release_net getITerms] {
+  wire $iterm $zero
+}
+odb::dbNet_destroy $release_net
+
+# SNOOP RULE, SET PORT AGAINST FILL TAG
+for {set bit 0} {$bit < 5} {incr bit} {
+  set xor [take_spare snoop XOR2xp5 $compare_point]
+  [$xor findITerm A] connect $set_tag($bit)
+  [$xor findITerm B] connect $fill_tag($bit)
+  set differs($bit) [output_net $xor b0_tag_differs_$bit]
+}
+foreach {low high} {0 1 2 3} {
+  set nor [take_spare snoop NOR2xp33 $compare_point]
+  [$nor findITerm A] connect $differs($low)
+  [$nor findITerm B] connect $differs($high)
+  set same($low) [output_net $nor b0_tag_same_${low}_$high]
+}
+set nand [take_spare snoop NAND2xp5 $compare_point]
+[$nand findITerm A] connect $same(0)
+[$nand findITerm B] connect $same(2)
+set differs_low [output_net $nand b0_tag_differs_low]
+set inv [take_spare snoop INVx1 $compare_point]
+[$inv findITerm A] connect $set_valid
+set set_idle [output_net $inv b0_held_set_idle]
+set or_cell [take_spare snoop OR2x2 $compare_point]
+[$or_cell findITerm A] connect $differs(4)
+[$or_cell findITerm B] connect $set_idle
+set set_elsewhere [output_net $or_cell b0_held_set_elsewhere]
+
+# SNOOP RULE, STATUS
+# filling_held = not ((differs_low or set_elsewhere) and not slot_held)
+set inv [take_spare snoop INVx1 $status_point]
+[$inv findITerm A] connect $slot_held
+set oai [take_spare snoop OAI21xp5 $status_point]
+[$oai findITerm A1] connect $differs_low
+[$oai findITerm A2] connect $set_elsewhere
+[$oai findITerm B] connect [output_net $inv b0_filling_slot_clear]
+set filling [output_net $oai b0_filling_held]
 foreach bit {0 1} {
   set or_cell [take_spare snoop OR2x2 $status_point]
   [$or_cell findITerm A] connect $new_status($bit)
   [$or_cell findITerm B] connect $filling
-  wire [$status_gate($bit) findITerm B] [output_net $or_cell b0_status_$bit]
+  wire [$status_gate($bit) findITerm A2] [output_net $or_cell b0_status_$bit]
 }
 $zero setDoNotTouch 1
-utl::info FLW 979 "snoop: [expr {[llength $leaf_moves] / 2}] held leaves of release_held on D nets, [llength $close_pins] close_valid pins at 1"
+utl::info FLW 979 "snoop: [llength $close_pins] close_valid pins at 1, held bit set compared on 5 tag bits"
 
 # CHECKS
 set snoop_spares [report_spares snoop]

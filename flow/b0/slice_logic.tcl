@@ -50,12 +50,9 @@ if {![llength $set_loads]} {
   utl::error FLW 993 "no load of [$hold getName] sets the held bits"
 }
 
-# SNOOP RULE, CANCELLED FILL
-# release_held is close_valid and the held bit of the slot in the fill register. The
-# tree that forms it moves its slot leaves from the held flops' outputs to their D nets,
-# so that it reads the held bits' next values. With 1 on its close_valid pins the tree
-# is the filling slot's next held bit alone, which the status takes, and close_valid comes
-# back in one AND behind it for release_held.
+# SNOOP RULE, FILLING SLOT'S HELD BIT
+# release_held is close_valid and the held bit of the slot in the fill register. With 1 on
+# its close_valid pins, the tree that forms it gives that held bit alone for the status.
 set release_net [find_net release_held]
 set release [[driver $release_net] getInst]
 set close_valid [find_net close_valid]
@@ -70,7 +67,7 @@ set held_value [dict create]
 set held_outputs {}
 foreach flop $held_flops {
   dict for {id parity} [value_nets $flop] {
-    dict set held_value $id [list $flop $parity]
+    dict set held_value $id $flop
   }
   lappend held_outputs [output_of $flop]
 }
@@ -98,7 +95,6 @@ while {$grown} {
   }
 }
 
-set leaf_moves {}
 set close_pins {}
 set leaf_flops [dict create]
 set sides [dict create]
@@ -113,12 +109,7 @@ dict for {name inst} $tree {
       continue
     }
     if {[dict exists $held_value [$net getId]]} {
-      lassign [dict get $held_value [$net getId]] flop parity
-      if {$parity} {
-        utl::error FLW 996 "[$net getName] is the inverse of [$flop getName], so its D net cannot stand in"
-      }
-      lappend leaf_moves $iterm [net_of $flop D]
-      dict set leaf_flops [$flop getName] 1
+      dict set leaf_flops [[dict get $held_value [$net getId]] getName] 1
     } elseif {[unbuffered $net] eq $close_valid} {
       lappend close_pins $iterm
     } elseif {$source ne "NULL" && [dict exists $ahead [[$source getInst] getName]]} {
@@ -140,36 +131,74 @@ foreach net [dict values $sides] {
     utl::error FLW 999 "release_held reads close_valid through [$net getName]"
   }
 }
-set close_net [[lindex $close_pins 0] getNet]
 
-# Each status flop loads (old or accept) and new and not reset, where new is 1 while
-# accept is low. An OR of the held bit into new makes the status way invalid (both bits
-# set) exactly when a beat is accepted, as long as the port shows the flop's stored value.
+# SNOOP RULE, HELD BIT SET IN THE SAME CYCLE
+# An invalidation matched in the last cycle before the fill starts sets the held bit in
+# the cycle in which beat 1 can first load. Its set port (held_set_valid, held_set_tag) is
+# compared with the fill tag for that case. The held flops' D nets would give the same
+# value, but they also carry the allocation and the close, which come too late for the
+# status register (slice-b0-r3).
+set set_valid [find_net held_set_valid]
+if {[driver $set_valid] eq "NULL"} {
+  utl::error FLW 1014 "held_set_valid has no driver"
+}
+for {set bit 0} {$bit < 5} {incr bit} {
+  set set_tag($bit) [find_net "held_set_tag\\\[$bit\\\]"]
+  set fill_tag($bit) [find_net "close_tag\\\[$bit\\\]"]
+  set tag_flop [find_inst "u_fill/close_tag\\\[$bit\\\]*"]
+  set values [value_nets $tag_flop]
+  if {![dict exists $values [$fill_tag($bit) getId]] || [dict get $values [$fill_tag($bit) getId]]} {
+    utl::error FLW 1015 "close_tag\[$bit\] is not the fill tag flop's stored value"
+  }
+  if {[driver $set_tag($bit)] eq "NULL"} {
+    utl::error FLW 1016 "held_set_tag\[$bit\] has no driver"
+  }
+}
+
+# SNOOP RULE, STATUS
+# Each status flop loads (A1 or A2) and B, where B is (old or accept) and not reset, and
+# one of A1 and A2 is 1 while accept is low. An OR of the filling slot's held bit into A2
+# makes the status way invalid (both bits set) exactly when a beat is accepted, as long
+# as the port shows the flop's stored value.
 set accept [find_net candidate_accept]
 set reset_port [[$block findBTerm rst_n] getNet]
 foreach bit {0 1} {
   set status_flop($bit) [find_inst "u_fill/l3_fill_status\\\[$bit\\\]*"]
   set status_gate($bit) [[driver [net_of $status_flop($bit) D]] getInst]
-  if {![string match OA211* [[$status_gate($bit) getMaster] getName]]
-      || [unbuffered [net_of $status_gate($bit) A2]] ne $accept
-      || [unbuffered [net_of $status_gate($bit) C]] ne $reset_port} {
-    utl::error FLW 1007 "l3_fill_status\[$bit\] does not load through an OA211 enabled by candidate_accept and reset by rst_n"
-  }
   set port [[$block findBTerm "l3_fill_status\[$bit\]"] getNet]
   set values [value_nets $status_flop($bit)]
   if {![dict exists $values [$port getId]] || [dict get $values [$port getId]]} {
     utl::error FLW 1008 "the port l3_fill_status\[$bit\] is not its flop's stored value"
   }
-  set new_status($bit) [net_of $status_gate($bit) B]
+  set keep_source [driver [unbuffered [net_of $status_gate($bit) B]]]
+  set keep_nets {}
+  if {$keep_source ne "NULL"} {
+    set keep_gate [$keep_source getInst]
+    set keep_nets [lmap iterm [$keep_gate getITerms] {
+      expr {[$iterm isInputSignal] ? [unbuffered [$iterm getNet]] : [continue]}
+    }]
+  }
+  if {![string match OA21* [[$status_gate($bit) getMaster] getName]] || $keep_source eq "NULL"
+      || ![string match OA21* [[$keep_gate getMaster] getName]]
+      || $accept ni $keep_nets || $reset_port ni $keep_nets
+      || ![llength [lmap net $keep_nets {expr {[dict exists $values [$net getId]] && ![dict get $values [$net getId]] ? $net : [continue]}}]]} {
+    utl::error FLW 1007 "l3_fill_status\[$bit\] does not load through an OA21 kept by an OA21 of its value, candidate_accept and rst_n"
+  }
+  set new_status($bit) [net_of $status_gate($bit) A2]
 }
 
+# PLACES
 # Both constants come from one group, its tie cell's 0 for the hold and an inverter's 1
 # for close_valid's pins, so the group is taken between the responder and the fill.
 set constant_point [centroid [lmap iterm [concat $other_loads $close_pins] {$iterm getInst}]]
-set release_point [centroid [concat [list $release] [lmap iterm [$release_net getITerms] {$iterm getInst}]]]
-set status_point [centroid [list $status_gate(0) $status_gate(1)]]
+set tag_drivers {}
+for {set bit 0} {$bit < 5} {incr bit} {
+  lappend tag_drivers [[driver $set_tag($bit)] getInst] [[driver $fill_tag($bit)] getInst]
+}
+set compare_point [centroid $tag_drivers]
+set status_point [centroid [list $status_gate(0) $status_gate(1) $release]]
 
 set change_parts [list \
   [list snoop constant $constant_point {INVx1 1} {INVx1 tie_free}] \
-  [list snoop release $release_point {NAND2xp5 1 INVx1 1} {}] \
-  [list snoop status $status_point {OR2x2 2} {}]]
+  [list snoop compare $compare_point {XOR2xp5 5 NOR2xp33 2 NAND2xp5 1 OR2x2 1 INVx1 1} {}] \
+  [list snoop status $status_point {OAI21xp5 1 INVx1 1 OR2x2 2} {}]]
