@@ -94,13 +94,15 @@ top-final:
 
 # The timing ECO works on a copy of the routed top in a variant of its own, as the slice's
 # does, and its result is the top that sign-off takes.
-TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/swe_top/eco
+# TOP_ECO_VARIANT names another variant for a trial beside the signed-off one.
+TOP_ECO_VARIANT ?= eco
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/swe_top/$(TOP_ECO_VARIANT)
 .PHONY: top-eco
 top-eco:
 	test -f $(TOP_RESULTS)/6_final.odb || $(MAKE) --no-print-directory top-final
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run FLOW_VARIANT=eco RUN_SCRIPT=$(TOP_REPO)/flow/top/eco_timing.tcl \
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run FLOW_VARIANT=$(TOP_ECO_VARIANT) RUN_SCRIPT=$(TOP_REPO)/flow/top/eco_timing.tcl \
 	  RUN_LOG_NAME_STEM=6_eco ECO_SOURCE_DIR=$(TOP_RESULTS) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_ROUTE_PASSES=20
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) FLOW_VARIANT=eco do-6_report do-gds
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds
 
 # Two stages on the global route, each in a variant of its own, so the base route stays:
 # a slew repair on the route's parasitics followed by a second whole route (grtrepair,

@@ -120,3 +120,6 @@ top-route-r37,swe_top,this record's commit,detailed route to iteration 12,not re
 slice-route-r12,swe_slice,c931a9e,timing ECO (VT alone; 30 ps),+10.6,0,+11.3 (FF),0 (global route),0 (router),6031 (sign-off),n/a,"slice-route-r11's scripts rebuilt from an empty build folder on another machine: every figure equal (227 VT swaps, no net rerouted, no slew miss); slice-signoff-r8: SIGNOFF PASS, 28 checks (setup +22.9 ps SS, hold +11.5 ps FF)"
 top-route-r38,swe_top,c931a9e,detailed route (stopped after pass 6),not reached,not reached,not reached,0 (global route),"1,742 after pass 6; the 2,204 after pass 5 all on the register block's nets",n/a,n/a,"top-grt-r37's scripts again; global route -39.7 ps setup at SS, hold -62.6 (SS) / -53.4 (FF)"
 top-route-r39,swe_top,this record's commit,detailed route,-24.7 (global route),-72.4 (global route),-58.9 (SS) / -45.9 (FF) (global route),0,0 after pass 7,n/a,n/a,"register block drawn by rank over its 80 um box (fullest tile 232 cells at 0.45, from 539 at 0.73); 19 min 46 s on twelve threads; 1309404 um"
+slice-b0-r3,swe_slice,this record's commit,B0 ECO on slice-route-r12 (detailed route pass 1; stopped),not timed (dry run +271.5 on the status path),not timed,not timed,n/a,177 after pass 0 (A0: 0),n/a,n/a,"snoop rule with the held bit set compared to the fill tag: 16 spare cells, 37 nets rerouted, farthest 14.4 um; DRT-1231 at an untouched pin in pass 1 on three runs; no B0 database; B0 bench 7 of 7; equiv on the dry run fails on the response queue registers, rtl passes"
+top-eco-r39,swe_top,a1ca2d5,timing ECO,-45.8 (ECO's own extraction),-168.2,+7.6 (SS) / -20.6 (FF) (flow constraints),n/a,0 after the ECO's route,8157 (sign-off),n/a,"2,441 cells added or resized, 4,759 nets rerouted; top-signoff-r2: SIGNOFF FAIL, 22 passed; setup -49.8 ps SS, hold -17.8 ps FF, 230 slew pins, 1 clock pin, drop 8.09 / 8.11%; routing, DRC and LVS fail only on stale pending rows"
+top-eco-r40,swe_top,this record's commit,timing ECO (stopped),-48.8 (estimate),n/a,-7.8 (FF) (estimate),n/a,stopped by DRT-1231 after pass 1 (1236 markers),n/a,n/a,"330 repeaters on long two-pin runs, 8 hold delay cells; detailed route stopped twice on pins without access points; not kept"

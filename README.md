@@ -51,45 +51,54 @@ and each array's read ports are shared first, which brought synthesis from
 scaled as the ECO found them, so the two match address nets' far loads are
 buffered there, before the wires are drawn.
 
-`swe_top` was routed once and signed off with many misses (top-signoff-r1),
-and no later top has been signed off, so sign-off's top figures below are
-still that run's. Since then: each eastern TSV run has a repeater in a 12 um
-channel within the 197,000 um2 die goal (top-grt-r27); the slice's abstract
-blocks M5 only along its pin edges, so the global router no longer halves M6
-over the slices and the TSV ports meet setup on the global routes
-(top-grt-r34); the clock trunk's half runs are repeated and the channel
-registers' regions are fed at the channel's mouth (top-grt-r36); the slice's
-supply pins are written in abutting pieces with the top's M6 straps on their
-pitch, which brings the grid's estimated drop at the slice pins to 3.55 mV
-on VDD and 4.43 mV on VSS, from 14.4 and 13.5 (an estimate from the
-floorplan without the top's own cells, not sign-off's analysis); and the
-register block is drawn from its placement's 2nd to 98th percentile, so its
-low layers are no longer full (top-grt-r37). On those global routes, with no
-overflow, setup misses by 31.9 ps at SS and hold by 72.4 ps at SS and 54.4 ps
-at FF, before the repairs that follow. The detailed route of that placement
-does not converge: 947 markers remained after iteration 12 (top-route-r37).
+`swe_top` is **not signed off**. Its second whole sign-off (top-signoff-r2,
+after the timing ECO on the route of top-route-r39) passes 22 checks, among
+them routing, DRC and LVS with no marker, port skew, the die-area goal and
+levels, which reads the slice's passing run. Four checks stay open:
+
+- setup misses by 49.8 ps at SS on one scan path, whose first flop stands
+  500 um east of its port, and hold by 17.8 ps at FF on four slice inputs;
+- 230 pins are over the 320 ps slew limit at SS, on the seven constant
+  `apb_prdata` drivers and on channel 3's and channel 7's inverters into the
+  slices, routed along the spine's edge on M2 and M3, with one load over;
+- one spare flop's clock pin has 87.9 ps of slew at TT against 60;
+- static drop is 8.1% on each rail against the top's 1%, worst among the
+  channel registers west of slices 3 and 7.
+
+The detailed route converges since the register block is drawn by rank over
+its box: its fullest 10 um tile went from 539 cells to 232, and the route
+ended with no marker after 8 passes in 20 minutes (top-route-r39), where it
+had left 947 after 13 (top-route-r37). Before that, each eastern TSV run got
+a repeater in a 12 um channel within the die goal (top-grt-r27), the slice's
+abstract stopped the global router halving M6 over the slices (top-grt-r34),
+the clock trunk was repeated and the channel regions fed at the channel's
+mouth (top-grt-r36), and the slice's supply pins were cut into pieces with
+the top's M6 straps on their pitch (top-grt-r37). A second ECO with a
+repeater on each long two-pin run and a delay cell on each hold leftover
+stopped in its detailed route on pins without access points (top-eco-r40),
+and is not in the flow.
 Each figure names the run behind it, and `runs/runs.csv` gives the commit
 of each run. Every remaining miss stands in `signoff/pending` with its
 figure and cause.
 
 | target (requirements) | required | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice +22.9 ps setup at SS, +11.5 ps hold at FF (whole sign-off, SIGNOFF PASS); top -594 ps setup at SS, -351 ps hold at FF (whole sign-off of the first routed top); top on its global routes since then -31.9 ps setup at SS, -54.4 ps hold at FF, before repair | slice-signoff-r7, top-signoff-r1, top-grt-r37 |
+| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice +22.9 ps setup at SS, +11.5 ps hold at FF (SIGNOFF PASS); top -49.8 ps setup at SS (one scan path, 18 endpoints), -17.8 ps hold at FF (4 endpoints) | slice-signoff-r8, top-signoff-r2 |
 | setup / hold uncertainty | 28 / 8 ps | in every SDC | signoff early |
 | port budgets L3 / TSV / snoop / APB | 375 / 330 / 515 / 5,000 ps | in the top's SDC, slice budgets derived in the plan | signoff early |
 | swaps per slice | 1 every 2 cycles (500 per kcycle) | 500 (lowest slice); 500 under a snoop hit every cycle on one slice (DR-14, with 16 records in flops) | bench workload, slice-bench-r3 |
 | snoops | 1 per cycle (1,000 per kcycle) | 1,000 | bench workload |
 | snoop response, uncontended | at most 12 cycles | 11 | bench workload |
 | snoop lookup | one cycle | held by a bench assertion | bench |
-| partition utilization | 52% | the slice passes sign-off's utilization check with 31,655 synthesized cells and 6,031 um2 of cells; 55.5% routed with the withdrawn synthesis of 35,939 cells | slice-signoff-r7, slice-route-r10 |
-| SLVT share | at most 35% | slice 17.0%, top 16.3% (own layout check) | slice-eco-r7, top-cts-r24 |
-| top channels | at most 12 um | 11.9 um at most; keep-out 10.0% of the die, centred at 0.333 of its width, no cells and no M1-M5 (own layout check) | top-cts-r24 |
-| static IR drop | 3% per rail (2% slice, 1% top) | slice passes sign-off's drop check; top 25.1% on VDD, 20.1% on VSS by sign-off; reworked grid: 3.55 mV (0.51%) on VDD and 4.43 mV (0.63%) on VSS at the slice pins, estimated from the floorplan with the slices' power only | slice-signoff-r7, top-signoff-r1, top-grt-r37 |
-| spare cells | 2% of area, 20 um | slice 2.34%, 13.5 um farthest (own layout check); top 5.50%, 15.8 um farthest by the own layout check after its tree | slice-eco-r7, top-cts-r24 |
-| mutants | 26 of 30, 14 of 20 | top 30 of 30 and 18 of 20 on the RTL of 7f88a28; slice 28 of 30 and 20 of 20 on that of ac67672 | slice-bench-r3, slice-bench-r2 |
-| coverage | 90% lines and branches | passes at both levels in their whole sign-off runs | top-signoff-r1, slice-signoff-r3 |
-| die area (top) | at most 197,000 um2 | 195,047 um2 as drawn (666.6 x 292.6 um); sign-off measured 193,292 um2 on the earlier outline | top-grt-r27, top-signoff-r1 |
-| cells, as placed | about 215,000 in all | slice 34,919 placed (slice-route-r11); before, 37,682 placed (2,531 of them taps), 44,677 routed after its ECO; top 61,442 placed (11,282 taps); all levels 362,898 placed (eight slices and the top), 331,368 without taps. Synthesis gives 31,704 cells a slice and 29,037 at the top | slice-route-r9, slice-signoff-r4, top-grt-r31 |
+| partition utilization | 52% | 53.3% after the slice's timing ECO by the own layout check, which fails and is listed; sign-off's placement check passes | slice-route-r12, slice-signoff-r8 |
+| SLVT share | at most 35% | slice 11.9%, top 12.9% (own layout check) | slice-route-r12, top-signoff-r2 |
+| top channels | at most 12 um | 12.00 um at most; keep-out 10.0% of the die, centred at 0.333 of its width, no cells and no M1-M5 (own layout check) | top-signoff-r2 |
+| static IR drop | 3% per rail (2% slice, 1% top) | slice passes sign-off's drop check; top 8.09% on VDD and 8.11% on VSS by sign-off, worst among the channel registers west of slices 3 and 7 (25.1% and 20.1% in top-signoff-r1) | slice-signoff-r8, top-signoff-r2 |
+| spare cells | 2% of area, 20 um | slice 2.25%, 13.3 um farthest; top 5.51%, 14.8 um farthest (own layout check) | slice-route-r12, top-signoff-r2 |
+| mutants | 26 of 30, 14 of 20 | the top's whole sign-off passes its bar, with survivors 27, 92 and 106 still wanting better tests; slice 28 of 30 and 20 of 20 on the RTL of ac67672 | top-signoff-r2, slice-bench-r2 |
+| coverage | 90% lines and branches | passes at both levels in their whole sign-off runs | top-signoff-r2, slice-signoff-r8 |
+| die area (top) | at most 197,000 um2 | 195,050 um2 (the goal passes in sign-off) | top-signoff-r2 |
+| cells, as placed | about 215,000 in all | slice 44,429 routed after its ECO (2,560 taps, fill left out; synthesis 31,667), top 68,395 (11,282 taps; synthesis 29,029); all levels 423,827, eight slices and the top, or 392,065 without taps | slice-route-r12, top-signoff-r2 |
 
 ## Building and testing
 
