@@ -65,6 +65,11 @@ levels, which reads the slice's passing run. Four checks stay open:
 - static drop is 8.1% on each rail against the top's 1%, worst among the
   channel registers west of slices 3 and 7.
 
+The own checks on these databases (`make checks`): reset, scan shift at both
+levels, scan isolation and the top's layout pass; flat timing across the
+hierarchy misses setup by 52.6 ps at SS and hold by 27.1 ps at FF, and the
+slice's layout check reads 53.3% utilization against 52%, both listed.
+
 The detailed route converges since the register block is drawn by rank over
 its box: its fullest 10 um tile went from 539 cells to 232, and the route
 ended with no marker after 8 passes in 20 minutes (top-route-r39), where it
