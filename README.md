@@ -13,14 +13,15 @@ built as one hardened partition, `swe_slice` (16 swap slots, 12 SRAMs),
 placed eight times, and the top level `swe_top` with the TSV retiming, the
 snoop router and an APB4 register block.
 
-![swe_top routed, run top-route-r24](runs/img/top_route_r24.png)
+![swe_top routed and after its timing ECO, run top-signoff-r2](runs/img/top_signoff_r2.png)
 
 ![swe_slice after its timing ECO, run slice-route-r11](runs/img/slice_route_r11.png)
 
-*`swe_top` after detailed routing (run top-route-r24): the
-eight slice copies blue, north row mirrored, the TSV keep-out pink with its
-pins in black, the top's flops red and logic green, the eastern channel
-registers in the channels west of slices 3 and 7. Below it, `swe_slice`
+*`swe_top` after detailed routing and its timing ECO (run top-signoff-r2):
+the eight slice copies blue, north row mirrored, the TSV keep-out pink with
+its pins in black, the top's flops red and logic green, the register block
+at the spine's east end, and the eastern channel registers in the channels
+west of slices 3 and 7. Below it, `swe_slice`
 routed and after its timing ECO (run slice-route-r11): SRAMs blue, flops red,
 clock buffers yellow, logic green.*
 
