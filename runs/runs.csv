@@ -123,3 +123,4 @@ top-route-r39,swe_top,this record's commit,detailed route,-24.7 (global route),-
 slice-b0-r3,swe_slice,this record's commit,B0 ECO on slice-route-r12 (detailed route pass 1; stopped),not timed (dry run +271.5 on the status path),not timed,not timed,n/a,177 after pass 0 (A0: 0),n/a,n/a,"snoop rule with the held bit set compared to the fill tag: 16 spare cells, 37 nets rerouted, farthest 14.4 um; DRT-1231 at an untouched pin in pass 1 on three runs; no B0 database; B0 bench 7 of 7; equiv on the dry run fails on the response queue registers, rtl passes"
 top-eco-r39,swe_top,a1ca2d5,timing ECO,-45.8 (ECO's own extraction),-168.2,+7.6 (SS) / -20.6 (FF) (flow constraints),n/a,0 after the ECO's route,8157 (sign-off),n/a,"2,441 cells added or resized, 4,759 nets rerouted; top-signoff-r2: SIGNOFF FAIL, 22 passed; setup -49.8 ps SS, hold -17.8 ps FF, 230 slew pins, 1 clock pin, drop 8.09 / 8.11%; routing, DRC and LVS fail only on stale pending rows"
 top-eco-r40,swe_top,this record's commit,timing ECO (stopped),-48.8 (estimate),n/a,-7.8 (FF) (estimate),n/a,stopped by DRT-1231 after pass 1 (1236 markers),n/a,n/a,"330 repeaters on long two-pin runs, 8 hold delay cells; detailed route stopped twice on pins without access points; not kept"
+top-signoff-r3,swe_top,this record's commit,sign-off (--record),-49.8,-184.8,-17.8 (FF),n/a,0 (routing and DRC pass),8157 (sign-off),n/a,"SIGNOFF OPEN: 25 passed; open ir (8.09 / 8.11%), slack, clocks (1 pin), electrical (230 slew pins); figures recorded"

@@ -17,19 +17,20 @@ swe_slice,synth_cells,31655
 swe_slice,timed_endpoints,29898
 swe_slice,wire_length_um,321012
 swe_top,bench_cycles,2440
+swe_top,bench_old_read_peak,1
 swe_top,bench_snoop_latency_cycles,11
 swe_top,bench_snoops_per_kcycle,1000
 swe_top,bench_swaps_per_kcycle,500
-swe_top,cell_area_um2,7449.07
-swe_top,core_area_um2,192133
-swe_top,die_area_um2,193292
+swe_top,cell_area_um2,8156.96
+swe_top,core_area_um2,193879
+swe_top,die_area_um2,195047
 swe_top,excepted_endpoints,1668
 swe_top,exceptions,8
-swe_top,hold_slack_ns,-0.350942
+swe_top,hold_slack_ns,-0.017757
 swe_top,max_delays_ns,0.938
 swe_top,period_ns,0.938
-swe_top,power_mw,1010.1
-swe_top,setup_slack_ns,-0.594281
-swe_top,synth_cells,29517
-swe_top,timed_endpoints,60762
-swe_top,wire_length_um,1.29078e+06
+swe_top,power_mw,1019.37
+swe_top,setup_slack_ns,-0.049825
+swe_top,synth_cells,29029
+swe_top,timed_endpoints,60554
+swe_top,wire_length_um,1.31473e+06

@@ -76,3 +76,16 @@ Remaining misses and their causes
   reworked for. The floorplan's estimate left the top's cells out.
 
 Mutant survivors 27, 92 and 106 passed the bar but still want better tests.
+
+top-signoff-r3
+--------------
+
+The same database run again with ``--record``, after the stale rows had
+left ``signoff/pending``::
+
+    signoff run signoff/swe_top.toml -j 6 --record --out build/signoff/swe_top-record
+    SIGNOFF OPEN swe_top (not signed off): 25 passed; open: ir, slack, clocks,
+    electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Routing, DRC and LVS now pass, and every figure equals top-signoff-r2's.
+Its figures are in ``runs/signoff.csv``.

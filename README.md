@@ -52,9 +52,10 @@ and each array's read ports are shared first, which brought synthesis from
 scaled as the ECO found them, so the two match address nets' far loads are
 buffered there, before the wires are drawn.
 
-`swe_top` is **not signed off**. Its second whole sign-off (top-signoff-r2,
-after the timing ECO on the route of top-route-r39) passes 22 checks, among
-them routing, DRC and LVS with no marker, port skew, the die-area goal and
+`swe_top` is **not signed off**. Its whole sign-off after the timing ECO on
+the route of top-route-r39 gives SIGNOFF OPEN with 25 checks passing
+(top-signoff-r3, the same figures as top-signoff-r2), among them routing,
+DRC and LVS with no marker, port skew, the die-area goal and
 levels, which reads the slice's passing run. Four checks stay open:
 
 - setup misses by 49.8 ps at SS on one scan path, whose first flop stands
@@ -89,7 +90,7 @@ figure and cause.
 
 | target (requirements) | required | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice +22.9 ps setup at SS, +11.5 ps hold at FF (SIGNOFF PASS); top -49.8 ps setup at SS (one scan path, 18 endpoints), -17.8 ps hold at FF (4 endpoints) | slice-signoff-r8, top-signoff-r2 |
+| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice +22.9 ps setup at SS, +11.5 ps hold at FF (SIGNOFF PASS); top -49.8 ps setup at SS (one scan path, 18 endpoints), -17.8 ps hold at FF (4 endpoints) | slice-signoff-r8, top-signoff-r2, top-signoff-r3 |
 | setup / hold uncertainty | 28 / 8 ps | in every SDC | signoff early |
 | port budgets L3 / TSV / snoop / APB | 375 / 330 / 515 / 5,000 ps | in the top's SDC, slice budgets derived in the plan | signoff early |
 | swaps per slice | 1 every 2 cycles (500 per kcycle) | 500 (lowest slice); 500 under a snoop hit every cycle on one slice (DR-14, with 16 records in flops) | bench workload, slice-bench-r3 |
@@ -99,7 +100,7 @@ figure and cause.
 | partition utilization | 52% | 53.3% after the slice's timing ECO by the own layout check, which fails and is listed; sign-off's placement check passes | slice-route-r12, slice-signoff-r8 |
 | SLVT share | at most 35% | slice 11.9%, top 12.9% (own layout check) | slice-route-r12, top-signoff-r2 |
 | top channels | at most 12 um | 12.00 um at most; keep-out 10.0% of the die, centred at 0.333 of its width, no cells and no M1-M5 (own layout check) | top-signoff-r2 |
-| static IR drop | 3% per rail (2% slice, 1% top) | slice passes sign-off's drop check; top 8.09% on VDD and 8.11% on VSS by sign-off, worst among the channel registers west of slices 3 and 7 (25.1% and 20.1% in top-signoff-r1) | slice-signoff-r8, top-signoff-r2 |
+| static IR drop | 3% per rail (2% slice, 1% top) | slice passes sign-off's drop check; top 8.09% on VDD and 8.11% on VSS by sign-off, worst among the channel registers west of slices 3 and 7 (25.1% and 20.1% in top-signoff-r1) | slice-signoff-r8, top-signoff-r2, top-signoff-r3 |
 | spare cells | 2% of area, 20 um | slice 2.25%, 13.3 um farthest; top 5.51%, 14.8 um farthest (own layout check) | slice-route-r12, top-signoff-r2 |
 | mutants | 26 of 30, 14 of 20 | the top's whole sign-off passes its bar, with survivors 27, 92 and 106 still wanting better tests; slice 28 of 30 and 20 of 20 on the RTL of ac67672 | top-signoff-r2, slice-bench-r2 |
 | coverage | 90% lines and branches | passes at both levels in their whole sign-off runs | top-signoff-r2, slice-signoff-r8 |
