@@ -36,10 +36,13 @@
       "+test=workload",
       "+test=b0_snoop",
       "+test=b0_flag",
+      "+test=b0_flag_clear",
       "+test=b0_reset",
+      "+test=collision",
       "+test=backpressure",
       "+test=core_reset",
-      "+test=apb_reset"
+      "+test=apb_reset",
+      "+test=full_table"
     ],
     "timescale": "1ns/1ps"
   },

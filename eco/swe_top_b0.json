@@ -44,15 +44,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=b0_snoop",
+      "+test=b0_flag",
+      "+test=b0_flag_clear",
+      "+test=b0_reset",
       "+test=collision",
-      "+test=held",
-      "+test=ecc",
       "+test=backpressure",
-      "+test=apb",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=review"
+      "+test=full_table"
     ],
     "timescale": "1ns/1ps"
   },

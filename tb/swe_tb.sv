@@ -1574,6 +1574,96 @@ module swe_tb;
     u_apb.check_all_counts();
   endtask
 
+  // B0: a clear of UNCORRECTABLE_i alone must not lose a poisoned line that reaches pclk in
+  // the write's commit cycle. One swap per slice is started a clk cycle later at each step,
+  // against a write of 0x4 at a fixed pclk edge, so that the commit cycle moves from before
+  // the line's last fill beat to 5 pclk cycles after it.
+  localparam int SWEEP_STEPS = 64;
+  localparam int SWEEP_LEAD = 7;          // clk cycles from the pclk edge to the first swap
+  localparam int SWEEP_WRITE_WAIT = 5;    // pclk cycles from that edge to the write
+
+  task automatic test_b0_flag_clear();
+    realtime earliest = 1.0e9;
+    realtime latest = -1.0e9;
+    int kept = 0;
+    b0_rules = 1;
+    settings.exact_latency = 1;
+    settings.die_latency_low = 12;
+    settings.die_latency_high = 12;
+    settings.double_percent = 100;
+    wait_release();
+    u_apb.write(12'h004, 32'h1);
+
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      int i = step % SLICES;
+      int events = boards[i].event_time.size();
+      int count;
+      bit watching = 1;
+      realtime line_time;
+      realtime offset;
+      settings.error_slices = 8'h01 << i;
+
+      // one swap per slice, poisoned in slice i, and the clear of its count
+      @(posedge pclk);
+      fork
+        begin
+          repeat (SWEEP_LEAD + step) @(posedge clk);
+          l3_traffic <= 1'b1;
+          @(posedge clk);
+          l3_traffic <= 1'b0;
+        end
+        begin
+          pclk_cycles(SWEEP_WRITE_WAIT);
+          u_apb.clear(i, 4'b0100);
+        end
+      join
+      while (boards[i].event_time.size() == events) @(posedge clk);
+      line_time = boards[i].event_time[$];
+      offset = u_apb.access_end - 1.0 - PCLK_PERIOD - line_time;
+      if (offset < earliest) earliest = offset;
+      if (offset > latest) latest = offset;
+
+      // flag set from 5 pclk cycles after the line, apb_irq one cycle later
+      @(posedge pclk);
+      while ($realtime + PCLK_PERIOD < line_time + 5 * PCLK_PERIOD) @(posedge pclk);
+      fork
+        while (watching) begin
+          @(negedge pclk);
+          if (watching && $realtime > line_time + 6 * PCLK_PERIOD && apb_irq !== 1'b1) begin
+            fail($sformatf("apb_irq low %0.1f ns after a poisoned line in slice %0d, whose count was cleared in a commit cycle starting %0.1f ns after it",
+                           $realtime - line_time, i, offset));
+            watching = 0;
+          end
+        end
+        begin
+          expect_flags(8'h01 << i, $sformatf("after a poisoned line in slice %0d, whose count was cleared in a commit cycle starting %0.1f ns after it",
+                                            i, offset));
+          u_apb.read_count(i, COUNT_UNCORRECTABLE, count);
+          watching = 0;
+        end
+      join
+
+      // A count of 0 places the write's effect after the line, so bit 3 alone clears the flag.
+      if (count == 0) begin
+        if (boards[i].reference_low[COUNT_UNCORRECTABLE] < line_time) boards[i].reference_low[COUNT_UNCORRECTABLE] = line_time;
+        u_apb.clear(i, 4'b1000);
+      end else begin
+        kept++;
+        u_apb.clear(i, 4'b1100);
+      end
+      pclk_cycles(2);
+      u_apb.check_count(i, COUNT_UNCORRECTABLE);
+      expect_flags(8'h00, $sformatf("after slice %0d's flag was cleared", i));
+      expect_irq(1'b0, $sformatf("after slice %0d's flag was cleared", i));
+    end
+
+    $display("commit cycles of the clears from %0.1f to %0.1f ns after the poisoned line; the count kept the line in %0d of %0d steps",
+             earliest, latest, kept, SWEEP_STEPS);
+    if (earliest > 0 || latest < 5 * PCLK_PERIOD)
+      fail($sformatf("the clears reached only from %0.1f to %0.1f ns after the poisoned line", earliest, latest));
+    if (kept == 0 || kept == SWEEP_STEPS) fail("every clear fell on the same side of the poisoned line");
+  endtask
+
   // B0: core resets while invalidations cancel fills, each followed in its first cycle by a
   // swap and an invalidation of its hit line, then an APB reset in mid-traffic.
   task automatic test_b0_reset();
@@ -1776,6 +1866,7 @@ module swe_tb;
       "full_table": test_full_table();
       "b0_snoop": test_b0_snoop();
       "b0_flag": test_b0_flag();
+      "b0_flag_clear": test_b0_flag_clear();
       "b0_reset": test_b0_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

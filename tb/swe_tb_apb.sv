@@ -111,19 +111,25 @@ module swe_tb_apb
   endfunction
 
   // Events at least 4 pclk cycles before the setup cycle must show, and none after the read.
-  task automatic check_count(input int slice, input int kind);
+  task automatic read_count(input int slice, input int kind, output int value);
     logic [31:0] read_data;
     bit error;
     int lowest;
     int highest;
     slice_board board = boards[slice];
     access(1'b0, count_address(slice, kind), '0, '0, read_data, error);
+    value = int'(read_data[15:0]);
     lowest = board.events_between(kind, board.reference_high[kind], access_start - 4 * PCLK_PERIOD);
     highest = board.events_between(kind, board.reference_low[kind], access_end);
     if (error) fail($sformatf("APB count %0d of slice %0d: pslverr", kind, slice));
-    else if (read_data[31:16] != '0 || int'(read_data[15:0]) < lowest || int'(read_data[15:0]) > highest)
+    else if (read_data[31:16] != '0 || value < lowest || value > highest)
       fail($sformatf("APB count %0d of slice %0d at %0t: %0d, expected %0d to %0d", kind, slice, access_start,
                      read_data, lowest, highest));
+  endtask
+
+  task automatic check_count(input int slice, input int kind);
+    int value;
+    read_count(slice, kind, value);
   endtask
 
   task automatic check_all_counts();

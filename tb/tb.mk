@@ -51,7 +51,7 @@ tb-held-window tb-hit-rate tb-full-table: tb-%: $(TB_BINARY)
 # B0
 # The B0 runs, and the A0 runs whose behaviour B0 leaves as it is, against the RTL with the
 # B0 patches applied. The A0 runs above stay as they are for A0.
-TB_RUNS_B0 ?= b0_snoop b0_flag b0_reset workload backpressure core_reset apb_reset
+TB_RUNS_B0 ?= b0_snoop b0_flag b0_flag_clear b0_reset workload collision backpressure core_reset apb_reset full_table
 TB_B0_RTL_DIR ?= build/b0/rtl
 TB_B0_BUILD ?= build/tb-b0/b0
 
@@ -59,3 +59,34 @@ TB_B0_BUILD ?= build/tb-b0/b0
 tb-b0:
 	@test -d $(TB_B0_RTL_DIR)/slice || { echo "no B0 RTL in $(TB_B0_RTL_DIR); make b0-rtl writes it" >&2; exit 1; }
 	$(MAKE) --no-print-directory tb TB_RTL_DIR=$(TB_B0_RTL_DIR) TB_BUILD=$(TB_B0_BUILD) TB_RUNS="$(TB_RUNS_B0)"
+
+# RESET RACE
+# RTL only: the bench delays the core reset's marker at its pclk synchronizer against the
+# count bits, inside the design, so no netlist runs it. +b0 selects the B0 register rules.
+TB_RACE_SOURCES = tb/swe_bench_pkg.sv tb/swe_tb_apb.sv tb/race/reset_race_tb.sv
+TB_RACE_BINARY = $(TB_BUILD)/race/Vreset_race_tb
+TB_RACE_PLUSARGS ?=
+
+.PHONY: tb-reset-race tb-b0-reset-race
+
+$(TB_RACE_BINARY): $(TB_RTL) $(TB_RACE_SOURCES) tb/tb.mk
+	mkdir -p $(TB_BUILD)/race
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module reset_race_tb -j $(TB_JOBS) -CFLAGS -O2 --Mdir $(TB_BUILD)/race -o Vreset_race_tb \
+	  $(TB_RTL) $(TB_RACE_SOURCES)
+
+tb-reset-race: $(TB_RACE_BINARY)
+	@log=$(TB_BUILD)/race/reset_race.log; \
+	start=$$(date +%s.%N); \
+	$(TB_RACE_BINARY) $(TB_RACE_PLUSARGS) $(TB_PLUSARGS) +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	finish=$$(date +%s.%N); \
+	if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" $$log; \
+	then result=PASS; else result=FAIL; fi; \
+	awk -v result=$$result -v start=$$start -v finish=$$finish \
+	  'BEGIN { printf "%-14s %s %6.2f s\n", "reset_race", result, finish - start }'; \
+	grep -e "^FIGURE" $$log | sed 's/^/    /'; \
+	[ $$result = PASS ]
+
+tb-b0-reset-race:
+	@test -d $(TB_B0_RTL_DIR)/slice || { echo "no B0 RTL in $(TB_B0_RTL_DIR); make b0-rtl writes it" >&2; exit 1; }
+	$(MAKE) --no-print-directory tb-reset-race TB_RTL_DIR=$(TB_B0_RTL_DIR) TB_BUILD=$(TB_B0_BUILD) TB_RACE_PLUSARGS=+b0

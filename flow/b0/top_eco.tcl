@@ -13,27 +13,14 @@ start_reroute [file join [file dirname [info script]] .. top routing_layers.tcl]
 
 # UNCORRECTABLE FLAG, CELLS
 # The flop stores the flag inverted, so its QN is the flag, which takes every load of the
-# compare's "not equal". D = not ((flag and not clear) or (count and hold)), where the
-# reference's hold keeps the count out of the cycle in which a core reset's marker
-# arrives.
+# compare. D = not ((flag or compare) and keep), where keep = not (apb_reset or a write of
+# bit 3 to the slice's CLEAR_i). The compare is low while the core reset's marker is seen.
 set data3 [[$block findBTerm "apb_pwdata\[3\]"] getNet]
 if {$data3 eq "NULL"} {
   set data3 [new_net apb_pwdata_3]
   [$block findBTerm "apb_pwdata\[3\]"] connect $data3
 }
-
-foreach slice [lsort -integer [dict keys $terms]] {
-  set id [$shared($slice) getId]
-  if {[info exists bit3($id)]} {
-    continue
-  }
-  set nand [take_spare flag NAND2xp5 $write_point($id)]
-  [$nand findITerm A] connect $shared($slice)
-  [$nand findITerm B] connect $data3
-  set inv [take_spare flag INVx1 $write_point($id)]
-  [$inv findITerm A] connect [output_net $nand b0_clear_bit3_${slice}_n]
-  set bit3($id) [output_net $inv b0_clear_bit3_$slice]
-}
+set reset [find_net apb_reset]
 
 for {set slice 0} {$slice < 8} {incr slice} {
   set point $compare_point($slice)
@@ -42,38 +29,17 @@ for {set slice 0} {$slice < 8} {incr slice} {
   foreach iterm $flag_pins($slice) {
     wire $iterm $flag
   }
-  if {[llength $flag_n_pins($slice)]} {
-    set inv [take_spare flag INVx1 $point]
-    [$inv findITerm A] connect $flag
-    set flag_n [output_net $inv b0_flag_${slice}_n]
-    foreach iterm $flag_n_pins($slice) {
-      wire $iterm $flag_n
-    }
-  }
 
-  set count $count_net($slice)
-  if {[llength $count_cell($slice)]} {
-    set inputs [lassign $count_cell($slice) base]
-    set cell [take_spare flag $base $point]
-    foreach pin {A B} net $inputs {
-      if {$net ne ""} {
-        [$cell findITerm $pin] connect $net
-      }
-    }
-    set count [output_net $cell b0_flag_${slice}_count]
-  }
-
-  set clear [take_spare flag AOI21xp5 $point]
-  [$clear findITerm A1] connect $own($slice)
-  [$clear findITerm A2] connect $bit3([$shared($slice) getId])
-  [$clear findITerm B] connect $reset
-  set next [take_spare flag AOI22xp5 $point]
+  set keep [take_spare flag AOI21xp5 $point]
+  [$keep findITerm A1] connect $select($slice)
+  [$keep findITerm A2] connect $data3
+  [$keep findITerm B] connect $reset
+  set next [take_spare flag OAI21xp5 $point]
   [$next findITerm A1] connect $flag
-  [$next findITerm A2] connect [output_net $clear b0_flag_${slice}_keep]
-  [$next findITerm B1] connect $count
-  [$next findITerm B2] connect $hold_net($slice)
+  [$next findITerm A2] connect $compare($slice)
+  [$next findITerm B] connect [output_net $keep b0_flag_${slice}_keep]
   wire [$flop findITerm D] [output_net $next b0_flag_${slice}_next]
-  utl::info FLW 1005 "slice $slice: [llength $flag_pins($slice)] loads on the flag, [llength $flag_n_pins($slice)] on its inverse, count [$count getName], hold [$hold_net($slice) getName], on [$flop getName]"
+  utl::info FLW 1005 "slice $slice: [llength $flag_pins($slice)] loads on the flag, compare [$compare($slice) getName], select [$select($slice) getName], on [$flop getName]"
 }
 
 # CHECKS

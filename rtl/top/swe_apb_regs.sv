@@ -38,7 +38,7 @@ module swe_apb_regs #(
   logic [15:0]       swaps_reference [SLICES];
   logic [15:0]       corrected_reference [SLICES];
   logic [15:0]       uncorrectable_reference [SLICES];
-  logic [SLICES-1:0] irq_status;
+  (* keep *) logic [SLICES-1:0] irq_status;   // kept for a metal-only change to reach
 
   // REGISTER ACCESS
   logic              irq_enable;
@@ -49,6 +49,7 @@ module swe_apb_regs #(
   logic              count_page;
   logic [2:0]        slice_index;
   logic [1:0]        word_index;
+  (* keep *) logic [SLICES-1:0] clear_select; // kept for a metal-only change to reach
   logic [SLICES-1:0] clear_swaps;
   logic [SLICES-1:0] clear_corrected;
   logic [SLICES-1:0] clear_uncorrectable;
@@ -107,9 +108,9 @@ module swe_apb_regs #(
   );
 
   // REFERENCES
-  // A core reset zeroes the counts on clk, so the reference becomes zero while
-  // the reset is seen here and events after it are still counted. An APB reset
-  // takes the current count instead.
+  // A core reset zeroes the counts on clk once its marker has reached pclk, so the
+  // reference becomes zero while the marker is seen here and events after it are still
+  // counted. An APB reset takes the current count instead.
   always_ff @(posedge pclk) begin
     for (int s = 0; s < SLICES; s++) begin
       if (counts_reset_sync) begin
@@ -131,9 +132,11 @@ module swe_apb_regs #(
   end
 
   // INTERRUPT
+  // While the marker is seen, the counts and their references change at different
+  // times, so IRQ_STATUS and the count reads show 0 until the marker has ended.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      irq_status[s] = (uncorrectable_sync[s*16 +: 16] != uncorrectable_reference[s]);
+      irq_status[s] = (uncorrectable_sync[s*16 +: 16] != uncorrectable_reference[s]) & ~counts_reset_sync;
     end
   end
 
@@ -165,9 +168,10 @@ module swe_apb_regs #(
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      clear_swaps[s]         = commit & count_page & (slice_index == 3'(s)) & (word_index == 2'd3) & apb_pwdata[0];
-      clear_corrected[s]     = commit & count_page & (slice_index == 3'(s)) & (word_index == 2'd3) & apb_pwdata[1];
-      clear_uncorrectable[s] = commit & count_page & (slice_index == 3'(s)) & (word_index == 2'd3) & apb_pwdata[2];
+      clear_select[s]        = commit & count_page & (slice_index == 3'(s)) & (word_index == 2'd3);
+      clear_swaps[s]         = clear_select[s] & apb_pwdata[0];
+      clear_corrected[s]     = clear_select[s] & apb_pwdata[1];
+      clear_uncorrectable[s] = clear_select[s] & apb_pwdata[2];
     end
   end
 
@@ -198,7 +202,7 @@ module swe_apb_regs #(
         2'd2:    read_data = {{(32-SLICES){1'b0}}, released_sync};
         default: read_data = {{(32-SLICES){1'b0}}, irq_status};
       endcase
-    end else if (count_page & (word_index != 2'd3)) begin
+    end else if (count_page & (word_index != 2'd3) & ~counts_reset_sync) begin
       read_data = {16'd0, gray_to_binary(count_gray) - gray_to_binary(reference_gray)};
     end
   end

@@ -5,6 +5,7 @@ module swe_flush_ctrl #(
   input  logic                clk,
   input  logic                reset,
   input  logic [CHANNELS-1:0] flush_ack_seen,
+  input  logic                counts_cleared,
   output logic                flush_release
 );
 
@@ -15,7 +16,7 @@ module swe_flush_ctrl #(
       flushing      <= 1'b1;
       flush_release <= 1'b0;
     end else begin
-      flush_release <= flushing & ~flush_release & (&flush_ack_seen);
+      flush_release <= flushing & ~flush_release & (&flush_ack_seen) & counts_cleared;
       if (flush_release) begin
         flushing <= 1'b0;
       end

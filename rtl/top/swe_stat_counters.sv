@@ -10,15 +10,19 @@ module swe_stat_counters #(
   output logic [SLICES*16-1:0] swaps_gray,
   output logic [SLICES*16-1:0] corrected_gray,
   output logic [SLICES*16-1:0] uncorrectable_gray,
-  output logic                 counts_reset
+  output logic                 counts_reset,
+  output logic                 counts_cleared
 );
 
-  localparam int RESET_HOLD = 31;
+  localparam int RESET_HOLD  = 31;
+  localparam int CLEAR_DELAY = 16;
 
   logic [SLICES-1:0] swap_done_q;
   logic [SLICES-1:0] ecc_corrected_q;
   logic [SLICES-1:0] ecc_uncorrectable_q;
   logic [4:0]        reset_hold;
+  logic [4:0]        marker_age;
+  logic              counts_clear;
 
   // Next value of a reflected Gray count. With even parity bit 0 flips, otherwise
   // the bit above the lowest set bit, and 0x8000 wraps to zero.
@@ -54,6 +58,21 @@ module swe_stat_counters #(
     end
   end
 
+  // COUNT CLEAR
+  // The counts are cleared 16 clk cycles after the marker rises, once the marker has
+  // reached pclk, so that the pclk side never sees a cleared count before the marker.
+  // The slices leave reset only after the clear, so no event falls before it.
+  always_ff @(posedge clk) begin
+    if (!counts_reset) begin
+      marker_age <= '0;
+    end else if (marker_age != 5'(CLEAR_DELAY)) begin
+      marker_age <= marker_age + 1'b1;
+    end
+  end
+
+  assign counts_clear   = counts_reset & ((marker_age == 5'(CLEAR_DELAY - 1)) | (reset & (marker_age == 5'(CLEAR_DELAY))));
+  assign counts_cleared = ~counts_reset | (marker_age == 5'(CLEAR_DELAY));
+
   // EVENT REGISTERS
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -69,7 +88,7 @@ module swe_stat_counters #(
 
   // GRAY COUNTS
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (counts_clear) begin
       swaps_gray         <= '0;
       corrected_gray     <= '0;
       uncorrectable_gray <= '0;

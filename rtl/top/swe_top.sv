@@ -109,6 +109,7 @@ module swe_top (
   logic [127:0]  corrected_gray;
   logic [127:0]  uncorrectable_gray;
   logic          counts_reset;
+  logic          counts_cleared;
 
   // RESET SYNCHRONIZERS
   swe_reset_sync u_core_reset_sync (
@@ -130,6 +131,7 @@ module swe_top (
     .clk            (clk),
     .reset          (core_reset),
     .flush_ack_seen (flush_ack_seen),
+    .counts_cleared (counts_cleared),
     .flush_release  (flush_release)
   );
 
@@ -167,7 +169,8 @@ module swe_top (
     .swaps_gray         (swaps_gray),
     .corrected_gray     (corrected_gray),
     .uncorrectable_gray (uncorrectable_gray),
-    .counts_reset       (counts_reset)
+    .counts_reset       (counts_reset),
+    .counts_cleared     (counts_cleared)
   );
 
   // APB REGISTER BLOCK
