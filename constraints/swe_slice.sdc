@@ -30,8 +30,12 @@ set_timing_derate -late 1.10 -cell_delay $typical_only
 
 # SCAN ENABLE
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  # Shift mode holds scan_en high and functional mode holds it low.
-  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+  # Functional mode holds scan_en low. Shift mode leaves it free, so that its change
+  # between the last shift and the capture is timed with the port budget of half the
+  # shift period, and both legs of every scan mux are timed.
+  if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 } else {
   # In the flow scan_en is free and would be timed at the functional period, which it never
   # runs at. Its paths get the ten functional cycles of the shift period instead, so repair

@@ -4,10 +4,6 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# SCAN SHIFT
-# Shift mode holds the scan enable high, which also opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-
 # OCV DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -36,6 +32,18 @@ set_input_delay {*}$core_clock -max $half_shift $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max $half_shift $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# SCAN ENABLE
+# The enable is left free, so that both legs of every scan mux are timed and its change
+# between the last shift and the capture has half of the shift period, as every port here.
+# It reaches flops and clock gates on both clocks, so it has a budget against each, and
+# the crossing bound between the clocks is for the synchronizers alone.
+set_input_delay {*}$core_clock -max $half_shift [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+set_input_delay {*}$apb_clock -max $half_shift -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_clock -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # APB PORTS
 set apb_inputs [get_ports -filter "direction == input" {apb_* presetn scan_in[56] scan_in[57]}]
