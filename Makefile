@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: test ci ci-function ci-flow tools lock function function-slice early-slice early-top model-selftest
+.PHONY: test ci ci-function ci-flow tools lock function function-slice function-b0 early-slice early-top model-selftest
 
 # The README's test command; CI runs it on a clean checkout.
 test: ci
@@ -35,7 +35,12 @@ function: tools
 	  --out build/signoff/function-top
 
 function-slice: tools
-	signoff run signoff/swe_slice.toml --only lock,design --out build/signoff/function-slice
+	signoff run signoff/swe_slice.toml --only lock,design,bench --out build/signoff/function-slice
+
+# The B0 bench runs on the RTL with the B0 patches applied, so that a change to rtl/ that
+# breaks a patch or a B0 run fails here.
+function-b0: tools b0-rtl
+	signoff run signoff/swe_top_b0.toml --only lock,design,bench --out build/signoff/function-top-b0
 
 model-selftest:
 	python3 model/swe_ref.py --self-test
@@ -55,20 +60,27 @@ early-top: top-synth
 	signoff run signoff/swe_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early-top
 
 # SIGN-OFF, WHOLE
-# Every level from a clean checkout to GDS and through its timing ECO, the slice's views
-# from its database after the ECO,
-# a whole signoff run at each level and the own checks. It runs outside CI. Each part runs
-# even when one before it fails, and the target fails if any part failed.
-.PHONY: signoff signoff-slice signoff-top
+# Every level of A0 from a clean checkout to GDS and through its timing ECO, the slice's
+# views from its database after the ECO, a whole signoff run at each level and the own
+# checks, then B0's ECO at each level on A0's final databases and a whole signoff run of
+# each. It runs outside CI. Each part runs even when one before it fails, and the target
+# fails if any part failed.
+.PHONY: signoff signoff-slice signoff-top signoff-slice-b0 signoff-top-b0
 signoff-slice: tools
 	signoff run signoff/swe_slice.toml --out build/signoff/swe_slice
 
 signoff-top: tools
 	signoff run signoff/swe_top.toml --out build/signoff/swe_top
 
+signoff-slice-b0: tools
+	signoff run signoff/swe_slice_b0.toml --out build/signoff/swe_slice_b0
+
+signoff-top-b0: tools
+	signoff run signoff/swe_top_b0.toml --out build/signoff/swe_top_b0
+
 signoff: tools
 	@failed=""; \
-	for step in slice-eco signoff-slice top-eco signoff-top checks; do \
+	for step in slice-eco signoff-slice top-eco signoff-top checks b0 signoff-slice-b0 signoff-top-b0; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
@@ -81,7 +93,13 @@ signoff: tools
 # lane comes first, so that no part waits for a free job.
 CI_JOBS = 8
 
-ci-function: function function-slice model-selftest open-items checks-reset-x checks-selftest
+# The reset race bench reaches inside the design, so it runs on RTL alone, outside sign-off.
+.PHONY: reset-race
+reset-race: b0-rtl
+	$(MAKE) --no-print-directory tb-reset-race
+	$(MAKE) --no-print-directory tb-b0-reset-race
+
+ci-function: function function-slice function-b0 model-selftest open-items checks-reset-x checks-selftest reset-race
 
 # The top needs only the slice's placed pins, so its part starts once the slice's pin
 # placement has ended and runs beside the slice's global placement. Its abstract always

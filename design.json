@@ -52,7 +52,9 @@
       "+test=apb",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=review"
+      "+test=review",
+      "+test=held_window",
+      "+test=full_table"
     ],
     "timescale": "1ns/1ps"
   },

@@ -7,7 +7,7 @@ B0_REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 B0_RTL_WORK := $(B0_REPO)/build/b0
 B0_RTL := $(B0_RTL_WORK)/rtl
 B0_PATCHES := $(sort $(wildcard $(B0_REPO)/eco/*.patch))
-B0_THREADS = 3
+B0_THREADS = 8
 B0_ROUTE_PASSES = 20
 
 # The B0 work folders may be set apart from A0's, and the A0 databases that the ECOs

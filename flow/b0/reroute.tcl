@@ -62,7 +62,8 @@ proc finish_reroute {source_sdc} {
       $net setNonDefaultRule NULL
     }
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_b0_route_drc.rpt -droute_end_iter $::env(B0_ROUTE_PASSES) -verbose 1
+  source [file join [file dirname [info script]] .. common eco_route.tcl]
+  eco_detailed_route -output_drc $::env(REPORTS_DIR)/6_b0_route_drc.rpt -droute_end_iter $::env(B0_ROUTE_PASSES) -verbose 1
   dict for {name rule} $rules {
     [$block findNet $name] setNonDefaultRule $rule
   }
