@@ -24,6 +24,11 @@ CHECKS_SLICE_DB ?= $(lastword $(wildcard $(foreach stage,$(CHECKS_STAGES),$(CHEC
 CHECKS_TOP_DB ?= $(lastword $(wildcard $(foreach stage,$(CHECKS_STAGES),$(CHECKS_TOP_RESULTS)/$(stage).odb) \
                    $(CHECKS_TOP_RESULTS)/../eco/6_final.odb))
 
+# The figures of the listed misses in signoff/pending, as each check prints them. A listed
+# check that fails without its figure, by a crash or with another figure, fails here.
+LAYOUT_SLICE_MISS = utilization 53.3% is above
+FLAT_TIMING_MISS = setup misses by 0.0526 ns in func at slow
+
 # $(call checks_need,DATABASE,LEVEL)
 checks_need = @test -n "$(1)" || { echo "no placed database of $(2) ($(CHECKS_STAGES:=.odb))" >&2; exit 1; }
 
@@ -63,7 +68,7 @@ checks-scan-top:
 # LAYOUT
 checks-layout-slice:
 	$(call checks_need,$(CHECKS_SLICE_DB),swe_slice)
-	$(CHECKS_OWN) layout_slice $(CHECKS_OPENROAD) scripts/checks/layout.py --level slice --odb $(CHECKS_SLICE_DB)
+	$(CHECKS_OWN) layout_slice --miss "$(LAYOUT_SLICE_MISS)" $(CHECKS_OPENROAD) scripts/checks/layout.py --level slice --odb $(CHECKS_SLICE_DB)
 
 checks-layout-top:
 	$(call checks_need,$(CHECKS_TOP_DB),swe_top)
@@ -83,7 +88,7 @@ checks-scan-isolation:
 # FLAT TIMING
 # It reads what each level's sign-off run wrote: the final netlist, parasitics and figures.
 checks-flat-timing:
-	$(CHECKS_OWN) flat_timing python3 scripts/checks/flat_timing.py --build $(CHECKS_BUILD)/flat_timing \
+	$(CHECKS_OWN) flat_timing --miss "$(FLAT_TIMING_MISS)" python3 scripts/checks/flat_timing.py --build $(CHECKS_BUILD)/flat_timing \
 	  --instances u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7 \
 	  --top-netlist $(CHECKS_TOP_SIGNOFF)/layout/final.v \
 	  --block-netlist $(CHECKS_SLICE_SIGNOFF)/layout/final.v \
@@ -130,6 +135,14 @@ checks-selftest:
 	  python3 scripts/checks/scan_isolation.py --level scan_case \
 	  --build $(CHECKS_BUILD)/selftest/scan_isolation --netlist $(CHECKS_CASES)/scan_isolation_leak.v \
 	  --clock-gate $(CHECKS_CLOCK_GATE) --clocks clk --resets rst_n --hold scan_en=0 --scan-bits 0-1
+	@mkdir -p $(CHECKS_BUILD)/selftest
+	printf 'case_listed  a listed miss, 1.5 ps\n' > $(CHECKS_BUILD)/selftest/pending
+	OWN_CHECK_PENDING=$(CHECKS_BUILD)/selftest/pending $(CHECKS_EXPECT_FAILURE) "called without the text of its figure" -- \
+	  $(CHECKS_OWN) case_listed sh -c 'echo "Segmentation fault"; exit 139'
+	OWN_CHECK_PENDING=$(CHECKS_BUILD)/selftest/pending $(CHECKS_EXPECT_FAILURE) "OWN CHECK case_listed: FAIL (exit 139)" -- \
+	  $(CHECKS_OWN) case_listed --miss "misses by 1.5 ps" sh -c 'echo "Segmentation fault"; exit 139'
+	OWN_CHECK_PENDING=$(CHECKS_BUILD)/selftest/pending $(CHECKS_EXPECT_FAILURE) "OWN CHECK case_listed: FAIL (exit 1)" -- \
+	  $(CHECKS_OWN) case_listed --miss "misses by 1.5 ps" sh -c 'echo "FAIL setup misses by 2.5 ps"; exit 1'
 	$(CHECKS_EXPECT_FAILURE) "setup misses by" -- \
 	  python3 scripts/checks/flat_timing.py --build $(CHECKS_BUILD)/selftest/flat_timing \
 	  --top flat_top --block flat_block --instances u_block0 u_block1 \
