@@ -349,19 +349,19 @@ check.
      - Swap B waits in intake because its hit line is the victim of swap A,
        taken two cycles before. An invalidation of B's hit line in B's first
        open cycle is held until B's fill, a full lifetime after A's, that is
-       2 x (D + 9) - 3 cycles, 57 at 16 slots with the die at its budget. The
+       2 x (D + 9) - 3 cycles, 59 at 16 slots with the die at its budget. The
        specification bounds the wait by 2 x ``SLOTS`` (32), counted from
        allocation, and the interface bounds it by 2 x ``SLOTS`` fills. A swap
        waiting for a free slot gives the same case.
      - low
      - Give the bound once, in the A0 rule, from the match cycle and with the
-       intake wait: 4 x ``SLOTS`` - 7 cycles plus every cycle with
+       intake wait: 4 x ``SLOTS`` - 5 cycles plus every cycle with
        ``l3_fill_ready`` low, with the die within its budget. Nothing is sized
        by it, since the credits and order entries bound the queue.
      - bound stated once, in the interface's A0 rule. ``+test=held`` holds
        invalidations against swaps that wait in intake on a collision and for
        a free slot, and checks every held answer whose die latencies are
-       within the budget against the bound (longest 46 of 57 cycles,
+       within the budget against the bound (longest 46 cycles,
        slice-bench-r4). The pipeline model holds them too.
    * - DR-22
      - One slice with a snoop hit in every cycle during full-rate swaps keeps

@@ -112,7 +112,9 @@ Clocks and resets
 -----------------
 
 - ``clk`` (1,066 MHz) and ``pclk`` (100 MHz) are asynchronous to each other.
-  In the shift mode both run at 100 MHz with ``scan_en`` high.
+  In the shift mode both run at 100 MHz. ``scan_en`` must settle within 5 ns
+  of the clock edge before the one that is to take it, in shift and in
+  capture.
 - ``rst_n`` and ``presetn`` are active low and asynchronous at the pins. Each
   must be held low for at least 8 cycles of its own clock with that clock
   running, and each may be asserted alone. What each reset alone does is given
@@ -138,8 +140,9 @@ The stacked die must meet these obligations on every TSV channel:
 - Flush. While ``tsv_flush_req`` is high, it drops every command and returned
   line of the channel that it holds, restores its buffer to 12 free entries
   and raises ``tsv_flush_ack``. It sends no returned beat and no credit while
-  ``tsv_flush_req`` is high, and it lowers ``tsv_flush_ack`` once it sees
-  ``tsv_flush_req`` low.
+  ``tsv_flush_req`` is high. It lowers ``tsv_flush_ack`` no later than 8
+  cycles after the first cycle in which ``tsv_flush_req`` is low, also when
+  the request has risen again.
 
 The block releases its slices only when all eight channels acknowledge the
 flush. A channel that never raises ``tsv_flush_ack`` keeps the whole block in
@@ -165,9 +168,9 @@ Scan
 
 - ``scan_en`` selects shift and is also the test enable of every clock gate,
   so all gated clocks run during shift.
-- ``scan_in`` and ``scan_out`` carry 54 chains. Chain 6 x i + c is chain c of
-  slice i, chains 48 to 52 are the top's ``clk`` chains and chain 53 is its
-  ``pclk`` chain.
+- ``scan_in`` and ``scan_out`` carry 58 chains. Chain 6 x i + c is chain c of
+  slice i, chains 48 to 55 are the top's ``clk`` chains and chains 56 and 57
+  its ``pclk`` chains.
 - Chains are stitched by location after placement, so their order is in the
   final netlists. The scan flop has only an inverted output, and the data
   inverts at every stage.

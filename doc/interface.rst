@@ -130,8 +130,9 @@ l3_req_victim_meta     in     8 x 14    ownership record of the victim (beat 0 o
 
 A swap is two beats. The first beat taken after reset, and the first beat
 taken after each second beat, is beat 0 and carries the header fields, which
-are ignored on beat 1. L3 may drop valid between the two beats. Valid, once
-high, stays high with the same beat and header until taken.
+are ignored on beat 1. L3 may drop valid between the two beats.
+``l3_req_ready`` is high for beat 1 in every cycle in which it is offered.
+Valid, once high, stays high with the same beat and header until taken.
 
 Fill, one set per slice (output to L3 slice i)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -153,9 +154,13 @@ l3_invalidate_addr     out    8 x 40    the victim's line address
 
 ``l3_fill_addr``, ``l3_fill_loc`` and ``l3_fill_id`` are valid on both beats.
 Beat 1 follows beat 0 of the same line with no other line in between.
-The status is known only with beat 1, because beat 0 can be offered before
-beat 1 has been checked. L3 must not use or install either beat of a line
-before it takes beat 1 with its status.
+Once offered, a fill beat keeps ``l3_fill_valid`` and every field until L3
+takes it. The status is valid only on beat 1, because beat 0 can be offered
+before beat 1's check has reached the line's status. Beat 1's uncorrectable
+check alone is taken early, and beat 0 of a poisoned line carries the
+poisoned pattern too, also when only beat 1 had the uncorrectable word. L3
+must not use or install either beat of a line before it takes beat 1 with
+its status.
 Status codes:
 
 ======  ============  =========================================================
@@ -210,9 +215,10 @@ channel. The stacked die drops every command and returned line of the channel
 that it holds, restores its buffer, and raises ``tsv_flush_ack``. When all
 eight ``tsv_flush_ack`` are high after ``rst_n`` has risen, Cyclades-SWE lowers
 all ``tsv_flush_req`` in one cycle and releases the slices. The die lowers
-``tsv_flush_ack`` once it sees ``tsv_flush_req`` low, and must not send a
-returned beat or credit while ``tsv_flush_req`` is high. Returned beats and
-credits that arrive while ``tsv_flush_req`` is high are dropped.
+``tsv_flush_ack`` no later than 8 cycles after the first cycle in which
+``tsv_flush_req`` is low, also when the request has risen again. It must not
+send a returned beat or credit while ``tsv_flush_req`` is high. Returned
+beats and credits that arrive while ``tsv_flush_req`` is high are dropped.
 
 Snoop port
 ~~~~~~~~~~
@@ -295,16 +301,23 @@ address        name                    type  fields
 
 ``apb_irq = IRQ_EN & (IRQ_STATUS != 0)``, registered.
 
+Bits that the table does not list read 0 and ignore writes. A read of
+``CLEAR_i`` returns 0 without an error. ``STATUS`` follows the core side
+within 4 ``pclk`` cycles.
+
 A count is counted on ``clk`` when the last beat of a fill is taken, and reads
 as the number of such events since the count was last cleared, modulo 2^16.
-Writing 1 to a bit of ``CLEAR_i`` clears that count. The counts cross to
+Writing 1 to a bit of ``CLEAR_i`` clears that count. An event less than 4
+``pclk`` cycles before a clear's write ends may be cleared with the count or
+counted after it. The counts cross to
 ``pclk`` as Gray codes: an event shows in a read whose setup cycle starts at
 least 4 ``pclk`` cycles after it, and a clear shows in a read that starts 2
-``pclk`` cycles after the clearing write ends. A core reset clears the
-``clk`` counters and raises a marker that stays high for 32 ``clk`` cycles
-after the reset ends, so that the ``pclk`` side sees every core reset however
-short it is. While it sees the marker, the ``pclk`` side holds its references
-at zero, so no event after the reset is lost. An APB reset leaves the ``clk`` counters running
+``pclk`` cycles after the clearing write ends. A core reset raises a marker
+on ``clk`` that stays high for 32 ``clk`` cycles after the reset ends, so
+that the ``pclk`` side sees every core reset however short it is, and clears
+the ``clk`` counters 16 ``clk`` cycles after the marker rises. While it sees
+the marker, the ``pclk`` side holds its references at zero, so no event
+after the reset is lost. An APB reset leaves the ``clk`` counters running
 and the ``pclk`` side takes their current values as its references. Either
 reset therefore clears every count.
 
@@ -317,51 +330,39 @@ least 8 cycles of their own clock, with that clock running.
 Core reset alone (``rst_n`` low, ``presetn`` high). From at most 5 cycles
 after ``rst_n`` falls, every ``l3_req_ready``, ``snp_req_ready`` and
 ``l3_fill_valid``, ``l3_invalidate_valid``, ``tsv_tx_valid`` and
-``snp_rsp_valid`` is low and stays low until the flush ends. Every open swap, queued snoop and unanswered snoop is
-dropped without an answer, and ``tsv_flush_req`` rises on every channel. After
-``rst_n`` rises and all channels have flushed, the ports take transfers again
-from the cycle after ``tsv_flush_req`` falls, with empty slots and full
-credits. APB keeps working throughout; the counts read 0 once the reset has
-reached ``pclk``.
+``snp_rsp_valid`` is low and stays low, and ``tsv_flush_req`` is high on
+every channel, until the flush ends. Every open swap, queued snoop and
+unanswered snoop is dropped without an answer. After ``rst_n`` rises and all
+channels have flushed, the ports take transfers again from the cycle after
+``tsv_flush_req`` falls, with empty slots and full credits. Because the
+counts are cleared first, ``tsv_flush_req`` falls no earlier than 18
+``clk`` cycles after the reset reached the block. APB keeps working
+throughout; the counts read 0 once the reset has reached ``pclk``.
 
 APB reset alone (``presetn`` low, ``rst_n`` high). The core side is not
 disturbed: swaps, fills and snoops go on. CTRL returns to 0 and the counts
-read 0. No APB transfer may start while ``presetn`` is low; one may start in
-the first ``pclk`` cycle after it rises.
+read 0. An event up to 4 ``pclk`` cycles after ``presetn`` rises may still
+be cleared with the counts and the flags. ``apb_irq`` is low from the 4th
+``pclk`` edge after ``presetn`` falls. No APB transfer may start while
+``presetn`` is low; one may start in the first ``pclk`` cycle after it rises.
 
 Registers at a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A0 shows false values for about one ``pclk`` cycle when a core reset reaches
-``pclk``, and software must tolerate them. The counters reach zero on the
-``clk`` edge that raises the marker, and both cross by two-flop
-synchronizers, so the ``pclk`` side nominally sees the zero count and the
-marker in the same cycle. The references, however, load their zero on the
-``pclk`` edge that ends that cycle, and ``IRQ_STATUS`` is not registered (bit
-i is the synchronized ``UNCORRECTABLE_i`` count compared with its reference).
-In the first ``pclk`` cycle of the marker:
+No register shows a false value at a core reset. Until the marker reaches
+``pclk``, every register reads as before the reset. While the ``pclk`` side
+sees the marker, ``IRQ_STATUS`` (in A0) and the three counts of every slice
+read 0, and ``apb_irq`` is low from the next ``pclk`` cycle. Once the marker
+has ended on ``pclk``, which is 32 ``clk`` cycles after the core reset ends
+and up to 3 ``pclk`` cycles more for its synchronizer, every count reads its
+events since the reset.
 
-- ``IRQ_STATUS`` bit i reads 1 for every slice whose uncorrectable reference
-  is not zero, that is, whose count was last cleared by ``CLEAR_i`` or by an
-  APB reset at a non-zero value, with or without a new event.
-- If ``IRQ_EN`` is set and any such bit reads 1, ``apb_irq`` is high in the
-  following ``pclk`` cycle, even where no slice had a new event.
-- A count read whose first access cycle falls in that cycle returns 0 less
-  the count's reference, modulo 2^16, instead of 0. This applies to all
-  three counts.
-
-The count's bits and the marker are resolved by separate synchronizers, so
-either can arrive one ``pclk`` cycle before the other. The false values can
-then last two ``pclk`` cycles, and a count can read a mix of its old bits and
-zero. After the references are zero, every count reads its events since the
-reset and ``IRQ_STATUS`` reads 0 until the next uncorrectable line.
-
-Software must ignore ``IRQ_STATUS``, ``apb_irq`` and the counts from the
-time ``rst_n`` falls until the marker has ended on ``pclk``, which is 32
-``clk`` cycles after the core reset ends and up to 3 ``pclk`` cycles more
-for its synchronizer. An interrupt taken in that time is checked by reading
-``IRQ_STATUS`` again after it. B0 does not change the counts' reads. Its
-flag is kept out of this cycle, within the limit given under Revision B0.
+The ``clk`` counters are cleared only once the marker has reached ``pclk``,
+and the marker ends on ``pclk`` only after the cleared counts have, with
+margins of 4 ns and 11 ns for the two synchronizers' paths, which are each
+bounded to one ``clk`` period. The derivation is in the specification under
+Counts across the resets. In B0, ``IRQ_STATUS`` reads the flags, which keep
+their value through the marker.
 
 Partition ``swe_slice``
 -----------------------
@@ -391,6 +392,11 @@ stat_ecc_corrected       out    1         pulse: that line's status was correcte
 stat_ecc_uncorrectable   out    1         pulse: that line's status was poisoned
 =======================  =====  ========  ===================================================
 
+The slice takes transfers from the cycle after the first ``clk`` edge at
+which ``rst_n`` is high. ``stat_swap_done``, ``stat_ecc_corrected`` and
+``stat_ecc_uncorrectable`` each pulse for one cycle, in the cycle after the
+last fill beat is taken.
+
 The slice has no snoop ready. The router holds at most 12 snoops in flight to
 a slice, counted from the slice's ``snp_req_valid`` to the router taking the
 response from its own per-slice queue, so the slice's response queue holds 12.
@@ -406,24 +412,30 @@ fixed share of a slot's lifetime.
 - Inbound. Beat 0 of a line arriving on ``tsv_rx`` in cycle r is offered on
   ``l3_fill`` in cycle r+4 at the earliest, and beat 1 in the cycle after.
 - Die latency D is the time from beat 0 on ``tsv_tx`` to beat 0 of the same
-  tag on ``tsv_rx``. A slot is open from the cycle after its beat 0 is taken
-  on ``l3_req`` until the cycle its last fill beat is taken, D + 9 cycles with
-  no stall. We read the requirements' round trip as this lifetime. Counting
-  from cycle t to the cycle that beat 1 is taken on ``l3_fill``, both
-  included, gives D + 10, so the slice's fixed share is **F = 10** cycles. A
-  slot freed in a cycle can be allocated to a swap whose beat 0 is taken in
-  the same cycle, and the slice sustains one swap every two cycles for any
-  ``D <= 2*SLOTS - 1 - F``.
+  tag on ``tsv_rx``. D can be as small as 1. A slot is open from the cycle
+  after its beat 0 is taken on ``l3_req`` until the cycle its last fill beat
+  is taken, D + 9 cycles with no stall. We read the requirements' round
+  trip as this lifetime. Counting from cycle t to the cycle that beat 1 is
+  taken on ``l3_fill``, both included, gives D + 10, so the slice's fixed
+  share is **F = 10** cycles. A slot freed in a cycle can be allocated to a
+  swap whose beat 0 is taken in the same cycle, and the slice sustains one
+  swap every two cycles for any D with ``D + 9 < 2*SLOTS`` (D <= 22 at 16
+  slots).
 - Snoop. A snoop taken on ``snp_req`` in cycle p is answered on ``snp_rsp`` in
   cycle p+11 when nothing contends. Behind a held answer the responses leave
   one per cycle, so a backlog of them drains only by the cycles in which the
   port takes no snoop. That wait is contention under the A0 rule.
+- Slice ports. At the slice's own ports, beat 0 leaves on ``tsv_tx`` three
+  cycles after beat 0 is taken on ``l3_req``, and beat 0 is offered on
+  ``l3_fill`` three cycles after beat 0 arrives on ``tsv_rx``. A snoop valid
+  in cycle s is matched in s+1 and answered in s+5 (A0's held answer in
+  f+5), and its ``l3_invalidate`` pulse leaves in s+3.
 
 Throughput
 ----------
 
 With L3 always offering, ``l3_fill_ready`` always high, the stacked die at a
-latency of at most ``2*SLOTS - 1 - F`` and returning credits within 8 cycles,
+latency D with ``D + 9 < 2*SLOTS`` and returning credits within 8 cycles,
 and snoops arriving one per cycle of which none is a held invalidation and
 which read few enough old records (below), every slice takes one swap every
 two cycles and the snoop port takes one snoop every cycle.
@@ -442,10 +454,10 @@ most W/2 + 15 carry an old-record read (W/2 rounded down). The swaps of W
 cycles need W/2 writes, and fifteen records can wait unwritten without
 stalling intake. Snoops that read old rows in a fraction h of the cycles
 leave at most 1,000 x (1 - h) writes per kcycle, so no schedule keeps
-both rates above h = 1/2. There, reads still go first, and swaps slow down
-without stopping: with intake stalled no record leaves the flops, and the
-open swaps close, since fills need no table access. The Cyclades-SWE
-specification lists the load above h = 1/2 as an open item.
+both rates above h = 1/2. There, reads still go first, and swaps slow down.
+At h = 1 intake waits until the lines read have closed and left their
+window, which the die's latency bounds, since fills need no table access. The
+Cyclades-SWE specification lists the load above h = 1/2 as an open item.
 
 Ordering and collisions
 -----------------------
@@ -518,7 +530,7 @@ holds it. Two cases need care:
   released by the swap's own fill.
 
 With the die within its latency budget, a held answer waits at most
-``4*SLOTS - 7`` cycles from m (57 at 16 slots), plus every cycle in which
+``4*SLOTS - 5`` cycles from m (59 at 16 slots), plus every cycle in which
 ``l3_fill_ready`` is low. The longest case is a swap that waits in intake on
 a collision with the swap taken two cycles before it, and then has a full
 lifetime of its own. Nothing is sized by this bound, because the credits and
@@ -623,22 +635,18 @@ register                type   B0 fields
 ======================  =====  ===================================================
 
 - The flag is set in a ``pclk`` cycle in which ``UNCORRECTABLE_i`` differs
-  from its reference while that reference holds. The reference is loaded,
-  and does not hold, in every cycle of an APB reset, in the cycle of a clear
-  of that count, and while the core reset's marker is seen. The first cycle
-  of the marker, in which the count has reached zero and its reference not
-  yet, therefore does not set the flag.
-- This holds only while the marker reaches ``pclk`` no later than the
-  count's zero. Both leave ``clk`` on the same edge through separate two-flop
-  synchronizers, so a count bit can resolve one ``pclk`` cycle before the
-  marker. A core reset can then set the flag of a slice whose count was last
-  cleared at a non-zero value, without an uncorrectable line, and the flag
-  stays set until it is cleared. This is an open weakness of B0, and no run
-  has covered it.
+  from its reference, except while the core reset's marker is seen. A write
+  of bit 3 of ``CLEAR_i`` or an APB reset clears it, and a clear wins over a
+  set in the same cycle.
+- A clear of the count alone (bit 2 without bit 3) never keeps a line from
+  setting the flag, also when the line reaches ``pclk`` in the clear's cycle.
 - An event sets the flag in time for a read whose setup cycle starts at least
   5 ``pclk`` cycles after it.
-- The flag stays set through a clear of its count and through a core reset.
-  Writing 1 to bit 3 of ``CLEAR_i`` or an APB reset clears it, and the clear
-  shows in a read that starts after the clearing write ends.
+- The flag stays set through a clear of its count and through a core reset,
+  and the clear of the flag shows in a read that starts after the clearing
+  write ends.
 - A write of bits 2 and 3 together clears both the count and the flag. A
-  write of bit 3 alone while the count is not zero leaves the flag set.
+  line less than 4 ``pclk`` cycles before such a write may be cleared from
+  both. A write of bit 3 alone while the count is not zero clears the flag
+  for one ``pclk`` cycle, and the count sets it again in the next, so reads
+  see it set and ``apb_irq`` is low for one ``pclk`` cycle.

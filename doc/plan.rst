@@ -134,22 +134,21 @@ because no path in it depends on where the slice stands:
   which fits in the 540 ps left after the 330 ps TSV budget.
 
 By Little's law, one swap every two cycles needs ``SLOTS`` at least half the
-lifetime, that is D + 9 <= 2 x ``SLOTS``. We budget the die two cycles
-tighter, D <= 2 x ``SLOTS`` - 1 - F. This counts the full share F, and keeps
-the round trip strictly under twice the slot count as the requirements put
-it. At the budget the lifetime is 2 x ``SLOTS`` - 2, and one slot stays free
-on average at full rate.
+lifetime, that is D + 9 <= 2 x ``SLOTS``. We budget the die one cycle
+tighter, D + 9 < 2 x ``SLOTS``, which keeps the round trip strictly under
+twice the slot count as the requirements put it. At the budget the lifetime
+is 2 x ``SLOTS`` - 1, and half a slot stays free on average at full rate.
 
 =======  ===============================  ===========================
 SLOTS    Little's law bound on D          die latency budget
 =======  ===============================  ===========================
-16       23                               21
-24       39                               37
-32       55                               53
+16       23                               22
+24       39                               38
+32       55                               54
 =======  ===============================  ===========================
 
-The trial synthesis set ``SLOTS`` to 16, so the die latency budget is 21
-cycles, and the testbench's stacked die answers at that budget.
+The trial synthesis set ``SLOTS`` to 16, so the die latency budget is 22
+cycles. The testbench's stacked die answers at 21, one cycle inside it.
 
 Credits
 ~~~~~~~
@@ -247,10 +246,14 @@ Clocks and modes
 mode      ``clk``      ``pclk``     scan_en
 ========  ===========  ===========  =========
 func      0.938 ns     10 ns        0
-shift     10 ns        10 ns        1
+shift     10 ns        10 ns        timed
 ========  ===========  ===========  =========
 
-``pclk`` is asynchronous to ``clk``. The uncertainty is 28 ps for setup and 8
+``pclk`` is asynchronous to ``clk``. The shift mode leaves ``scan_en`` free,
+so that its change between the last shift and the capture is timed with the
+port budget of half the shift period, at the flops and clock gates of both
+clocks, and both legs of every scan mux are timed. The flow times the same
+paths to ``clk`` with ten functional cycles. The uncertainty is 28 ps for setup and 8
 ps for hold in both modes. Setup is timed at SS with 5% OCV, and hold at SS
 and FF.
 
@@ -803,8 +806,8 @@ Core reset alone
   unanswered snoops are dropped without an answer.
 - ``tsv_flush_req`` rises on every channel and stays high while the core is in
   reset and until every channel has flushed.
-- After ``rst_n`` rises, the top waits for all eight ``tsv_flush_ack``, then
-  lowers every ``tsv_flush_req`` in one cycle and releases the slices with
+- After ``rst_n`` rises, the top waits for all eight ``tsv_flush_ack`` and
+  for the counts' clear (below), then lowers every ``tsv_flush_req`` in one cycle and releases the slices with
   empty slots and 12 credits. The ports take transfers from the next cycle.
 - Returned beats and credits that arrive while ``tsv_flush_req`` is high are
   dropped.
@@ -835,16 +838,35 @@ around it:
   reset, so the counts read 0 after it and no event is lost. The
   synchronizer flops carry no reset, so they follow the counter through an
   APB reset.
-- The core reset clears the ``clk`` counters to zero. On the same edge it
-  raises a marker, which stays high through the reset and for 32 ``clk``
-  cycles after it ends, so that a core reset of 8 ``clk`` cycles, shorter
-  than one ``pclk`` cycle, still spans three ``pclk`` edges. The marker
-  crosses by a two-flop synchronizer like the counts.
+- The core reset raises a marker, which stays high through the reset and
+  for 32 ``clk`` cycles after it ends, so that a core reset of 8 ``clk``
+  cycles, shorter than one ``pclk`` cycle, still spans three ``pclk`` edges.
+  The marker crosses by a two-flop synchronizer like the counts.
+- The ``clk`` counters are cleared 16 ``clk`` cycles after the marker rises,
+  and in every later cycle of a core reset while the marker is high. The
+  slices leave reset only after that clear, so no event falls before it.
 - While the ``pclk`` side sees the marker, it holds every reference at zero,
-  ahead of its own reset and of any clear. The counts restart from zero on
-  ``clk`` and the references stay at zero after the marker falls, so no event
-  after a core reset is lost, whatever the die latency. Each core reset
-  clears the counts, however close it follows the one before.
+  ahead of its own reset and of any clear, and ``IRQ_STATUS`` and the count
+  reads show 0. The counts restart from zero on ``clk`` and the references
+  stay at zero after the marker falls, so no event after a core reset is
+  lost, whatever the die latency. Each core reset clears the counts, however
+  close it follows the one before.
+
+The marker and the count bits cross by separate synchronizers, and each path
+is bounded only to one ``clk`` period (938 ps), so their order on ``pclk``
+comes from the ``clk`` side alone. A change that arrives at a synchronizer at
+time t shows at its output between t + T and t + 2T + 938 ps, where T is the
+``pclk`` period of 10 ns.
+
+- The clear comes 16 ``clk`` cycles (15.0 ns) after the marker rises. The
+  marker shows by 2T + 938 ps = 20.9 ns, and a cleared bit no earlier than
+  15.0 ns + T = 25.0 ns, 4.1 ns later. The references are therefore at zero,
+  or held there, before any count bit shows its clear.
+- The marker falls at least 24 ``clk`` cycles (22.5 ns) after the clear,
+  with a core reset of 8 cycles. The cleared count has shown by 20.9 ns
+  after the clear, and the marker's fall shows no earlier than 22.5 ns + T =
+  32.5 ns after it, 11.6 ns later. Every count is therefore at zero when the
+  references are released.
 
 B0 changes
 ----------
@@ -919,51 +941,43 @@ B0 adds a sticky flag per slice in the register block, set by the slice's
 ``stat_ecc_uncorrectable`` through its count, readable over APB and ORed into
 the interrupt. It reuses:
 
-- each uncorrectable count's change detection on the ``pclk`` side (the
-  synchronized value differs from the reference), which drives
-  ``IRQ_STATUS`` bit i in A0
-- the read path of ``IRQ_STATUS``
-- the interrupt's OR over ``IRQ_STATUS``
-- the hold term of each uncorrectable reference, which is low while the
-  reference is loaded (APB reset, the count's clear, or the core reset's
-  marker)
+- each uncorrectable count's compare on the ``pclk`` side (the synchronized
+  value differs from the reference, outside the core reset's marker), which
+  is ``IRQ_STATUS`` bit i in A0
+- the read path of ``IRQ_STATUS`` and the interrupt's OR over it
+- the ``CLEAR_i`` write decode of each slice, which A0 ANDs with the data
+  bits of its three clears
 
-The flag flop sits between the change detection and the ``IRQ_STATUS`` bit,
-so the bit reads the flag and the interrupt follows it. The flag is set when
-the count is non-zero in a cycle in which its reference holds, and stays set
-through a clear of the count and through a core reset. The hold term keeps
-the compare out of the first cycle of the marker, in which the synchronized
-count is already zero while the reference still holds the count it was last
-cleared at. Writing 1 to bit 3 of ``CLEAR_i``, through the existing
-``CLEAR_i`` write decode, or an APB reset clears the flag. Where the count is
-not zero, a write of bit 3 alone leaves the flag set. The flop is a spare
-``SDFHx1`` on a ``pclk`` leaf. It stores the inverted flag because the cell
-has only ``QN``.
+A0's synthesis keeps the compare and the write decode of each slice as nets
+of their own names (``irq_status``, ``clear_select``), so that the change
+finds them whatever the netlist's structure. Both serve A0.
+
+The flag flop sits between the compare and the ``IRQ_STATUS`` bit, so the
+bit reads the flag and the interrupt follows it. The flag is set in every
+cycle in which the compare is high and stays set through a clear of the
+count and through a core reset. Writing 1 to bit 3 of ``CLEAR_i`` or an APB
+reset clears it: the keep term is low for ``clear_select`` with
+``apb_pwdata[3]``, or for ``apb_reset``. A clear of the count alone therefore
+leaves the set term on, so a line whose count reaches ``pclk`` in the clear's
+cycle sets the flag. Where the count is not zero, a write of bit 3 alone
+clears the flag for one cycle and the compare sets it again in the next. The
+flop is a spare ``SDFHx1`` on a ``pclk`` leaf. It stores the inverted flag
+because the cell has only ``QN``, so its D is
+``not ((flag or compare) and keep)``.
 
 ====================  =====  ==============================================
 cell                  count  use
 ====================  =====  ==============================================
 ``SDFHx1``            8      the flags, spare flops on ``pclk`` leaves
-``AOI22xp5``          8      hold, and set by the count while its
-                             reference holds
-``AOI21xp5``          8      clear by ``CLEAR_i`` bit 3 or APB reset
-``NAND2xp5``          2      bit 3 with the two shared decode terms of
-                             ``CLEAR_i``
-``INVx1``             2      polarity of those terms
-``INVx1``             1      slice 0's count term, which the read path
-                             takes in two halves
-total                 29
+``AOI21xp5``          8      keep: not (``clear_select`` and bit 3, or
+                             ``apb_reset``)
+``OAI21xp5``          8      next: not ((flag or compare) and keep)
+total                 24
 ====================  =====  ==============================================
 
-The hold term relies on the marker reaching ``pclk`` no later than the
-count's zero. Both leave ``clk`` on the same edge but cross by separate
-two-flop synchronizers, so a count bit can resolve one ``pclk`` cycle before
-the marker. In that cycle the count of a slice last cleared at a non-zero
-value differs from its reference, which still holds, so the flag is set
-without an uncorrectable line and stays set until it is cleared. This is an
-open weakness of the change. No run has covered it (tb-b0-r1 lists it
-as not run), and closing it would take a further ``pclk`` flop for each
-slice, delaying the count.
+The marker keeps the flag from being set at a core reset, since the count
+is cleared on ``clk`` only once the marker has reached ``pclk``, and the
+marker ends only after the cleared count has (Counts across the resets).
 
 Spare cells
 ~~~~~~~~~~~
@@ -1040,13 +1054,8 @@ On the rebuilt A0 slice, the snoop rule takes 16 spare cells, though its
 route has not completed yet (slice-b0-r3). The first build took 6 and read
 the held bits themselves, which is one cycle late for an invalidation in the
 last cycle before the fill starts (tb-b0-r1), and moving the tree's leaves to
-the held flops' D inputs missed setup (slice-b0-r3). The flag took 29 cells
-on top-b0-r1, with an ``OAI21xp5`` in place of each ``AOI22xp5`` and no hold
-term, so a core reset set the flag of every slice whose count had been
-cleared (tb-b0-r1). The fixed flag keeps the count at 29 and is not built on
-a database yet. Each group
-holds one ``AOI22xp5``, so the flag's eight come from eight groups, which the
-reach check has not confirmed.
+the held flops' D inputs missed setup (slice-b0-r3). The flag takes 24
+cells, one ``SDFHx1``, ``AOI21xp5`` and ``OAI21xp5`` for each slice.
 
 Every cell of both changes was within 20 um of its logic on the earlier A0
 databases (b0-reach-r1), but the margins were thin: slice 7's flag took the
@@ -1118,9 +1127,9 @@ slice where it stands, with L3 and stacked-die models. Its die grants exactly
 ==================  =========================================================
 run                 content
 ==================  =========================================================
-``workload``        sustained swaps on every slice with the die at the latency
-                    budget, and snoops every cycle with up to one in four
-                    hitting an open swap. It prints ``FIGURE
+``workload``        sustained swaps on every slice with the die one cycle
+                    inside the latency budget, and snoops every cycle with
+                    up to one in four hitting an open swap. It prints ``FIGURE
                     swaps_per_kcycle`` (lowest slice, at least 500),
                     ``snoops_per_kcycle`` (at least 1,000) and
                     ``snoop_latency_cycles`` (at most 12), and gives the
@@ -1179,8 +1188,9 @@ Open items
   is a load that the requirements do not limit: with reads of rows outside
   the flops in a fraction h of the cycles, the swaps slow to
   1,000 x (1 - h) per kcycle, so above h = 1/2 no schedule of the single
-  macro keeps both rates. The swaps do not stop, since with intake stalled no
-  record leaves the flops and fills need no table access.
+  macro keeps both rates. At h = 1 intake waits until the lines read have
+  closed and left their window, which the die's latency bounds, since fills
+  need no table access.
 
   A write ahead of any read once enough records wait keeps 500 swaps per
   kcycle whatever the snoops do (slice-bench-r2). A slice then has half the

@@ -90,7 +90,7 @@ figure and cause.
 
 | target (requirements) | required | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice +22.9 ps setup at SS, +11.5 ps hold at FF (SIGNOFF PASS); top -49.8 ps setup at SS (one scan path, 18 endpoints), -17.8 ps hold at FF (4 endpoints) | slice-signoff-r8, top-signoff-r2, top-signoff-r3 |
+| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice +22.9 ps setup at SS, +11.5 ps hold at FF (SIGNOFF PASS; estimates wherever a path runs through an SRAM, whose views are typical-corner only, derated 10% each way); top -49.8 ps setup at SS (one scan path, 18 endpoints), -17.8 ps hold at FF (4 endpoints) | slice-signoff-r8, top-signoff-r2, top-signoff-r3 |
 | setup / hold uncertainty | 28 / 8 ps | in every SDC | signoff early |
 | port budgets L3 / TSV / snoop / APB | 375 / 330 / 515 / 5,000 ps | in the top's SDC, slice budgets derived in the plan | signoff early |
 | swaps per slice | 1 every 2 cycles (500 per kcycle) | 500 (lowest slice); 500 under a snoop hit every cycle on one slice (DR-14, with 16 records in flops) | bench workload, slice-bench-r3 |
