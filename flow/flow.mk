@@ -20,6 +20,15 @@ orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(ASAP7_DONT_USE)'
 
+# An ECO whose detailed route stops on pin access (FLW-0979) has listed the pin's net, and
+# its next run reroutes that net too, up to eight runs.
+ECO_ATTEMPTS = 8
+# $(call eco_attempts,COMMAND,LOG)
+eco_attempts = for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+	  $(1) && break; \
+	  grep -q "FLW-0979" $(2) && [ $$attempt -lt $(ECO_ATTEMPTS) ] || exit 1; \
+	done
+
 # SLICE
 SLICE_WORK = $(FLOW_BUILD)/swe_slice
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/swe_slice/base

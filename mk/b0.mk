@@ -71,12 +71,13 @@ b0-synth-top: b0-rtl
 
 # ECO
 # Each level's ECO reads the final A0 database and writes its own variant (b0), whose
-# report and GDS ORFS then makes as for any final database.
+# report and GDS ORFS then makes as for any final database. Each runs as often as its
+# detailed route stops on pin access (eco_attempts).
 slice-b0: b0-rtl
 	test -f $(B0_SLICE_SOURCE)/6_final.odb || $(MAKE) --no-print-directory slice-eco
-	$(B0_SLICE_ORFS) run FLOW_VARIANT=b0 RUN_SCRIPT=$(B0_REPO)/flow/b0/slice_eco.tcl RUN_LOG_NAME_STEM=6_b0 \
+	$(call eco_attempts,$(B0_SLICE_ORFS) run FLOW_VARIANT=b0 RUN_SCRIPT=$(B0_REPO)/flow/b0/slice_eco.tcl RUN_LOG_NAME_STEM=6_b0 \
 	  B0_SOURCE_DIR=$(B0_SLICE_SOURCE) B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) \
-	  B0_ROUTED_DRC=$(B0_SLICE_SOURCE_DRC)
+	  B0_ROUTED_DRC=$(B0_SLICE_SOURCE_DRC),$(B0_SLICE_WORK)/logs/asap7/swe_slice/b0/6_b0.log)
 	test -f $(B0_SLICE_RESULTS)/6_1_fill.odb
 	$(B0_SLICE_ORFS) FLOW_VARIANT=b0 do-6_report do-gds
 
@@ -84,9 +85,9 @@ slice-b0: b0-rtl
 top-b0: b0-rtl
 	test -f $(B0_TOP_SOURCE) || $(MAKE) --no-print-directory top-final
 	test -f $(B0_SLICE_RESULTS)/6_final.gds || $(MAKE) --no-print-directory slice-b0
-	$(B0_TOP_ORFS) run FLOW_VARIANT=b0 RUN_SCRIPT=$(B0_REPO)/flow/b0/top_eco.tcl RUN_LOG_NAME_STEM=6_b0 \
+	$(call eco_attempts,$(B0_TOP_ORFS) run FLOW_VARIANT=b0 RUN_SCRIPT=$(B0_REPO)/flow/b0/top_eco.tcl RUN_LOG_NAME_STEM=6_b0 \
 	  B0_SOURCE_DIR=$(dir $(B0_TOP_SOURCE)) B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) \
-	  B0_ROUTED_DRC=$(B0_TOP_SOURCE_DRC)
+	  B0_ROUTED_DRC=$(B0_TOP_SOURCE_DRC),$(B0_TOP_WORK)/logs/asap7/swe_top/b0/6_b0.log)
 	test -f $(B0_TOP_RESULTS)/6_1_fill.odb
 	$(B0_TOP_ORFS) FLOW_VARIANT=b0 ADDITIONAL_GDS=$(B0_SLICE_RESULTS)/6_final.gds do-6_report do-gds
 

@@ -49,6 +49,8 @@ proc finish_reroute {source_sdc} {
   }
   close $report
   utl::info FLW 971 "[llength $touched] nets to reroute"
+  source [file join [file dirname [info script]] .. common eco_route.tcl]
+  eco_destroy_access_nets
   global_route -end_incremental -verbose
 
   # DETAILED ROUTE
@@ -62,7 +64,6 @@ proc finish_reroute {source_sdc} {
       $net setNonDefaultRule NULL
     }
   }
-  source [file join [file dirname [info script]] .. common eco_route.tcl]
   eco_detailed_route -output_drc $::env(REPORTS_DIR)/6_b0_route_drc.rpt -droute_end_iter $::env(B0_ROUTE_PASSES) -verbose 1
   dict for {name rule} $rules {
     [$block findNet $name] setNonDefaultRule $rule

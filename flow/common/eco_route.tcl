@@ -1,7 +1,20 @@
 # DETAILED ROUTE OF AN ECO
 # An ECO's detailed route can stop with DRT-1231 on a pin whose access the new wires took,
-# often on a net that the ECO left alone. The named pin's net loses its wires and gets new
-# guides, and the route starts again, up to eight times.
+# often on a net that the ECO left alone. The router cannot start again in the same
+# session (its second run sees the first one's design as well and leaves thousands of
+# shorts), so the named nets are written to a list and the session stops. The next run
+# of the ECO takes the wires off those nets too before its global route.
+proc eco_access_nets {} {
+  set list_file $::env(RESULTS_DIR)/6_access_nets.txt
+  if {![file exists $list_file]} {
+    return {}
+  }
+  set file [open $list_file]
+  set names [split [string trim [read $file]] \n]
+  close $file
+  return $names
+}
+
 proc eco_pin_net {block name} {
   if {[regexp {^PIN/(.+)$} $name -> port]} {
     set bterm [$block findBTerm $port]
@@ -16,31 +29,49 @@ proc eco_pin_net {block name} {
   return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
 }
 
-proc eco_detailed_route {args} {
+# The listed nets of earlier runs lose their wires, and their names are returned.
+proc eco_destroy_access_nets {} {
   set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 8} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$args} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
+  set destroyed {}
+  foreach name [eco_access_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 976 "no net $name from the list of nets without pin access"
     }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {![llength $pins]} {
-      error $message
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-    global_route -start_incremental
-    foreach {match pin} $pins {
-      set net [eco_pin_net $block $pin]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        utl::error FLW 976 "DRT-1231 named $pin, whose net cannot be routed again"
-      }
-      utl::info FLW 977 "attempt $attempt: [$net getName] routed again for its pin $pin"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental -verbose
+    lappend destroyed $name
   }
-  utl::error FLW 978 "the ECO's detailed route still stops on pins without access after eight attempts"
+  utl::info FLW 977 "[llength $destroyed] nets routed again for earlier stops on pin access"
+  return $destroyed
+}
+
+proc eco_detailed_route {args} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$args} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {![llength $pins]} {
+    error $message
+  }
+  set block [ord::get_db_block]
+  set names [eco_access_nets]
+  foreach {match pin} $pins {
+    set net [eco_pin_net $block [string map {\\ {}} $pin]]
+    if {$net eq "NULL"} {
+      set net [eco_pin_net $block $pin]
+    }
+    if {$net eq "NULL" || [$net isSpecial]} {
+      utl::error FLW 978 "DRT-1231 named $pin, whose net cannot be routed again"
+    }
+    lappend names [$net getName]
+  }
+  set file [open $::env(RESULTS_DIR)/6_access_nets.txt w]
+  puts $file [join [lsort -unique $names] \n]
+  close $file
+  utl::error FLW 979 "detailed route stopped on pin access ([lindex $pins 1]); its net is listed for the next run"
 }

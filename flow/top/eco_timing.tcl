@@ -263,9 +263,10 @@ foreach name [dict keys $touched] {
   }
 }
 utl::info FLW 965 "[dict size $touched] nets to reroute"
+source $::env(COMMON_FLOW_DIR)/eco_route.tcl
+eco_destroy_access_nets
 source [file join [file dirname [info script]] routing_layers.tcl]
 global_route -congestion_iterations 10 -allow_congestion -verbose
-source $::env(COMMON_FLOW_DIR)/eco_route.tcl
 eco_detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -droute_end_iter $::env(ECO_ROUTE_PASSES) -verbose 1
 if {![design_is_routed]} {
   utl::error FLW 966 "nets left unrouted after the ECO"
