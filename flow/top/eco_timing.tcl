@@ -263,6 +263,15 @@ foreach name [dict keys $touched] {
   }
 }
 utl::info FLW 965 "[dict size $touched] nets to reroute"
+
+# The channel registers' scan enable pins lost their access to the touched nets' new
+# wires on one run after another (DRT-1231), so every signal net is routed again from
+# its guides, as in the first route.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 source $::env(COMMON_FLOW_DIR)/eco_route.tcl
 eco_destroy_access_nets
 source [file join [file dirname [info script]] routing_layers.tcl]

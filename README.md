@@ -116,22 +116,29 @@ Python 3. `make model` also needs the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run, in two lanes: lock, design, bench, coverage and mutants through `signoff`, the reference model's self-test, the open items' runs as listed misses, the four-state reset simulation and the own checks' failure cases; and the slice through global placement with its checks, the slice's abstract, the top's synthesis and `signoff --early` on both levels |
-| `make tb` | builds the testbench with Verilator and runs its ten runs |
+| `make test` | the CI run, in two lanes: lock, design, bench, coverage and mutants through `signoff`, the slice's bench and the B0 bench on the patched RTL through `signoff`, the reset race benches, the reference model's self-test, the open items' runs as listed misses, the four-state reset simulation and the own checks' failure cases; and the slice through global placement with its checks, the slice's abstract, the top's synthesis and `signoff --early` on both levels |
+| `make tb` | builds the testbench with Verilator and runs its thirteen regular runs; the top's sign-off runs twelve of them, and the slice's runs `workload` and `slice` |
 | `make tb-held-window`, `make tb-full-table`, `make tb-hit-rate` | the runs that showed the specification's open items DR-12, the full slot table and DR-14; all three pass now, and the first two are regular bench runs |
-| `make tb-b0` | the bench's B0 runs on the patched RTL (`make b0-rtl`) |
+| `make tb-b0` | the bench's B0 runs and the A0 runs that B0 leaves as they are, on the patched RTL (`make b0-rtl`); the B0 sign-off configurations run the same list |
+| `make tb-reset-race`, `make tb-b0-reset-race` | a bench of its own that delays the core reset's marker at its `pclk` synchronizer by up to 938 ps against the count bits, over 55 `pclk` phases, on A0 and on B0 RTL. It reaches inside the design, so it runs on RTL alone and outside sign-off |
 | `make model` | the two Murphi models (outside CI) |
 | `make slice-place`, `make slice-timing` | the slice flow through global placement, and detailed placement with a timing report |
 | `make slice-cts`, `make slice-grt`, `make slice-route`, `make slice-final` | the slice's clock tree, global and detailed routing, and GDS |
 | `make slice-eco` | the timing ECO on the routed slice, in a variant of its own (`eco`), with its GDS: the slice that sign-off and the top take. Setup is repaired by threshold voltage alone, so that no wire moves for it; only the few nets of hold and slew buffers are routed again (slice-route-r10) |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top flow from the slice's abstract, each stage from the database that the one before saved; `make top-resize` redoes the placement from its global placement |
-| `make top-eco` | the timing ECO on the routed top, in a variant of its own (`eco`): the register regions' clock chains rebalanced with the route's parasitics, then slew, setup and hold repair and a route of the touched nets. Not yet run on a routed top |
+| `make top-eco` | the timing ECO on the routed top, in a variant of its own (`eco`): the register regions' clock chains rebalanced with the route's parasitics, then slew, setup and hold repair and a new detailed route of every signal net from its guides |
 | `make top-grt-repair`, `make top-grt-critical` | trials on the top's global route, each in a variant of its own: slew repair on the route's parasitics and a second whole route (top-grt-r32), and a route in which the eastern TSV runs come first (top-grt-r33) |
 | `make top-grid-estimate` | the static drop of the top's grid alone from its floorplan, with each slice at its sign-off power |
 | `make b0-rtl`, `make slice-b0`, `make top-b0` | B0: the RTL patches of `eco/` applied to a copy, and the metal-only ECO on each level's final A0 database, in a variant of its own |
 | `make handoff` | the hand-off views of A0, and of B0 where its databases exist, into `build/handoff` |
 | `make checks` | the own checks: reset simulation, scan shift, layout, flat timing |
-| `make signoff` | outside CI: both levels from a clean checkout to GDS, a whole `signoff` run on each, and the own checks; it fails if any part fails. Its parts have run one by one (top-route-r24, top-signoff-r1), not yet as one command from a clean checkout |
+| `make signoff` | outside CI: both levels of A0 from a clean checkout to GDS and through their timing ECOs, a whole `signoff` run on each, the own checks, then B0's ECO on each level and a whole `signoff` run on each; it fails if any part fails. Its parts have run one by one, not yet as one command from a clean checkout |
+
+An ECO's detailed route that stops on a pin without access (DRT-1231) lists the
+pin's net in `6_access_nets.txt` beside its results, and the ECO runs again
+and reroutes that net too, up to eight times. `eco/a0-r39` holds the B0
+flag's patch and ECO scripts for the A0 top before the core reset's clear
+moved; they run at 3cd38a9, where they stand in `eco/` and `flow/b0/`.
 
 Build outputs go to `build/`. `signoff` judges the design. The project's own
 scripts cover only what it does not measure, and `scripts/own_check.sh` runs
