@@ -36,14 +36,11 @@ set_output_delay {*}$core_clock -min 0 $core_outputs
 # SCAN ENABLE
 # The enable is left free, so that both legs of every scan mux are timed and its change
 # between the last shift and the capture has half of the shift period, as every port here.
-# It reaches flops and clock gates on both clocks, so it has a budget against each, and
-# the crossing bound between the clocks is for the synchronizers alone.
+# It reaches flops and clock gates on both clocks, so its budget is a bound from the port
+# that holds for both and counts as the crossing's bound at the pclk ones.
 set_input_delay {*}$core_clock -max $half_shift [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
-set_input_delay {*}$apb_clock -max $half_shift -add_delay [get_ports scan_en]
-set_input_delay {*}$apb_clock -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+set_max_delay [expr {2 * $half_shift}] -ignore_clock_latency -from [get_ports scan_en]
 
 # APB PORTS
 set apb_inputs [get_ports -filter "direction == input" {apb_* presetn scan_in[56] scan_in[57]}]

@@ -8,6 +8,7 @@ B0_RTL_WORK := $(B0_REPO)/build/b0
 B0_RTL := $(B0_RTL_WORK)/rtl
 B0_PATCHES := $(sort $(wildcard $(B0_REPO)/eco/*.patch))
 B0_THREADS = 8
+B0_TOP_THREADS = 12
 B0_ROUTE_PASSES = 20
 
 # The B0 work folders may be set apart from A0's, and the A0 databases that the ECOs
@@ -60,7 +61,7 @@ B0_TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(B0_REPO)/flow/top/config.mk \
 	WORK_HOME=$(B0_TOP_WORK) \
 	ABSTRACT_DIR=$(ABSTRACT_WORK) \
-	NUM_CORES=$(B0_THREADS) \
+	NUM_CORES=$(B0_TOP_THREADS) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 b0-synth-slice: b0-rtl
