@@ -315,7 +315,8 @@ least 4 ``pclk`` cycles after it, and a clear shows in a read that starts 2
 ``pclk`` cycles after the clearing write ends. A core reset raises a marker
 on ``clk`` that stays high for 32 ``clk`` cycles after the reset ends, so
 that the ``pclk`` side sees every core reset however short it is, and clears
-the ``clk`` counters 16 ``clk`` cycles after the marker rises. While it sees
+the ``clk`` counters 8 ``clk`` cycles after the reset ends, at least 16 after
+the marker rises. While it sees
 the marker, the ``pclk`` side holds its references at zero, so no event
 after the reset is lost. An APB reset leaves the ``clk`` counters running
 and the ``pclk`` side takes their current values as its references. Either
@@ -335,8 +336,8 @@ every channel, until the flush ends. Every open swap, queued snoop and
 unanswered snoop is dropped without an answer. After ``rst_n`` rises and all
 channels have flushed, the ports take transfers again from the cycle after
 ``tsv_flush_req`` falls, with empty slots and full credits. Because the
-counts are cleared first, ``tsv_flush_req`` falls no earlier than 18
-``clk`` cycles after the reset reached the block. APB keeps working
+counts are cleared first, ``tsv_flush_req`` falls no earlier than 10
+``clk`` cycles after the core reset ends. APB keeps working
 throughout; the counts read 0 once the reset has reached ``pclk``.
 
 APB reset alone (``presetn`` low, ``rst_n`` high). The core side is not

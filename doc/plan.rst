@@ -842,9 +842,10 @@ around it:
   for 32 ``clk`` cycles after it ends, so that a core reset of 8 ``clk``
   cycles, shorter than one ``pclk`` cycle, still spans three ``pclk`` edges.
   The marker crosses by a two-flop synchronizer like the counts.
-- The ``clk`` counters are cleared 16 ``clk`` cycles after the marker rises,
-  and in every later cycle of a core reset while the marker is high. The
-  slices leave reset only after that clear, so no event falls before it.
+- The ``clk`` counters are cleared 8 ``clk`` cycles after the core reset
+  ends, at least 16 after the marker rises, and at once by a core reset that
+  comes while the marker is still high. The slices leave reset only after
+  that clear, so no event falls before it.
 - While the ``pclk`` side sees the marker, it holds every reference at zero,
   ahead of its own reset and of any clear, and ``IRQ_STATUS`` and the count
   reads show 0. The counts restart from zero on ``clk`` and the references
@@ -858,15 +859,15 @@ comes from the ``clk`` side alone. A change that arrives at a synchronizer at
 time t shows at its output between t + T and t + 2T + 938 ps, where T is the
 ``pclk`` period of 10 ns.
 
-- The clear comes 16 ``clk`` cycles (15.0 ns) after the marker rises. The
-  marker shows by 2T + 938 ps = 20.9 ns, and a cleared bit no earlier than
-  15.0 ns + T = 25.0 ns, 4.1 ns later. The references are therefore at zero,
-  or held there, before any count bit shows its clear.
-- The marker falls at least 24 ``clk`` cycles (22.5 ns) after the clear,
-  with a core reset of 8 cycles. The cleared count has shown by 20.9 ns
-  after the clear, and the marker's fall shows no earlier than 22.5 ns + T =
-  32.5 ns after it, 11.6 ns later. Every count is therefore at zero when the
-  references are released.
+- The clear comes at least 16 ``clk`` cycles (15.0 ns) after the marker rises,
+  with a core reset of 8 cycles. The marker shows by 2T + 938 ps = 20.9 ns,
+  and a cleared bit no earlier than 15.0 ns + T = 25.0 ns, 4.1 ns later. The
+  references are therefore at zero, or held there, before any count bit shows
+  its clear.
+- The marker falls 24 ``clk`` cycles (22.5 ns) after the clear. The cleared
+  count has shown by 20.9 ns after the clear, and the marker's fall shows no
+  earlier than 22.5 ns + T = 32.5 ns after it, 11.6 ns later. Every count is
+  therefore at zero when the references are released.
 
 B0 changes
 ----------

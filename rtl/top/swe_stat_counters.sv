@@ -15,7 +15,7 @@ module swe_stat_counters #(
 );
 
   localparam int RESET_HOLD  = 31;
-  localparam int CLEAR_DELAY = 16;
+  localparam int CLEAR_DELAY = 8;
 
   logic [SLICES-1:0] swap_done_q;
   logic [SLICES-1:0] ecc_corrected_q;
@@ -59,11 +59,12 @@ module swe_stat_counters #(
   end
 
   // COUNT CLEAR
-  // The counts are cleared 16 clk cycles after the marker rises, once the marker has
-  // reached pclk, so that the pclk side never sees a cleared count before the marker.
-  // The slices leave reset only after the clear, so no event falls before it.
+  // The counts are cleared 8 clk cycles after the reset ends, at least 16 after the marker
+  // rises, once the marker has reached pclk, so that the pclk side never sees a cleared
+  // count before the marker. The slices leave reset only after the clear, so no event
+  // falls before it. A reset while the marker is still high clears them at once.
   always_ff @(posedge clk) begin
-    if (!counts_reset) begin
+    if (reset | !counts_reset) begin
       marker_age <= '0;
     end else if (marker_age != 5'(CLEAR_DELAY)) begin
       marker_age <= marker_age + 1'b1;
