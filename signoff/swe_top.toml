@@ -3,15 +3,17 @@ design = "design.json"
 patience = 4
 
 # The signed-off top and the slice it merges are each the one after its timing ECO (variant
-# eco); -D variant=base and -D slice_variant=base take the routed databases before them.
+# eco); -D variant=base and -D slice_variant=base take the routed databases before them,
+# and -D top_work=... a top built in another work folder (make TOP_WORK=...).
 [vars]
 variant = "eco"
 slice_variant = "eco"
+top_work = "build/flow/swe_top"
 
 [files]
-synth = "build/flow/swe_top/results/asap7/swe_top/base/1_2_yosys.v"
-odb = "build/flow/swe_top/results/asap7/swe_top/$variant/6_final.odb"
-gds = "build/flow/swe_top/results/asap7/swe_top/$variant/6_final.gds"
+synth = "$top_work/results/asap7/swe_top/base/1_2_yosys.v"
+odb = "$top_work/results/asap7/swe_top/$variant/6_final.odb"
+gds = "$top_work/results/asap7/swe_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
