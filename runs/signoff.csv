@@ -9,13 +9,32 @@ swe_slice,core_area_um2,16151.7
 swe_slice,die_area_um2,16603.7
 swe_slice,excepted_endpoints,0
 swe_slice,exceptions,1
-swe_slice,hold_slack_ns,0.011538
+swe_slice,hold_slack_ns,0.003105
 swe_slice,period_ns,0.938
 swe_slice,power_mw,120.484
 swe_slice,setup_slack_ns,0.022911
 swe_slice,synth_cells,31655
-swe_slice,timed_endpoints,29898
+swe_slice,timed_endpoints,36644
 swe_slice,wire_length_um,321012
+swe_slice_b0,bench_cycles,2447
+swe_slice_b0,bench_full_table_beats,62
+swe_slice_b0,bench_full_table_waits,66
+swe_slice_b0,bench_old_read_peak,1
+swe_slice_b0,bench_snoop_latency_cycles,11
+swe_slice_b0,bench_snoops_per_kcycle,1000
+swe_slice_b0,bench_swaps_per_kcycle,500
+swe_slice_b0,cell_area_um2,6031.32
+swe_slice_b0,core_area_um2,16151.7
+swe_slice_b0,die_area_um2,16603.7
+swe_slice_b0,excepted_endpoints,0
+swe_slice_b0,exceptions,1
+swe_slice_b0,hold_slack_ns,0.002324
+swe_slice_b0,period_ns,0.938
+swe_slice_b0,power_mw,120.487
+swe_slice_b0,setup_slack_ns,0.023181
+swe_slice_b0,synth_cells,30906
+swe_slice_b0,timed_endpoints,36640
+swe_slice_b0,wire_length_um,321344
 swe_top,bench_cycles,2440
 swe_top,bench_old_read_peak,1
 swe_top,bench_snoop_latency_cycles,11

@@ -42,48 +42,51 @@ takes no snoop that it cannot route, the model follows the slice, and the
 review's other findings are stated as rules in the specification
 (slice-bench-r3); several of them have no bench run of their own yet.
 
-`swe_slice` is **signed off**: rebuilt from synthesis as slice-route-r11
-(2b915e0), it gave SIGNOFF PASS in slice-signoff-r7, with setup met at SS by
-+22.9 ps and hold at FF by +11.5 ps, no routing marker, no slew miss, and the
-rtl check pairing every register with the RTL. Every unit's register array
-is mapped to registers before the memory passes, so the RTL's names are kept,
-and each array's read ports are shared first, which brought synthesis from
-35,939 to 31,667 cells; the global route stage's repairs read the resistances
-scaled as the ECO found them, so the two match address nets' far loads are
-buffered there, before the wires are drawn.
+At a core reset the `clk` counts are now cleared 8 cycles after the reset
+ends, once the marker has reached `pclk`, and the slices leave reset after
+that clear; `IRQ_STATUS` and the count reads show 0 while the marker is
+seen, so A0 shows no false value at a core reset, and B0's flag can no
+longer be set by one. B0's flag keeps a line that reaches `pclk` in the
+cycle of a clear of its count. The reset race bench (`make
+tb-reset-race`, `make tb-b0-reset-race`) and the B0 run `b0_flag_clear`
+failed on the RTL before these changes and pass now. The scan enable's
+setup is timed in the shift mode at both levels.
 
-`swe_top` is **not signed off**. Its whole sign-off after the timing ECO on
-the route of top-route-r39 gives SIGNOFF OPEN with 25 checks passing
-(top-signoff-r3, the same figures as top-signoff-r2), among them routing,
-DRC and LVS with no marker, port skew, the die-area goal and
-levels, which reads the slice's passing run. Four checks stay open:
+`swe_slice` is **signed off**: rebuilt from an empty build folder as
+slice-route-r13, every figure equal to slice-route-r11's, it gives SIGNOFF
+PASS in slice-signoff-r9 (27 checks), with setup met at SS by +22.9 ps and
+hold at FF by +11.5 ps in the functional mode and +3.1 ps in the shift mode,
+where the scan enable now has +3.95 ns at SS. Paths through an SRAM are
+estimates, since its views are typical-corner only, derated 10% each way.
 
-- setup misses by 49.8 ps at SS on one scan path, whose first flop stands
-  500 um east of its port, and hold by 17.8 ps at FF on four slice inputs;
-- 230 pins are over the 320 ps slew limit at SS, on the seven constant
-  `apb_prdata` drivers and on channel 3's and channel 7's inverters into the
-  slices, routed along the spine's edge on M2 and M3, with one load over;
-- one spare flop's clock pin has 87.9 ps of slew at TT against 60;
-- static drop is 8.1% on each rail against the top's 1%, worst among the
-  channel registers west of slices 3 and 7.
+B0 `swe_slice` (slice-b0-r4) routes with no marker, and its sign-off passes
+28 checks, frozen among them, and fails only equivalence: 6 response queue
+registers' next states differ from the patched RTL's synthesis, while the
+rtl check against the patched RTL passes.
 
-The own checks on these databases (`make checks`): reset, scan shift at both
-levels, scan isolation and the top's layout pass; flat timing across the
-hierarchy misses setup by 52.6 ps at SS and hold by 27.1 ps at FF, and the
-slice's layout check reads 53.3% utilization against 52%, both listed.
+`swe_top` is **not signed off**. The layout of top-route-r41, from the RTL
+just before the count clear's age took the core reset, after its timing ECO
+(top-eco-r41), gives SIGNOFF FAIL in top-signoff-r4: TOP_SIGNOFF_SUMMARY
 
-The detailed route converges since the register block is drawn by rank over
-its box: its fullest 10 um tile went from 539 cells to 232, and the route
-ended with no marker after 8 passes in 20 minutes (top-route-r39), where it
-had left 947 after 13 (top-route-r37). Before that, each eastern TSV run got
-a repeater in a 12 um channel within the die goal (top-grt-r27), the slice's
-abstract stopped the global router halving M6 over the slices (top-grt-r34),
-the clock trunk was repeated and the channel regions fed at the channel's
-mouth (top-grt-r36), and the slice's supply pins were cut into pieces with
-the top's M6 straps on their pitch (top-grt-r37). A second ECO with a
-repeater on each long two-pin run and a delay cell on each hold leftover
-stopped in its detailed route on pins without access points (top-eco-r40),
-and is not in the flow.
+- setup misses by 2.364 ns at SS in the shift mode on the scan enable, which
+  repair built as one chain of 55 buffers through about 9,000 loads; by
+  26.3 ps at SS in the functional mode on 7 endpoints; hold misses by
+  24.9 ps at FF on 1,076 endpoints of the register block;
+- 443 pins are over the 320 ps slew limit at SS, one load over;
+- static drop is 7.41% on VDD and 8.06% on VSS against the top's 1%;
+- one M2 spacing marker at the slice abstract's edge (routing);
+- rtl: the layout is one RTL change behind (8d652c7). top-route-r42 is the
+  present RTL's layout; its timing ECO and sign-off have not run.
+
+B0 `swe_top` has not been built on this layout: its ECO (24 spare cells, 48
+nets) was stopped in its detailed route when the RTL changed.
+
+OWN_CHECKS_SUMMARY
+
+The top's timing ECO now routes every signal net again from its guides,
+because its incremental route stopped twice on the channel registers' scan
+enable pins (DRT-1231); an ECO whose route stops on pin access lists the
+pin's net and runs again (slice-b0-r4).
 Each figure names the run behind it, and `runs/runs.csv` gives the commit
 of each run. Every remaining miss stands in `signoff/pending` with its
 figure and cause.
