@@ -124,7 +124,10 @@ slice-b0-r3,swe_slice,this record's commit,B0 ECO on slice-route-r12 (detailed r
 top-eco-r39,swe_top,a1ca2d5,timing ECO,-45.8 (ECO's own extraction),-168.2,+7.6 (SS) / -20.6 (FF) (flow constraints),n/a,0 after the ECO's route,8157 (sign-off),n/a,"2,441 cells added or resized, 4,759 nets rerouted; top-signoff-r2: SIGNOFF FAIL, 22 passed; setup -49.8 ps SS, hold -17.8 ps FF, 230 slew pins, 1 clock pin, drop 8.09 / 8.11%; routing, DRC and LVS fail only on stale pending rows"
 top-eco-r40,swe_top,this record's commit,timing ECO (stopped),-48.8 (estimate),n/a,-7.8 (FF) (estimate),n/a,stopped by DRT-1231 after pass 1 (1236 markers),n/a,n/a,"330 repeaters on long two-pin runs, 8 hold delay cells; detailed route stopped twice on pins without access points; not kept"
 top-signoff-r3,swe_top,this record's commit,sign-off (--record),-49.8,-184.8,-17.8 (FF),n/a,0 (routing and DRC pass),8157 (sign-off),n/a,"SIGNOFF OPEN: 25 passed; open ir (8.09 / 8.11%), slack, clocks (1 pin), electrical (230 slew pins); figures recorded"
-slice-route-r13,swe_slice,this record's commit,timing ECO (VT alone; 30 ps),+10.6,0,+11.3 (FF),0 (global route),0 (router),6031 (sign-off),n/a,"slice-route-r12's scripts rebuilt from an empty build folder: every figure equal (227 VT swaps, no net rerouted, no slew miss, 41,869 cells); the slice SDC's shift mode now leaves scan_en free; slice-signoff-r9: SIGNOFF PASS, 27 checks (setup +22.9 ps func SS, hold +11.5 ps func FF and +3.1 ps shift FF, scan_en setup in shift +3.95 ns SS, 120.48 mW)"
+slice-route-r13,swe_slice,this record's commit,timing ECO (VT alone; 30 ps),+10.6,0,+11.3 (FF),0 (global route),0 (router),6031 (sign-off),n/a,"slice-route-r12's scripts rebuilt from an empty build folder: every figure equal (227 VT swaps, no net rerouted, no slew miss, 41,869 cells); the slice SDC's shift mode now leaves scan_en free; slice-signoff-r9 and, on the RTL of 8d652c7, slice-signoff-r10: SIGNOFF PASS, 27 checks (setup +22.9 ps func SS, hold +11.5 ps func FF and +3.1 ps shift FF, scan_en setup in shift +3.95 ns SS, 120.5 mW)"
 slice-b0-r4,swe_slice,this record's commit,B0 ECO on slice-route-r13 and sign-off,+23.2 (sign-off),0,+2.3 (sign-off),n/a,0 after the ECO (A0: 0),6031 (sign-off),53.3,"snoop rule: 16 spare cells, 37 nets and 1 for pin access rerouted; the ECO ran again after DRT-1231 with the pin's net listed; SIGNOFF FAIL, 28 passed: equiv only (6 response queue registers differ from the B0 synthesis; rtl against the patched RTL passes)"
 top-route-r41,swe_top,f931264,detailed route,-54.6 (global route),-209.2 (global route),-63.3 (SS) / -44.1 (FF) (global route),0,3 after the route (M2 spacing at the slice abstract's edge),n/a,n/a,"RTL of f931264 (count clear 16 cycles after the marker, B0 flag nets kept, scan enable timed in the flow); slice abstract from its tree database; 24 min 8 s on twelve threads"
 top-eco-r41,swe_top,72d2ce6,timing ECO,-32.1 (ECO's own extraction),-135.9,-13.0 (SS) / -24.9 (FF) (flow constraints),n/a,1 after the ECO's route,n/a,n/a,"1,106 cells added or resized, 2,041 nets touched; two routes stopped on DRT-1231 at channel 5's scan enable pins, then every signal net routed again from its guides (20,616 markers after pass 0, 1 after pass 4); 444 slew and load misses by its own count"
+top-signoff-r4,swe_top,this record's commit,sign-off (--record) of top-eco-r41,-2364 (shift; func -26.3),-4665 (shift),-24.9 (FF),n/a,1 (routing fails; DRC passes),8062 (sign-off),n/a,"SIGNOFF FAIL: 22 passed; failed rtl (layout one RTL change behind), routing (1 M2 marker), levels (slice run predates 8d652c7); open slack (scan enable chain of 55 buffers), electrical (443 slew pins), clocks (1 pin), ir (7.41 / 8.06%)"
+top-route-r42,swe_top,8d652c7,detailed route,-38.4 (global route),-328.8 (global route),-62.7 (SS) / -43.5 (FF) (global route),0,2 after the route,n/a,n/a,"the present RTL (count clear's age held in reset); routed 28 min 58 s on twelve threads, setup -101.4 ps and hold -56.8 ps FF as routed; its timing ECO was stopped in pass 0 of its route for the stop to land; no sign-off"
+top-b0-r2,swe_top,59c77cb,B0 ECO on top-eco-r41 (stopped),not timed,not timed,not timed,n/a,stopped in the detailed route,n/a,n/a,"flag with the kept nets: 24 spare cells (8 SDFHx1, 8 AOI21xp5, 8 OAI21xp5), 48 nets; stopped when the RTL changed; no B0 top database"

@@ -1,5 +1,5 @@
 name,figure,value
-swe_slice,bench_cycles,2440
+swe_slice,bench_cycles,2447
 swe_slice,bench_old_read_peak,1
 swe_slice,bench_snoop_latency_cycles,11
 swe_slice,bench_snoops_per_kcycle,1000
@@ -11,7 +11,7 @@ swe_slice,excepted_endpoints,0
 swe_slice,exceptions,1
 swe_slice,hold_slack_ns,0.003105
 swe_slice,period_ns,0.938
-swe_slice,power_mw,120.484
+swe_slice,power_mw,120.463
 swe_slice,setup_slack_ns,0.022911
 swe_slice,synth_cells,31655
 swe_slice,timed_endpoints,36644
@@ -35,21 +35,24 @@ swe_slice_b0,setup_slack_ns,0.023181
 swe_slice_b0,synth_cells,30906
 swe_slice_b0,timed_endpoints,36640
 swe_slice_b0,wire_length_um,321344
-swe_top,bench_cycles,2440
+swe_top,bench_cycles,2447
+swe_top,bench_full_table_beats,62
+swe_top,bench_full_table_waits,66
+swe_top,bench_held_window_misses,0
 swe_top,bench_old_read_peak,1
 swe_top,bench_snoop_latency_cycles,11
 swe_top,bench_snoops_per_kcycle,1000
 swe_top,bench_swaps_per_kcycle,500
-swe_top,cell_area_um2,8156.96
+swe_top,cell_area_um2,8062.04
 swe_top,core_area_um2,193879
 swe_top,die_area_um2,195047
-swe_top,excepted_endpoints,1668
+swe_top,excepted_endpoints,13459
 swe_top,exceptions,8
-swe_top,hold_slack_ns,-0.017757
-swe_top,max_delays_ns,0.938
+swe_top,hold_slack_ns,-0.024861
+swe_top,max_delays_ns,10.938
 swe_top,period_ns,0.938
-swe_top,power_mw,1019.37
-swe_top,setup_slack_ns,-0.049825
-swe_top,synth_cells,29029
-swe_top,timed_endpoints,60554
-swe_top,wire_length_um,1.31473e+06
+swe_top,power_mw,1018.95
+swe_top,setup_slack_ns,-2.36396
+swe_top,synth_cells,29135
+swe_top,timed_endpoints,69857
+swe_top,wire_length_um,1.32413e+06

@@ -52,6 +52,9 @@ Sign-off
 
 What the command said (cut to the failing items)::
 
+    SIGNOFF FAIL swe_top (not signed off): 22 passed; failed: rtl, routing,
+    levels; open: ir, slack, clocks, electrical
+
     fail setup/func/SS: -0.02625 ns, u_core_reset_sync/u_sync/q to
       u_channel3/slice_rx_valid; 7 of 24506 endpoints miss
     fail hold/func/FF: -0.024861 ns, u_apb_regs/u_swaps_sync/q[6] to
@@ -64,6 +67,9 @@ What the command said (cut to the failing items)::
     fail drop/VSS: 8.0553 %, 56.4 mV at u_channel3/_0758_ (504.846, 185.22)
     fail rules/Metal_Spacing/M2: 1 ... net20677 and obstruction at 410.352 164.925 um
     fail registers: 832 of 8923 registers' next states differ from the RTL
+    fail slew/func/TT: 86.423 ps (at most 60), spare_187_sdfhx1_0/CLK
+    fail swe_slice: build/signoff/swe_slice/report.json says PASS, but changed
+      since: rtl/top/swe_stat_counters.sv
 
 The scan enable's setup, now timed, misses by 2.364 ns at SS in the shift
 mode. Repair built the enable's net of about 9,000 loads as one chain of 55
@@ -86,6 +92,25 @@ clear's age is held at zero during a core reset (8d652c7), one change after
 this layout's RTL: 832 registers, 8 read data outputs and 287 slice inputs
 follow from it. Equivalence of the layout with its own synthesis passes.
 top-route-r42 is the layout of the present RTL.
+
+DRC, LVS, equivalence with the layout's own synthesis, bench (16 runs),
+coverage, mutants, gatesim, crossings, the constraint checks and the goals
+pass. Power is 1,019 mW, cell area 8,062 um2, the die 195,047 um2.
+
+==============================  ===================  ===================
+figure                          top-signoff-r2       top-signoff-r4
+==============================  ===================  ===================
+setup at SS, functional mode    -49.8 ps (18)        -26.3 ps (7)
+setup at SS, shift mode         not timed (enable)   -2,364 ps (4,283)
+hold at FF                      -17.8 ps (4)         -24.9 ps (1,076)
+slew pins over 320 ps (SS)      230                  443
+clock pins over slew limit      1 (87.9 ps at TT)    1 (86.4 ps at TT)
+static drop VDD / VSS           8.09% / 8.11%        7.41% / 8.06%
+routing markers                 0                    1
+==============================  ===================  ===================
+
+The levels check fails because the slice's passing run (slice-signoff-r9)
+read the RTL before 8d652c7, which changed a top file.
 
 Not done
 --------

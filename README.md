@@ -13,11 +13,11 @@ built as one hardened partition, `swe_slice` (16 swap slots, 12 SRAMs),
 placed eight times, and the top level `swe_top` with the TSV retiming, the
 snoop router and an APB4 register block.
 
-![swe_top routed and after its timing ECO, run top-signoff-r2](runs/img/top_signoff_r2.png)
+![swe_top routed and after its timing ECO, run top-signoff-r4](runs/img/top_eco_r41.png)
 
 ![swe_slice after its timing ECO, run slice-route-r11](runs/img/slice_route_r11.png)
 
-*`swe_top` after detailed routing and its timing ECO (run top-signoff-r2):
+*`swe_top` after detailed routing and its timing ECO (run top-signoff-r4):
 the eight slice copies blue, north row mirrored, the TSV keep-out pink with
 its pins in black, the top's flops red and logic green, the register block
 at the spine's east end, and the eastern channel registers in the channels
@@ -54,7 +54,7 @@ setup is timed in the shift mode at both levels.
 
 `swe_slice` is **signed off**: rebuilt from an empty build folder as
 slice-route-r13, every figure equal to slice-route-r11's, it gives SIGNOFF
-PASS in slice-signoff-r9 (27 checks), with setup met at SS by +22.9 ps and
+PASS in slice-signoff-r10 (27 checks, on the present RTL), with setup met at SS by +22.9 ps and
 hold at FF by +11.5 ps in the functional mode and +3.1 ps in the shift mode,
 where the scan enable now has +3.95 ns at SS. Paths through an SRAM are
 estimates, since its views are typical-corner only, derated 10% each way.
@@ -66,7 +66,10 @@ rtl check against the patched RTL passes.
 
 `swe_top` is **not signed off**. The layout of top-route-r41, from the RTL
 just before the count clear's age took the core reset, after its timing ECO
-(top-eco-r41), gives SIGNOFF FAIL in top-signoff-r4: TOP_SIGNOFF_SUMMARY
+(top-eco-r41), gives SIGNOFF FAIL in top-signoff-r4, with 22 checks passing, among them
+DRC, LVS, equivalence with its own synthesis, bench, coverage, mutants,
+gatesim, crossings, the constraint checks and the die-area goal. Failed or
+open:
 
 - setup misses by 2.364 ns at SS in the shift mode on the scan enable, which
   repair built as one chain of 55 buffers through about 9,000 loads; by
@@ -75,40 +78,47 @@ just before the count clear's age took the core reset, after its timing ECO
 - 443 pins are over the 320 ps slew limit at SS, one load over;
 - static drop is 7.41% on VDD and 8.06% on VSS against the top's 1%;
 - one M2 spacing marker at the slice abstract's edge (routing);
-- rtl: the layout is one RTL change behind (8d652c7). top-route-r42 is the
-  present RTL's layout; its timing ECO and sign-off have not run.
+- one spare flop's clock pin has 86.4 ps of slew at TT against 60;
+- rtl: the layout is one RTL change behind (8d652c7), and levels: the
+  slice's passing run predates that change. top-route-r42 is the present
+  RTL's layout; its timing ECO was stopped and it has no sign-off.
 
 B0 `swe_top` has not been built on this layout: its ECO (24 spare cells, 48
 nets) was stopped in its detailed route when the RTL changed.
 
-OWN_CHECKS_SUMMARY
+The own checks on these databases (`make checks`): reset, scan shift at both
+levels, scan isolation and the top's layout pass; the slice's layout check
+reads 53.3% utilization against 52%, listed. Flat timing across the
+hierarchy misses setup by 40.0 ps at SS in the functional mode and by
+2.64 ns in the shift mode, and hold by 29.5 ps at FF, listed.
 
 The top's timing ECO now routes every signal net again from its guides,
 because its incremental route stopped twice on the channel registers' scan
 enable pins (DRT-1231); an ECO whose route stops on pin access lists the
 pin's net and runs again (slice-b0-r4).
+
 Each figure names the run behind it, and `runs/runs.csv` gives the commit
 of each run. Every remaining miss stands in `signoff/pending` with its
 figure and cause.
 
 | target (requirements) | required | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice +22.9 ps setup at SS, +11.5 ps hold at FF (SIGNOFF PASS; estimates wherever a path runs through an SRAM, whose views are typical-corner only, derated 10% each way); top -49.8 ps setup at SS (one scan path, 18 endpoints), -17.8 ps hold at FF (4 endpoints) | slice-signoff-r8, top-signoff-r2, top-signoff-r3 |
+| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice +22.9 ps setup at SS, hold +11.5 ps at FF in the functional mode and +3.1 ps in the shift mode (SIGNOFF PASS; estimates wherever a path runs through an SRAM, whose views are typical-corner only, derated 10% each way); top -26.3 ps setup at SS (7 endpoints), -24.9 ps hold at FF (1,076 endpoints), and -2.364 ns setup at SS on the scan enable in the shift mode | slice-signoff-r10, top-signoff-r4 |
 | setup / hold uncertainty | 28 / 8 ps | in every SDC | signoff early |
 | port budgets L3 / TSV / snoop / APB | 375 / 330 / 515 / 5,000 ps | in the top's SDC, slice budgets derived in the plan | signoff early |
 | swaps per slice | 1 every 2 cycles (500 per kcycle) | 500 (lowest slice); 500 under a snoop hit every cycle on one slice (DR-14, with 16 records in flops) | bench workload, slice-bench-r3 |
 | snoops | 1 per cycle (1,000 per kcycle) | 1,000 | bench workload |
 | snoop response, uncontended | at most 12 cycles | 11 | bench workload |
 | snoop lookup | one cycle | held by a bench assertion | bench |
-| partition utilization | 52% | 53.3% after the slice's timing ECO by the own layout check, which fails and is listed; sign-off's placement check passes | slice-route-r12, slice-signoff-r8 |
-| SLVT share | at most 35% | slice 11.9%, top 12.9% (own layout check) | slice-route-r12, top-signoff-r2 |
-| top channels | at most 12 um | 12.00 um at most; keep-out 10.0% of the die, centred at 0.333 of its width, no cells and no M1-M5 (own layout check) | top-signoff-r2 |
-| static IR drop | 3% per rail (2% slice, 1% top) | slice passes sign-off's drop check; top 8.09% on VDD and 8.11% on VSS by sign-off, worst among the channel registers west of slices 3 and 7 (25.1% and 20.1% in top-signoff-r1) | slice-signoff-r8, top-signoff-r2, top-signoff-r3 |
-| spare cells | 2% of area, 20 um | slice 2.25%, 13.3 um farthest; top 5.51%, 14.8 um farthest (own layout check) | slice-route-r12, top-signoff-r2 |
-| mutants | 26 of 30, 14 of 20 | the top's whole sign-off passes its bar, with survivors 27, 92 and 106 still wanting better tests; slice 28 of 30 and 20 of 20 on the RTL of ac67672 | top-signoff-r2, slice-bench-r2 |
-| coverage | 90% lines and branches | passes at both levels in their whole sign-off runs | top-signoff-r2, slice-signoff-r8 |
-| die area (top) | at most 197,000 um2 | 195,050 um2 (the goal passes in sign-off) | top-signoff-r2 |
-| cells, as placed | about 215,000 in all | slice 44,429 routed after its ECO (2,560 taps, fill left out; synthesis 31,667), top 68,395 (11,282 taps; synthesis 29,029); all levels 423,827, eight slices and the top, or 392,065 without taps | slice-route-r12, top-signoff-r2 |
+| partition utilization | 52% | 53.3% after the slice's timing ECO by the own layout check, which fails and is listed; sign-off's placement check passes | slice-route-r13, slice-signoff-r10 |
+| SLVT share | at most 35% | slice 11.9%, top 13.3% (own layout check) | slice-route-r13, top-signoff-r4 |
+| top channels | at most 12 um | 12.00 um at most; keep-out 10.0% of the die, centred at 0.333 of its width, no cells and no M1-M5 (own layout check) | top-signoff-r4 |
+| static IR drop | 3% per rail (2% slice, 1% top) | slice passes sign-off's drop check (1.17%); top 7.41% on VDD and 8.06% on VSS by sign-off, worst among the channel registers west of slice 3 | slice-signoff-r10, top-signoff-r4 |
+| spare cells | 2% of area, 20 um | slice 2.25%, 13.3 um farthest; top 5.73%, 14.5 um farthest (own layout check) | slice-route-r13, top-signoff-r4 |
+| mutants | 26 of 30, 14 of 20 | both levels pass their bars in their whole sign-off runs; the top's survivors 14 (the count clear's age compare: a run with swaps that end while the marker is still high would catch it), 27, 91 and 105 still want better tests | top-signoff-r4, slice-signoff-r10 |
+| coverage | 90% lines and branches | passes at both levels in their whole sign-off runs | top-signoff-r4, slice-signoff-r10 |
+| die area (top) | at most 197,000 um2 | 195,047 um2 (the goal passes in sign-off) | top-signoff-r4 |
+| cells, as placed | about 215,000 in all | slice 41,869 placed after its ECO without 2,560 taps (synthesis 31,655), top 56,013 without taps (synthesis 29,135); all levels 390,965, eight slices and the top, without taps | slice-route-r13, top-signoff-r4 |
 
 ## Building and testing
 
