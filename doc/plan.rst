@@ -253,7 +253,12 @@ shift     10 ns        10 ns        timed
 so that its change between the last shift and the capture is timed with the
 port budget of half the shift period, at the flops and clock gates of both
 clocks, and both legs of every scan mux are timed. The flow times the same
-paths to ``clk`` with ten functional cycles. The uncertainty is 28 ps for setup and 8
+paths to ``clk`` with five functional cycles, a little less than half the
+shift period after the port's input delay. At the top the enable reaches
+about 9,000 pins, and a tree is built for it after global placement: the
+loads are halved along their wider spread into groups of at most 24, each
+driven by a ``BUFx4``, and two more levels of ``BUFx8`` drive at most eight
+buffers each. Spare flops join their nearest leaf. The uncertainty is 28 ps for setup and 8
 ps for hold in both modes. Setup is timed at SS with 5% OCV, and hold at SS
 and FF.
 

@@ -56,7 +56,7 @@ export SCAN_CHAIN_FILE = $(WORK_HOME)/scan_chains.json
 # router's queue 7 count register stood at the west edge beside the status counters
 # while its queue was at x 480 um, and the path into it crossed the die four times
 # (-632 ps, top-grt-r22).
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/after_global_place.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
@@ -71,7 +71,7 @@ export SKIP_REPORT_METRICS = 1
 # SPARE CELLS
 # The top's hold repair after the tree adds about a fifth to its cell area, and the
 # spares must still hold 2% of it when routed. The register block is the denser part.
-export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/spares.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/spares.tcl
 export SPARE_DENSE_CELLS     = u_apb_regs/*
 export SPARE_AREA_PCT        = 3.0
 export SPARE_FLOP_REACH      = 20

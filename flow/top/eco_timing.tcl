@@ -191,6 +191,9 @@ est::set_parasitics_src placement
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# Hold buffers on the TSV input ports drove the rest of their port's wire with up to
+# 470 ps of slew (top-eco-r41), so slew and load are repaired once more after them.
+repair_design -verbose
 report_corner_timing $::env(REPORTS_DIR)/6_eco_repaired.rpt
 
 # PLACE THE NEW CELLS
@@ -266,12 +269,30 @@ utl::info FLW 965 "[dict size $touched] nets to reroute"
 
 # The channel registers' scan enable pins lost their access to the touched nets' new
 # wires on one run after another (DRT-1231), so every signal net is routed again from
-# its guides, as in the first route.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# its guides, as in the first route. Clock nets that the ECO left alone keep their wires:
+# rerouted, they moved the register block's pclk regions apart by up to 68 ps after the
+# hold repair, and hold fell from -13.5 to -24.9 ps at FF (top-eco-r41).
+proc clock_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isClocked] || [string match clkbuf_* [[$iterm getInst] getName]]} {
+      return 1
+    }
   }
+  return 0
 }
+set clock_nets_kept 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[clock_net $net]} {
+    incr clock_nets_kept
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+}
+utl::info FLW 969 "$clock_nets_kept clock nets keep their wires"
+
 source $::env(COMMON_FLOW_DIR)/eco_route.tcl
 eco_destroy_access_nets
 source [file join [file dirname [info script]] routing_layers.tcl]
