@@ -1005,7 +1005,43 @@ module swe_tb;
     pclk_cycles(5);
     u_apb.read_expect(12'h008, 32'hFF);
     u_apb.check_all_counts();
-    if (flushes != 2 + SLICES) fail($sformatf("%0d flushes seen, %0d expected", flushes, 2 + SLICES));
+    counts_under_marker();
+    if (flushes != 3 + SLICES) fail($sformatf("%0d flushes seen, %0d expected", flushes, 3 + SLICES));
+  endtask
+
+  // Lines filled while the core reset's marker is still high count like any other. Swaps
+  // wait on l3_req through an idle reset and the die answers in 2 cycles, so the first
+  // fills end well inside the 32 clk cycles after rst_n rises.
+  task automatic counts_under_marker();
+    realtime marker_end;
+    int under_marker [3] = '{0, 0, 0};
+    settings.die_latency_low = 2;
+    settings.die_latency_high = 2;
+    settings.fill_ready_percent = 100;
+    settings.single_percent = 40;
+    settings.double_percent = 20;
+    core_reset(8);
+    marker_end = $realtime + 32 * clk_period;
+    l3_traffic <= 1'b1;
+    while ($realtime < marker_end) @(posedge clk);
+    drain(500);
+    while ($realtime < marker_end + 3 * PCLK_PERIOD) @(posedge pclk);
+    pclk_cycles(5);
+
+    // exact counts since the reset
+    foreach (boards[i]) begin
+      int swaps_under_marker = boards[i].events_between(COUNT_SWAPS, boards[i].reference_high[COUNT_SWAPS], marker_end);
+      if (swaps_under_marker == 0) fail($sformatf("slice %0d filled no line while the marker was high", i));
+      for (int kind = 0; kind < 3; kind++) begin
+        under_marker[kind] += boards[i].events_between(kind, boards[i].reference_high[kind], marker_end);
+        u_apb.read_expect(u_apb.count_address(i, kind),
+                          32'(boards[i].events_between(kind, boards[i].reference_high[kind], $realtime)));
+      end
+    end
+    $display("lines filled within 32 cycles of the core reset's end: %0d, corrected %0d, poisoned %0d",
+             under_marker[COUNT_SWAPS], under_marker[COUNT_CORRECTED], under_marker[COUNT_UNCORRECTABLE]);
+    if (under_marker[COUNT_CORRECTED] == 0 || under_marker[COUNT_UNCORRECTABLE] == 0)
+      fail("no corrected or no poisoned line filled while the marker was high");
   endtask
 
   // APB reset in mid-traffic at the workload's rate, which must not dip.
