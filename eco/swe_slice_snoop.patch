@@ -62,17 +62,37 @@
      .start_valid             (start_valid),
      .start_tag               (start_tag),
      .close_valid             (close_valid),
+@@ -508,6 +510,10 @@
+     .decision_window_hit    (decision_window_hit),
+     .decision_window_row    (decision_window_row),
+     .decision_addr          (decision_addr),
++    // The hold is tied here and not in the responder, so that synthesis keeps the
++    // response_held flops and the queue state behind them. The metal-only layout keeps
++    // them with D tied low, and the equivalence check must find each of them in both.
++    .hold                   (1'b0),
+     .slot_gen               (slot_gen),
+     .header_valid           (header_valid),
+     .last_alloc_tag         (last_alloc_tag),
 --- a/rtl/slice/swe_snoop.sv
 +++ b/rtl/slice/swe_snoop.sv
-@@ -89,6 +89,7 @@
+@@ -26,6 +26,7 @@
+   input  logic [1:0]       decision_window_hit,
+   input  logic [11:0]      decision_window_row,
+   input  logic [39:0]      decision_addr,
++  input  logic             hold,               // tied low in this stepping
+ 
+   input  logic [SLOTS-1:0] slot_gen,
+   input  logic             header_valid,
+@@ -89,7 +90,7 @@
    logic             upper_half;
    logic [13:0]      direct_meta;
    logic [5:0]       table_row;
+-  logic             hold;
 +  logic             cancel;
-   logic             hold;
    logic             final_decision;
    logic [SLOTS-1:0] moved_slot;
-@@ -129,17 +130,18 @@
+   logic [5:0]       held_row;
+@@ -129,17 +130,17 @@
      end
    end
  
@@ -88,7 +108,6 @@
 +  // the match cycle the bit goes to that slot. No answer waits.
 +  assign cancel = decision_valid && decision_op && state == INBOUND
 +                  && (header_match || |decision_fresh);
-+  assign hold           = 1'b0;
    assign final_decision = decision_valid && !hold;
  
 -  assign held_set_valid  = hold && !(header_match && header_valid);
