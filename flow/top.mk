@@ -101,7 +101,7 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/swe_top/$(TOP_ECO_VARIANT)
 top-eco:
 	test -f $(TOP_RESULTS)/6_final.odb || $(MAKE) --no-print-directory top-final
 	$(call eco_attempts,$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) run FLOW_VARIANT=$(TOP_ECO_VARIANT) RUN_SCRIPT=$(TOP_REPO)/flow/top/eco_timing.tcl \
-	  RUN_LOG_NAME_STEM=6_eco ECO_SOURCE_DIR=$(TOP_RESULTS) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=20 ECO_ROUTE_PASSES=20,$(TOP_WORK)/logs/asap7/swe_top/$(TOP_ECO_VARIANT)/6_eco.log)
+	  RUN_LOG_NAME_STEM=6_eco ECO_SOURCE_DIR=$(TOP_RESULTS) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_ROUTE_PASSES=20,$(TOP_WORK)/logs/asap7/swe_top/$(TOP_ECO_VARIANT)/6_eco.log)
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds
 
 # Two stages on the global route, each in a variant of its own, so the base route stays:

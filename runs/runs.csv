@@ -131,3 +131,8 @@ top-eco-r41,swe_top,72d2ce6,timing ECO,-32.1 (ECO's own extraction),-135.9,-13.0
 top-signoff-r4,swe_top,this record's commit,sign-off (--record) of top-eco-r41,-2364 (shift; func -26.3),-4665 (shift),-24.9 (FF),n/a,1 (routing fails; DRC passes),8062 (sign-off),n/a,"SIGNOFF FAIL: 22 passed; failed rtl (layout one RTL change behind), routing (1 M2 marker), levels (slice run predates 8d652c7); open slack (scan enable chain of 55 buffers), electrical (443 slew pins), clocks (1 pin), ir (7.41 / 8.06%)"
 top-route-r42,swe_top,8d652c7,detailed route,-38.4 (global route),-328.8 (global route),-62.7 (SS) / -43.5 (FF) (global route),0,2 after the route,n/a,n/a,"the present RTL (count clear's age held in reset); routed 28 min 58 s on twelve threads, setup -101.4 ps and hold -56.8 ps FF as routed; its timing ECO was stopped in pass 0 of its route for the stop to land; no sign-off"
 top-b0-r2,swe_top,59c77cb,B0 ECO on top-eco-r41 (stopped),not timed,not timed,not timed,n/a,stopped in the detailed route,n/a,n/a,"flag with the kept nets: 24 spare cells (8 SDFHx1, 8 AOI21xp5, 8 OAI21xp5), 48 nets; stopped when the RTL changed; no B0 top database"
+top-route-r43,swe_top,42fc09f,detailed route,-3.3 (global route),-4.1 (global route),-32.1 (SS) / -32.8 (FF) (global route),0,0 after the route,n/a,n/a,"the present RTL with the scan enable tree (9,037 loads, 512 + 64 + 8 buffers), port ties and the enable's flow budget of five cycles; scan enable shift setup +2.50 ns at SS on the global routes; routed 21 min 38 s on twelve threads"
+top-eco-r43a,swe_top,42fc09f,timing ECO (hold margin 20 ps; dropped),-95.8 (ECO's own extraction),-318.1,-17.2 (SS) / -44.1 (FF) (flow constraints),n/a,2 after the ECO's route,n/a,n/a,"9,372 cells added or resized, hold repair stuck at l3_req_valid[7] into u_slice7; HB4xp67 pairs on TSV inputs miss setup after the reroute"
+top-eco-r43,swe_top,this record's commit,timing ECO (hold margin 5 ps),-27.0 (ECO's own extraction),-67.6,+2.1 (SS) / -29.1 (FF) (flow constraints),n/a,1 after the ECO's route,n/a,n/a,"1,427 cells added or resized, 2,782 nets touched, 1,182 clock nets keep their wires; register block hold -1.5 ps at FF; 349 slew and load misses by its own count; sign-off not ended at this commit"
+slice-signoff-r11,swe_slice,this record's commit,sign-off (--record) of slice-route-r13,+22.9,0,+3.1 (FF shift),n/a,0,6031 (sign-off),n/a,"SIGNOFF PASS: 27 passed, again after the core reset run's new phase (the bench is part of the slice's sign-off)"
+slice-b0-signoff-r2,swe_slice,this record's commit,sign-off (--record) of slice-b0-r4,+23.2,0,+2.3,n/a,0,6031 (sign-off),n/a,"SIGNOFF PASS: 29 passed; equivalence with the synthesis of the B0 RTL whose hold is tied at the responder's port proves 6,708 of 6,708 registers in 151 s"

@@ -30,9 +30,9 @@ swe_slice_b0,excepted_endpoints,0
 swe_slice_b0,exceptions,1
 swe_slice_b0,hold_slack_ns,0.002324
 swe_slice_b0,period_ns,0.938
-swe_slice_b0,power_mw,120.487
+swe_slice_b0,power_mw,120.466
 swe_slice_b0,setup_slack_ns,0.023181
-swe_slice_b0,synth_cells,30906
+swe_slice_b0,synth_cells,31669
 swe_slice_b0,timed_endpoints,36640
 swe_slice_b0,wire_length_um,321344
 swe_top,bench_cycles,2447

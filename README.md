@@ -50,19 +50,23 @@ longer be set by one. B0's flag keeps a line that reaches `pclk` in the
 cycle of a clear of its count. The reset race bench (`make
 tb-reset-race`, `make tb-b0-reset-race`) and the B0 run `b0_flag_clear`
 failed on the RTL before these changes and pass now. The scan enable's
-setup is timed in the shift mode at both levels.
+setup is timed in the shift mode at both levels. The core reset run now
+also counts the swaps and fills that end while the marker is still high,
+which fails with the count clear's age compare inverted (the mutant that
+survived top-signoff-r4), on A0 and B0 RTL.
 
 `swe_slice` is **signed off**: rebuilt from an empty build folder as
 slice-route-r13, every figure equal to slice-route-r11's, it gives SIGNOFF
-PASS in slice-signoff-r10 (27 checks, on the present RTL), with setup met at SS by +22.9 ps and
+PASS in slice-signoff-r11 (27 checks, on the present RTL and bench), with setup met at SS by +22.9 ps and
 hold at FF by +11.5 ps in the functional mode and +3.1 ps in the shift mode,
 where the scan enable now has +3.95 ns at SS. Paths through an SRAM are
 estimates, since its views are typical-corner only, derated 10% each way.
 
-B0 `swe_slice` (slice-b0-r4) routes with no marker, and its sign-off passes
-28 checks, frozen among them, and fails only equivalence: 6 response queue
-registers' next states differ from the patched RTL's synthesis, while the
-rtl check against the patched RTL passes.
+B0 `swe_slice` (slice-b0-r4) routes with no marker and is **signed off**:
+SIGNOFF PASS in slice-b0-signoff-r2 (29 checks, frozen among them). The B0
+RTL ties the responder's hold at its port, so that synthesis keeps the
+response queue's flops as the metal-only layout does, and equivalence
+proves all 6,708 registers.
 
 `swe_top` is **not signed off**. The layout of top-route-r41, from the RTL
 just before the count clear's age took the core reset, after its timing ECO
@@ -83,7 +87,17 @@ open:
   slice's passing run predates that change. top-route-r42 is the present
   RTL's layout; its timing ECO was stopped and it has no sign-off.
 
-B0 `swe_top` has not been built on this layout: its ECO (24 spare cells, 48
+The present RTL's layout, top-route-r43, builds the scan enable as a tree
+(512 leaf buffers, two levels above them) where repair had made a chain,
+and ties the constant outputs at their pins. On its global routes the
+enable meets the shift mode's budget by 2.50 ns at SS. It routed with no
+marker, and after its timing ECO, which now keeps the wires of the clock
+nets that it does not touch, the flow's own extraction reads -27.0 ps of
+setup at SS and -29.1 ps of hold at FF, the latter on the L3 inputs behind
+their port buffers into the slices; the register block's hold is at
+-1.5 ps (was -24.9). Its sign-off had not ended when this was written.
+
+B0 `swe_top` has not been built on either layout: its ECO (24 spare cells, 48
 nets) was stopped in its detailed route when the RTL changed.
 
 The own checks on these databases (`make checks`): reset, scan shift at both
@@ -103,20 +117,20 @@ figure and cause.
 
 | target (requirements) | required | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice +22.9 ps setup at SS, hold +11.5 ps at FF in the functional mode and +3.1 ps in the shift mode (SIGNOFF PASS; estimates wherever a path runs through an SRAM, whose views are typical-corner only, derated 10% each way); top -26.3 ps setup at SS (7 endpoints), -24.9 ps hold at FF (1,076 endpoints), and -2.364 ns setup at SS on the scan enable in the shift mode | slice-signoff-r10, top-signoff-r4 |
+| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice +22.9 ps setup at SS, hold +11.5 ps at FF in the functional mode and +3.1 ps in the shift mode (SIGNOFF PASS; estimates wherever a path runs through an SRAM, whose views are typical-corner only, derated 10% each way); top -26.3 ps setup at SS (7 endpoints), -24.9 ps hold at FF (1,076 endpoints), and -2.364 ns setup at SS on the scan enable in the shift mode | slice-signoff-r11, top-signoff-r4 |
 | setup / hold uncertainty | 28 / 8 ps | in every SDC | signoff early |
 | port budgets L3 / TSV / snoop / APB | 375 / 330 / 515 / 5,000 ps | in the top's SDC, slice budgets derived in the plan | signoff early |
 | swaps per slice | 1 every 2 cycles (500 per kcycle) | 500 (lowest slice); 500 under a snoop hit every cycle on one slice (DR-14, with 16 records in flops) | bench workload, slice-bench-r3 |
 | snoops | 1 per cycle (1,000 per kcycle) | 1,000 | bench workload |
 | snoop response, uncontended | at most 12 cycles | 11 | bench workload |
 | snoop lookup | one cycle | held by a bench assertion | bench |
-| partition utilization | 52% | 53.3% after the slice's timing ECO by the own layout check, which fails and is listed; sign-off's placement check passes | slice-route-r13, slice-signoff-r10 |
+| partition utilization | 52% | 53.3% after the slice's timing ECO by the own layout check, which fails and is listed; sign-off's placement check passes | slice-route-r13, slice-signoff-r11 |
 | SLVT share | at most 35% | slice 11.9%, top 13.3% (own layout check) | slice-route-r13, top-signoff-r4 |
 | top channels | at most 12 um | 12.00 um at most; keep-out 10.0% of the die, centred at 0.333 of its width, no cells and no M1-M5 (own layout check) | top-signoff-r4 |
-| static IR drop | 3% per rail (2% slice, 1% top) | slice passes sign-off's drop check (1.17%); top 7.41% on VDD and 8.06% on VSS by sign-off, worst among the channel registers west of slice 3 | slice-signoff-r10, top-signoff-r4 |
+| static IR drop | 3% per rail (2% slice, 1% top) | slice passes sign-off's drop check (1.17%); top 7.41% on VDD and 8.06% on VSS by sign-off, worst among the channel registers west of slice 3 | slice-signoff-r11, top-signoff-r4 |
 | spare cells | 2% of area, 20 um | slice 2.25%, 13.3 um farthest; top 5.73%, 14.5 um farthest (own layout check) | slice-route-r13, top-signoff-r4 |
-| mutants | 26 of 30, 14 of 20 | both levels pass their bars in their whole sign-off runs; the top's survivors 14 (the count clear's age compare: a run with swaps that end while the marker is still high would catch it), 27, 91 and 105 still want better tests | top-signoff-r4, slice-signoff-r10 |
-| coverage | 90% lines and branches | passes at both levels in their whole sign-off runs | top-signoff-r4, slice-signoff-r10 |
+| mutants | 26 of 30, 14 of 20 | both levels pass their bars in their whole sign-off runs; the top's survivors in top-signoff-r4 were 14, 27, 91 and 105; the core reset run now catches 14 (the count clear's age compare, applied by hand), not yet seen in a sign-off run; 27, 91 and 105 still want better tests | top-signoff-r4, slice-signoff-r11 |
+| coverage | 90% lines and branches | passes at both levels in their whole sign-off runs | top-signoff-r4, slice-signoff-r11 |
 | die area (top) | at most 197,000 um2 | 195,047 um2 (the goal passes in sign-off) | top-signoff-r4 |
 | cells, as placed | about 215,000 in all | slice 41,869 placed after its ECO without 2,560 taps (synthesis 31,655), top 56,013 without taps (synthesis 29,135); all levels 390,965, eight slices and the top, without taps | slice-route-r13, top-signoff-r4 |
 
