@@ -60,8 +60,9 @@ early-top: top-synth
 	signoff run signoff/swe_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early-top
 
 # SIGN-OFF, WHOLE
-# Every level of A0 from a clean checkout to GDS and through its timing ECO, the slice's
-# views from its database after the ECO, a whole signoff run at each level and the own
+# Every level of A0 from a clean checkout to GDS and through its timing ECO (the top's
+# closure ECO after it), the slice's views from its database after the ECO, a whole
+# signoff run at each level and the own
 # checks, then B0's ECO at each level on A0's final databases and a whole signoff run of
 # each. It runs outside CI. Each part runs even when one before it fails, and the target
 # fails if any part failed.
@@ -80,7 +81,7 @@ signoff-top-b0: tools
 
 signoff: tools
 	@failed=""; \
-	for step in slice-eco signoff-slice top-eco signoff-top checks b0 signoff-slice-b0 signoff-top-b0; do \
+	for step in slice-eco signoff-slice top-eco top-closure signoff-top checks b0 signoff-slice-b0 signoff-top-b0; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \

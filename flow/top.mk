@@ -104,6 +104,19 @@ top-eco:
 	  RUN_LOG_NAME_STEM=6_eco ECO_SOURCE_DIR=$(TOP_RESULTS) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_ROUTE_PASSES=20,$(TOP_WORK)/logs/asap7/swe_top/$(TOP_ECO_VARIANT)/6_eco.log)
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds
 
+# The closure ECO, a second round on the timing ECO's routed top (variant closure): setup
+# by threshold voltage, and delay cells on the inputs whose hold the slices' views ask
+# for, with only the touched nets routed again. Its result is the top that sign-off takes.
+TOP_CLOSURE_RESULTS = $(TOP_WORK)/results/asap7/swe_top/closure
+TOP_CLOSURE_THREADS = 8
+.PHONY: top-closure
+top-closure:
+	test -f $(TOP_ECO_RESULTS)/6_final.odb || $(MAKE) --no-print-directory top-eco
+	$(call eco_attempts,$(TOP_ORFS) NUM_CORES=$(TOP_CLOSURE_THREADS) run FLOW_VARIANT=closure RUN_SCRIPT=$(TOP_REPO)/flow/top/eco_closure.tcl \
+	  RUN_LOG_NAME_STEM=6_closure ECO_SOURCE_DIR=$(TOP_ECO_RESULTS) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_DELAY_SETUP_MARGIN=15 \
+	  ECO_ROUTE_PASSES=20,$(TOP_WORK)/logs/asap7/swe_top/closure/6_closure.log)
+	$(TOP_ORFS) NUM_CORES=$(TOP_CLOSURE_THREADS) FLOW_VARIANT=closure do-6_report do-gds
+
 # Two stages on the global route, each in a variant of its own, so the base route stays:
 # a slew repair on the route's parasitics followed by a second whole route (grtrepair,
 # top-grt-r32), and a route in which the eastern TSV runs' nets come first in the

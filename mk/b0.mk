@@ -22,11 +22,13 @@ B0_TOP_RESULTS = $(B0_TOP_WORK)/results/asap7/swe_top/b0
 B0_SLICE_SOURCE ?= $(SLICE_ECO_RESULTS)
 B0_SLICE_SOURCE_DRC ?= $(subst /results/,/reports/,$(B0_SLICE_SOURCE))/6_eco_route_drc.rpt
 
-# The A0 top that B0 starts from: the timing ECO's result when there is one, else the
-# routed top. Each names its route report after its own step.
-B0_TOP_SOURCE ?= $(firstword $(wildcard $(TOP_ECO_RESULTS)/6_final.odb) $(TOP_RESULTS)/6_final.odb)
+# The A0 top that B0 starts from: the closure ECO's result when there is one, else the
+# timing ECO's, else the routed top. Each names its route report after its own step.
+B0_TOP_SOURCE ?= $(firstword $(wildcard $(TOP_CLOSURE_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.odb) \
+	$(TOP_RESULTS)/6_final.odb)
 B0_TOP_SOURCE_DRC ?= $(subst /results/,/reports/,$(dir $(B0_TOP_SOURCE)))$(if \
-	$(filter $(TOP_ECO_RESULTS)/6_final.odb,$(B0_TOP_SOURCE)),6_eco_route_drc.rpt,5_route_drc.rpt)
+	$(filter $(TOP_CLOSURE_RESULTS)/6_final.odb,$(B0_TOP_SOURCE)),6_closure_route_drc.rpt,$(if \
+	$(filter $(TOP_ECO_RESULTS)/6_final.odb,$(B0_TOP_SOURCE)),6_eco_route_drc.rpt,5_route_drc.rpt))
 
 .PHONY: b0-rtl b0-synth-slice b0-synth-top slice-b0 top-b0 b0-slice-abstract b0-reach b0
 
@@ -84,7 +86,7 @@ slice-b0: b0-rtl
 
 # The B0 top merges the B0 slice's GDS.
 top-b0: b0-rtl
-	test -f $(B0_TOP_SOURCE) || $(MAKE) --no-print-directory top-final
+	test -f $(B0_TOP_SOURCE) || $(MAKE) --no-print-directory top-closure
 	test -f $(B0_SLICE_RESULTS)/6_final.gds || $(MAKE) --no-print-directory slice-b0
 	$(call eco_attempts,$(B0_TOP_ORFS) run FLOW_VARIANT=b0 RUN_SCRIPT=$(B0_REPO)/flow/b0/top_eco.tcl RUN_LOG_NAME_STEM=6_b0 \
 	  B0_SOURCE_DIR=$(dir $(B0_TOP_SOURCE)) B0_ROUTE_PASSES=$(B0_ROUTE_PASSES) \

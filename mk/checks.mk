@@ -17,12 +17,13 @@ CHECKS_LEF = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
              $(foreach flavor,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 CHECKS_FLOORPLAN_LEF = $(CHECKS_LEF) $(ASAP7_LEF_DIR)/fakeregfile_64x64.lef
 
-# The furthest database of each level, placed at least; each level's timing ECO comes last.
+# The furthest database of each level, placed at least; each level's timing ECO comes last,
+# and the top's closure ECO after that.
 CHECKS_STAGES = 3_place 4_cts 5_route 6_final
 CHECKS_SLICE_DB ?= $(lastword $(wildcard $(foreach stage,$(CHECKS_STAGES),$(CHECKS_SLICE_RESULTS)/$(stage).odb) \
                      $(CHECKS_SLICE_RESULTS)/../eco/6_final.odb))
 CHECKS_TOP_DB ?= $(lastword $(wildcard $(foreach stage,$(CHECKS_STAGES),$(CHECKS_TOP_RESULTS)/$(stage).odb) \
-                   $(CHECKS_TOP_RESULTS)/../eco/6_final.odb))
+                   $(CHECKS_TOP_RESULTS)/../eco/6_final.odb $(CHECKS_TOP_RESULTS)/../closure/6_final.odb))
 
 # The figures of the listed misses in signoff/pending, as each check prints them. A listed
 # check that fails without its figure, by a crash or with another figure, fails here.

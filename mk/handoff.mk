@@ -12,7 +12,8 @@ HANDOFF_THREADS ?= 1
 HANDOFF_SLICE_RESULTS = $(HANDOFF_SLICE_WORK)/results/asap7/swe_slice
 HANDOFF_TOP_RESULTS = $(HANDOFF_TOP_WORK)/results/asap7/swe_top
 HANDOFF_A0_SLICE_DB = $(abspath $(lastword $(wildcard $(HANDOFF_SLICE_RESULTS)/base/6_final.odb $(HANDOFF_SLICE_RESULTS)/eco/6_final.odb)))
-HANDOFF_A0_TOP_DB = $(abspath $(lastword $(wildcard $(HANDOFF_TOP_RESULTS)/base/6_final.odb $(HANDOFF_TOP_RESULTS)/eco/6_final.odb)))
+HANDOFF_A0_TOP_DB = $(abspath $(lastword $(wildcard $(HANDOFF_TOP_RESULTS)/base/6_final.odb $(HANDOFF_TOP_RESULTS)/eco/6_final.odb \
+	$(HANDOFF_TOP_RESULTS)/closure/6_final.odb)))
 HANDOFF_B0_SLICE_DB = $(if $(HANDOFF_B0_SLICE_RESULTS),$(abspath $(wildcard $(HANDOFF_B0_SLICE_RESULTS)/6_final.odb)))
 HANDOFF_B0_TOP_DB = $(if $(HANDOFF_B0_TOP_RESULTS),$(abspath $(wildcard $(HANDOFF_B0_TOP_RESULTS)/6_final.odb)))
 

@@ -2,11 +2,12 @@ include = "signoff/swe_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# The signed-off top and the slice it merges are each the one after its timing ECO (variant
-# eco); -D variant=base and -D slice_variant=base take the routed databases before them,
-# and -D top_work=... a top built in another work folder (make TOP_WORK=...).
+# The signed-off top is the one after its closure ECO (variant closure), and the slice it
+# merges the one after its timing ECO (variant eco); -D variant=eco or base and
+# -D slice_variant=base take the databases before them, and -D top_work=... a top built
+# in another work folder (make TOP_WORK=...).
 [vars]
-variant = "eco"
+variant = "closure"
 slice_variant = "eco"
 top_work = "build/flow/swe_top"
 

@@ -10,7 +10,7 @@ odb = "build/flow/swe_top/results/asap7/swe_top/b0/6_final.odb"
 gds = "build/flow/swe_top/results/asap7/swe_top/b0/6_final.gds"
 
 [frozen]
-start = "build/flow/swe_top/results/asap7/swe_top/eco/6_final.odb"
+start = "build/flow/swe_top/results/asap7/swe_top/closure/6_final.odb"
 keep = ["placement", "base_layers", "pins", "outline"]
 reason = "B0 is a metal-only respin: spare cells placed in A0 are rewired, and only the nets they touch are routed again"
 
