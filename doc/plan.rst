@@ -337,6 +337,13 @@ builder balances gated branches only coarsely.
 - The slice repairs hold with a margin of 16 ps. Hold inside a block reads 4
   to 6 ps worse in flat timing than alone, and routing took 12 ps of the
   repaired hold back in slice-route-r4. The top uses 5 ps.
+- The L3 request inputs reach each slice from their port through one buffer,
+  and the slice's view asks for up to 107 ps of hold at the slice's pin at FF,
+  which the top's hold repair does not give them. A closure ECO after the
+  top's timing ECO puts the smallest chain of delay cells in front of each
+  slice input that misses hold, within that pin's setup slack (77 to 92 ps at
+  SS on ``l3_req_valid``), and swaps threshold voltage for setup; only the
+  touched nets are routed again (top-closure-r43).
 
 The slice's timing views are written from the routed database, one corner per
 session and from a constraint file without a driving cell on the clock. A

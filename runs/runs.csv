@@ -136,3 +136,9 @@ top-eco-r43a,swe_top,42fc09f,timing ECO (hold margin 20 ps; dropped),-95.8 (ECO'
 top-eco-r43,swe_top,this record's commit,timing ECO (hold margin 5 ps),-27.0 (ECO's own extraction),-67.6,+2.1 (SS) / -29.1 (FF) (flow constraints),n/a,1 after the ECO's route,n/a,n/a,"1,427 cells added or resized, 2,782 nets touched, 1,182 clock nets keep their wires; register block hold -1.5 ps at FF; 349 slew and load misses by its own count; sign-off not ended at this commit"
 slice-signoff-r11,swe_slice,this record's commit,sign-off (--record) of slice-route-r13,+22.9,0,+3.1 (FF shift),n/a,0,6031 (sign-off),n/a,"SIGNOFF PASS: 27 passed, again after the core reset run's new phase (the bench is part of the slice's sign-off)"
 slice-b0-signoff-r2,swe_slice,this record's commit,sign-off (--record) of slice-b0-r4,+23.2,0,+2.3,n/a,0,6031 (sign-off),n/a,"SIGNOFF PASS: 29 passed; equivalence with the synthesis of the B0 RTL whose hold is tied at the responder's port proves 6,708 of 6,708 registers in 151 s"
+top-closure-r43,swe_top,72b5aeb,closure ECO on top-eco-r43,-27.0 (ECO's own extraction),-27.0,+3.4 (SS) / -12.5 (FF) (flow constraints),n/a,1 after the ECO's route,n/a,n/a,"7 threshold-voltage swaps and 72 delay cells (79 cells, 144 nets routed again); L3 request valid hold at FF -29.1..-10.4 to +1.4..+15.5 ps; first detailed route stopped on pin access (DRT-1231), the second ended in 15 min 50 s on eight threads"
+top-b0-r3,swe_top,e45835a,B0 ECO on top-eco-r43 (superseded by top-b0-r4),n/a,n/a,n/a,n/a,1 after the ECO's route (1 in A0),n/a,n/a,"24 spare cells, 48 nets; first detailed route stopped on pin access (DRT-1231) at the snoop router net that later stopped top-closure-r43 too; not signed off"
+top-b0-r4,swe_top,this record's commit,B0 ECO on top-closure-r43,n/a,n/a,n/a,n/a,1 after the ECO's route (1 in A0),n/a,n/a,"24 spare cells rewired, 48 nets routed again in 16 min 50 s on eight threads"
+slice-signoff-r12,swe_slice,e45835a,sign-off (--record) of slice-route-r13,+22.9,0,+3.1 (FF shift),n/a,0,6031 (sign-off),n/a,"SIGNOFF PASS: 27 passed, again after the backpressure run's longer credit delay (the bench is part of the slice's sign-off); figures as slice-signoff-r11"
+slice-b0-signoff-r3,swe_slice,e45835a,sign-off (--record) of slice-b0-r4,+23.2,0,+2.3,n/a,0,6031 (sign-off),n/a,"SIGNOFF PASS: 29 passed, again after the bench change"
+top-signoff-r5,swe_top,this record's commit,sign-off (--record) of top-closure-r43,-35.8,-35.8,-5.2 (FF),n/a,0 (sign-off DRC) / 1 routing marker,8190.7 (sign-off),n/a,"SIGNOFF FAIL: 23 passed; rtl failed only on its stale pending row (removed); open: slack (1 setup endpoint scan_in[48], 6 TSV hold endpoints), electrical (347 slew pins at SS, 2 load pins), ir 7.76/7.72%, routing (1 M2 marker), clocks (1 spare flop at 78.9 ps at TT); mutant survivors 27, 91, 106"

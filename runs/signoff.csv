@@ -43,16 +43,16 @@ swe_top,bench_old_read_peak,1
 swe_top,bench_snoop_latency_cycles,11
 swe_top,bench_snoops_per_kcycle,1000
 swe_top,bench_swaps_per_kcycle,500
-swe_top,cell_area_um2,8062.04
+swe_top,cell_area_um2,8190.68
 swe_top,core_area_um2,193879
 swe_top,die_area_um2,195047
-swe_top,excepted_endpoints,13459
+swe_top,excepted_endpoints,13435
 swe_top,exceptions,8
-swe_top,hold_slack_ns,-0.024861
+swe_top,hold_slack_ns,-0.005248
 swe_top,max_delays_ns,10.938
 swe_top,period_ns,0.938
-swe_top,power_mw,1018.95
-swe_top,setup_slack_ns,-2.36396
-swe_top,synth_cells,29135
-swe_top,timed_endpoints,69857
-swe_top,wire_length_um,1.32413e+06
+swe_top,power_mw,1019.44
+swe_top,setup_slack_ns,-0.035763
+swe_top,synth_cells,29265
+swe_top,timed_endpoints,69797
+swe_top,wire_length_um,1.3131e+06

@@ -22,10 +22,34 @@ if {$data3 eq "NULL"} {
 }
 set reset [find_net apb_reset]
 
+# A0 reads no apb_pwdata[3], so its port at the west edge has no buffer, and the port's
+# driver alone took the bit to the register block, 510 um east, with 1.35 ns of slew at
+# the flag's cells (top-b0-signoff-r1). Two spare buffers repeat it at a third and two
+# thirds of the way.
+set port_box [[$block findBTerm "apb_pwdata\[3\]"] getBBox]
+set port_point [list [um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]] [um [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]]
+set lx 0.0
+set ly 0.0
+for {set slice 0} {$slice < 8} {incr slice} {
+  lassign $compare_point($slice) x y
+  set lx [expr {$lx + $x / 8.0}]
+  set ly [expr {$ly + $y / 8.0}]
+}
+set data3_source $data3
+foreach step {1 2} {
+  lassign $port_point px py
+  set point [list [expr {$px + ($lx - $px) * $step / 3.0}] [expr {$py + ($ly - $py) * $step / 3.0}]]
+  set repeater [take_spare flag BUFx2 $point]
+  [$repeater findITerm A] connect $data3_source
+  set data3_source [output_net $repeater b0_apb_pwdata_3_$step]
+}
+set data3 $data3_source
+
 for {set slice 0} {$slice < 8} {incr slice} {
   set point $compare_point($slice)
   set flop [take_spare flag SDFHx1 $point on_pclk]
   set flag [net_of $flop QN]
+  set flag_net($slice) $flag
   foreach iterm $flag_pins($slice) {
     wire $iterm $flag
   }
@@ -40,6 +64,59 @@ for {set slice 0} {$slice < 8} {incr slice} {
   [$next findITerm B] connect [output_net $keep b0_flag_${slice}_keep]
   wire [$flop findITerm D] [output_net $next b0_flag_${slice}_next]
   utl::info FLW 1005 "slice $slice: [llength $flag_pins($slice)] loads on the flag, compare [$compare($slice) getName], select [$select($slice) getName], on [$flop getName]"
+}
+
+# COMPLEMENT READS
+# Synthesis may read a compare's complement from the inputs of the NOR that makes it: A0
+# reads IRQ_STATUS bit 0 through an OR3 of both of that NOR's inputs (top-closure-r43), so
+# rewiring the compare's loads left the read on the old value, and the B0 top's read of
+# bit 0 differed from the B0 RTL (top-b0-signoff-r1). Such an OR takes the flag's
+# complement, from a spare inverter, on both pins.
+proc buffer_copies {net} {
+  set copies [list [unbuffered $net]]
+  for {set index 0} {$index < [llength $copies]} {incr index} {
+    foreach iterm [load_pins [lindex $copies $index]] {
+      if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend copies [output_of [$iterm getInst]]
+      }
+    }
+  }
+  return $copies
+}
+
+for {set slice 0} {$slice < 8} {incr slice} {
+  set gate [[driver $compare($slice)] getInst]
+  if {![string match NOR2* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set side_a [buffer_copies [net_of $gate A]]
+  set side_b [buffer_copies [net_of $gate B]]
+  foreach net_a $side_a {
+    foreach pin_a [load_pins $net_a] {
+      set inst [$pin_a getInst]
+      if {$inst eq $gate || [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set pin_b "NULL"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] in $side_b} {
+          set pin_b $iterm
+        }
+      }
+      if {$pin_b eq "NULL"} {
+        continue
+      }
+      if {![string match OR* [[$inst getMaster] getName]]} {
+        utl::error FLW 1007 "[$inst getName] reads both inputs of [$gate getName] and is no OR"
+      }
+      set inverter [take_spare flag INVx1 [center $inst]]
+      [$inverter findITerm A] connect $flag_net($slice)
+      set inverse [output_net $inverter b0_flag_${slice}_inverse]
+      wire $pin_a $inverse
+      wire $pin_b $inverse
+      utl::info FLW 1008 "slice $slice: [$inst getName] reads the flag's complement on [[$pin_a getMTerm] getName] from [$inverter getName]"
+    }
+  }
 }
 
 # CHECKS

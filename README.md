@@ -13,11 +13,11 @@ built as one hardened partition, `swe_slice` (16 swap slots, 12 SRAMs),
 placed eight times, and the top level `swe_top` with the TSV retiming, the
 snoop router and an APB4 register block.
 
-![swe_top routed and after its timing ECO, run top-signoff-r4](runs/img/top_eco_r41.png)
+![swe_top after its closure ECO, run top-signoff-r5](runs/img/top_closure_r43.png)
 
 ![swe_slice after its timing ECO, run slice-route-r11](runs/img/slice_route_r11.png)
 
-*`swe_top` after detailed routing and its timing ECO (run top-signoff-r4):
+*`swe_top` after detailed routing and its two ECO rounds (run top-signoff-r5):
 the eight slice copies blue, north row mirrored, the TSV keep-out pink with
 its pins in black, the top's flops red and logic green, the register block
 at the spine's east end, and the eastern channel registers in the channels
@@ -57,59 +57,69 @@ survived top-signoff-r4), on A0 and B0 RTL.
 
 `swe_slice` is **signed off**: rebuilt from an empty build folder as
 slice-route-r13, every figure equal to slice-route-r11's, it gives SIGNOFF
-PASS in slice-signoff-r11 (27 checks, on the present RTL and bench), with setup met at SS by +22.9 ps and
-hold at FF by +11.5 ps in the functional mode and +3.1 ps in the shift mode,
-where the scan enable now has +3.95 ns at SS. Paths through an SRAM are
-estimates, since its views are typical-corner only, derated 10% each way.
+PASS in slice-signoff-r12 (27 checks, on the present RTL and bench), with
+setup met at SS by +22.9 ps and hold at FF by +11.5 ps in the functional
+mode and +3.1 ps in the shift mode, where the scan enable has +3.95 ns at
+SS. Paths through an SRAM are estimates, since its views are typical-corner
+only, derated 10% each way.
 
 B0 `swe_slice` (slice-b0-r4) routes with no marker and is **signed off**:
-SIGNOFF PASS in slice-b0-signoff-r2 (29 checks, frozen among them). The B0
+SIGNOFF PASS in slice-b0-signoff-r3 (29 checks, frozen among them). The B0
 RTL ties the responder's hold at its port, so that synthesis keeps the
 response queue's flops as the metal-only layout does, and equivalence
 proves all 6,708 registers.
 
-`swe_top` is **not signed off**. The layout of top-route-r41, from the RTL
-just before the count clear's age took the core reset, after its timing ECO
-(top-eco-r41), gives SIGNOFF FAIL in top-signoff-r4, with 22 checks passing, among them
-DRC, LVS, equivalence with its own synthesis, bench, coverage, mutants,
-gatesim, crossings, the constraint checks and the die-area goal. Failed or
-open:
+`swe_top` is **not signed off**. Its layout is of the present RTL:
+top-route-r43 builds the scan enable as a tree (512 leaf buffers, two levels
+above them) and ties the constant outputs at their pins, routes with no
+marker, and takes two ECO rounds. The timing ECO (top-eco-r43) repairs slew,
+setup and hold and routes every signal net again, keeping the wires of the
+clock nets that it does not touch. The closure ECO (top-closure-r43) swaps
+threshold voltage on the snoop router's setup paths and puts delay cells in
+front of the slice inputs that miss hold, the L3 request valids above all,
+whose hold at FF it takes from -29.1 ps to +1.4 ps by the flow's extraction,
+and routes only its 144 nets again. Sign-off of that database,
+top-signoff-r5, gives SIGNOFF FAIL with 23 checks passing, among them
+DRC, LVS, equivalence with its own synthesis, the RTL comparison, bench,
+coverage, mutants, gatesim, crossings, power and the constraint checks.
+Failed or open:
 
-- setup misses by 2.364 ns at SS in the shift mode on the scan enable, which
-  repair built as one chain of 55 buffers through about 9,000 loads; by
-  26.3 ps at SS in the functional mode on 7 endpoints; hold misses by
-  24.9 ps at FF on 1,076 endpoints of the register block;
-- 443 pins are over the 320 ps slew limit at SS, one load over;
-- static drop is 7.41% on VDD and 8.06% on VSS against the top's 1%;
+- setup misses by 35.8 ps at SS in the functional mode on one endpoint, the
+  scan input of `u_channel7/slice_rst_n` from `scan_in[48]`, 616 um from its
+  port through five repeaters; the shift mode, the scan enable's setup
+  included, meets setup. Hold misses by 5.2 ps at FF on 6 TSV receive inputs
+  into channel 5's and 4's receive flops;
+- 347 pins are over the 320 ps slew limit at SS (35 at TT, 27 at FF), most
+  of them channel 3's and 7's receive beat flops, each fed over about 165 um
+  from its TSV repeater by one `BUFx6f`; two output buffers are over their
+  load limit (97.7 fF against 92.2);
+- static drop is 7.76% on VDD and 7.72% on VSS against the top's 1%;
 - one M2 spacing marker at the slice abstract's edge (routing);
-- one spare flop's clock pin has 86.4 ps of slew at TT against 60;
-- rtl: the layout is one RTL change behind (8d652c7), and levels: the
-  slice's passing run predates that change. top-route-r42 is the present
-  RTL's layout; its timing ECO was stopped and it has no sign-off.
+- one spare flop's clock pin has 78.9 ps of slew at TT against 60.
 
-The present RTL's layout, top-route-r43, builds the scan enable as a tree
-(512 leaf buffers, two levels above them) where repair had made a chain,
-and ties the constant outputs at their pins. On its global routes the
-enable meets the shift mode's budget by 2.50 ns at SS. It routed with no
-marker, and after its timing ECO, which now keeps the wires of the clock
-nets that it does not touch, the flow's own extraction reads -27.0 ps of
-setup at SS and -29.1 ps of hold at FF, the latter on the L3 inputs behind
-their port buffers into the slices; the register block's hold is at
--1.5 ps (was -24.9). Its sign-off had not ended when this was written.
+The mutants run's survivors are 27, 91 and 106; mutant 14, the count
+clear's age compare, is now caught by the core reset run.
 
-B0 `swe_top` has not been built on either layout: its ECO (24 spare cells, 48
-nets) was stopped in its detailed route when the RTL changed.
+B0 `swe_top` is the B0 ECO on top-closure-r43 (top-b0-r5): 27 spare cells
+rewired, 55 nets routed again, with the one marker that A0 has. The flag's
+read in `IRQ_STATUS` bit 0 comes through an OR of the compare's own inputs
+in A0's netlist, which the ECO now rewires to the flag's complement, and the
+unread `apb_pwdata[3]` port is repeated by two spare buffers on its way to
+the flag's cells. Its sign-off, top-b0-signoff-r2, had not ended when this
+was written.
 
 The own checks on these databases (`make checks`): reset, scan shift at both
 levels, scan isolation and the top's layout pass; the slice's layout check
 reads 53.3% utilization against 52%, listed. Flat timing across the
-hierarchy misses setup by 40.0 ps at SS in the functional mode and by
-2.64 ns in the shift mode, and hold by 29.5 ps at FF, listed.
+hierarchy misses setup by 35.0 ps at SS in the functional mode (19
+endpoints) and hold by 5.1 ps at FF (40 endpoints), listed; the shift mode
+meets setup flat by 437 ps.
 
-The top's timing ECO now routes every signal net again from its guides,
-because its incremental route stopped twice on the channel registers' scan
-enable pins (DRT-1231); an ECO whose route stops on pin access lists the
-pin's net and runs again (slice-b0-r4).
+The top's timing ECO routes every signal net again from its guides, because
+its incremental route stopped twice on the channel registers' scan enable
+pins (DRT-1231); the closure ECO and the B0 ECO route only their own nets,
+and an ECO whose route stops on pin access lists the pin's net and runs
+again (top-closure-r43).
 
 Each figure names the run behind it, and `runs/runs.csv` gives the commit
 of each run. Every remaining miss stands in `signoff/pending` with its
@@ -117,22 +127,22 @@ figure and cause.
 
 | target (requirements) | required | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice +22.9 ps setup at SS, hold +11.5 ps at FF in the functional mode and +3.1 ps in the shift mode (SIGNOFF PASS; estimates wherever a path runs through an SRAM, whose views are typical-corner only, derated 10% each way); top -26.3 ps setup at SS (7 endpoints), -24.9 ps hold at FF (1,076 endpoints), and -2.364 ns setup at SS on the scan enable in the shift mode | slice-signoff-r11, top-signoff-r4 |
+| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice +22.9 ps setup at SS, hold +11.5 ps at FF in the functional mode and +3.1 ps in the shift mode (SIGNOFF PASS; estimates wherever a path runs through an SRAM, whose views are typical-corner only, derated 10% each way); top -35.8 ps setup at SS in the functional mode (1 endpoint, `scan_in[48]` into a scan input), -5.2 ps hold at FF (6 TSV receive endpoints), the shift mode's setup met | slice-signoff-r12, top-signoff-r5 |
 | setup / hold uncertainty | 28 / 8 ps | in every SDC | signoff early |
 | port budgets L3 / TSV / snoop / APB | 375 / 330 / 515 / 5,000 ps | in the top's SDC, slice budgets derived in the plan | signoff early |
 | swaps per slice | 1 every 2 cycles (500 per kcycle) | 500 (lowest slice); 500 under a snoop hit every cycle on one slice (DR-14, with 16 records in flops) | bench workload, slice-bench-r3 |
 | snoops | 1 per cycle (1,000 per kcycle) | 1,000 | bench workload |
 | snoop response, uncontended | at most 12 cycles | 11 | bench workload |
 | snoop lookup | one cycle | held by a bench assertion | bench |
-| partition utilization | 52% | 53.3% after the slice's timing ECO by the own layout check, which fails and is listed; sign-off's placement check passes | slice-route-r13, slice-signoff-r11 |
-| SLVT share | at most 35% | slice 11.9%, top 13.3% (own layout check) | slice-route-r13, top-signoff-r4 |
-| top channels | at most 12 um | 12.00 um at most; keep-out 10.0% of the die, centred at 0.333 of its width, no cells and no M1-M5 (own layout check) | top-signoff-r4 |
-| static IR drop | 3% per rail (2% slice, 1% top) | slice passes sign-off's drop check (1.17%); top 7.41% on VDD and 8.06% on VSS by sign-off, worst among the channel registers west of slice 3 | slice-signoff-r11, top-signoff-r4 |
-| spare cells | 2% of area, 20 um | slice 2.25%, 13.3 um farthest; top 5.73%, 14.5 um farthest (own layout check) | slice-route-r13, top-signoff-r4 |
-| mutants | 26 of 30, 14 of 20 | both levels pass their bars in their whole sign-off runs; the top's survivors in top-signoff-r4 were 14, 27, 91 and 105; the core reset run now catches 14 (the count clear's age compare, applied by hand), not yet seen in a sign-off run; 27, 91 and 105 still want better tests | top-signoff-r4, slice-signoff-r11 |
-| coverage | 90% lines and branches | passes at both levels in their whole sign-off runs | top-signoff-r4, slice-signoff-r11 |
-| die area (top) | at most 197,000 um2 | 195,047 um2 (the goal passes in sign-off) | top-signoff-r4 |
-| cells, as placed | about 215,000 in all | slice 41,869 placed after its ECO without 2,560 taps (synthesis 31,655), top 56,013 without taps (synthesis 29,135); all levels 390,965, eight slices and the top, without taps | slice-route-r13, top-signoff-r4 |
+| partition utilization | 52% | 53.3% after the slice's timing ECO by the own layout check, which fails and is listed; sign-off's placement check passes | slice-route-r13, slice-signoff-r12 |
+| SLVT share | at most 35% | slice 11.9%, top 13.0% (own layout check) | slice-route-r13, top-signoff-r5 |
+| top channels | at most 12 um | 12.00 um at most; keep-out 10.0% of the die, centred at 0.333 of its width, no cells and no M1-M5 (own layout check) | top-signoff-r5 |
+| static IR drop | 3% per rail (2% slice, 1% top) | slice passes sign-off's drop check (1.17%); top 7.76% on VDD and 7.72% on VSS by sign-off, worst among the channel registers west of slice 3 | slice-signoff-r12, top-signoff-r5 |
+| spare cells | 2% of area, 20 um | slice 2.25%, 13.3 um farthest; top 5.33%, 15.0 um farthest (own layout check) | slice-route-r13, top-signoff-r5 |
+| mutants | 26 of 30, 14 of 20 | both levels pass their bars in their whole sign-off runs; the top's survivors are 27, 91 and 106, which still want better tests (mutant 14 is now caught by the core reset run) | top-signoff-r5, slice-signoff-r12 |
+| coverage | 90% lines and branches | passes at both levels in their whole sign-off runs | top-signoff-r5, slice-signoff-r12 |
+| die area (top) | at most 197,000 um2 | 195,047 um2 (the goal passes in sign-off) | top-signoff-r5 |
+| cells, as placed | about 215,000 in all | slice 41,869 placed after its ECO without 2,560 taps (synthesis 31,655), top 57,802 without taps (synthesis 29,265); all levels 392,754, eight slices and the top, without taps | slice-route-r13, top-signoff-r5 |
 
 ## Building and testing
 
@@ -154,12 +164,13 @@ Python 3. `make model` also needs the Debian package `rumur`.
 | `make slice-eco` | the timing ECO on the routed slice, in a variant of its own (`eco`), with its GDS: the slice that sign-off and the top take. Setup is repaired by threshold voltage alone, so that no wire moves for it; only the few nets of hold and slew buffers are routed again (slice-route-r10) |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top flow from the slice's abstract, each stage from the database that the one before saved; `make top-resize` redoes the placement from its global placement |
 | `make top-eco` | the timing ECO on the routed top, in a variant of its own (`eco`): the register regions' clock chains rebalanced with the route's parasitics, then slew, setup and hold repair and a new detailed route of every signal net from its guides |
+| `make top-closure` | the closure ECO on the timing ECO's result, in a variant of its own (`closure`): setup by threshold voltage, delay cells in front of the slice inputs and register block flops that miss hold, within each pin's setup slack, and a route of only the touched nets; the top that sign-off, the B0 ECO, the own checks and the hand-off take |
 | `make top-grt-repair`, `make top-grt-critical` | trials on the top's global route, each in a variant of its own: slew repair on the route's parasitics and a second whole route (top-grt-r32), and a route in which the eastern TSV runs come first (top-grt-r33) |
 | `make top-grid-estimate` | the static drop of the top's grid alone from its floorplan, with each slice at its sign-off power |
 | `make b0-rtl`, `make slice-b0`, `make top-b0` | B0: the RTL patches of `eco/` applied to a copy, and the metal-only ECO on each level's final A0 database, in a variant of its own |
 | `make handoff` | the hand-off views of A0, and of B0 where its databases exist, into `build/handoff` |
 | `make checks` | the own checks: reset simulation, scan shift, layout, flat timing |
-| `make signoff` | outside CI: both levels of A0 from a clean checkout to GDS and through their timing ECOs, a whole `signoff` run on each, the own checks, then B0's ECO on each level and a whole `signoff` run on each; it fails if any part fails. Its parts have run one by one, not yet as one command from a clean checkout |
+| `make signoff` | outside CI: both levels of A0 from a clean checkout to GDS and through their timing ECOs (and the top's closure ECO), a whole `signoff` run on each, the own checks, then B0's ECO on each level and a whole `signoff` run on each; it fails if any part fails. Its parts have run one by one, not yet as one command from a clean checkout |
 
 An ECO's detailed route that stops on a pin without access (DRT-1231) lists the
 pin's net in `6_access_nets.txt` beside its results, and the ECO runs again
