@@ -963,7 +963,14 @@ the interrupt. It reuses:
 
 A0's synthesis keeps the compare and the write decode of each slice as nets
 of their own names (``irq_status``, ``clear_select``), so that the change
-finds them whatever the netlist's structure. Both serve A0.
+finds them whatever the netlist's structure. Both serve A0. The read path
+may still take a compare's complement from the inputs of the NOR that makes
+it: top-closure-r43 reads ``IRQ_STATUS`` bit 0 through an OR3 of both, so
+the change also finds every OR that reads both inputs of a compare's NOR and
+puts the flag's complement, from a spare ``INVx1``, on both of those pins.
+A0 reads no ``apb_pwdata[3]``, so its port at the west edge has no buffer;
+two spare ``BUFx2`` repeat it at a third and two thirds of the way to the
+flags' cells, 510 um east.
 
 The flag flop sits between the compare and the ``IRQ_STATUS`` bit, so the
 bit reads the flag and the interrupt follows it. The flag is set in every
@@ -985,7 +992,9 @@ cell                  count  use
 ``AOI21xp5``          8      keep: not (``clear_select`` and bit 3, or
                              ``apb_reset``)
 ``OAI21xp5``          8      next: not ((flag or compare) and keep)
-total                 24
+``INVx1``             1      the flag's complement for the read of bit 0
+``BUFx2``             2      ``apb_pwdata[3]`` repeated from its port
+total                 27
 ====================  =====  ==============================================
 
 The marker keeps the flag from being set at a core reset, since the count
