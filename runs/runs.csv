@@ -144,3 +144,4 @@ slice-b0-signoff-r3,swe_slice,e45835a,sign-off (--record) of slice-b0-r4,+23.2,0
 top-signoff-r5,swe_top,this record's commit,sign-off (--record) of top-closure-r43,-35.8,-35.8,-5.2 (FF),n/a,0 (sign-off DRC) / 1 routing marker,8190.7 (sign-off),n/a,"SIGNOFF FAIL: 23 passed; rtl failed only on its stale pending row (removed); open: slack (1 setup endpoint scan_in[48], 6 TSV hold endpoints), electrical (347 slew pins at SS, 2 load pins), ir 7.76/7.72%, routing (1 M2 marker), clocks (1 spare flop at 78.9 ps at TT); mutant survivors 27, 91, 106"
 top-b0-signoff-r1,swe_top,75cf342,sign-off of top-b0-r4 (stopped after routing),-35.4,n/a,-5.0 (FF),n/a,1 routing marker,n/a,n/a,"stopped before mutants and DRC: equiv (u_apb_regs.apb_prdata[0] differs from the B0 synthesis), gatesim (b0_flag and b0_flag_clear: IRQ_STATUS bit 0 stays 0) and rtl failed, since A0 reads bit 0 through an OR of the compare's inputs; apb_pwdata[3] reached the flag's cells with 1.35 ns of slew; both mended in top-b0-r5"
 top-b0-r5,swe_top,75cf342,B0 ECO on top-closure-r43,n/a,n/a,n/a,n/a,1 after the ECO's route (1 in A0),n/a,n/a,"27 spare cells (2 BUFx2 repeating apb_pwdata[3], 1 INVx1 for the complement read of IRQ_STATUS bit 0), 55 nets routed again in 14 min on ten threads"
+top-b0-signoff-r2,swe_top,this record's commit,sign-off (--record) of top-b0-r5,-35.3,-35.3,-5.3 (FF),n/a,0 (sign-off DRC) / 1 routing marker,8190.7 (sign-off),n/a,"SIGNOFF FAIL: 24 passed (equivalence, rtl, gatesim with the B0 flag runs, frozen, bench, coverage, LVS, DRC); failed: mutants (25 of 30, 83.3% against 85%), slack, electrical (364 slew pins at SS, the flag's keep cells on apb_reset at 0.59 ns), ir, routing, clocks, as A0 apart from slew and mutants"

@@ -7,8 +7,8 @@ again, then the top's sign-off and B0's ECO on its result::
 
     make top-closure
     signoff run signoff/swe_top.toml -j 6 --record --out build/signoff/swe_top
-    make top-b0 B0_TOP_THREADS=8
-    signoff run signoff/swe_top_b0.toml -j 6 --record --out build/signoff/swe_top_b0
+    make top-b0 B0_TOP_THREADS=10
+    signoff run signoff/swe_top_b0.toml -j 12 --record --out build/signoff/swe_top_b0
 
 .. image:: img/top_closure_r43.png
 
@@ -118,3 +118,31 @@ Own checks (``make checks`` parts on these databases): scan shift of the top
 (58 chains, 0 mismatches), scan isolation (0 differing flops) and the top's
 layout (57,802 cells, SLVT 13.0%, spares 5.33% and 15.0 um at most,
 channels 12.00 um) pass.
+
+B0 on this database
+-------------------
+
+top-b0-r4, the B0 ECO as it stood (24 spare cells, 48 nets), routed with
+A0's one marker. Its sign-off (top-b0-signoff-r1, the first of a B0 top)
+was stopped once it had shown three failures: equivalence
+(``u_apb_regs.apb_prdata[0]`` differs from the B0 synthesis), the RTL
+comparison, and the gate-level ``b0_flag`` and ``b0_flag_clear`` runs, in
+which ``IRQ_STATUS`` bit 0 never read the flag. A0's netlist reads bit 0
+through an OR3 of the two inputs of the NOR that makes the compare, so the
+ECO's rewiring of the compare's loads left that read on the compare. The
+unread ``apb_pwdata[3]`` reached the flag's cells from its west-edge port
+with 1.35 ns of slew.
+
+top-b0-r5 rewires every OR that reads both inputs of a compare's NOR to the
+flag's complement from a spare ``INVx1`` and repeats ``apb_pwdata[3]`` with
+two spare ``BUFx2``: 27 spare cells, 55 nets, 14 min of detailed route on
+ten threads, A0's one marker. Its sign-off, top-b0-signoff-r2::
+
+    SIGNOFF FAIL swe_top_b0 (not signed off): 24 passed; failed: mutants,
+    routing, ir, slack, clocks, electrical
+
+Equivalence with the B0 synthesis, the RTL comparison, gatesim (20 runs),
+bench, coverage, frozen, LVS and DRC pass. Slack, drop and the marker are
+A0's. Slew has 364 pins at SS, the flag's keep cells on ``apb_reset``
+among them (0.59 ns). Mutants catch 25 of 30 against 85%; the survivors 7
+and 25 are caught in A0's sign-off by runs that the B0 list leaves out.
