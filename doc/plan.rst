@@ -969,8 +969,10 @@ it: top-closure-r43 reads ``IRQ_STATUS`` bit 0 through an OR3 of both, so
 the change also finds every OR that reads both inputs of a compare's NOR and
 puts the flag's complement, from a spare ``INVx1``, on both of those pins.
 A0 reads no ``apb_pwdata[3]``, so its port at the west edge has no buffer;
-two spare ``BUFx2`` repeat it at a third and two thirds of the way to the
-flags' cells, 510 um east.
+three spare ``BUFx2`` repeat it at each quarter of the way to the flags'
+cells, 510 um east. The reset synchronizer's own ``apb_reset`` net ends
+400 um west of the register block, so each keep cell reads the buffered copy
+of ``apb_reset`` that has a load nearest to it, which takes no cell.
 
 The flag flop sits between the compare and the ``IRQ_STATUS`` bit, so the
 bit reads the flag and the interrupt follows it. The flag is set in every
@@ -993,8 +995,8 @@ cell                  count  use
                              ``apb_reset``)
 ``OAI21xp5``          8      next: not ((flag or compare) and keep)
 ``INVx1``             1      the flag's complement for the read of bit 0
-``BUFx2``             2      ``apb_pwdata[3]`` repeated from its port
-total                 27
+``BUFx2``             3      ``apb_pwdata[3]`` repeated from its port
+total                 28
 ====================  =====  ==============================================
 
 The marker keeps the flag from being set at a core reset, since the count

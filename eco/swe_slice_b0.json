@@ -38,6 +38,8 @@
       "+test=b0_flag",
       "+test=b0_flag_clear",
       "+test=b0_reset",
+      "+test=b0_ecc",
+      "+test=b0_apb",
       "+test=collision",
       "+test=backpressure",
       "+test=core_reset",

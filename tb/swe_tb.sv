@@ -729,6 +729,16 @@ module swe_tb;
     expect_irq(1'b1, "with IRQ_EN set and poisoned lines counted");
     for (int i = 0; i < SLICES; i++) u_apb.clear_counts(i, 3'b100);
     pclk_cycles(3);
+    if (b0_rules) begin
+      // B0: the flags stay set through the clear of their counts, and bit 3 clears them.
+      logic [7:0] flags;
+      logic [7:0] set;
+      logic [7:0] clear;
+      check_flags(flags, set, clear);
+      expect_irq(1'b1, "with IRQ_EN set and the flags kept through the count clears");
+      for (int i = 0; i < SLICES; i++) u_apb.clear(i, 4'b1000);
+      pclk_cycles(3);
+    end
     u_apb.read_expect(12'h00C, 32'h0);
     expect_irq(1'b0, "after every UNCORRECTABLE count was cleared");
     u_apb.check_all_counts();
@@ -934,7 +944,8 @@ module swe_tb;
       pclk_cycles(2);
       for (int kind = 0; kind < 3; kind++) u_apb.check_count(i, kind);
     end
-    for (int i = 0; i < SLICES; i++) u_apb.clear_counts(i, 3'b111);
+    // B0 clears the flags with bit 3.
+    for (int i = 0; i < SLICES; i++) u_apb.clear(i, {b0_rules, 3'b111});
     pclk_cycles(3);
     u_apb.read_expect(12'h00C, 32'h0);
     expect_irq(1'b0, "after every count was cleared");
@@ -1904,6 +1915,9 @@ module swe_tb;
       "b0_flag": test_b0_flag();
       "b0_flag_clear": test_b0_flag_clear();
       "b0_reset": test_b0_reset();
+      // A0 runs under the B0 rules: the fill status and IRQ_STATUS of Revision B0
+      "b0_ecc": begin b0_rules = 1; test_ecc(); end
+      "b0_apb": begin b0_rules = 1; test_apb(); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", cycle);

@@ -49,9 +49,10 @@ tb-held-window tb-hit-rate tb-full-table: tb-%: $(TB_BINARY)
 	[ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" $$log
 
 # B0
-# The B0 runs, and the A0 runs whose behaviour B0 leaves as it is, against the RTL with the
-# B0 patches applied. The A0 runs above stay as they are for A0.
-TB_RUNS_B0 ?= b0_snoop b0_flag b0_flag_clear b0_reset workload collision backpressure core_reset apb_reset full_table
+# The B0 runs, the A0 runs whose behaviour B0 leaves as it is, and the ECC and register
+# runs under the B0 rules (fill status, IRQ_STATUS), against the RTL with the B0 patches
+# applied: the sign-off's twelve runs at most. The A0 runs above stay as they are for A0.
+TB_RUNS_B0 ?= b0_snoop b0_flag b0_flag_clear b0_reset b0_ecc b0_apb workload collision backpressure core_reset apb_reset full_table
 TB_B0_RTL_DIR ?= build/b0/rtl
 TB_B0_BUILD ?= build/tb-b0/b0
 

@@ -22,10 +22,39 @@ if {$data3 eq "NULL"} {
 }
 set reset [find_net apb_reset]
 
-# A0 reads no apb_pwdata[3], so its port at the west edge has no buffer, and the port's
-# driver alone took the bit to the register block, 510 um east, with 1.35 ns of slew at
-# the flag's cells (top-b0-signoff-r1). Two spare buffers repeat it at a third and two
-# thirds of the way.
+# A net with the copies that buffers make of it.
+proc buffer_copies {net} {
+  set copies [list [unbuffered $net]]
+  for {set index 0} {$index < [llength $copies]} {incr index} {
+    foreach iterm [load_pins [lindex $copies $index]] {
+      if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend copies [output_of [$iterm getInst]]
+      }
+    }
+  }
+  return $copies
+}
+
+# The buffered copy of a net that has a load nearest a point (um).
+proc nearest_copy {net point} {
+  lassign $point x y
+  set best $net
+  set best_distance Inf
+  foreach copy [buffer_copies $net] {
+    foreach iterm [load_pins $copy] {
+      lassign [center [$iterm getInst]] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$distance < $best_distance} {
+        set best $copy
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# A0 reads no apb_pwdata[3], so its port at the west edge has no buffer. Three spare
+# buffers repeat it at each quarter of its 510 um to the register block.
 set port_box [[$block findBTerm "apb_pwdata\[3\]"] getBBox]
 set port_point [list [um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]] [um [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]]
 set lx 0.0
@@ -36,9 +65,9 @@ for {set slice 0} {$slice < 8} {incr slice} {
   set ly [expr {$ly + $y / 8.0}]
 }
 set data3_source $data3
-foreach step {1 2} {
+foreach step {1 2 3} {
   lassign $port_point px py
-  set point [list [expr {$px + ($lx - $px) * $step / 3.0}] [expr {$py + ($ly - $py) * $step / 3.0}]]
+  set point [list [expr {$px + ($lx - $px) * $step / 4.0}] [expr {$py + ($ly - $py) * $step / 4.0}]]
   set repeater [take_spare flag BUFx2 $point]
   [$repeater findITerm A] connect $data3_source
   set data3_source [output_net $repeater b0_apb_pwdata_3_$step]
@@ -54,10 +83,13 @@ for {set slice 0} {$slice < 8} {incr slice} {
     wire $iterm $flag
   }
 
+  # The reset synchronizer's own net ends 400 um west of the register block, and its
+  # buffered copies run on into the block: each keep cell reads the copy with a load
+  # nearest to it.
   set keep [take_spare flag AOI21xp5 $point]
   [$keep findITerm A1] connect $select($slice)
   [$keep findITerm A2] connect $data3
-  [$keep findITerm B] connect $reset
+  [$keep findITerm B] connect [nearest_copy $reset $point]
   set next [take_spare flag OAI21xp5 $point]
   [$next findITerm A1] connect $flag
   [$next findITerm A2] connect $compare($slice)
@@ -72,18 +104,6 @@ for {set slice 0} {$slice < 8} {incr slice} {
 # rewiring the compare's loads left the read on the old value, and the B0 top's read of
 # bit 0 differed from the B0 RTL (top-b0-signoff-r1). Such an OR takes the flag's
 # complement, from a spare inverter, on both pins.
-proc buffer_copies {net} {
-  set copies [list [unbuffered $net]]
-  for {set index 0} {$index < [llength $copies]} {incr index} {
-    foreach iterm [load_pins [lindex $copies $index]] {
-      if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-        lappend copies [output_of [$iterm getInst]]
-      }
-    }
-  }
-  return $copies
-}
-
 for {set slice 0} {$slice < 8} {incr slice} {
   set gate [[driver $compare($slice)] getInst]
   if {![string match NOR2* [[$gate getMaster] getName]]} {
