@@ -313,12 +313,12 @@ counted after it. The counts cross to
 ``pclk`` as Gray codes: an event shows in a read whose setup cycle starts at
 least 4 ``pclk`` cycles after it, and a clear shows in a read that starts 2
 ``pclk`` cycles after the clearing write ends. A core reset raises a marker
-on ``clk`` that stays high for 32 ``clk`` cycles after the reset ends, so
-that the ``pclk`` side sees every core reset however short it is, and clears
-the ``clk`` counters 8 ``clk`` cycles after the reset ends, at least 16 after
-the marker rises. While it sees
-the marker, the ``pclk`` side holds its references at zero, so no event
-after the reset is lost. An APB reset leaves the ``clk`` counters running
+on ``clk`` one cycle after the reset is first seen, clears the ``clk``
+counters 20 ``clk`` cycles after the reset ends, at least 26 after the
+marker rises, and lowers the marker 3 cycles after that clear, so that the
+``pclk`` side sees every core reset however short it is. While it sees the
+marker, the ``pclk`` side holds its references at zero, so no event after
+the reset is lost. An APB reset leaves the ``clk`` counters running
 and the ``pclk`` side takes their current values as its references. Either
 reset therefore clears every count.
 
@@ -336,8 +336,9 @@ every channel, until the flush ends. Every open swap, queued snoop and
 unanswered snoop is dropped without an answer. After ``rst_n`` rises and all
 channels have flushed, the ports take transfers again from the cycle after
 ``tsv_flush_req`` falls, with empty slots and full credits. Because the
-counts are cleared first, ``tsv_flush_req`` falls no earlier than 10
-``clk`` cycles after the core reset ends. APB keeps working
+counts are cleared and the marker has ended on ``clk`` first,
+``tsv_flush_req`` falls no earlier than 25 ``clk`` cycles after the core
+reset ends. APB keeps working
 throughout; the counts read 0 once the reset has reached ``pclk``.
 
 APB reset alone (``presetn`` low, ``rst_n`` high). The core side is not
@@ -351,19 +352,23 @@ Registers at a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 No register shows a false value at a core reset. Until the marker reaches
-``pclk``, every register reads as before the reset. While the ``pclk`` side
-sees the marker, ``IRQ_STATUS`` (in A0) and the three counts of every slice
-read 0, and ``apb_irq`` is low from the next ``pclk`` cycle. Once the marker
-has ended on ``pclk``, which is 32 ``clk`` cycles after the core reset ends
-and up to 3 ``pclk`` cycles more for its synchronizer, every count reads its
-events since the reset.
+``pclk``, every register reads as before the reset, and an event before the
+reset shows in it. While the ``pclk`` side sees the marker, ``IRQ_STATUS``
+(in A0) and the three counts of every slice read 0, and ``apb_irq`` is low
+from the next ``pclk`` cycle. Once the marker has ended on ``pclk``, which is
+23 ``clk`` cycles after the core reset ends and up to 4 ``pclk`` cycles more
+for its three flops, every count reads its events since the reset.
 
-The ``clk`` counters are cleared only once the marker has reached ``pclk``,
-and the marker ends on ``pclk`` only after the cleared counts have, with
-margins of 4 ns and 11 ns for the two synchronizers' paths, which are each
-bounded to one ``clk`` period. The derivation is in the specification under
-Counts across the resets. In B0, ``IRQ_STATUS`` reads the flags, which keep
-their value through the marker.
+The ``pclk`` side takes the marker through three flops and the counts
+through two. Every count change before a core reset leads the marker by a
+``clk`` cycle, so it shows on ``pclk`` a cycle before the marker. The ``clk``
+counters are cleared only once the marker has reached ``pclk``, the marker
+ends on ``pclk`` only after the cleared counts have, and the slices leave
+reset only once the marker has ended, so that their events show on ``pclk``
+after it. The margins are 3.5 ns and 1.9 ns for the synchronizers' paths,
+which are each bounded to one ``clk`` period. The derivation is in the
+specification under Counts across the resets. In B0, ``IRQ_STATUS`` reads
+the flags, which keep their value through the marker.
 
 Partition ``swe_slice``
 -----------------------
@@ -645,7 +650,9 @@ register                type   B0 fields
   5 ``pclk`` cycles after it.
 - The flag stays set through a clear of its count and through a core reset,
   and the clear of the flag shows in a read that starts after the clearing
-  write ends.
+  write ends. A line that L3 takes before a core reset sets the flag however
+  soon the reset follows it, since its count shows on ``pclk`` a cycle before
+  the reset's marker.
 - A write of bits 2 and 3 together clears both the count and the flag. A
   line less than 4 ``pclk`` cycles before such a write may be cleared from
   both. A write of bit 3 alone while the count is not zero clears the flag

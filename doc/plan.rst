@@ -850,14 +850,18 @@ around it:
   reset, so the counts read 0 after it and no event is lost. The
   synchronizer flops carry no reset, so they follow the counter through an
   APB reset.
-- The core reset raises a marker, which stays high through the reset and
-  for 32 ``clk`` cycles after it ends, so that a core reset of 8 ``clk``
-  cycles, shorter than one ``pclk`` cycle, still spans three ``pclk`` edges.
-  The marker crosses by a two-flop synchronizer like the counts.
-- The ``clk`` counters are cleared 8 ``clk`` cycles after the core reset
-  ends, at least 16 after the marker rises, and at once by a core reset that
-  comes while the marker is still high. The slices leave reset only after
-  that clear, so no event falls before it.
+- The core reset raises a marker one ``clk`` cycle after the reset is first
+  seen. An event registered before the reset still advances its count on
+  that first edge, so every count change before the reset leads the marker
+  by at least one cycle. The ``pclk`` side takes the marker through three
+  flops, one more than the counts.
+- The ``clk`` counters are cleared 20 ``clk`` cycles after the core reset
+  ends, at least 26 after the marker rises, and at once by a core reset that
+  comes while the marker is still high. The marker falls 3 cycles after the
+  clear, so that a core reset of 8 ``clk`` cycles, shorter than one ``pclk``
+  cycle, still gives a marker of 31 cycles. The slices leave reset only once
+  the marker has fallen, so no event falls before the clear or under the
+  marker.
 - While the ``pclk`` side sees the marker, it holds every reference at zero,
   ahead of its own reset and of any clear, and ``IRQ_STATUS`` and the count
   reads show 0. The counts restart from zero on ``clk`` and the references
@@ -867,19 +871,32 @@ around it:
 
 The marker and the count bits cross by separate synchronizers, and each path
 is bounded only to one ``clk`` period (938 ps), so their order on ``pclk``
-comes from the ``clk`` side alone. A change that arrives at a synchronizer at
-time t shows at its output between t + T and t + 2T + 938 ps, where T is the
-``pclk`` period of 10 ns.
+comes from the ``clk`` side and from the marker's third flop. A change that
+arrives at an n-flop synchronizer at time t shows at its output between
+t + (n-1)T and t + nT + 938 ps, where T is the ``pclk`` period of 10 ns; the
+later bound takes in a first flop that resolves late.
 
-- The clear comes at least 16 ``clk`` cycles (15.0 ns) after the marker rises,
-  with a core reset of 8 cycles. The marker shows by 2T + 938 ps = 20.9 ns,
-  and a cleared bit no earlier than 15.0 ns + T = 25.0 ns, 4.1 ns later. The
-  references are therefore at zero, or held there, before any count bit shows
-  its clear.
-- The marker falls 24 ``clk`` cycles (22.5 ns) after the clear. The cleared
-  count has shown by 20.9 ns after the clear, and the marker's fall shows no
-  earlier than 22.5 ns + T = 32.5 ns after it, 11.6 ns later. Every count is
-  therefore at zero when the references are released.
+- A count change before the reset arrives no later than the marker, which
+  follows it by a ``clk`` cycle on equal path bounds. The pclk edge that
+  first samples the marker has sampled the count, so the count shows a full
+  ``pclk`` cycle before the marker, while the reference still holds, and B0's
+  flag takes it. Only a count flop that resolves late loses that cycle.
+- The clear comes at least 26 ``clk`` cycles (24.4 ns) after the marker
+  rises, with a core reset of 8 cycles. The marker shows by 3T + 938 ps =
+  30.9 ns, and a cleared bit no earlier than 24.4 ns + T = 34.4 ns, 3.5 ns
+  later. The references are therefore at zero, or held there, before any
+  count bit shows its clear.
+- The marker falls 3 ``clk`` cycles (2.8 ns) after the clear. The cleared
+  count has shown by 2T + 938 ps = 20.9 ns after the clear, and the marker's
+  fall shows no earlier than 2.8 ns + 2T = 22.8 ns after it, 1.9 ns later.
+  Every count is therefore at zero when the references are released.
+- The slices leave reset once the marker has fallen, and a line's count
+  changes no earlier than 12 ``clk`` cycles (11.3 ns) after that, since the
+  flush ends two cycles after the fall and a swap takes at least D + 10
+  cycles from its request to its last fill beat. Arriving more than T after
+  the marker's fall, the change is sampled a ``pclk`` edge after the fall,
+  so it shows on ``pclk`` no earlier than the marker's end: no event after a
+  core reset is masked, and a second core reset finds it shown.
 
 B0 changes
 ----------
@@ -965,9 +982,9 @@ A0's synthesis keeps the compare and the write decode of each slice as nets
 of their own names (``irq_status``, ``clear_select``), so that the change
 finds them whatever the netlist's structure. Both serve A0. The read path
 may still take a compare's complement from the inputs of the NOR that makes
-it: top-closure-r43 reads ``IRQ_STATUS`` bit 0 through an OR3 of both, so
-the change also finds every OR that reads both inputs of a compare's NOR and
-puts the flag's complement, from a spare ``INVx1``, on both of those pins.
+it (an OR3 of both, in an earlier netlist), so the change also finds every
+OR that reads both inputs of a compare's NOR and puts the flag's complement,
+from a spare ``INVx1``, on both of those pins; top-closure-r44 has none.
 A0 reads no ``apb_pwdata[3]``, so its port at the west edge has no buffer;
 three spare ``BUFx2`` repeat it at each quarter of the way to the flags'
 cells, 510 um east. The reset synchronizer's own ``apb_reset`` net ends
@@ -994,9 +1011,11 @@ cell                  count  use
 ``AOI21xp5``          8      keep: not (``clear_select`` and bit 3, or
                              ``apb_reset``)
 ``OAI21xp5``          8      next: not ((flag or compare) and keep)
-``INVx1``             1      the flag's complement for the read of bit 0
+``INVx1``             0      the flag's complement, one for each OR that
+                             reads a compare's complement (none in
+                             top-closure-r44)
 ``BUFx2``             3      ``apb_pwdata[3]`` repeated from its port
-total                 28
+total                 27
 ====================  =====  ==============================================
 
 The marker keeps the flag from being set at a core reset, since the count

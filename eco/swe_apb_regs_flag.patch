@@ -1,6 +1,6 @@
 --- a/rtl/top/swe_apb_regs.sv
 +++ b/rtl/top/swe_apb_regs.sv
-@@ -39,6 +39,8 @@
+@@ -40,6 +40,8 @@
    logic [15:0]       corrected_reference [SLICES];
    logic [15:0]       uncorrectable_reference [SLICES];
    (* keep *) logic [SLICES-1:0] irq_status;   // kept for a metal-only change to reach
@@ -9,7 +9,7 @@
  
    // REGISTER ACCESS
    logic              irq_enable;
-@@ -53,6 +55,7 @@
+@@ -54,6 +56,7 @@
    logic [SLICES-1:0] clear_swaps;
    logic [SLICES-1:0] clear_corrected;
    logic [SLICES-1:0] clear_uncorrectable;
@@ -17,7 +17,7 @@
    logic [15:0]       count_gray;
    logic [15:0]       reference_gray;
    logic [31:0]       read_data;
-@@ -133,14 +136,24 @@
+@@ -141,14 +144,24 @@
  
    // INTERRUPT
    // While the marker is seen, the counts and their references change at different
@@ -44,7 +44,7 @@
      if (reset) begin
        apb_irq <= 1'b0;
      end else begin
-@@ -172,6 +185,7 @@
+@@ -180,6 +193,7 @@
        clear_swaps[s]         = clear_select[s] & apb_pwdata[0];
        clear_corrected[s]     = clear_select[s] & apb_pwdata[1];
        clear_uncorrectable[s] = clear_select[s] & apb_pwdata[2];

@@ -1016,43 +1016,43 @@ module swe_tb;
     pclk_cycles(5);
     u_apb.read_expect(12'h008, 32'hFF);
     u_apb.check_all_counts();
-    counts_under_marker();
+    counts_after_reset();
     if (flushes != 3 + SLICES) fail($sformatf("%0d flushes seen, %0d expected", flushes, 3 + SLICES));
   endtask
 
-  // Lines filled while the core reset's marker is still high count like any other. Swaps
-  // wait on l3_req through an idle reset and the die answers in 2 cycles, so the first
-  // fills end well inside the 32 clk cycles after rst_n rises.
-  task automatic counts_under_marker();
-    realtime marker_end;
-    int under_marker [3] = '{0, 0, 0};
+  // Lines filled in the first cycles after a core reset count like any other. Swaps wait on
+  // l3_req through an idle reset and the die answers in 2 cycles, so the first fills end
+  // within 16 clk cycles of the flush's end, which comes only once the marker has fallen.
+  task automatic counts_after_reset();
+    realtime flush_end;
+    int early [3] = '{0, 0, 0};
     settings.die_latency_low = 2;
     settings.die_latency_high = 2;
     settings.fill_ready_percent = 100;
     settings.single_percent = 40;
     settings.double_percent = 20;
     core_reset(8);
-    marker_end = $realtime + 32 * clk_period;
     l3_traffic <= 1'b1;
-    while ($realtime < marker_end) @(posedge clk);
+    wait_release();
+    flush_end = $realtime;
+    repeat (16) @(posedge clk);
     drain(500);
-    while ($realtime < marker_end + 3 * PCLK_PERIOD) @(posedge pclk);
-    pclk_cycles(5);
+    pclk_cycles(8);
 
     // exact counts since the reset
     foreach (boards[i]) begin
-      int swaps_under_marker = boards[i].events_between(COUNT_SWAPS, boards[i].reference_high[COUNT_SWAPS], marker_end);
-      if (swaps_under_marker == 0) fail($sformatf("slice %0d filled no line while the marker was high", i));
+      int swaps_early = boards[i].events_between(COUNT_SWAPS, boards[i].reference_high[COUNT_SWAPS], flush_end + 16 * clk_period);
+      if (swaps_early == 0) fail($sformatf("slice %0d filled no line within 16 cycles of the flush's end", i));
       for (int kind = 0; kind < 3; kind++) begin
-        under_marker[kind] += boards[i].events_between(kind, boards[i].reference_high[kind], marker_end);
+        early[kind] += boards[i].events_between(kind, boards[i].reference_high[kind], flush_end + 16 * clk_period);
         u_apb.read_expect(u_apb.count_address(i, kind),
                           32'(boards[i].events_between(kind, boards[i].reference_high[kind], $realtime)));
       end
     end
-    $display("lines filled within 32 cycles of the core reset's end: %0d, corrected %0d, poisoned %0d",
-             under_marker[COUNT_SWAPS], under_marker[COUNT_CORRECTED], under_marker[COUNT_UNCORRECTABLE]);
-    if (under_marker[COUNT_CORRECTED] == 0 || under_marker[COUNT_UNCORRECTABLE] == 0)
-      fail("no corrected or no poisoned line filled while the marker was high");
+    $display("lines filled within 16 cycles of the flush's end: %0d, corrected %0d, poisoned %0d",
+             early[COUNT_SWAPS], early[COUNT_CORRECTED], early[COUNT_UNCORRECTABLE]);
+    if (early[COUNT_CORRECTED] == 0 || early[COUNT_UNCORRECTABLE] == 0)
+      fail("no corrected or no poisoned line filled within 16 cycles of the flush's end");
   endtask
 
   // APB reset in mid-traffic at the workload's rate, which must not dip.
@@ -1782,6 +1782,64 @@ module swe_tb;
     check_flags(value, set, clear);
     expect_irq(value != '0, "after the APB reset and new poisoned lines");
     u_apb.check_all_counts();
+    poisoned_before_reset();
+  endtask
+
+  // B0: a poisoned line that L3 takes shortly before a core reset must set the flag, which
+  // keeps it through the reset. Each step takes one poisoned line in one slice and lowers
+  // rst_n 1 to 10 clk cycles after L3 took it, at a pclk phase that moves from step to step,
+  // and reads the flags once the reset's marker has ended on pclk.
+  localparam int RESET_SWEEP_STEPS = 40;
+
+  task automatic poisoned_before_reset();
+    realtime phase_low = 1.0e9;
+    realtime phase_high = -1.0e9;
+    for (int i = 0; i < SLICES; i++) u_apb.clear(i, 4'b1111);
+    pclk_cycles(2);
+    expect_flags(8'h00, "before the poisoned lines ahead of core resets");
+    settings.exact_latency = 1;
+    settings.die_latency_low = 12;
+    settings.die_latency_high = 12;
+    settings.single_percent = 0;
+    settings.double_percent = 100;
+    settings.triple_percent = 0;
+    for (int step = 0; step < RESET_SWEEP_STEPS; step++) begin
+      int i = step % SLICES;
+      int events = boards[i].event_time.size();
+      int lead = 1 + step % 10;
+      realtime line_time;
+      realtime phase;
+      settings.error_slices = 8'h01 << i;
+      repeat (1 + step % 7) @(posedge clk);
+      l3_traffic <= 1'b1;
+      @(posedge clk);
+      l3_traffic <= 1'b0;
+      for (int n = 0; n < 400 && boards[i].event_time.size() == events; n++) @(posedge clk);
+      if (boards[i].event_time.size() == events) begin
+        fail($sformatf("no poisoned line in slice %0d at step %0d", i, step));
+        continue;
+      end
+      line_time = boards[i].event_time[$];
+      repeat (lead - 1) @(posedge clk);
+      phase = ($realtime + clk_period * 1.3) - PCLK_PERIOD * $floor(($realtime + clk_period * 1.3) / PCLK_PERIOD);
+      if (phase < phase_low) phase_low = phase;
+      if (phase > phase_high) phase_high = phase;
+      core_reset(8 + step % 4);
+      wait_release();
+      // The flush ends after the marker has fallen on clk, and the marker ends on pclk up to
+      // 3 pclk cycles after that.
+      pclk_cycles(4);
+      expect_flags(8'h01 << i, $sformatf("after a poisoned line in slice %0d taken %0d clk cycles before rst_n fell, and the core reset",
+                                         i, lead));
+      expect_irq(1'b1, $sformatf("after a poisoned line in slice %0d and a core reset %0d clk cycles later", i, lead));
+      u_apb.clear(i, 4'b1000);
+      pclk_cycles(2);
+      expect_flags(8'h00, $sformatf("after slice %0d's flag was cleared", i));
+    end
+    $display("poisoned lines before core resets: %0d, rst_n falling at pclk phases from %0.2f to %0.2f ns",
+             RESET_SWEEP_STEPS, phase_low, phase_high);
+    if (phase_high - phase_low < PCLK_PERIOD * 0.8)
+      fail($sformatf("the core resets fell at pclk phases from %0.2f to %0.2f ns only", phase_low, phase_high));
   endtask
 
   // A die latency past the budget keeps every slot held, so swaps wait in intake for a free

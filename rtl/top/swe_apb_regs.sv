@@ -29,6 +29,7 @@ module swe_apb_regs #(
 
   // SYNCHRONIZED INPUTS
   logic [SLICES-1:0]    released_sync;
+  logic                 counts_reset_arrived;
   logic                 counts_reset_sync;
   logic [SLICES*16-1:0] swaps_sync;
   logic [SLICES*16-1:0] corrected_sync;
@@ -80,8 +81,15 @@ module swe_apb_regs #(
   ) u_counts_reset_sync (
     .clk (pclk),
     .d   (counts_reset),
-    .q   (counts_reset_sync)
+    .q   (counts_reset_arrived)
   );
+
+  // The marker is taken one pclk cycle after its synchronizer. A count change leads the
+  // marker on clk, so it is sampled no later than the marker and shows here at least one
+  // pclk cycle before the marker is seen.
+  always_ff @(posedge pclk) begin
+    counts_reset_sync <= counts_reset_arrived;
+  end
 
   swe_sync #(
     .WIDTH (SLICES*16)

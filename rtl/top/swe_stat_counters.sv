@@ -14,12 +14,13 @@ module swe_stat_counters #(
   output logic                 counts_cleared
 );
 
-  localparam int RESET_HOLD  = 31;
-  localparam int CLEAR_DELAY = 8;
+  localparam int RESET_HOLD  = 21;
+  localparam int CLEAR_DELAY = 20;
 
   logic [SLICES-1:0] swap_done_q;
   logic [SLICES-1:0] ecc_corrected_q;
   logic [SLICES-1:0] ecc_uncorrectable_q;
+  logic              reset_seen;
   logic [4:0]        reset_hold;
   logic [4:0]        marker_age;
   logic              counts_clear;
@@ -45,10 +46,17 @@ module swe_stat_counters #(
   endfunction
 
   // RESET MARKER FOR PCLK
-  // The marker outlasts the reset by three pclk periods, because a core reset of
-  // eight clk cycles is shorter than one pclk period and could be missed.
+  // The marker rises one clk cycle after the reset is first seen, since an event
+  // registered before the reset still advances its count on that edge: every count
+  // change before a reset leads the marker by at least one clk cycle. It falls 23 clk
+  // cycles after the reset ends, 3 after the count clear, so that a core reset of eight
+  // clk cycles, shorter than one pclk period, still gives a marker of 31.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    reset_seen <= reset;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen) begin
       reset_hold   <= 5'(RESET_HOLD);
       counts_reset <= 1'b1;
     end else if (reset_hold != '0) begin
@@ -59,10 +67,11 @@ module swe_stat_counters #(
   end
 
   // COUNT CLEAR
-  // The counts are cleared 8 clk cycles after the reset ends, at least 16 after the marker
-  // rises, once the marker has reached pclk, so that the pclk side never sees a cleared
-  // count before the marker. The slices leave reset only after the clear, so no event
-  // falls before it. A reset while the marker is still high clears them at once.
+  // The counts are cleared 20 clk cycles after the reset ends, at least 26 after the marker
+  // rises, once the marker has passed the pclk side's three flops, so that the pclk side
+  // never sees a cleared count before the marker. The slices leave reset only once the
+  // marker has fallen, so every event after the reset shows on pclk after the marker's
+  // end. A reset while the marker is still high clears them at once.
   always_ff @(posedge clk) begin
     if (reset | !counts_reset) begin
       marker_age <= '0;
@@ -72,7 +81,7 @@ module swe_stat_counters #(
   end
 
   assign counts_clear   = counts_reset & ((marker_age == 5'(CLEAR_DELAY - 1)) | (reset & (marker_age == 5'(CLEAR_DELAY))));
-  assign counts_cleared = ~counts_reset | (marker_age == 5'(CLEAR_DELAY));
+  assign counts_cleared = ~counts_reset;
 
   // EVENT REGISTERS
   always_ff @(posedge clk) begin

@@ -188,7 +188,9 @@ module reset_race_tb;
   always @(marker_late) force dut.u_apb_regs.u_counts_reset_sync.d = marker_late;
 
   realtime marker_rise = -1.0;
+  realtime marker_fall = -1.0;
   always @(posedge dut.counts_reset) marker_rise = $realtime;
+  always @(negedge dut.counts_reset) marker_fall = $realtime;
 
   realtime first_pclk_after = -1.0;
   always @(posedge pclk)
@@ -407,7 +409,8 @@ module reset_race_tb;
       if (first_pclk_after > marker_rise && first_pclk_after < marker_rise + skew) window_hits++;
     end
     if (flush_fall - marker_rise < shortest_flush) shortest_flush = flush_fall - marker_rise;
-    if (flush_fall - marker_rise < 17 * clk_period) early_flushes++;
+    // The slices leave reset only once the marker has fallen on clk.
+    if (marker_fall < marker_rise || flush_fall < marker_fall) early_flushes++;
 
     // A flag set in error would stay, so it is cleared before the next case.
     if (b0) begin
@@ -449,7 +452,7 @@ module reset_race_tb;
     $display("FIGURE race_marker_to_flush_end_cycles %0.1f", shortest_flush / clk_period);
     if (window_hits < 10) fail($sformatf("only %0d resets put a pclk edge between the two arrivals", window_hits));
     if (early_flushes > 0)
-      fail($sformatf("tsv_flush_req fell before the counts were cleared, 17 clk cycles after the marker rose, in %0d of %0d resets (earliest after %0.1f cycles)",
+      fail($sformatf("tsv_flush_req fell before the marker did in %0d of %0d resets (earliest %0.1f cycles after the marker rose)",
                      early_flushes, resets, shortest_flush / clk_period));
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", error_count);

@@ -42,18 +42,24 @@ takes no snoop that it cannot route, the model follows the slice, and the
 review's other findings are stated as rules in the specification
 (slice-bench-r3); several of them have no bench run of their own yet.
 
-At a core reset the `clk` counts are now cleared 8 cycles after the reset
-ends, once the marker has reached `pclk`, and the slices leave reset after
-that clear; `IRQ_STATUS` and the count reads show 0 while the marker is
-seen, so A0 shows no false value at a core reset, and B0's flag can no
-longer be set by one. B0's flag keeps a line that reaches `pclk` in the
-cycle of a clear of its count. The reset race bench (`make
-tb-reset-race`, `make tb-b0-reset-race`) and the B0 run `b0_flag_clear`
-failed on the RTL before these changes and pass now. The scan enable's
-setup is timed in the shift mode at both levels. The core reset run now
-also counts the swaps and fills that end while the marker is still high,
-which fails with the count clear's age compare inverted (the mutant that
-survived top-signoff-r4), on A0 and B0 RTL.
+At a core reset the marker rises one `clk` cycle after the reset is first
+seen, so that every count change before the reset leads it, and the `pclk`
+side takes it through three flops, one more than the counts; the `clk`
+counts are cleared 20 cycles after the reset ends, once the marker has
+reached `pclk`, the marker falls 3 cycles after that clear, and the slices
+leave reset only then. `IRQ_STATUS` and the count reads show 0 while the
+marker is seen, so A0 shows no false value at a core reset. B0's flag is
+set by no core reset, keeps a line that L3 takes however shortly before a
+core reset, and keeps a line that reaches `pclk` in the cycle of a clear of
+its count. The reset race bench (`make tb-reset-race`, `make
+tb-b0-reset-race`) and the B0 runs `b0_flag_clear` and `b0_reset` (a sweep
+of poisoned lines taken 1 to 10 `clk` cycles before a core reset, at every
+`pclk` phase) each failed on the RTL before its change and pass now. The
+scan enable's setup is timed in the shift mode at both levels. The core
+reset run counts exactly the swaps and fills of the first 16 cycles after
+the flush ends. The B0 sign-off runs B0's own runs, the A0 runs that B0
+leaves as they are, and `b0_ecc` and `b0_apb`, the ECC and register runs
+under B0's fill status and `IRQ_STATUS`.
 
 `swe_slice` is **signed off**: rebuilt from an empty build folder as
 slice-route-r13, every figure equal to slice-route-r11's, it gives SIGNOFF
@@ -164,7 +170,7 @@ Python 3. `make model` also needs the Debian package `rumur`.
 | `make test` | the CI run, in two lanes: lock, design, bench, coverage and mutants through `signoff`, the slice's bench and the B0 bench on the patched RTL through `signoff`, the reset race benches, the reference model's self-test, the open items' runs as listed misses, the four-state reset simulation and the own checks' failure cases; and the slice through global placement with its checks, the slice's abstract, the top's synthesis and `signoff --early` on both levels |
 | `make tb` | builds the testbench with Verilator and runs its thirteen regular runs; the top's sign-off runs twelve of them, and the slice's runs `workload` and `slice` |
 | `make tb-held-window`, `make tb-full-table`, `make tb-hit-rate` | the runs that showed the specification's open items DR-12, the full slot table and DR-14; all three pass now, and the first two are regular bench runs |
-| `make tb-b0` | the bench's B0 runs and the A0 runs that B0 leaves as they are, on the patched RTL (`make b0-rtl`); the B0 sign-off configurations run the same list |
+| `make tb-b0` | the bench's B0 runs, the A0 runs that B0 leaves as they are, and the ECC and register runs under B0's rules, on the patched RTL (`make b0-rtl`); the B0 sign-off configurations run the same twelve |
 | `make tb-reset-race`, `make tb-b0-reset-race` | a bench of its own that delays the core reset's marker at its `pclk` synchronizer by up to 938 ps against the count bits, over 55 `pclk` phases, on A0 and on B0 RTL. It reaches inside the design, so it runs on RTL alone and outside sign-off |
 | `make model` | the two Murphi models (outside CI) |
 | `make slice-place`, `make slice-timing` | the slice flow through global placement, and detailed placement with a timing report |
