@@ -28,7 +28,7 @@ CHECKS_TOP_DB ?= $(lastword $(wildcard $(foreach stage,$(CHECKS_STAGES),$(CHECKS
 # The figures of the listed misses in signoff/pending, as each check prints them. A listed
 # check that fails without its figure, by a crash or with another figure, fails here.
 LAYOUT_SLICE_MISS = utilization 53.3% is above
-FLAT_TIMING_MISS = setup misses by 0.0350 ns in func at slow
+FLAT_TIMING_MISS = setup misses by 0.0276 ns in func at slow
 
 # $(call checks_need,DATABASE,LEVEL)
 checks_need = @test -n "$(1)" || { echo "no placed database of $(2) ($(CHECKS_STAGES:=.odb))" >&2; exit 1; }

@@ -145,3 +145,13 @@ top-signoff-r5,swe_top,this record's commit,sign-off (--record) of top-closure-r
 top-b0-signoff-r1,swe_top,75cf342,sign-off of top-b0-r4 (stopped after routing),-35.4,n/a,-5.0 (FF),n/a,1 routing marker,n/a,n/a,"stopped before mutants and DRC: equiv (u_apb_regs.apb_prdata[0] differs from the B0 synthesis), gatesim (b0_flag and b0_flag_clear: IRQ_STATUS bit 0 stays 0) and rtl failed, since A0 reads bit 0 through an OR of the compare's inputs; apb_pwdata[3] reached the flag's cells with 1.35 ns of slew; both mended in top-b0-r5"
 top-b0-r5,swe_top,75cf342,B0 ECO on top-closure-r43,n/a,n/a,n/a,n/a,1 after the ECO's route (1 in A0),n/a,n/a,"27 spare cells (2 BUFx2 repeating apb_pwdata[3], 1 INVx1 for the complement read of IRQ_STATUS bit 0), 55 nets routed again in 14 min on ten threads"
 top-b0-signoff-r2,swe_top,this record's commit,sign-off (--record) of top-b0-r5,-35.3,-35.3,-5.3 (FF),n/a,0 (sign-off DRC) / 1 routing marker,8190.7 (sign-off),n/a,"SIGNOFF FAIL: 24 passed (equivalence, rtl, gatesim with the B0 flag runs, frozen, bench, coverage, LVS, DRC); failed: mutants (25 of 30, 83.3% against 85%), slack, electrical (364 slew pins at SS, the flag's keep cells on apb_reset at 0.59 ns), ir, routing, clocks, as A0 apart from slew and mutants"
+top-b0-function-r1,swe_top,54b219a,"signoff --only lock,design,bench,mutants on the B0 top's configuration",n/a,n/a,n/a,n/a,n/a,n/a,n/a,"the B0 list with b0_ecc and b0_apb: mutants 26 of 30 (survivors 7, 27, 29, 32) and the control bar met; failed only on its stale pending row, removed"
+top-b0-r6,swe_top,54b219a,B0 ECO on top-closure-r43,n/a,n/a,n/a,n/a,1 after the ECO's route (1 in A0),n/a,n/a,"keep cells on apb_reset's nearest buffered copy, three buffers for apb_pwdata[3]; routed; superseded by top-b0-r7 before its sign-off, since the top was laid out again"
+slice-signoff-r13,swe_slice,115078a,sign-off (--record) of slice-route-r13,+22.9,0,+3.1 (FF shift),n/a,0,6031 (sign-off),n/a,"SIGNOFF PASS: 27 passed, after the bench changes (b0_reset's sweep, the core reset run's early fills)"
+slice-b0-signoff-r4,swe_slice,115078a,sign-off (--record) of slice-b0-r4,+23.2,0,+2.3,n/a,0,6031 (sign-off),n/a,"SIGNOFF PASS: 29 passed, with the twelve B0 runs"
+top-route-r44,swe_top,115078a,detailed route,-52.4 (global route),-1497.8 (global route),-11.8 (SS) / -18.9 (FF) (global route),0,0 after the route,n/a,n/a,"the present RTL (marker a clk cycle after the reset, a third pclk flop, counts cleared 20 cycles after the reset, marker falling 3 cycles later); routed 22 min 26 s on twelve threads"
+top-eco-r44,swe_top,115078a,timing ECO (hold margin 5 ps),-64.0 (flow extraction),-1190.2,-5.9 (SS) / -24.2 (FF) (flow extraction),n/a,1 after the ECO's route,n/a,n/a,"1,732 cells added or resized, 3,366 nets routed again, 1,180 clock nets keep their wires; worst u_snoop_router/slice_req_valid[7], then the counters' clear into the count flops at about -20 ps; 376 slew and load misses by its own count"
+top-closure-r44,swe_top,115078a,closure ECO on top-eco-r44,+2.5 (flow extraction),0,-21.5 (FF) (flow extraction),n/a,1 after the ECO's route,n/a,n/a,"41 threshold-voltage swaps and 510 delay cells (544 cells, 1,039 nets routed again); no stop on pin access"
+top-signoff-r6,swe_top,115078a,sign-off (--record) of top-closure-r44,-12.6,-47.1,-13.7 (FF),n/a,0 (sign-off DRC) / 1 routing marker,n/a,n/a,"SIGNOFF OPEN: 24 passed; open under their pending rows: slack (7 setup endpoints, l3_req_valid[6] the worst; 36 TSV receive hold endpoints at FF), electrical (370 slew pins at SS, 1 load pin), ir (7.55/7.83%), routing (1 M2 marker), clocks (83.6 ps at TT on a count flop); mutant survivors 14, 27, 91, 106"
+flat-timing-r6,swe_top,115078a,own flat timing check on top-signoff-r6 and slice-signoff-r13,-27.6,-229.6,-12.6 (FF),n/a,n/a,n/a,n/a,"listed miss: 25 setup endpoints at SS in the functional mode, 162 hold endpoints at FF in both modes; shift setup +408 ps"
+top-b0-r7,swe_top,115078a,B0 ECO on top-closure-r44,n/a,n/a,n/a,n/a,1 after the ECO's route (1 in A0),n/a,n/a,"27 spare cells (8 SDFHx1, 8 AOI21xp5, 8 OAI21xp5, 3 BUFx2 repeating apb_pwdata[3]); the netlist reads no compare's complement, so no inverter; keep cells on apb_reset's nearest buffered copy"

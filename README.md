@@ -13,11 +13,11 @@ built as one hardened partition, `swe_slice` (16 swap slots, 12 SRAMs),
 placed eight times, and the top level `swe_top` with the TSV retiming, the
 snoop router and an APB4 register block.
 
-![swe_top after its closure ECO, run top-signoff-r5](runs/img/top_closure_r43.png)
+![swe_top after its closure ECO, run top-closure-r44](runs/img/top_closure_r44.png)
 
 ![swe_slice after its timing ECO, run slice-route-r11](runs/img/slice_route_r11.png)
 
-*`swe_top` after detailed routing and its two ECO rounds (run top-signoff-r5):
+*`swe_top` after detailed routing and its two ECO rounds (run top-closure-r44):
 the eight slice copies blue, north row mirrored, the TSV keep-out pink with
 its pins in black, the top's flops red and logic green, the register block
 at the spine's east end, and the eastern channel registers in the channels
@@ -63,48 +63,48 @@ under B0's fill status and `IRQ_STATUS`.
 
 `swe_slice` is **signed off**: rebuilt from an empty build folder as
 slice-route-r13, every figure equal to slice-route-r11's, it gives SIGNOFF
-PASS in slice-signoff-r12 (27 checks, on the present RTL and bench), with
+PASS in slice-signoff-r13 (27 checks, on the present RTL and bench), with
 setup met at SS by +22.9 ps and hold at FF by +11.5 ps in the functional
 mode and +3.1 ps in the shift mode, where the scan enable has +3.95 ns at
 SS. Paths through an SRAM are estimates, since its views are typical-corner
 only, derated 10% each way.
 
 B0 `swe_slice` (slice-b0-r4) routes with no marker and is **signed off**:
-SIGNOFF PASS in slice-b0-signoff-r3 (29 checks, frozen among them). The B0
+SIGNOFF PASS in slice-b0-signoff-r4 (29 checks, frozen among them). The B0
 RTL ties the responder's hold at its port, so that synthesis keeps the
 response queue's flops as the metal-only layout does, and equivalence
 proves all 6,708 registers.
 
 `swe_top` is **not signed off**. Its layout is of the present RTL:
-top-route-r43 builds the scan enable as a tree (512 leaf buffers, two levels
+top-route-r44 builds the scan enable as a tree (512 leaf buffers, two levels
 above them) and ties the constant outputs at their pins, routes with no
-marker, and takes two ECO rounds. The timing ECO (top-eco-r43) repairs slew,
+marker, and takes two ECO rounds. The timing ECO (top-eco-r44) repairs slew,
 setup and hold and routes every signal net again, keeping the wires of the
-clock nets that it does not touch. The closure ECO (top-closure-r43) swaps
-threshold voltage on the snoop router's setup paths and puts delay cells in
-front of the slice inputs that miss hold, the L3 request valids above all,
-whose hold at FF it takes from -29.1 ps to +1.4 ps by the flow's extraction,
-and routes only its 144 nets again. Sign-off of that database,
-top-signoff-r5, gives SIGNOFF FAIL with 23 checks passing, among them
+clock nets that it does not touch. The closure ECO (top-closure-r44) swaps
+threshold voltage on the setup paths that miss (41 cells) and puts delay
+cells in front of the slice inputs and register block flops that miss hold
+(510), and routes only its 1,039 nets again. Sign-off of that database,
+top-signoff-r6, gives SIGNOFF OPEN with 24 checks passing, among them
 DRC, LVS, equivalence with its own synthesis, the RTL comparison, bench,
-coverage, mutants, gatesim, crossings, power and the constraint checks.
-Failed or open:
+coverage, mutants, gatesim, crossings, power, levels, goals and the
+constraint checks. Open, each under its row in `signoff/pending`:
 
-- setup misses by 35.8 ps at SS in the functional mode on one endpoint, the
-  scan input of `u_channel7/slice_rst_n` from `scan_in[48]`, 616 um from its
-  port through five repeaters; the shift mode, the scan enable's setup
-  included, meets setup. Hold misses by 5.2 ps at FF on 6 TSV receive inputs
-  into channel 5's and 4's receive flops;
-- 347 pins are over the 320 ps slew limit at SS (35 at TT, 27 at FF), most
+- setup misses by 12.6 ps at SS in the functional mode on 7 endpoints, the
+  worst `l3_req_valid[6]` into slice 6, whose L3 request valid input carries
+  a hold delay cell; the shift mode, the scan enable's setup included, meets
+  setup. Hold misses by 13.7 ps at FF on 36 TSV receive inputs into channels
+  0 and 1 (4.3 ps at TT on 2);
+- 370 pins are over the 320 ps slew limit at SS (25 at TT, 20 at FF), most
   of them channel 3's and 7's receive beat flops, each fed over about 165 um
-  from its TSV repeater by one `BUFx6f`; two output buffers are over their
-  load limit (97.7 fF against 92.2);
-- static drop is 7.76% on VDD and 7.72% on VSS against the top's 1%;
+  from its TSV repeater by one `BUFx6f`; one output buffer is over its load
+  limit (105 fF against 92.2);
+- static drop is 7.55% on VDD and 7.83% on VSS against the top's 1%;
 - one M2 spacing marker at the slice abstract's edge (routing);
-- one spare flop's clock pin has 78.9 ps of slew at TT against 60.
+- one count flop's clock pin has 83.6 ps of slew at TT against 60.
 
-The mutants run's survivors are 27, 91 and 106; mutant 14, the count
-clear's age compare, is now caught by the core reset run.
+The mutants run's survivors are 14 (the count clear's age compare, which
+the core reset run caught while fills could end under the marker; no run
+catches it now), 27, 91 and 106; the bars are met.
 
 B0 `swe_top` is the B0 ECO on top-closure-r43 (top-b0-r5): 27 spare cells
 rewired, 55 nets routed again, with the one marker that A0 has. The flag's
@@ -125,15 +125,15 @@ among them), and no B0 run covers them yet. The spare flop's clock slew is A0's.
 The own checks on these databases (`make checks`): reset, scan shift at both
 levels, scan isolation and the top's layout pass; the slice's layout check
 reads 53.3% utilization against 52%, listed. Flat timing across the
-hierarchy misses setup by 35.0 ps at SS in the functional mode (19
-endpoints) and hold by 5.1 ps at FF (40 endpoints), listed; the shift mode
-meets setup flat by 437 ps.
+hierarchy misses setup by 27.6 ps at SS in the functional mode (25
+endpoints) and hold by 12.6 ps at FF (162 endpoints), listed; the shift mode
+meets setup flat by 408 ps.
 
 The top's timing ECO routes every signal net again from its guides, because
 its incremental route stopped twice on the channel registers' scan enable
 pins (DRT-1231); the closure ECO and the B0 ECO route only their own nets,
 and an ECO whose route stops on pin access lists the pin's net and runs
-again (top-closure-r43).
+again (top-closure-r43; top-closure-r44 needed no second attempt).
 
 Each figure names the run behind it, and `runs/runs.csv` gives the commit
 of each run. Every remaining miss stands in `signoff/pending` with its
@@ -141,22 +141,22 @@ figure and cause.
 
 | target (requirements) | required | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice +22.9 ps setup at SS, hold +11.5 ps at FF in the functional mode and +3.1 ps in the shift mode (SIGNOFF PASS; estimates wherever a path runs through an SRAM, whose views are typical-corner only, derated 10% each way); top -35.8 ps setup at SS in the functional mode (1 endpoint, `scan_in[48]` into a scan input), -5.2 ps hold at FF (6 TSV receive endpoints), the shift mode's setup met | slice-signoff-r12, top-signoff-r5 |
+| clock, SS 0.63 V 100 C, 5% OCV | 0.938 ns | slice +22.9 ps setup at SS, hold +11.5 ps at FF in the functional mode and +3.1 ps in the shift mode (SIGNOFF PASS; estimates wherever a path runs through an SRAM, whose views are typical-corner only, derated 10% each way); top -12.6 ps setup at SS in the functional mode (7 endpoints, `l3_req_valid[6]` into slice 6 the worst), -13.7 ps hold at FF (36 TSV receive endpoints), the shift mode's setup met | slice-signoff-r13, top-signoff-r6 |
 | setup / hold uncertainty | 28 / 8 ps | in every SDC | signoff early |
 | port budgets L3 / TSV / snoop / APB | 375 / 330 / 515 / 5,000 ps | in the top's SDC, slice budgets derived in the plan | signoff early |
 | swaps per slice | 1 every 2 cycles (500 per kcycle) | 500 (lowest slice); 500 under a snoop hit every cycle on one slice (DR-14, with 16 records in flops) | bench workload, slice-bench-r3 |
 | snoops | 1 per cycle (1,000 per kcycle) | 1,000 | bench workload |
 | snoop response, uncontended | at most 12 cycles | 11 | bench workload |
 | snoop lookup | one cycle | held by a bench assertion | bench |
-| partition utilization | 52% | 53.3% after the slice's timing ECO by the own layout check, which fails and is listed; sign-off's placement check passes | slice-route-r13, slice-signoff-r12 |
-| SLVT share | at most 35% | slice 11.9%, top 13.0% (own layout check) | slice-route-r13, top-signoff-r5 |
-| top channels | at most 12 um | 12.00 um at most; keep-out 10.0% of the die, centred at 0.333 of its width, no cells and no M1-M5 (own layout check) | top-signoff-r5 |
-| static IR drop | 3% per rail (2% slice, 1% top) | slice passes sign-off's drop check (1.17%); top 7.76% on VDD and 7.72% on VSS by sign-off, worst among the channel registers west of slice 3 | slice-signoff-r12, top-signoff-r5 |
-| spare cells | 2% of area, 20 um | slice 2.25%, 13.3 um farthest; top 5.33%, 15.0 um farthest (own layout check) | slice-route-r13, top-signoff-r5 |
-| mutants | 26 of 30, 14 of 20 | both levels pass their bars in their whole sign-off runs; the top's survivors are 27, 91 and 106, which still want better tests (mutant 14 is now caught by the core reset run) | top-signoff-r5, slice-signoff-r12 |
-| coverage | 90% lines and branches | passes at both levels in their whole sign-off runs | top-signoff-r5, slice-signoff-r12 |
-| die area (top) | at most 197,000 um2 | 195,047 um2 (the goal passes in sign-off) | top-signoff-r5 |
-| cells, as placed | about 215,000 in all | slice 41,869 placed after its ECO without 2,560 taps (synthesis 31,655), top 57,802 without taps (synthesis 29,265); all levels 392,754, eight slices and the top, without taps | slice-route-r13, top-signoff-r5 |
+| partition utilization | 52% | 53.3% after the slice's timing ECO by the own layout check, which fails and is listed; sign-off's placement check passes | slice-route-r13, slice-signoff-r13 |
+| SLVT share | at most 35% | slice 11.9%, top 12.1% (own layout check) | slice-route-r13, top-closure-r44 |
+| top channels | at most 12 um | 12.00 um at most; keep-out 10.0% of the die, centred at 0.333 of its width, no cells and no M1-M5 (own layout check) | top-closure-r44 |
+| static IR drop | 3% per rail (2% slice, 1% top) | slice passes sign-off's drop check (1.17%); top 7.55% on VDD and 7.83% on VSS by sign-off, worst among the channel registers west of slice 3 | slice-signoff-r13, top-signoff-r6 |
+| spare cells | 2% of area, 20 um | slice 2.25%, 13.3 um farthest; top 5.67%, 14.6 um farthest (own layout check) | slice-route-r13, top-closure-r44 |
+| mutants | 26 of 30, 14 of 20 | both levels pass their bars in their whole sign-off runs; the top's survivors are 14, 27, 91 and 106, which still want better tests | top-signoff-r6, slice-signoff-r13 |
+| coverage | 90% lines and branches | passes at both levels in their whole sign-off runs | top-signoff-r6, slice-signoff-r13 |
+| die area (top) | at most 197,000 um2 | 195,047 um2 (the goal passes in sign-off) | top-signoff-r6 |
+| cells, as placed | about 215,000 in all | slice 41,869 placed after its ECO without 2,560 taps (synthesis 31,655), top 58,288 without taps (synthesis 29,513); all levels 393,240, eight slices and the top, without taps | slice-route-r13, top-closure-r44, top-signoff-r6 |
 
 ## Building and testing
 
