@@ -155,3 +155,4 @@ top-closure-r44,swe_top,115078a,closure ECO on top-eco-r44,+2.5 (flow extraction
 top-signoff-r6,swe_top,115078a,sign-off (--record) of top-closure-r44,-12.6,-47.1,-13.7 (FF),n/a,0 (sign-off DRC) / 1 routing marker,n/a,n/a,"SIGNOFF OPEN: 24 passed; open under their pending rows: slack (7 setup endpoints, l3_req_valid[6] the worst; 36 TSV receive hold endpoints at FF), electrical (370 slew pins at SS, 1 load pin), ir (7.55/7.83%), routing (1 M2 marker), clocks (83.6 ps at TT on a count flop); mutant survivors 14, 27, 91, 106"
 flat-timing-r6,swe_top,115078a,own flat timing check on top-signoff-r6 and slice-signoff-r13,-27.6,-229.6,-12.6 (FF),n/a,n/a,n/a,n/a,"listed miss: 25 setup endpoints at SS in the functional mode, 162 hold endpoints at FF in both modes; shift setup +408 ps"
 top-b0-r7,swe_top,115078a,B0 ECO on top-closure-r44,n/a,n/a,n/a,n/a,1 after the ECO's route (1 in A0),n/a,n/a,"27 spare cells (8 SDFHx1, 8 AOI21xp5, 8 OAI21xp5, 3 BUFx2 repeating apb_pwdata[3]); the netlist reads no compare's complement, so no inverter; keep cells on apb_reset's nearest buffered copy"
+top-b0-signoff-r3,swe_top,115078a,sign-off (--record) of top-b0-r7,-12.2,-44.3,-14.2 (FF),n/a,0 (sign-off DRC) / 1 routing marker,n/a,n/a,"SIGNOFF OPEN: 25 passed (equivalence, rtl, frozen, bench, gatesim and mutants with the twelve B0 runs, coverage, LVS, DRC); open under their pending rows: slack, ir, routing and clocks as in A0, electrical 378 slew pins at SS (A0's and the keep cells' apb_pwdata[3] pins at 0.40 ns)"

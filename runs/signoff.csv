@@ -56,23 +56,23 @@ swe_top,setup_slack_ns,-0.012647
 swe_top,synth_cells,29513
 swe_top,timed_endpoints,69870
 swe_top,wire_length_um,1.31745e+06
-swe_top_b0,bench_cycles,2447
-swe_top_b0,bench_full_table_beats,62
-swe_top_b0,bench_full_table_waits,66
+swe_top_b0,bench_cycles,2462
+swe_top_b0,bench_full_table_beats,61
+swe_top_b0,bench_full_table_waits,64
 swe_top_b0,bench_old_read_peak,1
 swe_top_b0,bench_snoop_latency_cycles,11
 swe_top_b0,bench_snoops_per_kcycle,1000
 swe_top_b0,bench_swaps_per_kcycle,500
-swe_top_b0,cell_area_um2,8190.68
+swe_top_b0,cell_area_um2,8209.74
 swe_top_b0,core_area_um2,193879
 swe_top_b0,die_area_um2,195047
-swe_top_b0,excepted_endpoints,13435
+swe_top_b0,excepted_endpoints,13472
 swe_top_b0,exceptions,8
-swe_top_b0,hold_slack_ns,-0.005251
+swe_top_b0,hold_slack_ns,-0.014164
 swe_top_b0,max_delays_ns,10.938
 swe_top_b0,period_ns,0.938
-swe_top_b0,power_mw,1019.46
-swe_top_b0,setup_slack_ns,-0.035313
-swe_top_b0,synth_cells,29223
-swe_top_b0,timed_endpoints,69813
-swe_top_b0,wire_length_um,1.31449e+06
+swe_top_b0,power_mw,1018.64
+swe_top_b0,setup_slack_ns,-0.012184
+swe_top_b0,synth_cells,29559
+swe_top_b0,timed_endpoints,69886
+swe_top_b0,wire_length_um,1.31863e+06

@@ -93,3 +93,12 @@ timing on top-signoff-r6 with slice-signoff-r13: setup -27.6 ps at SS in the
 functional mode (25 endpoints, 15.0 ps worse than the levels alone) and hold
 -12.6 ps at FF (162 endpoints), listed; the shift mode's setup +408 ps.
 
+top-b0-signoff-r3 (``--record``), on top-b0-r7: SIGNOFF OPEN, 25 checks
+passing, among them equivalence with the B0 synthesis, the RTL comparison,
+frozen, bench and gatesim with the twelve B0 runs, coverage, mutants
+(survivors 7, 27, 29, 32; control 91, 101, 105), LVS and DRC. Open: A0's
+slack (-12.2 ps setup, -14.2 ps hold at FF), drop, marker and clock pin,
+and slew on 378 pins at SS: A0's, and the keep cells' ``apb_pwdata[3]``
+pins at 0.40 ns, which three repeaters at each quarter of the way did not
+bring under 320 ps; their ``apb_reset`` pins, on the nearest buffered copy,
+now pass.

@@ -106,21 +106,17 @@ The mutants run's survivors are 14 (the count clear's age compare, which
 the core reset run caught while fills could end under the marker; no run
 catches it now), 27, 91 and 106; the bars are met.
 
-B0 `swe_top` is the B0 ECO on top-closure-r43 (top-b0-r5): 27 spare cells
-rewired, 55 nets routed again, with the one marker that A0 has. The flag's
-read in `IRQ_STATUS` bit 0 comes through an OR of the compare's own inputs
-in A0's netlist, which the ECO now rewires to the flag's complement, and the
-unread `apb_pwdata[3]` port is repeated by two spare buffers on its way to
-the flag's cells. Its sign-off, top-b0-signoff-r2, gives SIGNOFF FAIL with 24 checks
-passing:
-equivalence with the B0 synthesis, the RTL comparison, gatesim (20 runs,
-the B0 flag runs among them), bench, coverage, frozen, LVS and DRC pass;
-slack, drop and the routing marker are A0's; slew has 364 pins at SS, among
-them the flag's keep cells on `apb_reset` (0.59 ns); and mutants misses its
-bar, 25 of 30 caught against 85% (survivors 7, 25 and 27 among all, and 91,
-101, 105 and 110 in the control set); A0's sign-off catches 7 and 25 with
-runs that the B0 list leaves out because B0 changes their answers (`apb`
-among them), and no B0 run covers them yet. The spare flop's clock slew is A0's.
+B0 `swe_top` is the B0 ECO on top-closure-r44 (top-b0-r7): 27 spare cells
+rewired, with the one marker that A0 has. The flag's keep cells read the
+buffered copy of `apb_reset` nearest to each, and the unread `apb_pwdata[3]`
+port is repeated by three spare buffers on its way to the flag's cells. Its
+sign-off, top-b0-signoff-r3, gives SIGNOFF OPEN with 25 checks passing,
+among them equivalence with the B0 synthesis, the RTL comparison, frozen,
+bench and gatesim with the twelve B0 runs, coverage, mutants (survivors 7,
+27, 29 and 32 among all; 91, 101 and 105 in the control set), LVS and DRC.
+Open: slack, drop, the routing marker and the clock pin are A0's; slew has
+378 pins at SS, A0's and the flag's keep cells' `apb_pwdata[3]` pins
+(0.40 ns), which the three repeaters did not bring under 320 ps.
 
 The own checks on these databases (`make checks`): reset, scan shift at both
 levels, scan isolation and the top's layout pass; the slice's layout check
